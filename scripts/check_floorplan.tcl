@@ -111,12 +111,15 @@ if { [llength $macros] != 3 } {
 }
 
 # Keep-outs
-# No row within the halo of an SRAM, and in front of its pins at least
-# XPMC_PIN_CLEARANCE of space free of other SRAMs and of the core edge, for the
-# hold buffers of its inputs.
+# No row within the halo of an SRAM, its M4 pins on the M4 tracks, and in
+# front of its pins at least XPMC_PIN_CLEARANCE of space free of other SRAMs
+# and of the core edge, for the hold buffers of its inputs.
 set halo_x [expr { round($::env(MACRO_ROWS_HALO_X) * $dbu) }]
 set halo_y [expr { round($::env(MACRO_ROWS_HALO_Y) * $dbu) }]
 set clearance [expr { round($::env(XPMC_PIN_CLEARANCE) * $dbu) }]
+set m4_tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set m4_origin [lindex [$m4_tracks getGridY] 0]
+set m4_pitch [expr { [lindex [$m4_tracks getGridY] 1] - $m4_origin }]
 foreach inst $macros {
   set box [$inst getBBox]
   set x_min [expr { [$box xMin] - $halo_x }]
@@ -141,6 +144,21 @@ foreach inst $macros {
     set pin_x [expr { $pin_x + [[$iterm getBBox] xMin] }]
     incr pins
   }
+  set off_track 0
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set centre [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+    if { ($centre - $m4_origin) % $m4_pitch != 0 } {
+      incr off_track
+    }
+  }
+  if { $off_track } {
+    fail "[$inst getName] has $off_track signal pins off the M4 track grid"
+  }
+
   set faces_west [expr { $pin_x / $pins < ([$box xMin] + [$box xMax]) / 2 }]
   if { $faces_west } {
     set front_min [expr { [$box xMin] - $clearance }]

@@ -18,7 +18,24 @@ proc macros_of { block master_name } {
   return [lsort -command { apply { {a b} { string compare [$a getName] [$b getName] } } } $found]
 }
 
-# Snapped to the site grid and flush with the top row
+# Centre of the first M4 signal pin, from the SRAM's origin
+proc pin_centre_y { master layer } {
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] ne "SIGNAL" } {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if { [$box getTechLayer] eq $layer } {
+          return [expr { ([$box yMin] + [$box yMax]) / 2 }]
+        }
+      }
+    }
+  }
+  utl::error FLW 915 "[$master getName] has no signal pin on [$layer getName]"
+}
+
+# Snapped to the site grid, flush with the top row and with its pins on track
 proc place_upright { inst x orientation } {
   set block [$inst getBlock]
   set core [$block getCoreArea]
@@ -29,6 +46,16 @@ proc place_upright { inst x orientation } {
   set x [expr { [$core xMin] + round(($x - [$core xMin]) / double($site_width)) * $site_width }]
   set rows_below [expr { ([$core yMax] - [$core yMin] - [$master getHeight]) / $row_height }]
   set y [expr { [$core yMin] + $rows_below * $row_height }]
+
+  # The signal pins are M4 stubs at twice the M4 pitch. Off the track grid
+  # every pin needs an off-track access and the router gives up in front of
+  # the edge (DRT-0255), so the SRAM moves down onto the grid.
+  set m4 [[ord::get_db_tech] findLayer M4]
+  set tracks [$block findTrackGrid $m4]
+  set track_origin [lindex [$tracks getGridY] 0]
+  set track_pitch [expr { [lindex [$tracks getGridY] 1] - $track_origin }]
+  set pin_centre [pin_centre_y $master $m4]
+  set y [expr { $y - (($y + $pin_centre - $track_origin) % $track_pitch) }]
   $inst setOrient $orientation
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
