@@ -31,6 +31,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
 # The SRAMs have one typical view, which serves both corners.
 export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TC_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # Synthesis
@@ -47,20 +48,16 @@ export XPMC_ICG_CELL           = ICGx1_ASAP7_75t_$(PRIMARY_VT_TAG)
 export XPMC_ICG_MIN_REGISTERS  = 8
 
 # Floorplan
-# The first synthesis gave 5,655 um2 of cells and 734 um2 of SRAM. Scan
-# replacement grows each of the 2,913 flops by 0.073 um2 (SDFHx1 over
-# DFFHQNx1), 212 um2 in all, so the core holds 6,601 um2. At 53% that asks
-# for 12,455 um2. The core is 325 rows (87.75 um) by 2,624 sites (141.696 um),
-# 12,434 um2 or 53.1%, with 1.08 um to the die edge on every side, so the
-# outline is 143.856 by 89.91 um, 1.6 to 1.
-export DIE_AREA  = 0 0 143.856 89.91
-export CORE_AREA = 1.08 1.08 142.776 88.83
+# The outline follows the TAPS = 3 netlist at the floorplan: 6,379 um2 of
+# cells, taps, scan flops and SRAMs (51.3% of the TAPS = 4 core). At 53% that
+# asks for 12,035 um2. The core is 320 rows (86.4 um) by 2,580 sites
+# (139.32 um), 12,037 um2 or 53.0%, with 1.08 um to the die edge on every
+# side, so the outline is 141.48 by 88.56 um, 1.6 to 1.
+export DIE_AREA  = 0 0 141.48 88.56
+export CORE_AREA = 1.08 1.08 140.4 87.48
 export XPMC_ASPECT_RATIO = 1.6
 export XPMC_START_UTILIZATION = 53
-# One filter tap moves the start by about 2.7 points (TAPS 4 to 3 took it
-# from 53.8% to 51.3%), so a drift of more than one tap's worth calls for a
-# new outline.
-export XPMC_START_UTILIZATION_TOLERANCE = 3
+export XPMC_START_UTILIZATION_TOLERANCE = 1
 
 export MACRO_PLACEMENT_TCL = $(XPMC_HOOKS)/macro_place.tcl
 export MACRO_ROWS_HALO_X   = 1.08
@@ -90,6 +87,7 @@ export GPL_TIMING_DRIVEN      = 1
 # placement used 21% of M2 to M6 with no overflow.
 export GPL_ROUTABILITY_DRIVEN = 0
 export PLACE_DENSITY_LB_ADDON = 0.20
+export PRE_GLOBAL_PLACE_TCL   = $(XPMC_HOOKS)/error_fence.tcl
 export POST_DETAIL_PLACE_TCL  = $(XPMC_HOOKS)/detail_place.tcl
 # Our own placed report stands in for the stock metrics, which cost about a
 # minute a stage
@@ -97,7 +95,15 @@ export SKIP_REPORT_METRICS    = 1
 
 # Clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(XPMC_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL           = $(XPMC_SCRIPTS)/post_cts.tcl
+export XPMC_CTS_DETACH_MASTERS = fakeregfile_64x64 fakeregfile_128x64
+export XPMC_CTS_DETACH_PINS    = rclk wclk
+
+# Repair
+# Hold inside a partition reads a few ps worse in flat timing than alone, so
+# the flow repairs hold to 10 ps.
+export HOLD_SLACK_MARGIN = 10
 
 # Own reports and checks
 export XPMC_REPORT_DIR = $(WORK_HOME)/reports/placed
