@@ -1,5 +1,70 @@
-# Constraints against the built tree, then timing repair (POST_CTS_TCL)
-#
+# SRAM clock pins onto the register tree, constraints against the built tree,
+# then timing repair (POST_CTS_TCL)
+
+# Leaf nets of the tree below a net: nets that drive a register, a clock
+# gate or a macro rather than only further tree buffers
+proc tree_leaves { net } {
+  set leaves {}
+  set pending [list $net]
+  while { [llength $pending] } {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set drives_sink 0
+    foreach iterm [$current getITerms] {
+      if { [$iterm getIoType] ne "INPUT" } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if { [string match clkload* $name] } {
+        continue
+      }
+      if { [string match clkbuf* $name] || [string match delaybuf* $name] } {
+        foreach output [$inst getITerms] {
+          if { [$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL" } {
+            lappend pending [$output getNet]
+          }
+        }
+      } else {
+        set drives_sink 1
+      }
+    }
+    if { $drives_sink } {
+      lappend leaves $current
+    }
+  }
+  return $leaves
+}
+
+# Pins held out by pre_cts.tcl, if the design has one
+if { ![info exists ::xpmc_detached_clock_pins] } {
+  set ::xpmc_detached_clock_pins {}
+}
+set block [ord::get_db_block]
+foreach entry $::xpmc_detached_clock_pins {
+  lassign $entry inst_name pin_name net_name
+  set inst [$block findInst $inst_name]
+  set iterm [$inst findITerm $pin_name]
+  set root [$block findNet $net_name]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set nearest ""
+  set nearest_distance 0
+  foreach leaf [tree_leaves $root] {
+    lassign [[$leaf getFirstOutput] getAvgXY] found driver_x driver_y
+    set distance [expr { abs($driver_x - $pin_x) + abs($driver_y - $pin_y) }]
+    if { $nearest eq "" || $distance < $nearest_distance } {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  if { $nearest eq "" } {
+    utl::error FLW 931 "no register tree below $net_name for $inst_name/$pin_name"
+  }
+  $iterm connect $nearest
+  utl::info FLW 932 "$inst_name/$pin_name on [$nearest getName],\
+    [format %.1f [ord::dbu_to_microns $nearest_distance]] um from its driver"
+}
+
 # Port budgets count from the mean clock arrival, which only exists once the
 # tree is built, so the flow SDC is read again here. ORFS has unset SDC_FILE
 # by this stage, so its path comes under a name of our own.
