@@ -20,7 +20,8 @@ SUBCARRIER_ORFS = mkdir -p $(SUBCARRIER_BUILD) && \
   DONT_USE_CELLS='$(SUBCARRIER_DONT_USE)'
 
 .PHONY: subcarrier-synth subcarrier-floorplan subcarrier-place subcarrier-reports subcarrier-check-floorplan \
-        subcarrier-checks subcarrier-own-checks subcarrier-early ci-subcarrier subcarrier-orfs
+        subcarrier-checks subcarrier-own-checks subcarrier-early ci-subcarrier subcarrier-orfs \
+        subcarrier-cts subcarrier-route subcarrier-final subcarrier-views subcarrier-signoff
 
 subcarrier-synth:
 	$(SUBCARRIER_ORFS) synth
@@ -30,6 +31,34 @@ subcarrier-floorplan:
 
 subcarrier-place:
 	$(SUBCARRIER_ORFS) place
+
+subcarrier-cts:
+	$(SUBCARRIER_ORFS) cts
+
+subcarrier-route:
+	$(SUBCARRIER_ORFS) route
+
+# Final database, parasitics and GDS
+subcarrier-final:
+	$(SUBCARRIER_ORFS) finish
+
+# Hand-off views of the routed partition, each corner in a session of its own
+SUBCARRIER_VIEWS := $(SUBCARRIER_BUILD)/views
+
+subcarrier-views:
+	@set -e; for entry in slow:WC typical:TC fast:BC; do \
+	  view=$${entry%%:*}; corner=$${entry#*:}; \
+	  log=$(SUBCARRIER_LOGS)/views_$$view.log; rm -f $$log; \
+	  $(SUBCARRIER_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/write_views.tcl) RUN_LOG_NAME_STEM=views_$$view \
+	    CORNERS=$$corner XPMC_VIEW=$$view XPMC_VIEWS_DIR=$(abspath $(SUBCARRIER_VIEWS)) \
+	    XPMC_VIEWS_LEF=$(abspath $(SUBCARRIER_RESULTS))/xpmc_subcarrier.lef > /dev/null 2>&1 || true; \
+	  if ! grep -q "FLW-0951" $$log; then echo "subcarrier-views: $$view failed, see $$log"; exit 1; fi; \
+	  test -s $(SUBCARRIER_VIEWS)/xpmc_subcarrier_$$view.lib; \
+	done
+	test -s $(SUBCARRIER_RESULTS)/xpmc_subcarrier.lef
+
+subcarrier-signoff:
+	$(SIGNOFF) run signoff/xpmc_subcarrier.toml --out build/signoff_full/xpmc_subcarrier
 
 # Any other ORFS target, for example: make subcarrier-orfs ORFS_TARGET=clean_place
 subcarrier-orfs:

@@ -11,6 +11,7 @@ TOP_PARTITION_LEF          ?= build/xpmc_subcarrier/results/asap7/xpmc_subcarrie
 TOP_PARTITION_LIB_SLOW     ?= build/xpmc_subcarrier/views/xpmc_subcarrier_slow.lib
 TOP_PARTITION_LIB_TYPICAL  ?= build/xpmc_subcarrier/views/xpmc_subcarrier_typical.lib
 TOP_PARTITION_LIB_FAST     ?= build/xpmc_subcarrier/views/xpmc_subcarrier_fast.lib
+TOP_PARTITION_GDS          ?= build/xpmc_subcarrier/results/asap7/xpmc_subcarrier/base/6_final.gds
 
 # Floorplan sizes, read by the flow hooks and the IR run
 export TOP_CHANNEL_UM := 9.95
@@ -29,9 +30,10 @@ TOP_ORFS = mkdir -p $(TOP_BUILD) && \
   DONT_USE_CELLS='$(TOP_DONT_USE)' \
   XPMC_PARTITION_LEF=$(abspath $(TOP_PARTITION_LEF)) \
   XPMC_PARTITION_LIB_SLOW=$(abspath $(TOP_PARTITION_LIB_SLOW)) \
-  XPMC_PARTITION_LIB_FAST=$(abspath $(TOP_PARTITION_LIB_FAST))
+  XPMC_PARTITION_LIB_FAST=$(abspath $(TOP_PARTITION_LIB_FAST)) \
+  XPMC_PARTITION_GDS=$(abspath $(TOP_PARTITION_GDS))
 
-.PHONY: top-synth top-floorplan top-place top-orfs top-ir-early top-bumps top-placed-timing top-early
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-signoff top-orfs top-ir-early top-bumps top-placed-timing top-early
 
 top-synth:
 	$(TOP_ORFS) synth
@@ -41,6 +43,18 @@ top-floorplan:
 
 top-place:
 	$(TOP_ORFS) place
+
+top-cts:
+	$(TOP_ORFS) cts
+
+top-route:
+	$(TOP_ORFS) route
+
+top-final:
+	$(TOP_ORFS) finish
+
+top-signoff:
+	$(SIGNOFF) run signoff/xpmc_top.toml --out build/signoff_full/xpmc_top
 
 # Any other ORFS target, for example: make top-orfs ORFS_TARGET=clean_floorplan
 top-orfs:

@@ -73,5 +73,19 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.45
 
 # Clock tree
+# The partitions' clock pins stay on the tree: their views give the tree
+# builder each partition's own insertion delay, which it balances against.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(XPMC_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL           = $(XPMC_SCRIPTS)/post_cts.tcl
+export XPMC_CTS_DETACH_MASTERS =
+export XPMC_CTS_DETACH_PINS    =
+
+# Repair
+export HOLD_SLACK_MARGIN = 10
+
+# Finishing
+# The partition GDS holds the SRAMs as empty cells.
+export ADDITIONAL_GDS       = $(XPMC_PARTITION_GDS)
+export GDS_ALLOW_EMPTY      = fake.*
+export PRE_FINAL_REPORT_TCL = $(XPMC_HOOKS)/final_report.tcl

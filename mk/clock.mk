@@ -1,0 +1,30 @@
+# Clock insertion delay and skew of the routed levels at the slow and fast corners
+
+CLOCK_OUT  := build/clock
+ASAP7_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CLOCK_SRAM_LIBS := $(ASAP7_LIBS)/fakeregfile_64x64.lib $(ASAP7_LIBS)/fakeregfile_128x64.lib
+CLOCK_LIBS_slow := $(wildcard $(ASAP7_LIBS)/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*)
+CLOCK_LIBS_fast := $(wildcard $(ASAP7_LIBS)/asap7sc7p5t_*_[LRS]*VT_FF_nldm_2*.lib*)
+
+CLOCK_RUN = openroad -no_init -no_splash -exit -threads 2 scripts/clock_report.tcl
+
+.PHONY: clock-report clock-report-slow clock-report-fast
+
+clock-report: clock-report-slow clock-report-fast
+	grep -h "^CLOCK" $(CLOCK_OUT)/*.txt
+
+# The top's partition pins get the partition's own mean insertion delay of the same corner
+clock-report-%:
+	mkdir -p $(CLOCK_OUT)
+	CLOCK_DB=$(SUBCARRIER_RESULTS)/6_final.odb CLOCK_SPEF=$(SUBCARRIER_RESULTS)/6_final.spef \
+	CLOCK_SDC=constraints/xpmc_subcarrier.func.sdc CLOCK_LIBS="$(CLOCK_LIBS_$*) $(CLOCK_SRAM_LIBS)" \
+	CLOCK_MACRO_PINS="*/u_macro/rclk" CLOCK_REPORT=$(CLOCK_OUT)/subcarrier_$*.txt \
+	  $(CLOCK_RUN) > $(CLOCK_OUT)/subcarrier_$*.log 2>&1
+	grep -q "^CLOCK done" $(CLOCK_OUT)/subcarrier_$*.log
+	CLOCK_DB=$(TOP_RESULTS)/6_final.odb CLOCK_SPEF=$(TOP_RESULTS)/6_final.spef \
+	CLOCK_SDC=constraints/xpmc_top.func.sdc \
+	CLOCK_LIBS="$(CLOCK_LIBS_$*) $(SUBCARRIER_VIEWS)/xpmc_subcarrier_$*.lib" \
+	CLOCK_MACRO_PINS="u_subcarrier*/clk" CLOCK_REPORT=$(CLOCK_OUT)/top_$*.txt \
+	CLOCK_MACRO_INTERNAL=$$(awk '/^CLOCK insertion/ {print $$6}' $(CLOCK_OUT)/subcarrier_$*.txt) \
+	  $(CLOCK_RUN) > $(CLOCK_OUT)/top_$*.log 2>&1
+	grep -q "^CLOCK done" $(CLOCK_OUT)/top_$*.log
