@@ -1,0 +1,65 @@
+# Per-instance IR sum: each partition copy's own drop plus the top's drop where it feeds it
+
+IR_DIR     := build/ir
+IR_THREADS := 3
+IR_SCALE   := 1.25
+IR_LIMIT   := 3.0
+IR_CURRENT := 1.0
+IR_SUPPLY  := 0.70
+
+IR_PARTITION_ODB   ?= build/xpmc_subcarrier/results/asap7/xpmc_subcarrier/base/6_final.odb
+IR_TOP_ODB         ?= build/xpmc_top/results/asap7/xpmc_top/base/6_final.odb
+IR_TOP_TOML        ?= signoff/xpmc_top.toml
+IR_MACRO_LIMITS    ?= signoff/xpmc_subcarrier.limits.toml
+
+# Sign-off's workload power of each level. IR_PARTITION_POWER=estimate (or IR_TOP_POWER)
+# takes default activity on the database and its SDC instead, and the report says so.
+IR_PARTITION_POWER ?= build/signoff_full/xpmc_subcarrier/power/instances.tsv
+IR_TOP_POWER       ?= build/signoff_full/xpmc_top/power/instances.tsv
+IR_PARTITION_SDC   ?= $(basename $(IR_PARTITION_ODB)).sdc
+IR_TOP_SDC         ?= $(basename $(IR_TOP_ODB)).sdc
+
+IR_LIB_DIR   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+IR_TT_LIBS    = $(wildcard $(IR_LIB_DIR)/asap7sc7p5t_*_[LRS]*VT_TT_nldm_2*.lib*) \
+  $(IR_LIB_DIR)/fakeregfile_64x64.lib $(IR_LIB_DIR)/fakeregfile_128x64.lib
+IR_OPENROAD   = openroad -no_init -no_splash -exit -threads $(IR_THREADS)
+IR_PARTITION_TSV = $(if $(filter estimate,$(IR_PARTITION_POWER)),$(IR_DIR)/power_partition.tsv,$(IR_PARTITION_POWER))
+IR_TOP_TSV       = $(if $(filter estimate,$(IR_TOP_POWER)),$(IR_DIR)/power_top.tsv,$(IR_TOP_POWER))
+
+# Every stage must end on its own "done" line, because a Tcl error under -exit can still
+# leave the exit code at zero.
+IR_STAGE = run() { log=$(IR_DIR)/$$1.log; shift; "$$@" > $$log 2>&1; status=$$?; \
+  grep "^ir_sum[_a-z]*: " $$log | grep -v ": done$$"; \
+  if [ $$status -ne 0 ] || ! grep -q "^ir_sum[_a-z]*: done$$" $$log; then \
+    echo "ir-sum: stage $$(basename $$log .log) failed, see $$log"; tail -3 $$log; exit 1; fi; }
+
+.PHONY: ir-sum
+
+ir-sum:
+	@for input in $(IR_PARTITION_ODB) $(IR_TOP_ODB) $(IR_TOP_TOML) $(IR_MACRO_LIMITS) \
+	  $(if $(filter estimate,$(IR_PARTITION_POWER)),$(IR_PARTITION_SDC),$(IR_PARTITION_POWER)) \
+	  $(if $(filter estimate,$(IR_TOP_POWER)),$(IR_TOP_SDC),$(IR_TOP_POWER)); do \
+	  if [ ! -s $$input ]; then echo "ir-sum: missing input $$input"; exit 1; fi; done
+	rm -rf $(IR_DIR)/partition $(IR_DIR)/top $(IR_DIR)/*.png $(IR_DIR)/*.log $(IR_DIR)/ir_sum.rpt $(IR_DIR)/power_*.tsv
+	mkdir -p $(IR_DIR)
+	@$(IR_STAGE); \
+	if [ "$(IR_PARTITION_POWER)" = estimate ]; then \
+	  run power_partition env POWER_LIBS="$(IR_TT_LIBS)" POWER_ODB=$(IR_PARTITION_ODB) POWER_SDC=$(IR_PARTITION_SDC) \
+	    POWER_TSV=$(IR_PARTITION_TSV) $(IR_OPENROAD) scripts/ir_sum_power.tcl; fi; \
+	if [ "$(IR_TOP_POWER)" = estimate ]; then \
+	  run power_top env POWER_LIBS="$(IR_TT_LIBS)" POWER_ODB=$(IR_TOP_ODB) POWER_SDC=$(IR_TOP_SDC) \
+	    POWER_TSV=$(IR_TOP_TSV) $(IR_OPENROAD) scripts/ir_sum_power.tcl; fi; \
+	run points env TOP_ODB=$(IR_TOP_ODB) PARTITION_NAME=xpmc_subcarrier POINTS=$(IR_DIR)/points.csv \
+	  $(IR_OPENROAD) scripts/ir_sum_points.tcl; \
+	run partition env IR_DIR=$(IR_DIR) SUPPLY_V=$(IR_SUPPLY) POWER_SCALE=$(IR_SCALE) PARTITION_ODB=$(IR_PARTITION_ODB) \
+	  PARTITION_POWER=$(IR_PARTITION_TSV) MACRO_LIMITS=$(IR_MACRO_LIMITS) POINTS=$(IR_DIR)/points.csv \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(IR_OPENROAD) scripts/ir_sum_partition.tcl; \
+	run top env IR_DIR=$(IR_DIR) SUPPLY_V=$(IR_SUPPLY) POWER_SCALE=$(IR_SCALE) TOP_ODB=$(IR_TOP_ODB) \
+	  TOP_POWER=$(IR_TOP_TSV) TOP_TOML=$(IR_TOP_TOML) POINTS=$(IR_DIR)/points.csv \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(IR_OPENROAD) scripts/ir_sum_top.tcl
+	IR_DIR=$(IR_DIR) SUPPLY_V=$(IR_SUPPLY) POWER_SCALE=$(IR_SCALE) LIMIT_PCT=$(IR_LIMIT) CURRENT_PCT=$(IR_CURRENT) \
+	  POINTS=$(IR_DIR)/points.csv MACRO_LIMITS=$(IR_MACRO_LIMITS) \
+	  PARTITION_POWER=$(IR_PARTITION_TSV) TOP_POWER=$(IR_TOP_TSV) \
+	  PARTITION_ODB=$(IR_PARTITION_ODB) TOP_ODB=$(IR_TOP_ODB) \
+	  POWER_KIND="$(if $(filter estimate,$(IR_PARTITION_POWER) $(IR_TOP_POWER)),estimate,workload)" \
+	  tclsh scripts/ir_sum.tcl

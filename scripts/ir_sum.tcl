@@ -1,0 +1,251 @@
+# Partition drop plus top drop at every instance of every copy, against the instance limit (make ir-sum)
+
+source [file join [file dirname [info script]] ir_sum_procs.tcl]
+source [file join [file dirname [info script]] ir_sum_map.tcl]
+set dir $::env(IR_DIR)
+set supply_v $::env(SUPPLY_V)
+set scale $::env(POWER_SCALE)
+set limit_pct $::env(LIMIT_PCT)
+set current_pct $::env(CURRENT_PCT)
+set report [open $dir/ir_sum.rpt w]
+proc say {line} {
+  puts $::report $line
+  puts $line
+}
+
+say "ir_sum: partition $::env(PARTITION_ODB), top $::env(TOP_ODB)"
+say "ir_sum: power $::env(PARTITION_POWER) and $::env(TOP_POWER), $::env(POWER_KIND)"
+if {$::env(POWER_KIND) eq "estimate"} { say "ir_sum: power at default activity, so every figure is an estimate" }
+puts $report "Each copy is fed at its own M6 to M7 crossings, and its instance drop gets the worst top"
+puts $report "drop of the crossings at the corners of the lattice cell around it. Figures are in % of"
+puts $report "[format %.2f $supply_v] V at $scale times the workload power."
+
+# copies, their points and their frames
+set file [open $::env(POINTS)]
+gets $file
+set points [dict create]
+while {[gets $file line] >= 0} {
+  lassign [split $line ,] copy net_name x y local_x local_y
+  dict lappend points $copy [list $net_name $x $y $local_x $local_y]
+}
+close $file
+set copies [lsort -dictionary [dict keys $points]]
+
+# Each copy's frame from its points: an R0 copy keeps y - local_y fixed, an MX copy y + local_y.
+set frame [dict create]
+foreach copy $copies {
+  lassign [lindex [dict get $points $copy] 0] net_name x y local_x local_y
+  set shift_x [expr {$x - $local_x}]
+  set shift_r0 [expr {$y - $local_y}]
+  set shift_mx [expr {$y + $local_y}]
+  set r0 1
+  set mx 1
+  foreach point [dict get $points $copy] {
+    lassign $point net_name x y local_x local_y
+    if {abs($x - $local_x - $shift_x) > 0.002} { error "ir_sum: $copy points are not shifted alike in x" }
+    if {abs($y - $local_y - $shift_r0) > 0.002} { set r0 0 }
+    if {abs($y + $local_y - $shift_mx) > 0.002} { set mx 0 }
+  }
+  if {$r0} {
+    dict set frame $copy [list $shift_x $shift_r0 1]
+  } elseif {$mx} {
+    dict set frame $copy [list $shift_x $shift_mx -1]
+  } else {
+    error "ir_sum: $copy points fit neither an R0 nor an MX frame"
+  }
+}
+proc to_die {copy x y} {
+  lassign [dict get $::frame $copy] shift_x shift_y sign
+  list [expr {$shift_x + $x}] [expr {$shift_y + $sign * $y}]
+}
+
+set file [open $dir/partition/sets.csv]
+gets $file
+set set_of [dict create]
+while {[gets $file line] >= 0} { dict set set_of {*}[split $line ,] }
+close $file
+
+# top drop at every tap, and at the top's own cells
+set file [open $dir/top/taps.csv]
+gets $file
+set tap_of [dict create]
+while {[gets $file line] >= 0} {
+  lassign [split $line ,] tap copy net_name x y local_x local_y current
+  dict set tap_of $tap [list $copy $net_name $local_x $local_y]
+}
+close $file
+
+set worst_pct 0.0
+set failed {}
+set summary [dict create]
+foreach net_name {VDD VSS} {
+  set nominal [expr {$net_name eq "VDD" ? $supply_v : 0.0}]
+  set lattice [dict create]
+  set top_cells {}
+  set tap_items {}
+  foreach row [read_voltages $dir/top/$net_name.voltage.csv $nominal] {
+    lassign $row inst x y drop
+    if {[dict exists $tap_of $inst]} {
+      lassign [dict get $tap_of $inst] copy tap_net local_x local_y
+      if {$tap_net ne $net_name} { error "ir_sum: tap $inst of $tap_net in the $net_name file" }
+      dict set lattice $copy "$local_x $local_y" $drop
+      lappend tap_items [list $x $y $drop]
+    } else {
+      lappend top_cells [list $inst $x $y $drop]
+    }
+  }
+  foreach copy $copies {
+    set expected [llength [lmap point [dict get $points $copy] { expr {[lindex $point 0] eq $net_name ? 1 : [continue]} }]]
+    if {![dict exists $lattice $copy] || [dict size [dict get $lattice $copy]] != $expected} {
+      error "ir_sum: the top's $net_name file lacks taps of $copy"
+    }
+  }
+  dict set summary $net_name taps $tap_items
+
+  # The top drop that feeds an instance is the worst of the connection points at the
+  # corners of the lattice cell around it: the two M7 crossings on the M6 straps just
+  # above and below, and the two M7 straps just left and right. Near the outline, where
+  # the cell is open, the nearest row or column stands in for the missing one.
+  set partition_rows [dict create]
+  set sum_items {}
+  set part_items [dict create]
+  foreach copy $copies {
+    set index [dict get $set_of $copy]
+    if {![dict exists $partition_rows $index]} {
+      dict set partition_rows $index [read_voltages $dir/partition/set${index}_$net_name.voltage.csv $nominal]
+    }
+    set feed [dict get $lattice $copy]
+    set columns [lsort -real -unique [lmap key [dict keys $feed] { lindex $key 0 }]]
+    set rows [lsort -real -unique [lmap key [dict keys $feed] { lindex $key 1 }]]
+    set worst {-1}
+    set worst_part 0.0
+    set worst_top 0.0
+    foreach row [dict get $partition_rows $index] {
+      lassign $row inst x y drop
+      set column [lsearch -bisect -real $columns $x]
+      set line [lsearch -bisect -real $rows $y]
+      set top 0.0
+      set found 0
+      foreach i [lsort -unique [list [expr {max(0, $column)}] [expr {min([llength $columns] - 1, $column + 1)}]]] {
+        foreach j [lsort -unique [list [expr {max(0, $line)}] [expr {min([llength $rows] - 1, $line + 1)}]]] {
+          set key "[lindex $columns $i] [lindex $rows $j]"
+          if {![dict exists $feed $key]} continue
+          set top [expr {max($top, [dict get $feed $key])}]
+          incr found
+        }
+      }
+      if {!$found} { error "ir_sum: no connection point of $copy feeds $inst at ($x, $y)" }
+      set total [expr {$drop + $top}]
+      lappend sum_items [list {*}[to_die $copy $x $y] $total]
+      if {$total > [lindex $worst 0]} { set worst [list $total $drop $top $inst $x $y] }
+      set worst_part [expr {max($worst_part, $drop)}]
+      set worst_top [expr {max($worst_top, $top)}]
+    }
+    lassign $worst total drop top inst x y
+    set pct [expr {100 * $total / $supply_v}]
+    set verdict [expr {$pct <= $limit_pct ? "pass" : "FAIL"}]
+    if {$verdict eq "FAIL"} { lappend failed "$net_name $copy" }
+    set worst_pct [expr {max($worst_pct, $pct)}]
+    lassign [to_die $copy $x $y] die_x die_y
+    say [format "ir_sum: %s %-14s worst %5.2f%% %6.2f mV (partition %5.2f + top %5.2f) %s at %s (%.3f, %.3f) %s" \
+      $net_name $copy $pct [expr {$total * 1e3}] [expr {$drop * 1e3}] [expr {$top * 1e3}] $verdict $inst $die_x $die_y \
+      [format "partition alone %.2f mV, top at its points %.2f mV" [expr {$worst_part * 1e3}] [expr {$worst_top * 1e3}]]]
+    dict set summary $net_name copy $copy [list $total $worst_part $index]
+  }
+
+  set worst {-1}
+  foreach cell $top_cells {
+    lassign $cell inst x y drop
+    lappend sum_items [list $x $y $drop]
+    if {$drop > [lindex $worst 0]} { set worst [list $drop $inst $x $y] }
+  }
+  lassign $worst drop inst x y
+  set pct [expr {100 * $drop / $supply_v}]
+  set verdict [expr {$pct <= $limit_pct ? "pass" : "FAIL"}]
+  if {$verdict eq "FAIL"} { lappend failed "$net_name top cells" }
+  set worst_pct [expr {max($worst_pct, $pct)}]
+  say [format "ir_sum: %s %-14s worst %5.2f%% %6.2f mV %s at %s (%s, %s)" $net_name "top_cells" $pct [expr {$drop * 1e3}] $verdict $inst $x $y]
+  dict set summary $net_name top_cells $top_cells
+  dict set summary $net_name sum $sum_items
+  dict set summary $net_name partition_rows $partition_rows
+}
+
+# Current applied at the top and returned through its bumps, against the workload's total:
+# every copy at the partition's own power and the top's cells at theirs, both scaled.
+set macro_mw [read_macro_mw $::env(MACRO_LIMITS)]
+set partition_w [table_total $::env(PARTITION_POWER) $scale $macro_mw {}]
+set top_w [table_total $::env(TOP_POWER) $scale {} $copies]
+set workload_a [expr {([llength $copies] * $partition_w + $top_w) / $supply_v}]
+say [format "ir_sum: workload %.3f mA at %.2f x (%d partitions at %.3f mW, top cells %.3f mW, %.2f V)" \
+  [expr {$workload_a * 1e3}] $scale [llength $copies] [expr {$partition_w * 1e3}] [expr {$top_w * 1e3}] $supply_v]
+set file [open $dir/top/summary.csv]
+gets $file
+while {[gets $file line] >= 0} {
+  lassign [split $line ,] net_name applied drawn
+  foreach kind {applied drawn} amps [list $applied $drawn] {
+    set off [expr {100 * ($amps - $workload_a) / $workload_a}]
+    set verdict [expr {abs($off) <= $current_pct ? "pass" : "FAIL"}]
+    if {$verdict eq "FAIL"} { lappend failed "$net_name current $kind" }
+    say [format "ir_sum: %s current %-7s %.3f mA %+.3f%% of the workload %s" $net_name $kind [expr {$amps * 1e3}] $off $verdict]
+  }
+}
+close $file
+
+# Maps of the worst rail: the partition copy with the worst drop of its own, the top, and the sum
+set rail [expr {[dict exists $summary VDD] ? "VDD" : "VSS"}]
+set rail_worst -1
+foreach net_name {VDD VSS} {
+  dict for {copy figures} [dict get $summary $net_name copy] {
+    if {[lindex $figures 0] > $rail_worst} {
+      set rail_worst [lindex $figures 0]
+      set rail $net_name
+    }
+  }
+}
+set worst_part -1
+dict for {copy figures} [dict get $summary $rail copy] {
+  lassign $figures total part index
+  if {$part > $worst_part} {
+    set worst_part $part
+    set part_copy $copy
+    set part_index $index
+  }
+}
+set items [lmap row [dict get $summary $rail partition_rows $part_index] { list {*}[lrange $row 1 3] }]
+set part_top [tcl::mathfunc::max {*}[lmap item $items { lindex $item 2 }]]
+set file [open $dir/partition/outline.txt]
+lassign [gets $file] width height
+close $file
+draw_map $dir/map_partition_$rail.png "$rail drop inside the partition ($part_copy)" $width $height 1.0 \
+  [lmap item $items { lassign $item x y drop ; list $x $y $x $y $drop }] $part_top
+
+# Taps fill the lattice cell around them, so the top map reads as the drop on M7.
+set top_items {}
+foreach item [dict get $summary $rail taps] {
+  lassign $item x y drop
+  lappend top_items [list [expr {$x - 5.4}] [expr {$y - 2.7}] [expr {$x + 5.4}] [expr {$y + 2.7}] $drop]
+}
+foreach cell [dict get $summary $rail top_cells] {
+  lassign $cell inst x y drop
+  lappend top_items [list $x $y $x $y $drop]
+}
+set file [open $dir/top/outline.txt]
+lassign [gets $file] die_width die_height
+close $file
+set top_top [tcl::mathfunc::max {*}[lmap item $top_items { lindex $item 4 }]]
+draw_map $dir/map_top_$rail.png "$rail drop at the top, partitions at their connection points" $die_width $die_height 1.0 \
+  $top_items $top_top
+
+set sum_top [expr {$limit_pct * $supply_v / 100}]
+draw_map $dir/map_sum_$rail.png "$rail drop, partition and top added, against the [format %.1f $limit_pct]% limit" \
+  $die_width $die_height 1.0 [lmap item [dict get $summary $rail sum] { lassign $item x y drop ; list $x $y $x $y $drop }] $sum_top
+say "ir_sum: maps of $rail in $dir (map_partition_$rail.png, map_top_$rail.png, map_sum_$rail.png)"
+
+say [format "ir_sum: worst %.2f%% against %.1f%%" $worst_pct $limit_pct]
+if {[llength $failed]} {
+  say "ir_sum: FAIL [join $failed {, }]"
+  close $report
+  exit 1
+}
+say "ir_sum: PASS"
+close $report

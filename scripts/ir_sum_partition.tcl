@@ -1,0 +1,123 @@
+# Partition drop and connection point currents, each copy fed at its own M7 crossings (make ir-sum)
+
+source [file join [file dirname [info script]] ir_sum_procs.tcl]
+set out $::env(IR_DIR)/partition
+file mkdir $out
+set supply_v $::env(SUPPLY_V)
+set scale $::env(POWER_SCALE)
+
+read_db $::env(PARTITION_ODB)
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+set_grid_resistance $::env(PLATFORM_DIR)/setRC.tcl
+set_pdnsim_net_voltage -net VDD -voltage $supply_v
+set_pdnsim_net_voltage -net VSS -voltage 0.0
+
+# loads
+# No Liberty is read, so each instance draws exactly the power given here. The SRAMs get
+# the specification's figure on top of their Liberty power, as sign-off counts them.
+set power [read_power $::env(PARTITION_POWER) $scale]
+set macro_mw [read_macro_mw $::env(MACRO_LIMITS)]
+set names [dict create]
+foreach inst [$block getInsts] { dict set names [string map {\\ {}} [$inst getName]] $inst }
+set missing [lmap name [dict keys $names] { expr {[dict exists $power $name] ? [continue] : $name} }]
+set unknown [lmap name [dict keys $power] { expr {[dict exists $names $name] ? [continue] : $name} }]
+if {[llength $missing] || [llength $unknown]} {
+  error "ir_sum_partition: the power table and the layout differ, [llength $missing] instances without power\
+    ([lrange $missing 0 2]) and [llength $unknown] unknown ([lrange $unknown 0 2])"
+}
+set total_w 0.0
+dict for {name inst} $names {
+  set watts [dict get $power $name]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $macro_mw $master]} { set watts [expr {$watts + $scale * [dict get $macro_mw $master] / 1e3}] }
+  if {$watts <= 0} continue
+  set_pdnsim_inst_power -inst [$inst getName] -power $watts
+  set total_w [expr {$total_w + $watts}]
+}
+set total_a [expr {$total_w / $supply_v}]
+puts [format "ir_sum_partition: loads %.3f mW (%.2f x workload), %.3f mA" [expr {$total_w * 1e3}] $scale [expr {$total_a * 1e3}]]
+
+# M6 straps by rail, to place every connection point on its own rail
+set straps [dict create VDD {} VSS {}]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} continue
+      dict lappend straps $net_name [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+        [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+    }
+  }
+}
+
+# connection points of each copy
+set file [open $::env(POINTS)]
+gets $file
+set points [dict create]
+while {[gets $file line] >= 0} {
+  lassign [split $line ,] inst net_name x y local_x local_y
+  set landed 0
+  foreach strap [dict get $straps $net_name] {
+    lassign $strap x_low y_low x_high y_high
+    if {$local_x > $x_low && $local_x < $x_high && $local_y > $y_low && $local_y < $y_high} { set landed 1 ; break }
+  }
+  if {!$landed} { error "ir_sum_partition: $inst $net_name point ($local_x, $local_y) is on no $net_name M6 strap of the partition" }
+  dict lappend points $inst [list $net_name $local_x $local_y]
+}
+close $file
+
+# Copies whose points fall alike in their own frame (a copy and its mirror in the other row)
+# share one analysis.
+set sets [dict create]
+set set_of [dict create]
+foreach inst [lsort -dictionary [dict keys $points]] {
+  set key [lsort [dict get $points $inst]]
+  if {![dict exists $sets $key]} { dict set sets $key [dict size $sets] }
+  dict set set_of $inst [dict get $sets $key]
+}
+set file [open $out/outline.txt w]
+puts $file [format "%.3f %.3f" [expr {[[$block getDieArea] dx] / $dbu}] [expr {[[$block getDieArea] dy] / $dbu}]]
+close $file
+set file [open $out/sets.csv w]
+puts $file "instance,set"
+dict for {inst index} $set_of { puts $file "$inst,$index" }
+close $file
+
+# The box of a source is the M7 strap's width along the M6 strap, and a crossing is
+# 0.544 by 0.288 um.
+set half_x 0.272
+set half_y 0.144
+set table [open $out/currents.csv w]
+puts $table "set,net,local_x,local_y,current_a"
+dict for {key index} $sets {
+  set copies [lmap {inst i} $set_of { expr {$i == $index ? $inst : [continue]} }]
+  foreach net_name {VDD VSS} {
+    set volts [expr {$net_name eq "VDD" ? $supply_v : 0.0}]
+    set stem $out/set${index}_$net_name
+    set net_points [lmap point $key { expr {[lindex $point 0] eq $net_name ? [lrange $point 1 2] : [continue]} }]
+    set vsrc [open $stem.vsrc w]
+    foreach point $net_points { puts $vsrc [format "%.3f,%.3f,%.3f,%.3f" {*}$point [expr {2 * $half_x}] $volts] }
+    close $vsrc
+
+    analyze_power_grid -net $net_name -vsrc $stem.vsrc -voltage_file $stem.voltage.csv \
+      -enable_em -em_outfile $stem.current.csv
+
+    set currents [source_currents $stem.current.csv M6 $net_points $half_x $half_y]
+    set sum 0.0
+    foreach point $net_points current $currents {
+      puts $table [format "%d,%s,%.3f,%.3f,%.6e" $index $net_name {*}$point $current]
+      set sum [expr {$sum + $current}]
+    }
+    set worst 0.0
+    foreach row [read_voltages $stem.voltage.csv $volts] { set worst [expr {max($worst, [lindex $row 3])}] }
+    puts [format "ir_sum_partition: set %d (%s) %s %d points, %.3f mA drawn, worst %.3f mV" \
+      $index [join $copies " "] $net_name [llength $net_points] [expr {$sum * 1e3}] [expr {$worst * 1e3}]]
+    if {abs($sum - $total_a) > 0.001 * $total_a} {
+      error "ir_sum_partition: the points of set $index draw [format %.4f [expr {$sum * 1e3}]] mA on $net_name,\
+        not the loads' [format %.4f [expr {$total_a * 1e3}]] mA"
+    }
+  }
+}
+close $table
+puts "ir_sum_partition: done"

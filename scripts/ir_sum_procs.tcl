@@ -1,0 +1,172 @@
+# Shared procs of the IR sum (make ir-sum)
+
+# Instance power from a table with sign-off's columns (instance, cell, internal, switching,
+# leakage, total in W), times scale. Names lose their escapes, as in sign-off's table.
+proc read_power {path scale} {
+  if {![file readable $path]} { error "ir_sum: no power table $path" }
+  set file [open $path]
+  set header [gets $file]
+  if {[lindex [split $header \t] 0] ne "instance" || [lindex [split $header \t] 5] ne "total_w"} {
+    error "ir_sum: $path does not start with the instance table's header"
+  }
+  set power [dict create]
+  set number 1
+  while {[gets $file line] >= 0} {
+    incr number
+    set fields [split $line \t]
+    if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 5]]} {
+      error "ir_sum: $path line $number not understood: $line"
+    }
+    dict set power [lindex $fields 0] [expr {$scale * [lindex $fields 5]}]
+  }
+  close $file
+  return $power
+}
+
+# Total of a power table times scale, with macro_mw (in mW) added to each copy of those
+# masters and the instances in skip left out
+proc table_total {path scale macro_mw skip} {
+  set file [open $path]
+  gets $file
+  set total 0.0
+  while {[gets $file line] >= 0} {
+    lassign [split $line \t] name cell internal switching leakage watts
+    if {$name in $skip} continue
+    if {[dict exists $macro_mw $cell]} { set watts [expr {$watts + [dict get $macro_mw $cell] / 1e3}] }
+    set total [expr {$total + $watts}]
+  }
+  close $file
+  return [expr {$scale * $total}]
+}
+
+# SRAM power that sign-off adds to each copy of a macro ([power] macro_mw), in mW
+proc read_macro_mw {path} {
+  set file [open $path]
+  set macro_mw [dict create]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*macro_mw\.(\S+)\s*=\s*(\S+)} $line -> master milliwatts]} {
+      dict set macro_mw $master $milliwatts
+    }
+  }
+  close $file
+  return $macro_mw
+}
+
+# Layer resistance from the platform's set_layer_rc lines, in ohm a square and ohm a cut, written
+# straight into the database, which the solver reads when no Liberty gives units. The platform
+# gives M8 and M9 none (PSM-0021), so they get the extraction rules' values.
+proc set_grid_resistance {rc_file} {
+  set tech [ord::get_db_tech]
+  set kilohm_per_um [dict create M8 8.4e-3 M9 8.9e-3]
+  set file [open $rc_file]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*set_layer_rc\s+-(layer|via)\s+(\S+)\s+-resistance\s+(\S+)} $line -> kind name value]} {
+      if {![dict exists $kilohm_per_um $name]} { dict set kilohm_per_um $name $value }
+    }
+  }
+  close $file
+  set report {}
+  dict for {name value} $kilohm_per_um {
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} { error "ir_sum: $rc_file names a layer $name that the technology lacks" }
+    if {[$layer getRoutingLevel] == 0} {
+      set ohms [expr {$value * 1e3}]
+    } else {
+      set ohms [expr {$value * 1e3 * [$layer getWidth] / double([$tech getDbUnitsPerMicron])}]
+    }
+    $layer setResistance $ohms
+    lappend report [format "%s %.3f" $name $ohms]
+  }
+  puts "ir_sum: resistance (ohm a square or a cut) [join $report {, }]"
+}
+
+proc add_to {name key value} {
+  upvar $name table
+  if {[dict exists $table $key]} { set value [expr {[dict get $table $key] + $value}] }
+  dict set table $key $value
+}
+
+# Current that each ideal source drives into the grid, from the solver's EM file. Every other
+# node of a rail sits between the sources' voltage and the loads', so all current at a source
+# node flows one way, and the sum of the magnitudes over its branches is the source current.
+# A source is the nodes of the layer inside its box (half_x, half_y around the point), or the
+# nearest node if none is inside, as the solver maps them.
+proc source_currents {em_file layer points half_x half_y} {
+  set file [open $em_file]
+  set header [gets $file]
+  if {![string match "Node0 Layer,*,Current" $header]} { error "ir_sum: $em_file is not an EM file" }
+  set branch [dict create]
+  set number 1
+  while {[gets $file line] >= 0} {
+    incr number
+    set fields [split $line ,]
+    if {[llength $fields] != 7} { error "ir_sum: $em_file line $number not understood: $line" }
+    lassign $fields layer0 x0 y0 layer1 x1 y1 current
+    if {$layer0 eq $layer} { add_to branch "$x0 $y0" $current }
+    if {$layer1 eq $layer} { add_to branch "$x1 $y1" $current }
+  }
+  close $file
+  if {[dict size $branch] == 0} { error "ir_sum: $em_file has no branch on $layer" }
+
+  # nodes in 10 um bins for the search
+  set bins [dict create]
+  dict for {node current} $branch {
+    lassign $node x y
+    dict lappend bins "[expr {int(floor($x / 10.0))}] [expr {int(floor($y / 10.0))}]" $node
+  }
+
+  set currents {}
+  foreach point $points {
+    lassign $point px py
+    set column [expr {int(floor($px / 10.0))}]
+    set row [expr {int(floor($py / 10.0))}]
+    set inside {}
+    set nearest ""
+    set best 1e9
+    for {set reach 1} {$reach <= 64 && ($nearest eq "" || $reach <= 2)} {set reach [expr {$reach * 2}]} {
+      for {set i [expr {$column - $reach}]} {$i <= $column + $reach} {incr i} {
+        for {set j [expr {$row - $reach}]} {$j <= $row + $reach} {incr j} {
+          if {![dict exists $bins "$i $j"]} continue
+          foreach node [dict get $bins "$i $j"] {
+            lassign $node x y
+            set dx [expr {abs($x - $px)}]
+            set dy [expr {abs($y - $py)}]
+            if {$dx <= $half_x + 1e-4 && $dy <= $half_y + 1e-4} { lappend inside $node }
+            set distance [expr {hypot($dx, $dy)}]
+            if {$distance < $best} {
+              set best $distance
+              set nearest $node
+            }
+          }
+        }
+      }
+    }
+    if {$nearest eq ""} { error "ir_sum: no $layer node near the source at ($px, $py) in $em_file" }
+    set nodes [lsort -unique [expr {[llength $inside] ? $inside : [list $nearest]}]]
+    set sum 0.0
+    foreach node $nodes { set sum [expr {$sum + [dict get $branch $node]}] }
+    lappend currents $sum
+  }
+  return $currents
+}
+
+# Rows of the solver's instance voltage file as {instance x y drop}, drop against nominal
+proc read_voltages {path nominal} {
+  set file [open $path]
+  set header [gets $file]
+  if {$header ne "Instance,Terminal,Layer,X location,Y location,Voltage"} { error "ir_sum: $path is not a voltage file" }
+  set rows {}
+  set number 1
+  while {[gets $file line] >= 0} {
+    incr number
+    set fields [split $line ,]
+    if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 5]]} {
+      error "ir_sum: $path line $number not understood: $line"
+    }
+    lassign $fields inst terminal layer x y volts
+    lappend rows [list [string map {\\ {}} $inst] $x $y [expr {abs($volts - $nominal)}]]
+  }
+  close $file
+  if {![llength $rows]} { error "ir_sum: $path has no instance" }
+  return $rows
+}
