@@ -26,8 +26,8 @@ IR_OPENROAD   = openroad -no_init -no_splash -exit -threads $(IR_THREADS)
 IR_PARTITION_TSV = $(if $(filter estimate,$(IR_PARTITION_POWER)),$(IR_DIR)/power_partition.tsv,$(IR_PARTITION_POWER))
 IR_TOP_TSV       = $(if $(filter estimate,$(IR_TOP_POWER)),$(IR_DIR)/power_top.tsv,$(IR_TOP_POWER))
 
-# Every stage must end on its own "done" line, because a Tcl error under -exit can still
-# leave the exit code at zero.
+# Every stage must also end on its own done line, so that a session which stops early
+# never passes.
 IR_STAGE = run() { log=$(IR_DIR)/$$1.log; shift; "$$@" > $$log 2>&1; status=$$?; \
   grep "^ir_sum[_a-z]*: " $$log | grep -v ": done$$"; \
   if [ $$status -ne 0 ] || ! grep -q "^ir_sum[_a-z]*: done$$" $$log; then \

@@ -192,7 +192,7 @@ while {[gets $file line] >= 0} {
 close $file
 
 # Maps of the worst rail: the partition copy with the worst drop of its own, the top, and the sum
-set rail [expr {[dict exists $summary VDD] ? "VDD" : "VSS"}]
+set rail VDD
 set rail_worst -1
 foreach net_name {VDD VSS} {
   dict for {copy figures} [dict get $summary $net_name copy] {
@@ -236,9 +236,12 @@ set top_top [tcl::mathfunc::max {*}[lmap item $top_items { lindex $item 4 }]]
 draw_map $dir/map_top_$rail.png "$rail drop at the top, partitions at their connection points" $die_width $die_height 1.0 \
   $top_items $top_top
 
-set sum_top [expr {$limit_pct * $supply_v / 100}]
-draw_map $dir/map_sum_$rail.png "$rail drop, partition and top added, against the [format %.1f $limit_pct]% limit" \
-  $die_width $die_height 1.0 [lmap item [dict get $summary $rail sum] { lassign $item x y drop ; list $x $y $x $y $drop }] $sum_top
+# The sum map runs to the limit, or further when the worst drop is over it.
+set limit_v [expr {$limit_pct * $supply_v / 100}]
+set sum_items [lmap item [dict get $summary $rail sum] { lassign $item x y drop ; list $x $y $x $y $drop }]
+set sum_top [expr {max($limit_v, [tcl::mathfunc::max {*}[lmap item $sum_items { lindex $item 4 }]])}]
+draw_map $dir/map_sum_$rail.png [format "%s drop, partition and top added (limit %.2f mV)" $rail [expr {$limit_v * 1e3}]] \
+  $die_width $die_height 1.0 $sum_items $sum_top
 say "ir_sum: maps of $rail in $dir (map_partition_$rail.png, map_top_$rail.png, map_sum_$rail.png)"
 
 say [format "ir_sum: worst %.2f%% against %.1f%%" $worst_pct $limit_pct]
