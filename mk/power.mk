@@ -29,24 +29,35 @@ POWER_SCOPES := --scope top=xpmc_top_tb.dut \
 POWER_INSTANCES := u_subcarrier0 u_subcarrier1 u_subcarrier2 u_subcarrier3 \
   u_subcarrier4 u_subcarrier5 u_subcarrier6 u_subcarrier7
 
-.PHONY: idle-power power-inputs
+.PHONY: idle-power power-force
 
-power-inputs:
+# Every call checks the inputs. The stamps change only when the inputs named
+# in them change, so results from other data are never reused.
+POWER_SIM_STAMP   := $(POWER_BUILD)/inputs_sim.txt
+POWER_LEVEL_STAMP := $(POWER_BUILD)/inputs_power.txt
+
+$(POWER_SIM_STAMP) $(POWER_LEVEL_STAMP) &: power-force
 	@missing=0; for file in $(POWER_PART_ODB) $(POWER_TOP_ODB) $(POWER_PART_LIB) $(POWER_PART_NETLIST) \
 	    $(POWER_TOP_NETLIST) $(POWER_PART_SPEF) $(POWER_TOP_SPEF) tests/cases/idle/length.hex \
-	    tests/cases/workload/length.hex tests/cases/workload/probes.hex; do \
+	    tests/cases/workload/length.hex; do \
 	  if [ ! -s $$file ]; then echo "IDLE_POWER FAIL: missing input $$file"; missing=1; fi; \
 	done; exit $$missing
+	@mkdir -p $(POWER_BUILD)
+	@echo "$(POWER_PART_ODB) $(POWER_PART_NETLIST) $(POWER_TOP_ODB) $(POWER_TOP_NETLIST)" \
+	  "$(POWER_IDLE_FROM) $(POWER_WORKLOAD_FROM) $(POWER_WORKLOAD_CYCLES)" > $(POWER_SIM_STAMP).new
+	@echo "$(POWER_PART_SPEF) $(POWER_TOP_SPEF) $(POWER_PART_LIB)" > $(POWER_LEVEL_STAMP).new
+	@for stamp in $(POWER_SIM_STAMP) $(POWER_LEVEL_STAMP); do \
+	  cmp -s $$stamp.new $$stamp && rm $$stamp.new || mv $$stamp.new $$stamp; done
 
 # Netlists for simulation, the flow's own or written from the database
-$(POWER_BUILD)/netlist/partition.v: $(POWER_PART_ODB) $(POWER_PART_NETLIST) | power-inputs
+$(POWER_BUILD)/netlist/partition.v: $(POWER_SIM_STAMP) $(POWER_PART_ODB) $(POWER_PART_NETLIST)
 	mkdir -p $(@D)
 	if [ -n "$(POWER_PART_NETLIST)" ]; then cp $(POWER_PART_NETLIST) $@; else \
 	  echo 'read_db $(POWER_PART_ODB); write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $@' > $(@D)/partition.tcl; \
 	  openroad -no_init -no_splash -exit -threads 1 $(@D)/partition.tcl > $(@D)/partition.log 2>&1; fi
 	test -s $@
 
-$(POWER_BUILD)/netlist/top.v: $(POWER_TOP_ODB) $(POWER_TOP_NETLIST) | power-inputs
+$(POWER_BUILD)/netlist/top.v: $(POWER_SIM_STAMP) $(POWER_TOP_ODB) $(POWER_TOP_NETLIST)
 	mkdir -p $(@D)
 	if [ -n "$(POWER_TOP_NETLIST)" ]; then cp $(POWER_TOP_NETLIST) $@; else \
 	  echo 'read_db $(POWER_TOP_ODB); write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $@' > $(@D)/top.tcl; \
@@ -67,7 +78,7 @@ $(POWER_BUILD)/sim/bench.vvp: $(POWER_NETLISTS) tb/xpmc_top_tb.sv scripts/power_
 
 # The idle run goes to its end and must pass. The workload stops after its
 # window, and nothing may differ from the model up to there.
-$(POWER_BUILD)/idle/activity.vcd: $(POWER_BUILD)/sim/bench.vvp tests/cases/idle/stim.hex
+$(POWER_BUILD)/idle/activity.vcd: $(POWER_BUILD)/sim/bench.vvp $(POWER_SIM_STAMP) tests/cases/idle/stim.hex
 	mkdir -p $(@D)
 	length=$$(printf "%d" 0x$$(grep -v "^//" tests/cases/idle/length.hex)); \
 	echo "$(POWER_IDLE_FROM).5 $$((length - 5)).5" > $(@D)/window_ns; \
@@ -77,7 +88,7 @@ $(POWER_BUILD)/idle/activity.vcd: $(POWER_BUILD)/sim/bench.vvp tests/cases/idle/
 	    || ! grep -q "^POWER DUMP to" $(@D)/sim.log; then \
 	  echo "IDLE_POWER FAIL: idle run on the gate netlists, see $(@D)/sim.log"; rm -f $@; exit 1; fi
 
-$(POWER_BUILD)/workload/activity.vcd: $(POWER_BUILD)/sim/bench.vvp tests/cases/workload/stim.hex
+$(POWER_BUILD)/workload/activity.vcd: $(POWER_BUILD)/sim/bench.vvp $(POWER_SIM_STAMP) tests/cases/workload/stim.hex
 	mkdir -p $(@D)
 	to=$$(($(POWER_WORKLOAD_FROM) + $(POWER_WORKLOAD_CYCLES))); \
 	echo "$(POWER_WORKLOAD_FROM).5 $$to.5" > $(@D)/window_ns; \
@@ -97,14 +108,14 @@ POWER_TABLES := $(POWER_BUILD)/idle/tables/top.tsv $(POWER_BUILD)/workload/table
 
 POWER_LEVEL = PLATFORM_DIR=$(POWER_PLATFORM) openroad -no_init -no_splash -exit -threads 1 scripts/power_level.tcl
 
-$(POWER_BUILD)/partition.tsv: $(POWER_TABLES) scripts/power_level.tcl $(POWER_PART_ODB) $(POWER_PART_SPEF)
+$(POWER_BUILD)/partition.tsv: $(POWER_TABLES) $(POWER_LEVEL_STAMP) scripts/power_level.tcl $(POWER_PART_ODB) $(POWER_PART_SPEF)
 	POWER_ODB=$(POWER_PART_ODB) POWER_SPEF=$(POWER_PART_SPEF) POWER_SDC=constraints/xpmc_subcarrier.func.sdc \
 	POWER_TABLES="$(foreach run,idle workload,$(foreach i,$(POWER_INSTANCES),$(run)/$(i)=$(POWER_BUILD)/$(run)/tables/$(i).tsv))" \
 	POWER_OUT=$@.part $(POWER_LEVEL) > $(POWER_BUILD)/partition.log 2>&1 \
 	  || { grep "POWER" $(POWER_BUILD)/partition.log; rm -f $@.part; exit 1; }
 	mv $@.part $@
 
-$(POWER_BUILD)/top.tsv: $(POWER_TABLES) scripts/power_level.tcl $(POWER_TOP_ODB) $(POWER_TOP_SPEF) $(POWER_PART_LIB)
+$(POWER_BUILD)/top.tsv: $(POWER_TABLES) $(POWER_LEVEL_STAMP) scripts/power_level.tcl $(POWER_TOP_ODB) $(POWER_TOP_SPEF) $(POWER_PART_LIB)
 	POWER_ODB=$(POWER_TOP_ODB) POWER_SPEF=$(POWER_TOP_SPEF) POWER_SDC=constraints/xpmc_top.func.sdc \
 	POWER_MACRO_LIBS=$(POWER_PART_LIB) \
 	POWER_TABLES="$(foreach run,idle workload,$(run)/top=$(POWER_BUILD)/$(run)/tables/top.tsv)" \
@@ -112,8 +123,7 @@ $(POWER_BUILD)/top.tsv: $(POWER_TABLES) scripts/power_level.tcl $(POWER_TOP_ODB)
 	  || { grep "POWER" $(POWER_BUILD)/top.log; rm -f $@.part; exit 1; }
 	mv $@.part $@
 
-# Inputs are checked first on every call, so a missing one never passes on old results
-idle-power: power-inputs
+idle-power:
 	$(MAKE) --no-print-directory -j3 $(POWER_BUILD)/partition.tsv $(POWER_BUILD)/top.tsv
 	tclsh scripts/idle_power.tcl --limit $(POWER_LIMIT_PCT) --partition $(POWER_BUILD)/partition.tsv \
 	  --top $(POWER_BUILD)/top.tsv --report $(POWER_BUILD)/idle_power.rpt \

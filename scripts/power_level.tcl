@@ -37,19 +37,21 @@ if { ![file readable $::env(POWER_ODB)] } {
 }
 read_db $::env(POWER_ODB)
 read_sdc $::env(POWER_SDC)
-set_propagated_clock [all_clocks]
 
-# Routed data brings its SPEF. A placed database is estimated from its placement.
+# Routed data brings its SPEF and clock tree. A placed database is estimated
+# from its placement, and its clocks stay ideal, because without a tree one
+# net drives every clock pin and its slew would inflate the flops' power.
 if { [info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) != "" } {
   if { ![file readable $::env(POWER_SPEF)] } {
     fail "missing SPEF $::env(POWER_SPEF)"
   }
   read_spef $::env(POWER_SPEF)
-  set parasitics "SPEF [file tail $::env(POWER_SPEF)]"
+  set_propagated_clock [all_clocks]
+  set parasitics "SPEF [file tail $::env(POWER_SPEF)], propagated clocks"
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
-  set parasitics "estimated from placement"
+  set parasitics "estimated from placement, ideal clocks"
 }
 puts "POWER parasitics $parasitics"
 
