@@ -11,3 +11,8 @@ source $::env(XPMC_FUNC_SDC)
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$core -max 350 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
+# scan_en is a constant in both sign-off modes (0 in func, 1 in shift), so
+# its own setup at the core clock is never checked there. Through the
+# partitions' scan enable trees it would take about 370 ps more than the
+# cycle leaves, and repair would chase it. Its hold checks stay.
+set_false_path -setup -from [get_ports scan_en]
