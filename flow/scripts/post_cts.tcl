@@ -73,6 +73,11 @@ set ::clock_tree_built 1
 read_sdc $::env(XPMC_FLOW_SDC)
 estimate_parasitics -placement
 
+# Level-specific tree adjustment
+if { [info exists ::env(XPMC_TREE_BALANCE_TCL)] && $::env(XPMC_TREE_BALANCE_TCL) ne "" } {
+  source $::env(XPMC_TREE_BALANCE_TCL)
+}
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -80,6 +80,7 @@ export PRE_CTS_TCL            = $(XPMC_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL           = $(XPMC_SCRIPTS)/post_cts.tcl
 export XPMC_CTS_DETACH_MASTERS =
 export XPMC_CTS_DETACH_PINS    =
+export XPMC_TREE_BALANCE_TCL   = $(XPMC_HOOKS)/balance_tree.tcl
 
 # Repair
 export HOLD_SLACK_MARGIN = 10
