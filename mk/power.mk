@@ -129,5 +129,5 @@ idle-power:
 	  --top $(POWER_BUILD)/top.tsv --report $(POWER_BUILD)/idle_power.rpt \
 	  --data "partition $(POWER_PART_ODB) $(if $(POWER_PART_SPEF),$(POWER_PART_SPEF),(no SPEF))" \
 	  --data "top $(POWER_TOP_ODB) $(if $(POWER_TOP_SPEF),$(POWER_TOP_SPEF),(no SPEF))" \
-	  --data "idle cycles $$(cat $(POWER_BUILD)/idle/window_ns)" \
-	  --data "workload cycles $$(cat $(POWER_BUILD)/workload/window_ns)"
+	  --data "idle window $$(cat $(POWER_BUILD)/idle/window_ns) ns" \
+	  --data "workload window $$(cat $(POWER_BUILD)/workload/window_ns) ns"
