@@ -121,7 +121,7 @@ def main():
             bits = bits.rjust(width, pad).lower()
         elif head in "01xXzZ":
             bits, code = head.lower(), line[1:].strip()
-        elif line.strip() == "" or head == "r":
+        elif line.strip() == "":
             continue
         else:
             fail(f"unparsed value line {line.strip()!r}")
@@ -135,6 +135,7 @@ def main():
             high[code] = [0] * len(bits)
             since[code] = at
             continue
+        # Before the window only the value is kept
         if time >= start:
             counts = toggles[code]
             ones = high[code]
@@ -144,9 +145,6 @@ def main():
                     ones[index] += elapsed
                 if was != now:
                     counts[index] += 1.0 if was in "01" and now in "01" else 0.5
-        else:
-            # Before the window only the value is kept
-            pass
         value[code] = bits
         since[code] = at
     stream.close()
