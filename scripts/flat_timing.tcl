@@ -74,6 +74,9 @@ figure cells $leaf_cells
 step "netlists"
 
 # Parasitics
+# The top's SPEF goes first. It makes the network of every net that crosses a
+# partition edge, and each partition copy adds its own part to that network.
+# Read the other way round, the top's nets would replace the partitions' part.
 read_spef $::env(FLAT_TOP_SPEF)
 foreach name $partitions { read_spef -path $name $::env(FLAT_PARTITION_SPEF) }
 step "parasitics"
@@ -149,25 +152,81 @@ foreach {check side} {setup max hold min} {
 }
 step "slack"
 
-# Paths across the partition edges
-# Clock pins carry no data paths, so they can stay in the through lists.
-set edge_pins [lmap name $partitions { string cat $name /* }]
-set boundary(in) [get_pins -quiet $edge_pins -filter "direction==input"]
-set boundary(out) [get_pins -quiet $edge_pins -filter "direction==output"]
-if {![llength $boundary(in)] || ![llength $boundary(out)]} { error "no pins found on the partition edges" }
+# Slack by level
+# Register data pins and SRAM inputs are the endpoints inside the levels.
+proc level_of {name} {
+  if {[regexp {^(u_subcarrier\d+)/} $name -> level]} { return $level }
+  return top
+}
+
+proc slack_of {pin side} {
+  set slack [get_property $pin slack_$side]
+  if {$slack eq "" || abs($slack) > 1e9} { return "" }
+  return $slack
+}
+
+set srams [get_cells -quiet -hierarchical * -filter "ref_name=~fakeregfile_*"]
+if {[llength $srams] != 3 * $partition_count} { error "[llength $srams] SRAMs found, not 3 in each partition" }
+set endpoints [concat [all_registers -data_pins] [get_pins -of_objects $srams -filter "direction==input"] [all_outputs]]
 foreach {check side} {setup max hold min} {
-  foreach direction {in out} {
-    set ends [find_timing_paths -path_delay $side -through $boundary($direction) \
-      -group_path_count $path_count -sort_by_slack]
-    if {![llength $ends]} { error "no $check path through the partition ${direction}puts" }
-    set worst [lindex $ends 0]
-    figure boundary_${direction}_$check wns_ps [ps [sta::time_sta_ui [$worst slack]]] \
-      clock_skew_ps [ps [sta::time_sta_ui [$worst clk_skew]]] \
-      from [get_full_name [get_property $worst startpoint]] to [get_full_name [get_property $worst endpoint]]
-    report_ends $ends $out/boundary_${direction}_$check.rpt
-    step "boundary $direction $check"
+  array unset level_worst
+  foreach pin $endpoints {
+    set slack [slack_of $pin $side]
+    if {$slack eq ""} continue
+    set level [level_of [get_full_name $pin]]
+    if {![info exists level_worst($level)] || $slack < $level_worst($level)} { set level_worst($level) $slack }
+  }
+  foreach level [concat top $partitions] {
+    if {![info exists level_worst($level)]} { error "no timed $check endpoint in $level" }
+    figure level $level $check wns_ps [ps $level_worst($level)]
   }
 }
+step "levels"
+
+# Paths across the partition edges
+# The leaf loads of a partition port, inside for an input and outside for an
+# output, are reached only across the edge, so their slack is that of the
+# edge. Clock pins are left out, and constant pins have no slack.
+proc edge_loads {edge inside} {
+  set prefix "[get_full_name [$edge instance]]/"
+  set loads {}
+  set pins [$edge connected_pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {![$pin is_leaf] || ![$pin is_load] || [sta::is_clock $pin]} continue
+    set within [expr {[string first $prefix [get_full_name $pin]] == 0}]
+    if {$within == $inside} { lappend loads $pin }
+  }
+  $pins finish
+  return $loads
+}
+
+set edge_pins [get_pins [lmap name $partitions { string cat $name /* }]]
+foreach direction {in out} { set loads($direction) {} }
+foreach edge $edge_pins {
+  set direction [expr {[get_property $edge direction] eq "input" ? "in" : "out"}]
+  lappend loads($direction) {*}[edge_loads $edge [expr {$direction eq "in"}]]
+}
+foreach {check side} {setup max hold min} {
+  foreach direction {in out} {
+    set ranked {}
+    foreach pin $loads($direction) {
+      set slack [slack_of $pin $side]
+      if {$slack ne ""} { lappend ranked [list $slack $pin] }
+    }
+    if {![llength $ranked]} { error "no timed $check path through the partition ${direction}puts" }
+    set ranked [lsort -real -index 0 $ranked]
+    set worst_pins [lmap entry [lrange $ranked 0 [expr {$path_count - 1}]] { lindex $entry 1 }]
+    set ends [find_timing_paths -path_delay $side -through $worst_pins -group_path_count $path_count -sort_by_slack]
+    if {![llength $ends]} { error "no $check path through [get_full_name [lindex $worst_pins 0]]" }
+    set end [lindex $ends 0]
+    figure boundary_${direction}_$check wns_ps [ps [lindex $ranked 0 0]] \
+      clock_skew_ps [ps [sta::time_sta_ui [$end clk_skew]]] \
+      from [get_full_name [get_property $end startpoint]] to [get_full_name [get_property $end endpoint]]
+    report_ends $ends $out/boundary_${direction}_$check.rpt
+  }
+}
+step "boundary"
 
 # Clock latency at the registers of each level
 proc latency {pin side} {
@@ -180,15 +239,12 @@ proc latency {pin side} {
 set groups {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set name [get_full_name $pin]
-  set group top
-  regexp {^(u_subcarrier\d+)/} $name -> group
+  set group [level_of $name]
   set early [latency $pin min]
   set late [latency $pin max]
   if {$early eq "" || $late eq ""} continue
   dict lappend groups $group [list $early $late]
 }
-set srams [get_cells -quiet -hierarchical * -filter "ref_name=~fakeregfile_*"]
-if {[llength $srams] != 3 * $partition_count} { error "[llength $srams] SRAMs found, not 3 in each partition" }
 foreach pin [get_pins -of_objects $srams -filter "name=~*clk"] {
   set early [latency $pin min]
   set late [latency $pin max]
@@ -203,7 +259,7 @@ foreach group [concat top $partitions sram] {
   set late [lmap pair $pairs { lindex $pair 1 }]
   set middle [lmap pair $pairs { expr {([lindex $pair 0] + [lindex $pair 1]) / 2.0} }]
   set mean($group) [expr {[tcl::mathop::+ {*}$middle] / [llength $middle]}]
-  figure latency $group registers [llength $pairs] min_ps [ps [tcl::mathfunc::min {*}$early]] \
+  figure latency $group sinks [llength $pairs] min_ps [ps [tcl::mathfunc::min {*}$early]] \
     mean_ps [ps $mean($group)] max_ps [ps [tcl::mathfunc::max {*}$late]]
 }
 set offsets [lmap name $partitions { expr {$mean($name) - $mean(top)} }]
