@@ -21,7 +21,7 @@ POWER_PART_LIB     ?= build/xpmc_subcarrier/views/xpmc_subcarrier_typical.lib
 # starts with the bench's throughput window, once all eight carry traffic.
 POWER_IDLE_FROM     ?= 100
 POWER_WORKLOAD_FROM ?= 600
-POWER_WORKLOAD_CYCLES ?= 400
+POWER_WORKLOAD_CYCLES ?= 500
 POWER_LIMIT_PCT ?= 14
 
 POWER_SCOPES := --scope top=xpmc_top_tb.dut \
