@@ -4,6 +4,16 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Register arrays
+# The frontend reads register arrays as memories, and synth's memory passes
+# would widen them (16 words of 15 bits into 4 of 60), which renames their
+# flops away from the RTL's names. Mapping them word by word first keeps the
+# names that sign-off matches against the RTL.
+yosys proc
+memory -nomap -nowiden
+memory_map
+opt_clean
+
 # Coarse pass and kept hierarchy
 set operator_args [list -booth -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 synth -run :fine
