@@ -101,9 +101,13 @@ export XPMC_CTS_DETACH_MASTERS = fakeregfile_64x64 fakeregfile_128x64
 export XPMC_CTS_DETACH_PINS    = rclk wclk
 
 # Repair
-# Hold inside a partition reads a few ps worse in flat timing than alone, so
-# the flow repairs hold to 10 ps.
-export HOLD_SLACK_MARGIN = 10
+# Hold inside a partition reads a few ps worse in flat timing than alone, and
+# the first routed pass missed sign-off hold at an SRAM data pin by 1 ps at
+# the fast corner with 10 ps here, so the flow repairs hold to 15 ps.
+export HOLD_SLACK_MARGIN = 15
+# The scan enable nets span the partition, and after routing their slew at
+# the SE pins was up to 430 ps against 320. Repair keeps 30% in hand.
+export SLEW_MARGIN = 30
 
 # Own reports and checks
 export XPMC_REPORT_DIR = $(WORK_HOME)/reports/placed
