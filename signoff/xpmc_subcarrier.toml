@@ -110,3 +110,13 @@ reason = "the flow swaps every flop for a scan flop at the floorplan and stitche
 what = "unread_input"
 names = ["scan_mode"]
 reason = "the partition has no test-mode logic; scan_mode selects the shift clock in the top's clock mux and stands here so every partition has the top's test ports"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_rsp_rdata[17]", "cfg_rsp_rdata[18]", "cfg_rsp_rdata[19]", "cfg_rsp_rdata[20]", "cfg_rsp_rdata[21]", "cfg_rsp_rdata[22]", "cfg_rsp_rdata[23]", "cfg_rsp_rdata[24]", "cfg_rsp_rdata[25]", "cfg_rsp_rdata[26]", "cfg_rsp_rdata[27]", "cfg_rsp_rdata[28]", "cfg_rsp_rdata[29]", "cfg_rsp_rdata[30]", "cfg_rsp_rdata[31]"]
+reason = "no partition register has a field above bit 16, and unused bits read 0"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_req_wdata[17]", "cfg_req_wdata[18]", "cfg_req_wdata[19]", "cfg_req_wdata[20]", "cfg_req_wdata[21]", "cfg_req_wdata[22]", "cfg_req_wdata[23]", "cfg_req_wdata[24]", "cfg_req_wdata[25]", "cfg_req_wdata[26]", "cfg_req_wdata[27]", "cfg_req_wdata[28]", "cfg_req_wdata[29]", "cfg_req_wdata[30]", "cfg_req_wdata[31]"]
+reason = "no partition register has a field above bit 16, and writes to unused bits are ignored"
