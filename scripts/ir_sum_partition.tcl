@@ -103,7 +103,7 @@ dict for {key index} $sets {
     analyze_power_grid -net $net_name -vsrc $stem.vsrc -voltage_file $stem.voltage.csv \
       -enable_em -em_outfile $stem.current.csv
 
-    set currents [source_currents $stem.current.csv M6 $net_points $half_x $half_y]
+    set currents [source_currents $stem.current.csv M6 $net_points $half_x $half_y 0]
     set sum 0.0
     foreach point $net_points current $currents {
       puts $table [format "%d,%s,%.3f,%.3f,%.6e" $index $net_name {*}$point $current]
@@ -111,8 +111,8 @@ dict for {key index} $sets {
     }
     set worst 0.0
     foreach row [read_voltages $stem.voltage.csv $volts] { set worst [expr {max($worst, [lindex $row 3])}] }
-    puts [format "ir_sum_partition: set %d (%s) %s %d points, %.3f mA drawn, worst %.3f mV" \
-      $index [join $copies " "] $net_name [llength $net_points] [expr {$sum * 1e3}] [expr {$worst * 1e3}]]
+    puts [format "ir_sum_partition: set %d (%s) %s %d points (%d on the nearest node), %.3f mA drawn, worst %.3f mV" \
+      $index [join $copies " "] $net_name [llength $net_points] $::sources_off_node [expr {$sum * 1e3}] [expr {$worst * 1e3}]]
     if {abs($sum - $total_a) > 0.001 * $total_a} {
       error "ir_sum_partition: the points of set $index draw [format %.4f [expr {$sum * 1e3}]] mA on $net_name,\
         not the loads' [format %.4f [expr {$total_a * 1e3}]] mA"

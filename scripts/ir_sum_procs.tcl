@@ -90,8 +90,9 @@ proc add_to {name key value} {
 # node of a rail sits between the sources' voltage and the loads', so all current at a source
 # node flows one way, and the sum of the magnitudes over its branches is the source current.
 # A source is the nodes of the layer inside its box (half_x, half_y around the point), or the
-# nearest node if none is inside, as the solver maps them.
-proc source_currents {em_file layer points half_x half_y} {
+# nearest node if none is inside, as the solver maps them. The solver merges sources that map
+# to one node, so a node claimed twice fails, and with strict set so does a box with no node.
+proc source_currents {em_file layer points half_x half_y strict} {
   set file [open $em_file]
   set header [gets $file]
   if {![string match "Node0 Layer,*,Current" $header]} { error "ir_sum: $em_file is not an EM file" }
@@ -116,6 +117,8 @@ proc source_currents {em_file layer points half_x half_y} {
   }
 
   set currents {}
+  set claimed [dict create]
+  set ::sources_off_node 0
   foreach point $points {
     lassign $point px py
     set column [expr {int(floor($px / 10.0))}]
@@ -142,9 +145,17 @@ proc source_currents {em_file layer points half_x half_y} {
       }
     }
     if {$nearest eq ""} { error "ir_sum: no $layer node near the source at ($px, $py) in $em_file" }
+    if {![llength $inside]} { incr ::sources_off_node }
+    if {$strict && ![llength $inside]} { error "ir_sum: the source at ($px, $py) has no $layer node under it in $em_file" }
     set nodes [lsort -unique [expr {[llength $inside] ? $inside : [list $nearest]}]]
     set sum 0.0
-    foreach node $nodes { set sum [expr {$sum + [dict get $branch $node]}] }
+    foreach node $nodes {
+      if {[dict exists $claimed $node]} {
+        error "ir_sum: the sources at ($px, $py) and ([dict get $claimed $node]) share the $layer node ($node) in $em_file"
+      }
+      dict set claimed $node "$px, $py"
+      set sum [expr {$sum + [dict get $branch $node]}]
+    }
     lappend currents $sum
   }
   return $currents

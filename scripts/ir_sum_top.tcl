@@ -125,7 +125,7 @@ foreach net_name {VDD VSS} {
 
   # current returned through the bumps, against what was applied
   set sum 0.0
-  foreach current [source_currents $stem.current.csv M9 [dict get $bumps $net_name] 0.5 0.5] { set sum [expr {$sum + $current}] }
+  foreach current [source_currents $stem.current.csv M9 [dict get $bumps $net_name] 0.5 0.5 1] { set sum [expr {$sum + $current}] }
   puts [format "ir_sum_top: %s applied %.3f mA, through %d bump points %.3f mA" $net_name \
     [expr {([dict get $tap_a $net_name] + $top_a) * 1e3}] [llength [dict get $bumps $net_name]] [expr {$sum * 1e3}]]
   puts $summary [format "%s,%.6e,%.6e" $net_name [expr {[dict get $tap_a $net_name] + $top_a}] $sum]
