@@ -54,6 +54,26 @@ need "$FLAT_TOP_NETLIST" "$FLAT_TOP_SPEF" "$FLAT_PARTITION_NETLIST" "$FLAT_PARTI
   [ "$FLAT_PARASITICS" = estimated ] && echo "input $FLAT_TOP_ODB $FLAT_PARTITION_ODB"
 } > "$report"
 
+# Shift-mode libraries
+# With scan_en held at 1, OpenSTA passes no rising clock edge through the kit's
+# clock gates (see scripts/flat_icg_liberty.awk), so shift mode reads run-time
+# copies of the sequential libraries without that arc condition.
+shift_liberty() {
+  local corner=$1 lib copy
+  mkdir -p "$out/liberty/$corner"
+  for lib in $2; do
+    case $(basename "$lib") in
+      *_SEQ_*)
+        copy=$out/liberty/$corner/$(basename "$lib" .gz)
+        zcat -f "$lib" > "$copy.kit" && awk -f scripts/flat_icg_liberty.awk "$copy.kit" > "$copy" \
+          || die "no clock gate condition removed from $lib"
+        rm -f "$copy.kit"
+        echo "$copy" ;;
+      *) echo "$lib" ;;
+    esac
+  done
+}
+
 # One session for each mode and corner
 # With several corners in one session, clock latencies mix the corners.
 status=0
@@ -69,6 +89,9 @@ for mode in $FLAT_MODES; do
       fast) liberty=$FLAT_LIBERTY_FAST ;;
       *) die "unknown corner $corner" ;;
     esac
+    if [ $mode = shift ]; then
+      liberty=$(shift_liberty $corner "$liberty") || exit 1
+    fi
     session=$out/${mode}_$corner
     rm -rf "$session"
     mkdir -p "$session"

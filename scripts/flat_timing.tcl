@@ -236,15 +236,22 @@ proc latency {pin side} {
   return [sta::time_sta_ui [$path arrival]]
 }
 
+# A register that no clock reaches is never timed, so it fails the mode.
 set groups {}
+set unclocked {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set name [get_full_name $pin]
   set group [level_of $name]
   set early [latency $pin min]
   set late [latency $pin max]
-  if {$early eq "" || $late eq ""} continue
+  if {$early eq "" || $late eq ""} {
+    lappend unclocked $name
+    continue
+  }
   dict lappend groups $group [list $early $late]
 }
+figure unclocked_registers [llength $unclocked]
+if {[llength $unclocked]} { fail "[llength $unclocked] registers get no clock, first [lindex $unclocked 0]" }
 foreach pin [get_pins -of_objects $srams -filter "name=~*clk"] {
   set early [latency $pin min]
   set late [latency $pin max]
