@@ -49,19 +49,22 @@ $(POWER_SIM_STAMP) $(POWER_LEVEL_STAMP) &: power-force
 	@for stamp in $(POWER_SIM_STAMP) $(POWER_LEVEL_STAMP); do \
 	  cmp -s $$stamp.new $$stamp && rm $$stamp.new || mv $$stamp.new $$stamp; done
 
-# Netlists for simulation, the flow's own or written from the database
-$(POWER_BUILD)/netlist/partition.v: $(POWER_SIM_STAMP) $(POWER_PART_ODB) $(POWER_PART_NETLIST)
+# The databases are copied first, because a flow run beside this one may
+# rewrite them. Simulation and power then see the same netlist.
+$(POWER_BUILD)/netlist/partition.odb: $(POWER_SIM_STAMP) $(POWER_PART_ODB)
 	mkdir -p $(@D)
-	if [ -n "$(POWER_PART_NETLIST)" ]; then cp $(POWER_PART_NETLIST) $@; else \
-	  echo 'read_db $(POWER_PART_ODB); write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $@' > $(@D)/partition.tcl; \
-	  openroad -no_init -no_splash -exit -threads 1 $(@D)/partition.tcl > $(@D)/partition.log 2>&1; fi
-	test -s $@
+	cp $(POWER_PART_ODB) $@
 
-$(POWER_BUILD)/netlist/top.v: $(POWER_SIM_STAMP) $(POWER_TOP_ODB) $(POWER_TOP_NETLIST)
+$(POWER_BUILD)/netlist/top.odb: $(POWER_SIM_STAMP) $(POWER_TOP_ODB)
 	mkdir -p $(@D)
-	if [ -n "$(POWER_TOP_NETLIST)" ]; then cp $(POWER_TOP_NETLIST) $@; else \
-	  echo 'read_db $(POWER_TOP_ODB); write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $@' > $(@D)/top.tcl; \
-	  openroad -no_init -no_splash -exit -threads 1 $(@D)/top.tcl > $(@D)/top.log 2>&1; fi
+	cp $(POWER_TOP_ODB) $@
+
+# Netlists for simulation, the flow's own or written from the database
+$(POWER_BUILD)/netlist/%.v: $(POWER_BUILD)/netlist/%.odb
+	if [ -n "$(POWER_$(if $(filter top,$*),TOP,PART)_NETLIST)" ]; then \
+	  cp $(POWER_$(if $(filter top,$*),TOP,PART)_NETLIST) $@; else \
+	  echo 'read_db $<; write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $@' > $(@D)/$*.tcl; \
+	  openroad -no_init -no_splash -exit -threads 1 $(@D)/$*.tcl > $(@D)/$*.log 2>&1; fi
 	test -s $@
 
 # Bench on the two gate netlists, with the kit's cell models
@@ -108,15 +111,15 @@ POWER_TABLES := $(POWER_BUILD)/idle/tables/top.tsv $(POWER_BUILD)/workload/table
 
 POWER_LEVEL = PLATFORM_DIR=$(POWER_PLATFORM) openroad -no_init -no_splash -exit -threads 1 scripts/power_level.tcl
 
-$(POWER_BUILD)/partition.tsv: $(POWER_TABLES) $(POWER_LEVEL_STAMP) scripts/power_level.tcl $(POWER_PART_ODB) $(POWER_PART_SPEF)
-	POWER_ODB=$(POWER_PART_ODB) POWER_SPEF=$(POWER_PART_SPEF) POWER_SDC=constraints/xpmc_subcarrier.func.sdc \
+$(POWER_BUILD)/partition.tsv: $(POWER_TABLES) $(POWER_LEVEL_STAMP) scripts/power_level.tcl $(POWER_PART_SPEF)
+	POWER_ODB=$(POWER_BUILD)/netlist/partition.odb POWER_SPEF=$(POWER_PART_SPEF) POWER_SDC=constraints/xpmc_subcarrier.func.sdc \
 	POWER_TABLES="$(foreach run,idle workload,$(foreach i,$(POWER_INSTANCES),$(run)/$(i)=$(POWER_BUILD)/$(run)/tables/$(i).tsv))" \
 	POWER_OUT=$@.part $(POWER_LEVEL) > $(POWER_BUILD)/partition.log 2>&1 \
 	  || { grep "POWER" $(POWER_BUILD)/partition.log; rm -f $@.part; exit 1; }
 	mv $@.part $@
 
-$(POWER_BUILD)/top.tsv: $(POWER_TABLES) $(POWER_LEVEL_STAMP) scripts/power_level.tcl $(POWER_TOP_ODB) $(POWER_TOP_SPEF) $(POWER_PART_LIB)
-	POWER_ODB=$(POWER_TOP_ODB) POWER_SPEF=$(POWER_TOP_SPEF) POWER_SDC=constraints/xpmc_top.func.sdc \
+$(POWER_BUILD)/top.tsv: $(POWER_TABLES) $(POWER_LEVEL_STAMP) scripts/power_level.tcl $(POWER_TOP_SPEF) $(POWER_PART_LIB)
+	POWER_ODB=$(POWER_BUILD)/netlist/top.odb POWER_SPEF=$(POWER_TOP_SPEF) POWER_SDC=constraints/xpmc_top.func.sdc \
 	POWER_MACRO_LIBS=$(POWER_PART_LIB) \
 	POWER_TABLES="$(foreach run,idle workload,$(run)/top=$(POWER_BUILD)/$(run)/tables/top.tsv)" \
 	POWER_OUT=$@.part $(POWER_LEVEL) > $(POWER_BUILD)/top.log 2>&1 \
