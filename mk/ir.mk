@@ -61,5 +61,6 @@ ir-sum:
 	  POINTS=$(IR_DIR)/points.csv MACRO_LIMITS=$(IR_MACRO_LIMITS) \
 	  PARTITION_POWER=$(IR_PARTITION_TSV) TOP_POWER=$(IR_TOP_TSV) \
 	  PARTITION_ODB=$(IR_PARTITION_ODB) TOP_ODB=$(IR_TOP_ODB) \
-	  POWER_KIND="$(if $(filter estimate,$(IR_PARTITION_POWER) $(IR_TOP_POWER)),estimate,workload)" \
+	  PARTITION_POWER_KIND=$(if $(filter estimate,$(IR_PARTITION_POWER)),estimate,workload) \
+	  TOP_POWER_KIND=$(if $(filter estimate,$(IR_TOP_POWER)),estimate,workload) \
 	  tclsh scripts/ir_sum.tcl

@@ -14,8 +14,10 @@ proc say {line} {
 }
 
 say "ir_sum: partition $::env(PARTITION_ODB), top $::env(TOP_ODB)"
-say "ir_sum: power $::env(PARTITION_POWER) and $::env(TOP_POWER), $::env(POWER_KIND)"
-if {$::env(POWER_KIND) eq "estimate"} { say "ir_sum: power at default activity, so every figure is an estimate" }
+say "ir_sum: partition power $::env(PARTITION_POWER) ($::env(PARTITION_POWER_KIND)), top power $::env(TOP_POWER) ($::env(TOP_POWER_KIND))"
+if {"estimate" in [list $::env(PARTITION_POWER_KIND) $::env(TOP_POWER_KIND)]} {
+  say "ir_sum: some power is at default activity, so every figure is an estimate"
+}
 puts $report "Each copy is fed at its own M6 to M7 crossings, and its instance drop gets the worst top"
 puts $report "drop of the crossings at the corners of the lattice cell around it. Figures are in % of"
 puts $report "[format %.2f $supply_v] V at $scale times the workload power."
