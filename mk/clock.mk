@@ -13,7 +13,8 @@ CLOCK_RUN = openroad -no_init -no_splash -exit -threads 2 scripts/clock_report.t
 clock-report: clock-report-slow clock-report-fast
 	grep -h "^CLOCK" $(CLOCK_OUT)/*.txt
 
-# The top's partition pins get the partition's own mean insertion delay of the same corner
+# The top's partition pins get the middle of the view's min and max clock tree
+# paths, the latency that the top's tree was balanced against
 clock-report-%:
 	mkdir -p $(CLOCK_OUT)
 	CLOCK_DB=$(SUBCARRIER_RESULTS)/6_final.odb CLOCK_SPEF=$(SUBCARRIER_RESULTS)/6_final.spef \
@@ -25,6 +26,8 @@ clock-report-%:
 	CLOCK_SDC=constraints/xpmc_top.func.sdc \
 	CLOCK_LIBS="$(CLOCK_LIBS_$*) $(SUBCARRIER_VIEWS)/xpmc_subcarrier_$*.lib" \
 	CLOCK_MACRO_PINS="u_subcarrier*/clk" CLOCK_REPORT=$(CLOCK_OUT)/top_$*.txt \
-	CLOCK_MACRO_INTERNAL=$$(awk '/^CLOCK insertion/ {print $$6}' $(CLOCK_OUT)/subcarrier_$*.txt) \
+	CLOCK_MACRO_INTERNAL=$$(awk '/_clock_tree_path;/ {take = 1} take && /values/ {gsub(/[^0-9.]/, ""); \
+	  sum += $$0; count++; take = 0} END {if (count == 2) print sum / 2}' \
+	  $(SUBCARRIER_VIEWS)/xpmc_subcarrier_$*.lib) \
 	  $(CLOCK_RUN) > $(CLOCK_OUT)/top_$*.log 2>&1
 	grep -q "^CLOCK done" $(CLOCK_OUT)/top_$*.log

@@ -71,5 +71,5 @@ foreach check {setup hold} {
 }
 with_output_to_variable text { report_clock_latency -include_internal_latency -digits 1 }
 puts $report $text
-close $report
 line "CLOCK done"
+close $report
