@@ -1,7 +1,7 @@
 Ironstone-XPMC integration notes
 ================================
 
-To the chip, Ironstone-XPMC is one hard macro of about 625 x 210 um that sits
+To the chip, Ironstone-XPMC is one hard macro of about 616 x 207 um that sits
 between the equalizer and carrier recovery of the eight subcarriers. It takes
 one vector of four symbols per subcarrier in every cycle of a 1.0 GHz clock,
 rotates it and passes it on, and takes back each subcarrier's phase error.

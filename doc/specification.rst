@@ -473,30 +473,24 @@ Width, 1.6 x height                                 120.9 um
 Outline                                             about 120 x 75 um
 ==================================================  ==============
 
-The outline was fixed on the row and site grid at the flow's first
-synthesis, from the measured cell area at ``TAPS`` = 4. That synthesis gave
-5,655 um2 of cells and 734 um2 of SRAM. Scan replacement adds 0.073 um2 to
-each of the 2,913 flops (``SDFHx1`` over ``DFFHQNx1``), 212 um2 in all, so the
-core holds 6,601 um2 and asks for 12,455 um2 at 53%.
+The outline was first fixed at ``TAPS`` = 4 and then derived again on the
+row and site grid from the flow's synthesis at ``TAPS`` = 3, the tap count
+that the design keeps. With its SRAMs, taps and scan flops that netlist
+holds 6,379 um2 at the floorplan, which asks for 12,035 um2 at 53%.
 
 ==================================================  ==============
 Item                                                Value
 ==================================================  ==============
-Core, 325 rows by 2,624 sites                       141.696 x 87.75 um
-Core area                                           12,434 um2
+Core, 320 rows by 2,580 sites                       139.32 x 86.4 um
+Core area                                           12,037 um2
 Core to die edge, every side                        1.08 um
-Outline                                             143.856 x 89.91 um, 1.6:1
-Starting utilization at ``TAPS`` = 4 (measured)     53.8%
-Starting utilization at ``TAPS`` = 3 (measured)     51.3%
+Outline                                             141.48 x 88.56 um, 1.6:1
+Starting utilization (measured)                     53.0%
 ==================================================  ==============
 
-This is a deviation from the plan. The outline is 44% larger in area than
-the planned 120 x 75 um, because the partition has far more cells than the
-28,000 planned (see `Sizes`_). It was kept when ``TAPS`` went to 3, so the
-partition now starts at 51.3% against the planned 53%. The floorplan check
-allows 3 points either side of 53%, which is about one filter tap (the step
-from ``TAPS`` = 4 to 3 moved it by 2.5 points). A larger drift calls for a new
-outline, and with it a new top die.
+The outline is 39% larger in area than the planned 120 x 75 um, because the
+partition has far more cells than the 28,000 planned (see `Sizes`_). The
+floorplan check allows 1 point either side of 53%.
 
 Partition placement
 ~~~~~~~~~~~~~~~~~~~
@@ -556,9 +550,9 @@ The die follows from the partition outline. The plan's 530 x 180 um assumed
 ==================================================  ==================
 Item                                                Value
 ==================================================  ==================
-Width, 4 x 143.856 + 5 channels x 9.95 um           625.174 um
-Height, 2 x 89.91 + 20 um spine + 2 x 5 um          209.82 um
-Die area                                            131,174 um2
+Width, 4 x 141.48 + 5 channels x 9.95 um            615.67 um
+Height, 2 x 88.56 + 20 um spine + 2 x 5 um          207.12 um
+Die area                                            127,518 um2
 Partitions' share of the die                        79%
 ==================================================  ==================
 
@@ -774,11 +768,11 @@ exists, and the source of each measurement.
      - placed partition
    * - Partition outline (um)
      - 120 x 75
-     - 143.856 x 89.91
+     - 141.48 x 88.56
      - `Partition outline`_
    * - Die (um)
      - 530 x 180
-     - 625.174 x 209.82
+     - 615.67 x 207.12
      - `Top and die`_
 
 The cell ceiling in the limits is 56,000 for a partition and 30,000 for the
@@ -915,20 +909,28 @@ shift and fixed latencies" shows.
      - in place, ``make check-scan``
    * - Flat timing
      - setup and hold of the flat design at the slow and fast corners, both
-       netlists and every partition's parasitics
-     - planned
+       netlists and every partition's parasitics by ``read_spef -path``,
+       both modes
+     - in place, ``make flat-timing``
    * - Floorplan
-     - partition starting utilization within 3 points of 53%, the SRAM halos
-       and pin-edge bands, pin sides, upright SRAMs, 8 chains and the layer
+     - partition starting utilization within 1 point of 53%, the SRAM halos
+       and pin-edge bands, SRAM pins on the M4 tracks, pin sides, upright
+       SRAMs, 8 chains and the layer
        limits. The top's channels of 10 um or less are checked as the
        partitions are placed
      - in place for the partition, in CI
    * - SLVT share
-     - 35% of cells or less, on each placed database
-     - in place for the partition, in CI
+     - 35% of cells or less, on each placed partition, and over every logic
+       cell of the routed design (the top and eight partition copies)
+     - in place for the placed partition, in CI, and ``make check-slvt``
+   * - Clock report
+     - insertion delay and skew at every register and SRAM clock pin of
+       each routed level, slow and fast, and the top's partition pins with
+       the view's own latency
+     - in place, ``make clock-report``
    * - Idle power
      - standard-cell power in the idle run at 14% of the workload's or less
-     - planned
+     - in place, ``make idle-power``
    * - Latencies
      - exchange at most 5 cycles beyond the fine delay, error to tap at most
        5 cycles, and the tap accumulate in one cycle
@@ -937,4 +939,16 @@ shift and fixed latencies" shows.
      - partition and top drops added location by location from the
        extracted currents, 2.4% or less at the workload (3% at 1.25 times),
        and a failure when the applied current misses the workload's total
-     - planned
+     - in place, ``make ir-sum``
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 4f3578b, the last change to ``rtl/`` and
+``sim/``. The first full pass to GDS found nothing that needs an RTL change.
+Its two netlist faults are in synthesis, not in the RTL. The power unit's
+register arrays were renamed by memory widening, and the top merges the
+eight ``partition_rst_n`` copies of ``xpmc_top_regs`` into fewer flops, so
+one register drives two partitions' resets and flat timing misses on that
+path. From here an RTL change needs a reason from a report, a review or a
+failing test, and is recorded with it.
