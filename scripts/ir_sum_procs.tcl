@@ -1,4 +1,4 @@
-# Shared procs of the IR sum (make ir-sum)
+# Procs that the sessions of the IR sum have in common (make ir-sum)
 
 # Instance power from a table with sign-off's columns (instance, cell, internal, switching,
 # leakage, total in W), times scale. Names lose their escapes, as in sign-off's table.
