@@ -948,7 +948,7 @@ The RTL is frozen at commit 4f3578b, the last change to ``rtl/`` and
 ``sim/``. The first full pass to GDS found nothing that needs an RTL change.
 Its two netlist faults are in synthesis, not in the RTL. The power unit's
 register arrays were renamed by memory widening, and the top merges the
-eight ``partition_rst_n`` copies of ``xpmc_top_regs`` into fewer flops, so
-one register drives two partitions' resets and flat timing misses on that
+eight ``partition_rst_n`` copies of ``xpmc_top_regs`` into one flop, so
+one register drives every partition's reset and flat timing misses on that
 path. From here an RTL change needs a reason from a report, a review or a
 failing test, and is recorded with it.
