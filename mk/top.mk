@@ -74,12 +74,12 @@ top-ir-early:
 	  -label "VDD drop on M7" ir_VDD.png -label "VSS drop on M7" ir_VSS.png \
 	  -tile 1x2 -geometry +0+4 -background white ir_map.png
 
-# Bump sources into the [power] table of signoff/xpmc_top.toml. The IR run's
-# database has the flow's grid, so it serves before the flow reaches the floorplan.
+# Bump sources into the [power] table of signoff/xpmc_top.toml, from the grid
+# of the top's floorplan, so they follow the die
 top-bumps:
 	BUMP_DIR=$(TOP_BUILD)/bumps BUMP_TOML=signoff/xpmc_top.toml SUPPLY_V=0.70 \
 	openroad -no_init -no_splash -exit -threads $(TOP_THREADS) \
-	  -db $(TOP_BUILD)/ir_early/bare_top.odb flow/scripts/top_bumps.tcl
+	  -db $(TOP_RESULTS)/2_floorplan.odb flow/scripts/top_bumps.tcl
 
 # Placed timing in the functional mode at the slow corner (ideal clocks)
 TOP_SLOW_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*) \
