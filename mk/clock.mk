@@ -11,11 +11,12 @@ CLOCK_RUN = openroad -no_init -no_splash -exit -threads 2 scripts/clock_report.t
 .PHONY: clock-report clock-report-slow clock-report-fast
 
 clock-report: clock-report-slow clock-report-fast
-	grep -h "^CLOCK" $(CLOCK_OUT)/*.txt
+	cat $(foreach corner,slow fast,$(CLOCK_OUT)/subcarrier_$(corner).txt $(CLOCK_OUT)/top_$(corner).txt) | grep "^CLOCK"
 
 # The top's partition pins get the middle of the view's min and max clock tree
 # paths, the latency that the top's tree was balanced against
-clock-report-%:
+clock-report-slow clock-report-fast: clock-report-%:
+	rm -f $(CLOCK_OUT)/subcarrier_$*.txt $(CLOCK_OUT)/top_$*.txt
 	mkdir -p $(CLOCK_OUT)
 	CLOCK_DB=$(SUBCARRIER_RESULTS)/6_final.odb CLOCK_SPEF=$(SUBCARRIER_RESULTS)/6_final.spef \
 	CLOCK_SDC=constraints/xpmc_subcarrier.func.sdc CLOCK_LIBS="$(CLOCK_LIBS_$*) $(CLOCK_SRAM_LIBS)" \
