@@ -160,9 +160,11 @@ here.
      - Each partition's workload current is extracted at every M6-to-M7
        connection and applied in the top's analysis, drops are added
        location by location, and the check fails when the total current
-       differs from the workload's. Not built yet.
-     - the per-instance IR sum script, in the first full pass
-     - planned
+       differs from the workload's.
+     - ``make ir-sum``. In the first full pass the applied current matched
+       the workload within 0.002%, and the summed drop was up to 5.94%,
+       over the limit (run record "IR drop, first full pass")
+     - in place, failing
    * - R14
      - DEPTH is raised from 12 to 40 while a subcarrier is idle. The read
        moves back to words written before it was unprovisioned, whose valid
