@@ -99,3 +99,43 @@ the run did not reach global or detailed routing.
      - 
      - 
      - `checks.rst`
+   * - partition, first full pass
+     - 453d698
+     - GDS and sign-off run
+     - +7.6
+     - 0
+     - -1.05
+     - 0
+     - 0 after routing, DRC passes
+     - 141.48 x 88.56 um, 53.0%
+     - `subcarrier_route.rst`
+   * - top, first full pass
+     - f0d11f0
+     - GDS and sign-off run
+     - +2.1
+     - 0
+     - -16.9
+     - 0
+     - 0 after routing, DRC passes
+     - 615.67 x 207.12 um
+     - `top_route.rst`
+   * - flat timing, first full pass
+     - 6f4f8e1
+     - both routed levels, SPEF
+     - -68.4
+     - -1139.6
+     - -24.5
+     - 
+     - 
+     - 
+     - `top_route.rst`
+   * - IR drop, first full pass
+     - 6f4f8e1
+     - both levels and the sum
+     - 
+     - 
+     - 
+     - 
+     - 
+     - sum 5.94%, top 3.72%, partition 0.91%
+     - `ir_first_pass.rst`

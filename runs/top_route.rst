@@ -30,9 +30,22 @@ and max clock tree paths). In the final run::
     [INFO FLW-0972] 46 registers at 910.1 ps behind 12 delay buffers of 27.2 ps, 3 removed
     [INFO FLW-0973] those registers now at 837.7 ps
 
-Flat timing of the routed design confirms the balance at the slow corner:
-the top's registers have a mean latency of 784 ps and each partition's
-between 771 and 806 ps.
+Flat timing of the routed design (``make flat-timing``, both netlists and
+every partition copy's SPEF) confirms the balance at the slow corner: the
+top's registers have a mean latency of 784 ps and each partition's between
+771 and 806 ps. It fails elsewhere::
+
+    FLAT func slow setup wns_ps -68.4 tns_ps -1139.6 failing 65
+    FLAT func fast hold wns_ps -24.5 tns_ps -439.7 failing 33
+    FLAT shift fast hold wns_ps -13.9 tns_ps -974.0 failing 203
+    FLAT shift slow verdict PASS
+
+The setup misses all end in partitions 0, 3, 4 and 7 and start at the top's
+reset copy. Synthesis merges the eight ``partition_rst_n`` registers of
+``xpmc_top_regs`` into one flop, so one register reaches every partition's
+reset tree. The fast functional hold misses are ``err_in`` ports into the
+partitions' fenced error registers, which the top read as met through the
+partition view.
 
 Results
 -------
@@ -57,7 +70,7 @@ Results
      -
      - 0 violations, 1 h 01 min
    * - sign-off
-     - TOPSETUP
+     - +2.1
      - -4.1 func, -16.9 shift, fast corner
      - 
 

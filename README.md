@@ -10,63 +10,86 @@ far subcarriers, decodes configuration packets and controls idle. The block
 is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with OpenROAD-flow-scripts
 and our own Tcl hooks.
 
-The design is **not signed off**. Both levels are placed at full size at
-1.0 GHz; clock trees, routing, GDS, hand-off views and the full sign-off run
-are the next work.
+The design is **not signed off**. Both levels are routed to GDS at full size
+and have had a full `signoff run` in both modes (the first full pass). Every
+miss stands in `signoff/pending` with its figure, and the largest are static
+IR drop at both levels and fast-corner hold at the top. The RTL is frozen at
+commit 4f3578b.
 
-![Placed partition, SRAMs along the north edge](runs/pictures/subcarrier_placed.png)
+![Routed partition, SRAMs along the north edge](runs/pictures/subcarrier_routed.png)
 
 ## Targets and results
 
-Figures come from the run named in each row. "Estimate" marks a figure that
-rests on the SRAMs' typical-only timing view or on planned rather than
-simulated power.
+Figures come from the run named in each row. The first full pass used the
+partition flow of commit 453d698 and the top flow of commit f0d11f0, on the
+frozen RTL. "Estimate" marks a figure that rests on the SRAMs' typical-only
+timing view or their specified rather than simulated power.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 32 symbols a cycle | 32 | bench workload, `signoff --only bench`, CI at d7af9eb |
-| Testbench, both levels | passes | 10 of 10 runs at both levels | `signoff --only lock,design,bench`, CI at d7af9eb |
-| Coverage | 90% of lines and branches | passes | `signoff --only coverage`, CI at d7af9eb |
-| Mutants | 85% of 30, 70% of 20 in control logic | passes | `signoff --only mutants`, CI at d7af9eb |
-| Partition cells | about 28,000 | 44,849 synthesized at TAPS 3 | `make ci-subcarrier`, CI at d7af9eb |
-| Top cells, own logic | about 15,000 | 11,686 synthesized, 14,495 placed | top flow at 5f09a3b |
-| Partition setup after placement, slow corner | WNS no worse than -50 ps | +51.8 ps, TNS 0 | `make ci-subcarrier`, CI at d7af9eb, ideal clocks |
-| Top setup after placement, slow corner | WNS no worse than -50 ps | +89.0 ps, TNS 0; hold +15.1 ps at the fast corner | top placement at 5f09a3b, on an abstract of the placed partition |
-| SLVT share, partition | 35% at most | 23.2% | `make ci-subcarrier`, CI at d7af9eb |
-| Partition starting utilization | 53% | 51.3%, outline fixed at TAPS 4 | `make ci-subcarrier`, CI at d7af9eb |
-| Exchange latency beyond the fine delay | 5 cycles at most | 2 | `make check-latency` at 14f6e01 |
-| Error port to tap in use | 5 cycles at most | 4 | `make check-latency` at 14f6e01 |
-| Worst SRAM read path after placement | positive slack | +558 ps (estimate) | `make ci-subcarrier`, CI at d7af9eb |
-| Top drop, bare grid, at workload power | 1.8% per rail | 1.31% VDD, 1.52% VSS (estimate) | `make top-ir-early` at 5f09a3b |
-| Static IR drop at 1.25 times virus power | 3% per rail | not measured | |
-| Idle standard-cell power | 14% of full load at most | not measured | |
-| Routing, DRC, LVS, sign-off timing | clean | partition global route without overflow; detailed route fails | `runs/subcarrier_route_trial.rst` |
+| Throughput | 32 symbols a cycle | 32 | bench workload in both levels' sign-off runs, first full pass |
+| Testbench, RTL and gate level | passes | 10 of 10 runs, both levels | `signoff run`, bench and gatesim, first full pass |
+| Coverage | 90% of lines and branches | passes | `signoff run`, coverage, first full pass; also in CI |
+| Mutants | 85% of 30, 70% of 20 in control logic | passes | `signoff run`, mutants, first full pass |
+| Partition cells | about 28,000 | 44,846 synthesized, 46,415 logic cells routed | partition sign-off run, `make check-slvt` |
+| Partition setup, slow corner, extracted | 0 or better | +7.6 ps | partition sign-off run |
+| Partition hold, fast corner | 0 or better | -1.05 ps at one SRAM data pin (estimate) | partition sign-off run |
+| Top setup and hold, extracted | 0 or better | setup +2.1 ps; hold -4.1 ps (func) and -16.9 ps (shift) at the fast corner | top sign-off run |
+| Flat timing across the levels | 0 or better | func setup -68.4 ps (slow), hold -24.5 ps func and -13.9 ps shift (fast) | `make flat-timing` on the routed netlists and SPEF, first full pass |
+| Partition starting utilization | 53% | 53.0% (52.1% with the synthesis of e434f4c) | first full pass; CI at f312e3d |
+| SLVT share, all cells | 35% at most | 21.8% of 389,280 | `make check-slvt`, first full pass |
+| Exchange latency beyond the fine delay | 5 cycles at most | 2 | `make check-latency` at 6f4f8e1 |
+| Error port to tap in use | 5 cycles at most | 4 | `make check-latency` at 6f4f8e1 |
+| Scan shift, every chain | passes | 8 partition and 4 top chains on the routed netlists | `make check-scan` at 6f4f8e1 |
+| Four-state reset | no unknown control output | passes | `make check-reset` at 6f4f8e1 |
+| Partition IR drop at workload power | 0.6% per rail | 0.91% VDD, 0.71% VSS (estimate) | partition sign-off run |
+| Top IR drop at workload power | 1.8% per rail | 3.52% VDD, 3.72% VSS (estimate) | top sign-off run |
+| Summed IR drop per instance at 1.25 times virus power | 3% per rail | 5.94% VDD, 5.18% VSS; current matched within 0.002% (estimate) | `make ir-sum`, first full pass |
+| Idle standard-cell power | 14% of full load at most | 3.19% (6.94 of 217.7 mW) | `make idle-power`, first full pass |
+| Power at the workload | about 30 mW a partition, 250 mW in all | 45.1 mW a partition, 375 mW in all (estimate) | both sign-off runs |
+| Routing, DRC, LVS | clean | both levels route with 0 violations; LVS (traced metal) and DRC (sampled windows) pass at both | sign-off runs |
+| Clock insertion and skew, slow corner | reported | partition 285 to 333 ps, 48 ps skew; top registers 593 to 895 ps, partition pins with their view 13 to 35 ps before the top's mean | `make clock-report`, first full pass |
 
 ## Open items
 
-- Partition size: 44,849 cells against the plan's 28,000, at the smallest
-  accepted tap count. The rotation alone is about 20,000. Every flop carries a
-  synchronous reset and the kit's inverted-output adders add many inverters.
-  The breakdown by unit is in the specification, section Sizes. No function
-  was cut or padded.
-- Partition outline: fixed at the first synthesis at TAPS 4, so at TAPS 3
-  the starting utilization is 51.3% against 53%. The floorplan check allows
-  3 points for this, about one filter tap, and the die grew to about
-  625 x 210 um against the plan's 530 x 180.
-- Detailed routing of the partition stops on unreachable pins in front of the
-  symbol SRAMs (`runs/subcarrier_route_trial.rst`). Clock trees balanced for
-  the port budgets, routing, GDS, hand-off views (LEF, Liberty, netlist,
-  SPEF, SDC), the full `signoff run` in both modes at both levels, flat
-  timing, idle power and the per-instance IR sum are not done. No full sign-off
-  run has been made, so `signoff/pending` is not written yet.
-- The top has been placed only against an abstract of the placed partition.
-- At 0.63 V the bare-grid VSS drop would read about 1.88%, over the top's
-  1.8% share (`runs/ir_early_bare_grid.rst`).
-- `make ci` took 20 min 40 s on a clean checkout of d7af9eb, against an aim
-  of 20.
+- The misses of the first full pass are in `signoff/pending` with their
+  figures and causes. Three partition fixes (register names after
+  synthesis, scan enable slew, hold margin) are committed in the flow and
+  not yet taken through layout.
+- Static IR drop is well over its shares at both levels, and the summed drop
+  over 3%. These are the maps before the hot-spot fix. The partition draws
+  45 mW against the plan's 30, and the top feeds each partition only where
+  its M7 straps cross the partition's M6 pins.
+- Flat timing misses on the reset path into the partitions, because
+  synthesis merges the eight `partition_rst_n` copies into one flop (see the
+  specification, section RTL freeze), and on fast-corner hold at the top's
+  ports.
+- At the top, the scan clock input of the clock mux (and its clone from the
+  tree builder) is unbuffered, with up to 2.4 ns of slew, and 32 register
+  clock pins are over the 60 ps typical-corner clock slew.
+- No ECO stage has been run yet. The hold and slew misses are meant for one
+  on the routed databases.
+- Partition size: 44,846 cells against the plan's 28,000, at the smallest
+  accepted tap count. The breakdown by unit is in the specification, section
+  Sizes. No function was cut or padded. The die is 615.67 x 207.12 um
+  against the plan's 530 x 180.
+- `scripts/ir_early.tcl` reads Liberty and sets instance powers, and PSM then
+  counts the power twice, so the bare-grid figures of
+  `runs/ir_early_bare_grid.rst` are high. The sign-off command's M9
+  resistance (0.401 ohm a square) differs from the extraction rules' value
+  that our IR scripts use.
+- The idle power check simulates 500 workload cycles at gate level and
+  takes the top's pin loads from the partition's typical view. Its workload
+  standard-cell power (218 mW) is well below what the sign-off runs give
+  (about 296 mW without SRAMs), which is not explained yet.
+- The top's `levels` check fails because the partition's own sign-off run
+  fails. The top has no `record` row from a full run yet.
 - Six mutants survive at the top, each judged out of reach of a functional
-  test with scan held at 0; the all-modules figure sits exactly on its bar of
-  26 of 30.
+  test with scan held at 0.
+- `make ci` took 20 min 24 s on a clean checkout of f312e3d, against an aim
+  of 20.
+- `runs/signoff.csv` is written by `signoff run --record`, from the first full
+  pass of each level.
 
 ## Layout of the repository
 
@@ -93,6 +116,12 @@ placement with our checks on constraints, supplies, floorplan and scan, the
 early sign-off run of the placed partition, and the early run of the top on
 its synthesized netlist. `make checks` runs the four-state reset check, the
 scan shift simulation and the latency check.
+
+`make signoff` rebuilds both levels from a clean checkout to GDS (the
+partition, its hand-off views, then the top on them), runs `signoff run` on
+each level, and then our own scripts: `checks`, `check-slvt`, `clock-report`,
+`flat-timing`, `idle-power` and `ir-sum`. It takes several hours and lists
+every step that failed at the end.
 
 The project needs the machine's `signoff` command, OpenROAD with
 OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator, Icarus Verilog 13,
