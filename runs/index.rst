@@ -120,7 +120,7 @@ the run did not reach global or detailed routing.
      - 615.67 x 207.12 um
      - `top_route.rst`
    * - flat timing, first full pass
-     - 6f4f8e1
+     - f312e3d
      - both routed levels, SPEF
      - -68.4
      - -1139.6
