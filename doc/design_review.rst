@@ -135,9 +135,10 @@ here.
      - moderate
      - Each bump lands on the M9 straps under its footprint, with one source
        point on each strap.
-     - top-level DRC in the first full pass. A run of the deck on the bare
-       grid's M6 to M9 found no width or spacing error
-     - planned
+     - top-level DRC in the first full pass: the sign-off command's drc
+       check passes on 261 of the die's 1,302 windows. A run of the deck on
+       the bare grid's M6 to M9 found no width or spacing error
+     - in place
    * - R12
      - At 3.3 W/mm2 over a partition and 5,000 um2 per bump and rail, the
        only measured mesh on this kit (1.3% at 1.6 W/mm2) scales to about

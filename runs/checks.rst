@@ -186,3 +186,37 @@ What is not checked
 * The latencies come from RTL runs in Icarus. The accumulate being timed in one
   cycle rests on the absence of a multicycle exception, not on a timing report
   of that path, which the sign-off timing checks cover.
+
+Checks added in the first full pass
+-----------------------------------
+
+Each of these was seen to fail on a bad input before its figures were
+used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on the first full pass
+     - Bad input it failed on
+   * - floorplan, SRAM pins on the M4 tracks
+     - passes
+     - the route trial's placement, 206 to 208 pins off track on each SRAM
+   * - ``make check-slvt``
+     - 21.8% of 389,280 logic cells
+     - the same databases with the bar at 10%
+   * - ``make clock-report``
+     - reported, see the run records
+     - a macro clock pin pattern that matches nothing (FLW-0963)
+   * - ``make flat-timing``
+     - fails, see ``top_route.rst``
+     - a missing netlist, and a partition SPEF with one loaded net removed
+   * - ``make idle-power``
+     - 3.19%
+     - missing inputs, idle rows swapped for workload rows (96.95%), and a
+       truncated VCD
+   * - ``make ir-sum``
+     - fails at 5.94%, see ``ir_first_pass.rst``
+     - a missing database, a partition outline that does not match the top,
+       the workload counted without the SRAMs (13% off), and a stale bump
+       table
