@@ -83,7 +83,9 @@ timing view or their specified rather than simulated power.
   standard-cell power (218 mW) is well below what the sign-off runs give
   (about 296 mW without SRAMs), which is not explained yet.
 - The top's `levels` check fails because the partition's own sign-off run
-  fails. The top has no `record` row from a full run yet.
+  fails. The top's row in `runs/signoff.csv` was recorded with
+  `--only lock,size,design,bench,power,slack,parasitics` on the same routed
+  top, so it holds nine figures and not those of a full run.
 - Six mutants survive at the top, each judged out of reach of a functional
   test with scan held at 0.
 - `make ci` took 20 min 24 s on a clean checkout of f312e3d, against an aim
