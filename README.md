@@ -88,8 +88,8 @@ timing view or their specified rather than simulated power.
   top, so it holds nine figures and not those of a full run.
 - Six mutants survive at the top, each judged out of reach of a functional
   test with scan held at 0.
-- `make ci` took 20 min 24 s on a clean checkout of f312e3d, against an aim
-  of 20.
+- `make ci` took 19 min 41 s on a clean checkout of f79a770 (20 min 24 s at
+  f312e3d), against an aim of 20.
 - `runs/signoff.csv` is written by `signoff run --record`, from the first full
   pass of each level.
 
