@@ -21,7 +21,7 @@ SUBCARRIER_ORFS = mkdir -p $(SUBCARRIER_BUILD) && \
 
 .PHONY: subcarrier-synth subcarrier-floorplan subcarrier-place subcarrier-reports subcarrier-check-floorplan \
         subcarrier-checks subcarrier-own-checks subcarrier-early ci-subcarrier subcarrier-orfs \
-        subcarrier-cts subcarrier-route subcarrier-final subcarrier-views subcarrier-signoff
+        subcarrier-cts subcarrier-route subcarrier-final subcarrier-m4-pads subcarrier-views subcarrier-signoff
 
 subcarrier-synth:
 	$(SUBCARRIER_ORFS) synth
@@ -41,6 +41,20 @@ subcarrier-route:
 # Final database, parasitics and GDS
 subcarrier-final:
 	$(SUBCARRIER_ORFS) finish
+
+# ECO for a partition routed before flow/scripts/post_pdn.tcl: the supply
+# vias' M4 pads are rewritten in 6_1_fill.odb (the old one is kept as
+# 6_1_fill.odb.pre_m4pads), then the final report and GDS run again. On a
+# database built with the hook it changes nothing.
+subcarrier-m4-pads:
+	@set -e; db=$(SUBCARRIER_RESULTS)/6_1_fill.odb; \
+	cp $$db $$db.pre_m4pads; \
+	XPMC_ECO_INPUT=$$db.pre_m4pads XPMC_ECO_OUTPUT=$$db \
+	  openroad -no_init -no_splash -exit -threads 1 flow/scripts/m4_pads_eco.tcl > $(SUBCARRIER_LOGS)/m4_pads.log 2>&1; \
+	grep -h "FLW-096\|M4 PADS" $(SUBCARRIER_LOGS)/m4_pads.log; \
+	grep -q "^M4 PADS DONE" $(SUBCARRIER_LOGS)/m4_pads.log
+	$(SUBCARRIER_ORFS) do-6_report do-gds
+	test -s $(SUBCARRIER_RESULTS)/6_final.gds
 
 # Hand-off views of the routed partition, each corner in a session of its own.
 # SUBCARRIER_VIEW_ODB can point at a later database, such as the ECO's, or at

@@ -453,6 +453,15 @@ foreach inst [$block getInsts] {
 }
 note "[llength $enabled] scan and test enable pins on $::env(XPMC_SCAN_ENABLE)"
 
+# Supply vias whose M4 pad is an even multiple of 24 nm tall break M4.W.3
+source [file join [file dirname [info script]] .. flow scripts m4_via_pads.tcl]
+set bad_pads [xpmc_m4_via_pads count]
+if { $bad_pads } {
+  fail "$bad_pads supply vias have an M4 pad of an even multiple of 24 nm (rule M4.W.3)"
+} else {
+  note "no supply via has an M4 pad of an even multiple of 24 nm"
+}
+
 if { $failures } {
   puts "FLOORPLAN: $failures failures"
   exit 1

@@ -63,6 +63,7 @@ export MACRO_PLACEMENT_TCL = $(XPMC_HOOKS)/macro_place.tcl
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
 export PDN_TCL             = $(XPMC_HOOKS)/pdn.tcl
+export POST_PDN_TCL        = $(XPMC_SCRIPTS)/post_pdn.tcl
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M6
 export IO_PLACER_H         = M4
