@@ -27,6 +27,15 @@ set_clock_uncertainty -hold 23 [get_pins u_subcarrier*/clk]
 set_clock_uncertainty -setup 30 [get_pins u_subcarrier*/clk]
 
 # At the err_in pins the routed first pass read -3.5 ps against the view, so
-# those paths lost at least 13 ps after the flow's repair to its 10 ps margin.
-# These ports get 10 ps more.
-set_input_delay {*}$core -min -10 [get_ports {err_in_data[*] err_in_valid[*]}]
+# those paths lost at least 13 ps after the flow's repair to its margin, then
+# 10 ps. These ports get 5 ps more, on top of the flow's margin of 15 ps, so
+# the 25 ps that they had since then stay. More would cost flat setup at the
+# same ports (-1.6 ps on the second pass, behind three top hold buffers).
+set_input_delay {*}$core -min -5 [get_ports {err_in_data[*] err_in_valid[*]}]
+
+# Slew
+# The partitions' views give their input pins no slew limit, so repair saw
+# none on the nets that fan out to all eight partitions (cfg_req_wdata and
+# the like, about 460 um each), and sign-off read up to 473 ps at the slow
+# corner against the specification's 320 ps. The limit is set on every pin.
+set_max_transition 320 [current_design]

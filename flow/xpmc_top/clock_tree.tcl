@@ -27,6 +27,76 @@ for {set index 0} {$index < 8} {incr index} {
 }
 estimate_parasitics -placement
 
+# Far clock sinks
+# A few top registers stand alone: one partition_rst_n copy at each
+# partition's rst_n pin, the enable and drain registers along the spine. The
+# tree's leaves reached them over wires of 60 to 140 um, behind repair's wire
+# buffers, and the second pass's sign-off read up to 159 ps of slew at their
+# clock pins at the typical corner (20 pins over the 60 ps limit). Each group
+# of register clock pins more than XPMC_FAR_SINK_UM from their driver, whose
+# members lie within XPMC_FAR_SINK_GROUP_UM of the group's first, gets a
+# buffer of its own at the group's centre. balance_tree.tcl runs after this,
+# so the top registers' mean latency still follows the partitions'.
+set far_um [expr {[info exists ::env(XPMC_FAR_SINK_UM)] ? $::env(XPMC_FAR_SINK_UM) : 40.0}]
+set group_um [expr {[info exists ::env(XPMC_FAR_SINK_GROUP_UM)] ? $::env(XPMC_FAR_SINK_GROUP_UM) : 25.0}]
+set far_sinks [dict create]
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] getName] eq "xpmc_subcarrier"} {
+    continue
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  lassign [$driver getAvgXY] found dx dy
+  if {(abs($x - $dx) + abs($y - $dy)) / double($dbu) > $far_um} {
+    dict lappend far_sinks [$net getName] [list $pin $x $y]
+  }
+}
+set far_count 0
+set far_pins 0
+dict for {net_name sinks} $far_sinks {
+  while {[llength $sinks]} {
+    lassign [lindex $sinks 0] first_pin first_x first_y
+    set group {}
+    set rest {}
+    foreach sink $sinks {
+      lassign $sink pin x y
+      if {(abs($x - $first_x) + abs($y - $first_y)) / double($dbu) <= $group_um} {
+        lappend group $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    set sinks $rest
+    set sum_x 0.0
+    set sum_y 0.0
+    set pins {}
+    foreach sink $group {
+      lassign $sink pin x y
+      lappend pins $pin
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set centre_x [expr {$sum_x / [llength $group] / double($dbu)}]
+    set centre_y [expr {$sum_y / [llength $group] / double($dbu)}]
+    insert_buffer -load_pins $pins -buffer_cell $::env(XPMC_PARTITION_CLOCK_BUFFER) \
+      -location [list $centre_x $centre_y] \
+      -buffer_name clkbuf_far_$far_count -net_name clknet_far_$far_count
+    incr far_count
+    incr far_pins [llength $group]
+  }
+}
+utl::info FLW 989 "$far_pins register clock pins more than $far_um um from their driver,\
+  on $far_count buffers of their own"
+estimate_parasitics -placement
+
 # Shift clock branches
 # clk and scan_clk each reach the clock mux and its clone.
 # The tree builder balances each clock on its own, so the two can see the two
@@ -87,7 +157,7 @@ estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports scan_mode]
 estimate_parasitics -placement
-foreach pin [get_pins -of_objects [get_cells {u_clock_mux.u_mux clone_*u_clock_mux.u_mux}] \
+foreach pin [get_pins -of_objects [get_cells -quiet {u_clock_mux.u_mux clone_*u_clock_mux.u_mux}] \
   -filter "direction == input"] {
   utl::info FLW 985 [format "%s at %.1f ps of slew" [get_full_name $pin] [get_property $pin slew_max]]
 }

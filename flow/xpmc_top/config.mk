@@ -57,6 +57,7 @@ export MACRO_PLACE_HALO    = 1.08 1.08
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
 export PDN_TCL             = $(XPMC_HOOKS)/pdn.tcl
+export POST_PDN_TCL        = $(XPMC_SCRIPTS)/post_pdn.tcl
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 export IO_PLACER_H         = M4
@@ -87,7 +88,14 @@ export XPMC_TREE_BALANCE_TCL   = $(XPMC_HOOKS)/clock_tree.tcl
 export XPMC_PARTITION_CLOCK_BUFFER = BUFx24_ASAP7_75t_$(PRIMARY_VT_TAG)
 
 # Repair
-export HOLD_SLACK_MARGIN = 10
+# The second pass's sign-off read -0.72 ps of hold on a top scan path after
+# repair to 10 ps, and -0.86 ps of setup at a clock gate's enable after
+# repair to 0: both margins cover the difference between the flow's
+# parasitics and sign-off's.
+export HOLD_SLACK_MARGIN  = 15
+export SETUP_SLACK_MARGIN = 10
+# repair_design keeps slew 30% under the limit, as in the partition
+export SLEW_MARGIN        = 30
 
 # Finishing
 # The partition GDS holds the SRAMs as empty cells.

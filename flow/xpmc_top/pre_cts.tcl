@@ -26,3 +26,18 @@ unset_case_analysis [get_ports scan_mode]
 # The mux passes exactly one of the two, selected by the static scan_mode.
 set_clock_groups -logically_exclusive -group clk -group scan_clk
 
+
+# Clock mux
+# The tree builder clones a clock gater whose sinks lie far apart, unless the
+# gater is fixed. Its clone of the clock mux (clone_1_u_clock_mux.u_mux) went to
+# the far end of the spine, and scan_clk then ran from its port past the mux
+# to a root buffer between the two and back, about 230 ps ahead of the mux
+# where clk took a direct path. Sign-off gives an input port no clock
+# reconvergence credit, so in shift mode that detour's OCV came off the hold
+# of every err_in path (-7.4 ps at 17 endpoints on the second pass). Fixed in
+# place, the mux stays one cell and both clocks reach it the same way.
+set clock_mux [$block findInst u_clock_mux.u_mux]
+if {$clock_mux eq "NULL"} {
+  utl::error FLW 992 "no clock mux u_clock_mux.u_mux"
+}
+$clock_mux setPlacementStatus FIRM
