@@ -15,6 +15,7 @@ IR_PARTITION_ZERO ?=
 IR_PARTITION_ODB   ?= $(SUBCARRIER_BUILD)/results/asap7/xpmc_subcarrier/base/6_final.odb
 IR_TOP_ODB         ?= $(TOP_BUILD)/results/asap7/xpmc_top/base/6_final.odb
 IR_TOP_TOML        ?= signoff/xpmc_top.toml
+IR_BUMP_SCRIPT     ?= flow/scripts/top_bumps.tcl
 IR_MACRO_LIMITS    ?= signoff/xpmc_subcarrier.limits.toml
 
 # Sign-off's workload power of each level. IR_PARTITION_POWER=estimate (or IR_TOP_POWER)
@@ -39,10 +40,10 @@ IR_TOP_TSV       = $(if $(filter estimate,$(IR_TOP_POWER)),$(IR_DIR)/power_top.t
 
 # Every stage must also end on its own done line, so that a session which stops early
 # never passes.
-IR_STAGE = run() { log=$(IR_DIR)/$$1.log; shift; "$$@" > $$log 2>&1; status=$$?; \
+IR_STAGE = run() { stage=$$1; log=$(IR_DIR)/$$1.log; shift; "$$@" > $$log 2>&1; status=$$?; \
   grep "^ir_sum[_a-z]*: " $$log | grep -v ": done$$"; \
   if [ $$status -ne 0 ] || ! grep -q "^ir_sum[_a-z]*: done$$" $$log; then \
-    echo "ir-sum: stage $$1 failed, see $$log"; tail -3 $$log; exit 1; fi; }
+    echo "ir-sum: stage $$stage failed, see $$log"; tail -3 $$log; exit 1; fi; }
 
 # Partition, top and sum of one load: name, partition power, top power, SRAM power, kinds
 IR_LOAD = $(IR_STAGE); load() { \
@@ -55,8 +56,8 @@ IR_LOAD = $(IR_STAGE); load() { \
     TOP_POWER=$$3 SRAM_POWER=$$4 MACRO_LIMITS=$(IR_MACRO_LIMITS) TOP_TOML=$(IR_TOP_TOML) POINTS=$(IR_DIR)/points.csv \
     $(IR_OPENROAD) scripts/ir_sum_top.tcl; \
   LOAD=$$1 IR_DIR=$(IR_DIR)/$$1 SUPPLY_V=$(IR_SUPPLY) POWER_SCALE=$(IR_SCALE) LIMIT_PCT=$(IR_LIMIT) CURRENT_PCT=$(IR_CURRENT) \
-    POINTS=$(IR_DIR)/points.csv MACRO_LIMITS=$(IR_MACRO_LIMITS) SRAM_POWER=$$4 \
-    PARTITION_POWER="$$2" TOP_POWER=$$3 PARTITION_ODB=$(IR_PARTITION_ODB) TOP_ODB=$(IR_TOP_ODB) \
+    POINTS=$(IR_DIR)/points.csv BUMPS=$(IR_DIR)/bumps.csv BUMP_POINTS=$(IR_DIR)/bump_points.csv \
+    MACRO_LIMITS=$(IR_MACRO_LIMITS) SRAM_POWER=$$4 PARTITION_POWER="$$2" TOP_POWER=$$3 PARTITION_ODB=$(IR_PARTITION_ODB) TOP_ODB=$(IR_TOP_ODB) \
     PARTITION_POWER_KIND=$$5 TOP_POWER_KIND=$$6 tclsh scripts/ir_sum.tcl; }
 
 .PHONY: ir-sum ir-trial
@@ -64,8 +65,10 @@ IR_LOAD = $(IR_STAGE); load() { \
 # Two loads, each at IR_SCALE: sign-off's power table, which averages the whole bench run
 # with each SRAM's specified power added to its model's, and the steady workload window by
 # copy with the SRAMs at their specified power alone. The sum passes only when both pass.
+# Each load also adds up its source point currents by bump, with the bumps laid out by
+# IR_BUMP_SCRIPT on the top database.
 ir-sum:
-	@for input in $(IR_PARTITION_ODB) $(IR_TOP_ODB) $(IR_TOP_TOML) $(IR_MACRO_LIMITS) \
+	@for input in $(IR_PARTITION_ODB) $(IR_TOP_ODB) $(IR_TOP_TOML) $(IR_BUMP_SCRIPT) $(IR_MACRO_LIMITS) \
 	  $(if $(filter estimate,$(IR_PARTITION_POWER)),$(IR_PARTITION_SDC),$(IR_PARTITION_POWER)) \
 	  $(if $(filter estimate,$(IR_TOP_POWER)),$(IR_TOP_SDC),$(IR_TOP_POWER)) \
 	  $(IR_STEADY_TOP_POWER) $(foreach entry,$(IR_STEADY_PARTITION_POWER),$(lastword $(subst =, ,$(entry)))) \
@@ -75,7 +78,8 @@ ir-sum:
 	  { echo "ir-sum: the steady load's partition ($(POWER_BUILD)/netlist/partition.odb) is not $(IR_PARTITION_ODB)"; exit 1; }
 	@cmp -s $(POWER_BUILD)/netlist/top.odb $(IR_TOP_ODB) || \
 	  { echo "ir-sum: the steady load's top ($(POWER_BUILD)/netlist/top.odb) is not $(IR_TOP_ODB)"; exit 1; }
-	rm -rf $(IR_DIR)/signoff $(IR_DIR)/steady $(IR_DIR)/*.log $(IR_DIR)/ir_sum.rpt $(IR_DIR)/power_*.tsv
+	rm -rf $(IR_DIR)/signoff $(IR_DIR)/steady $(IR_DIR)/*.log $(IR_DIR)/ir_sum.rpt $(IR_DIR)/power_*.tsv \
+	  $(IR_DIR)/points.csv $(IR_DIR)/bumps.csv $(IR_DIR)/bump_points.csv $(IR_DIR)/bump_layout
 	mkdir -p $(IR_DIR)
 	@$(IR_STAGE); \
 	if [ "$(IR_PARTITION_POWER)" = estimate ]; then \
@@ -85,7 +89,8 @@ ir-sum:
 	  run power_top env POWER_LIBS="$(IR_TT_LIBS)" POWER_ODB=$(IR_TOP_ODB) POWER_SDC=$(IR_TOP_SDC) \
 	    POWER_TSV=$(IR_TOP_TSV) $(IR_OPENROAD) scripts/ir_sum_power.tcl; fi; \
 	run points env TOP_ODB=$(IR_TOP_ODB) PARTITION_NAME=xpmc_subcarrier POINTS=$(IR_DIR)/points.csv \
-	  $(IR_OPENROAD) scripts/ir_sum_points.tcl
+	  TOP_TOML=$(IR_TOP_TOML) BUMP_SCRIPT=$(IR_BUMP_SCRIPT) BUMP_DIR=$(IR_DIR)/bump_layout SUPPLY_V=$(IR_SUPPLY) \
+	  BUMPS=$(IR_DIR)/bumps.csv BUMP_POINTS=$(IR_DIR)/bump_points.csv $(IR_OPENROAD) scripts/ir_sum_points.tcl
 	@echo "ir-sum: steady load from the workload window $$(cat $(POWER_BUILD)/workload/window_ns) ns in $(POWER_BUILD)"
 	@$(IR_LOAD); failed=""; \
 	load signoff "$(IR_PARTITION_TSV)" $(IR_TOP_TSV) added \

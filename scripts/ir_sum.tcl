@@ -215,25 +215,77 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
-# current of each bump, largest first
-set bump_rows [dict create VDD {} VSS {}]
-set file [open $dir/top/bumps.csv]
+# current of each source point, largest first
+set point_rows [dict create VDD {} VSS {}]
+set file [open $dir/top/source_points.csv]
 gets $file
 while {[gets $file line] >= 0} {
   lassign [split $line ,] net_name x y current
-  dict lappend bump_rows $net_name [list $x $y $current]
+  dict lappend point_rows $net_name [list $x $y $current]
 }
 close $file
 foreach net_name {VDD VSS} {
-  set rows [lsort -real -decreasing -index 2 [dict get $bump_rows $net_name]]
-  if {![llength $rows]} { error "ir_sum: no $net_name bump in $dir/top/bumps.csv" }
-  dict set bump_rows $net_name $rows
+  set rows [lsort -real -decreasing -index 2 [dict get $point_rows $net_name]]
+  if {![llength $rows]} { error "ir_sum: no $net_name source point in $dir/top/source_points.csv" }
+  dict set point_rows $net_name $rows
   set mean [expr {[tcl::mathop::+ {*}[lmap row $rows { lindex $row 2 }]] / [llength $rows]}]
   lassign [lindex $rows 0] x y largest
-  say [format "%s largest bump current %.2f mA at (%s, %s), %.2f times the mean of %.2f mA over %d bumps, smallest %.2f mA" \
+  say [format "%s largest source point current %.2f mA at (%s, %s), %.2f times the mean of %.2f mA over %d points, smallest %.2f mA" \
     $net_name [expr {$largest * 1e3}] $x $y [expr {$largest / $mean}] [expr {$mean * 1e3}] [llength $rows] \
     [expr {[lindex $rows end 2] * 1e3}]]
 }
+
+# Current of each bump: its source points added, by the bump that the points stage found for
+# each. A point without a bump, or a bump short of its points, fails.
+set bump_of [dict create]
+set file [open $::env(BUMP_POINTS)]
+gets $file
+while {[gets $file line] >= 0} {
+  lassign [split $line ,] net_name x y bump
+  dict set bump_of "$net_name $x $y" $bump
+}
+close $file
+set bump_a [dict create]
+set bump_count [dict create]
+dict for {net_name rows} $point_rows {
+  foreach row $rows {
+    lassign $row x y current
+    if {![dict exists $bump_of "$net_name $x $y"]} { error "ir_sum: the $net_name source point ($x, $y) has no bump in $::env(BUMP_POINTS)" }
+    set bump [dict get $bump_of "$net_name $x $y"]
+    add_to bump_a $bump $current
+    dict incr bump_count $bump
+  }
+}
+set bump_rows [dict create VDD {} VSS {}]
+set file [open $::env(BUMPS)]
+if {[gets $file] ne "bump,net,row,column,x,y,points,over"} { error "ir_sum: $::env(BUMPS) is not a bump table" }
+while {[gets $file line] >= 0} {
+  lassign [split $line ,] bump net_name row column x y points over
+  set found [expr {[dict exists $bump_count $bump] ? [dict get $bump_count $bump] : 0}]
+  if {$found != $points} { error "ir_sum: bump $bump has $points source points, $found of them with a current" }
+  dict lappend bump_rows $net_name [list $bump $row $column $x $y $points [dict get $bump_a $bump] $over]
+}
+close $file
+set file [open $dir/bump_currents.csv w]
+puts $file "bump,net,row,column,x_um,y_um,points,current_ma,ratio_to_mean,over"
+foreach net_name {VDD VSS} {
+  set rows [lsort -real -decreasing -index 6 [dict get $bump_rows $net_name]]
+  if {![llength $rows]} { error "ir_sum: no $net_name bump in $::env(BUMPS)" }
+  set mean [expr {[tcl::mathop::+ {*}[lmap row $rows { lindex $row 6 }]] / [llength $rows]}]
+  dict set bump_rows $net_name [lmap row $rows { list {*}$row [expr {[lindex $row 6] / $mean}] }]
+  foreach row [dict get $bump_rows $net_name] {
+    lassign $row bump row_index column x y points current over ratio
+    puts $file [format "%s,%s,%d,%d,%s,%s,%d,%.3f,%.3f,%s" $bump $net_name $row_index $column $x $y $points \
+      [expr {$current * 1e3}] $ratio $over]
+  }
+  lassign [lindex $rows 0] bump row_index column x y points largest over
+  lassign [lindex $rows end] small_bump - - - - - smallest
+  say [format "%s largest bump current %.2f mA, bump %s at (%s, %s) over %s, %.2f times the mean of %.2f mA over %d bumps, smallest %.2f mA (%s)" \
+    $net_name [expr {$largest * 1e3}] $bump $x $y $over [expr {$largest / $mean}] [expr {$mean * 1e3}] [llength $rows] \
+    [expr {$smallest * 1e3}] $small_bump]
+}
+close $file
+say "current of each bump in $dir/bump_currents.csv"
 
 # Maps of the worst rail: the partition copy with the worst drop of its own, the top, and the sum
 set rail VDD
@@ -302,16 +354,25 @@ foreach group [list {*}$copies top_cells] {
     puts $file "   * - ``$group``\n     - $net_name\n     - $drop\n     - $parts\n     - $verdict\n     - ``[lindex $place 0]`` [lrange $place 1 end]"
   }
 }
-puts $file "\n.. list-table:: Current of each bump at [format %.2f $scale] times the $load load, largest first\n   :header-rows: 1\n"
-puts $file "   * - Rail\n     - Bump (die, um)\n     - Current (mA)"
+puts $file "\n.. list-table:: Current of each bump at [format %.2f $scale] times the $load load, largest first by rail\n   :header-rows: 1\n"
+puts $file "   * - Bump\n     - Rail\n     - Centre (die, um)\n     - Over\n     - Points\n     - Current (mA)\n     - To the mean"
 foreach net_name {VDD VSS} {
   foreach row [dict get $bump_rows $net_name] {
+    lassign $row bump row_index column x y points current over ratio
+    puts $file [format "   * - %s\n     - %s\n     - (%s, %s)\n     - ``%s``\n     - %d\n     - %.2f\n     - %.2f" \
+      $bump $net_name $x $y $over $points [expr {$current * 1e3}] $ratio]
+  }
+}
+puts $file "\n.. list-table:: Current of each source point at [format %.2f $scale] times the $load load, largest first\n   :header-rows: 1\n"
+puts $file "   * - Rail\n     - Point (die, um)\n     - Current (mA)"
+foreach net_name {VDD VSS} {
+  foreach row [dict get $point_rows $net_name] {
     lassign $row x y current
     puts $file [format "   * - %s\n     - (%s, %s)\n     - %.2f" $net_name $x $y [expr {$current * 1e3}]]
   }
 }
 close $file
-say "tables of the worst drop by instance and rail and of the bump currents in $dir/ir_sum_table.rst"
+say "tables of the worst drop by instance and rail and of the bump and source point currents in $dir/ir_sum_table.rst"
 
 say [format "worst %.2f%% against %.1f%%" $worst_pct $limit_pct]
 if {[llength $failed]} {

@@ -89,6 +89,25 @@ proc set_grid_resistance {} {
   puts "ir_sum: resistance (ohm a square or a cut) [join [lmap {name value} $ohms { list $name $value }] {, }]"
 }
 
+# Bump source points {x y} by rail, from the [power] table of the top's sign-off configuration.
+# The coordinates stay as written there, so that they can serve as keys in every stage.
+proc read_bump_sources {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set sources [dict create VDD {} VSS {}]
+  foreach net_name {VDD VSS} {
+    if {![regexp "\nsources\\.$net_name = \\\[\n(.*?)\n\\\]" $text -> body]} { error "ir_sum: no sources.$net_name in $path" }
+    foreach line [split $body \n] {
+      if {![regexp {^\s*\[\s*"M9"\s*,\s*([-0-9.]+)\s*,\s*([-0-9.]+)\s*\],?\s*$} $line -> x y]} {
+        error "ir_sum: sources.$net_name line not understood: $line"
+      }
+      dict lappend sources $net_name [list $x $y]
+    }
+  }
+  return $sources
+}
+
 # The square that the sign-off makes of each source point: the width of the wire of the net
 # under it, moved inside that wire. Points are {x y} in um, squares {x y side}.
 proc source_squares {block net_name layer points} {

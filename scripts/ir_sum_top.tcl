@@ -100,31 +100,19 @@ puts [format "ir_sum_top: %d taps, partitions %.3f mA VDD %.3f mA VSS, top cells
 
 # Bump sources from the [power] table of the top's sign-off configuration, each a square of
 # its strap's width, as the sign-off feeds them
-set file [open $::env(TOP_TOML)]
-set text [read $file]
-close $file
-set bumps [dict create VDD {} VSS {}]
-foreach net_name {VDD VSS} {
-  if {![regexp "\nsources\\.$net_name = \\\[\n(.*?)\n\\\]" $text -> body]} { error "ir_sum_top: no sources.$net_name in $::env(TOP_TOML)" }
-  foreach line [split $body \n] {
-    if {![regexp {^\s*\[\s*"M9"\s*,\s*([-0-9.]+)\s*,\s*([-0-9.]+)\s*\],?\s*$} $line -> x y]} {
-      error "ir_sum_top: sources.$net_name line not understood: $line"
-    }
-    dict lappend bumps $net_name [list $x $y]
-  }
-}
+set sources [read_bump_sources $::env(TOP_TOML)]
 
 set file [open $out/outline.txt w]
 puts $file [format "%.3f %.3f" [expr {[[$block getDieArea] dx] / $dbu}] [expr {[[$block getDieArea] dy] / $dbu}]]
 close $file
 set summary [open $out/summary.csv w]
 puts $summary "net,applied_a,drawn_a"
-set bump_table [open $out/bumps.csv w]
-puts $bump_table "net,x,y,current_a"
+set point_table [open $out/source_points.csv w]
+puts $point_table "net,x,y,current_a"
 foreach net_name {VDD VSS} {
   set volts [expr {$net_name eq "VDD" ? $supply_v : 0.0}]
   set stem $out/$net_name
-  set squares [source_squares $block $net_name M9 [dict get $bumps $net_name]]
+  set squares [source_squares $block $net_name M9 [dict get $sources $net_name]]
   set sides [lsort -unique [lmap square $squares { lindex $square 2 }]]
   if {[llength $sides] != 1} { error "ir_sum_top: $net_name sources lie on M9 straps of [llength $sides] widths" }
   set half [expr {$sides / 2}]
@@ -135,15 +123,15 @@ foreach net_name {VDD VSS} {
   analyze_power_grid -net $net_name -vsrc $stem.vsrc -voltage_file $stem.voltage.csv \
     -enable_em -em_outfile $stem.current.csv
 
-  # current returned through the bumps, against what was applied
+  # current returned through each source point, against what was applied
   set sum 0.0
   set centers [lmap square $squares { lrange $square 0 1 }]
-  foreach current [source_currents $stem.current.csv M9 $centers $half $half 1] bump [dict get $bumps $net_name] {
+  foreach current [source_currents $stem.current.csv M9 $centers $half $half 1] point [dict get $sources $net_name] {
     set sum [expr {$sum + $current}]
-    puts $bump_table [format "%s,%s,%s,%.6e" $net_name {*}$bump $current]
+    puts $point_table [format "%s,%s,%s,%.6e" $net_name {*}$point $current]
   }
   puts [format "ir_sum_top: %s applied %.3f mA, through %d bump points %.3f mA" $net_name \
-    [expr {([dict get $tap_a $net_name] + $top_a) * 1e3}] [llength [dict get $bumps $net_name]] [expr {$sum * 1e3}]]
+    [expr {([dict get $tap_a $net_name] + $top_a) * 1e3}] [llength [dict get $sources $net_name]] [expr {$sum * 1e3}]]
   puts $summary [format "%s,%.6e,%.6e" $net_name [expr {[dict get $tap_a $net_name] + $top_a}] $sum]
 
   # Layer parts of the drop at the worst tap: each step of ZERO_LAYERS (a layer, or layers
@@ -172,5 +160,5 @@ foreach net_name {VDD VSS} {
   set_grid_resistance
 }
 close $summary
-close $bump_table
+close $point_table
 puts "ir_sum_top: done"
