@@ -735,6 +735,13 @@ loads no longer share a few microns of rail. The partition's second pass
 reached global route with the padding at +0.2 ps of setup and +15 ps of hold
 (e75e0cb).
 
+Each SRAM strap lands on a stripe through a via whose M4 pad pdngen sizes to
+the stripe, 96 nm tall. The kit's rule M4.W.3 forbids an M4 width that is an
+even multiple of 24 nm, and the SRAM cells are empty in the GDS, so the pads
+stand alone there. The flow cuts every such pad to 72 nm after pdngen, with
+one 0.216 x 0.024 um cut in place of two (run record "M4 pads of the
+partition's SRAM grid").
+
 Top grid
 ~~~~~~~~
 
