@@ -74,11 +74,69 @@ top's cells 1.12% and 0.99%. With the SRAMs at their specified power the
 worst points move from the SRAMs to clock buffers and load cells of the
 partitions (``clkbuf_leaf_30_u_symbol_delay.clk``, ``clkload10``).
 
+Current per bump
+----------------
+
+The solver gives a current for each source point, and a bump feeds 14 or
+21 of them (seven on each of the two or three M9 straps under it), so no
+single figure said what a bump carries. ``make ir-sum`` now adds them up
+by bump (IR scripts of deb2f38). The points stage lays out the bump array
+with ``flow/scripts/top_bumps.tcl``, the script that writes the sign-off's
+sources, on the top database, and every source point must lie in exactly
+one 16 um footprint of its own rail. Bumps are named by row j
+(y = 28.56 + 50j um) and column k (x = 20.03 + 50k um), so ``r0c1`` is row
+0, column 1.
+
+We ran it in ``build/ir_bumps`` on the same routed databases (build/p3).
+The partition's power came from a new sign-off run of an equivalent
+partition database whose instances equal build/p3's one for one, the top's
+from the top's second-pass sign-off run, and the steady tables from ``make
+idle-power`` in build/power. All were copied first. The drop figures equal
+those above to the last digit, and both loads pass::
+
+    ir_sum: signoff VDD largest bump current 43.26 mA, bump r0c10 at (520.026, 28.560) over u_subcarrier4, 1.55 times the mean of 27.95 mA over 24 bumps, smallest 18.92 mA (r1c9)
+    ir_sum: signoff VSS largest bump current 45.98 mA, bump r0c1 at (70.026, 28.560) over u_subcarrier7, 1.64 times the mean of 27.95 mA over 24 bumps, smallest 15.45 mA (r2c9)
+    ir_sum: steady VDD largest bump current 29.81 mA, bump r0c10 at (520.026, 28.560) over u_subcarrier4, 1.33 times the mean of 22.39 mA over 24 bumps, smallest 14.27 mA (r2c0)
+    ir_sum: steady VSS largest bump current 31.25 mA, bump r3c10 at (520.026, 178.560) over u_subcarrier3, 1.40 times the mean of 22.39 mA over 24 bumps, smallest 13.06 mA (r1c0)
+    ir-sum: PASS, both loads
+
+=============  ====  =================================  =====  ========  ===========  ==============
+Load           Rail  Largest bump (centre, um)          mA     To mean   Mean (mA)    Range (mA)
+=============  ====  =================================  =====  ========  ===========  ==============
+sign-off       VDD   r0c10 (520.03, 28.56)              43.26  1.55      27.95        18.92 to 43.26
+sign-off       VSS   r0c1 (70.03, 28.56)                45.98  1.64      27.95        15.45 to 45.98
+steady         VDD   r0c10 (520.03, 28.56)              29.81  1.33      22.39        14.27 to 29.81
+steady         VSS   r3c10 (520.03, 178.56)             31.25  1.40      22.39        13.06 to 31.25
+=============  ====  =================================  =====  ========  ===========  ==============
+
+At the sign-off load the four heaviest bumps of each rail all lie in the
+outer rows (j = 0 and 3), in columns 1, 4, 7 and 10, next to the symbol
+SRAMs. They carry 41.92 to 43.26 mA on VDD and 44.43 to 45.98 mA on VSS,
+and every partition copy has one of these eight over it. The next bump
+carries 31.88 mA. The point figure that the sum gave before (8.59 mA at
+one VSS point) was about a fifth of a bump's current.
+
+A copy of the top's sign-off configuration with one VSS point moved from
+(77.026, 21.703) to (77.026, 45.000), outside every footprint, stopped the
+sum in its points stage, and so did a copy with that point moved into the
+VDD bump ``r0c0``::
+
+    ir-sum: stage points failed, see build/ir_bumps/bad/run/points.log
+    Error: ir_sum_points.tcl, 112 ir_sum_points: the VSS source (77.026, 45.000) lies in 0 bump footprints
+    Error: ir_sum_points.tcl, 112 ir_sum_points: the VSS source (26.026, 30.000) lies in VDD bump r0c0
+
+The sum stage's own check, that every point with a current has a bump,
+failed on a point table with one row moved the same way.
+
 Not checked or weak
 -------------------
 
-- ``ir-sum`` lists its "bump" currents by source point (448 VSS points),
-  not by bump, so its largest figure (8.59 mA at one point) is not a bump's
-  current. Per-bump currents (design review R20) are still to be summed.
+- The bump currents rest on the same estimated power as the drops. No
+  rating of a bump or of the package is given, so nothing compares them
+  against one.
+- The points stage repeats the rows, columns and checkerboard of
+  ``top_bumps.tcl``'s own loop. A change of layout there that it does not
+  follow shows up as points outside their footprints, not as wrong
+  currents.
 - The top's sign-off DRC fails M4.W.3 at the partitions' SRAM straps
   (``top_second_pass.rst``), so this grid is not final.
