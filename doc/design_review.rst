@@ -264,8 +264,13 @@ passes on the RTL. The results are kept in the run records, not here.
      - moderate
      - ``make ir-sum`` lists each bump's current, and both documents give
        the largest current a bump and where it lies.
-     - ``make ir-sum`` on the routed second pass
-     - planned
+     - ``make ir-sum`` on the routed second pass, which now adds the
+       source points of each bump and fails on a point outside exactly one
+       footprint of its rail. At 1.25 times the sign-off's load the bumps
+       carry 15.5 to 46.0 mA, the largest 46.0 mA (VSS) and 43.3 mA (VDD)
+       at the two bumps above (run record "IR drop, second pass of both
+       levels")
+     - in place
 
 Second-pass power grid
 ----------------------

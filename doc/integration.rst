@@ -307,7 +307,16 @@ Block at the workload                               about 302 mW,  estimate
 Power that the IR analyses load                     375 mW,        both sign-off runs, first
                                                     536 mA         full pass (estimate)
 Current per bump at 1.25 times that power           about 28 mA    estimate
+Largest current of one bump at 1.25 times           46.0 mA        ``make ir-sum``, second
+                                                                   pass (estimate)
 ==================================================  =============  ==========================
+
+The mean hides the bumps next to the symbol SRAMs. Over each partition
+copy, one bump of the outer row carries 1.5 to 1.6 times the mean. The
+largest is the VSS bump at x = 70.03 um, y = 28.56 um (j = 0, k = 1, over
+``u_subcarrier7``) with 46.0 mA, and the largest VDD bump, at
+x = 520.03 um, y = 28.56 um (j = 0, k = 10, over ``u_subcarrier4``),
+carries 43.3 mA. Bumps and package must be rated for these currents.
 
 Currents are at 0.7 V. The sign-off's power check counts each SRAM twice, once
 with its Liberty model's own power and once with the specified power, and it

@@ -796,10 +796,22 @@ Item                                                Value
 Bumps                                               48, 24 a rail
 Area served by each bump of a rail                  about 5,300 um2
 Power that the IR analyses load (estimate)          375 mW, 536 mA at 0.7 V
-Current per bump at 1.25 times that power           about 28 mA
+Current per bump at 1.25 times that power           about 28 mA on average,
+                                                    46.0 mA at most (estimate)
 Power density over a partition, at 45.1 mW          3.6 W/mm2
 Power density over the die                          2.9 W/mm2
 ==================================================  ==========================
+
+The bumps do not share the current evenly. At 1.25 times the sign-off's load
+on the routed second pass, the eight heaviest bumps (four of each rail) lie
+in the outer rows next to the symbol SRAMs, one over each partition copy,
+and carry 1.5 to 1.6 times the mean. The largest is the VSS bump in row 0, column 1
+(x = 70.03 um, y = 28.56 um, over ``u_subcarrier7``) at 46.0 mA, and on VDD
+the bump in row 0, column 10 (x = 520.03 um, y = 28.56 um, over
+``u_subcarrier4``) at 43.3 mA. The lightest bump carries 15.5 mA. A bump or
+package must therefore be rated for the largest current, not the mean.
+``make ir-sum`` lists every bump's current for each of its loads (run record
+"IR drop, second pass of both levels").
 
 Drop by layer
 ~~~~~~~~~~~~~
