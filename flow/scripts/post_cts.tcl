@@ -78,7 +78,13 @@ if { [info exists ::env(XPMC_TREE_BALANCE_TCL)] && $::env(XPMC_TREE_BALANCE_TCL)
   source $::env(XPMC_TREE_BALANCE_TCL)
 }
 
-repair_timing_helper
+# Hold repair stops at a share of the instance count (20% by default). The
+# top's scan paths between gated and free branches of its tree needed more.
+set repair_args {}
+if { [info exists ::env(XPMC_HOLD_BUFFER_PERCENT)] } {
+  lappend repair_args -max_buffer_percent $::env(XPMC_HOLD_BUFFER_PERCENT)
+}
+repair_timing_helper {*}$repair_args
 
 # Clock cell spacing
 # Root and leaf buffers that the tree builder bunches at a row end draw their

@@ -96,6 +96,9 @@ export HOLD_SLACK_MARGIN  = 15
 export SETUP_SLACK_MARGIN = 10
 # repair_design keeps slew 30% under the limit, as in the partition
 export SLEW_MARGIN        = 30
+# At 15 ps the tree stage's hold repair reached the default cap of 20% of the
+# instances (4,607 buffers, RSZ-0060) with 49 ps still to go
+export XPMC_HOLD_BUFFER_PERCENT = 35
 
 # Finishing
 # The partition GDS holds the SRAMs as empty cells.
