@@ -1,27 +1,22 @@
-# ECO on a routed database in one sign-off mode (mk/eco.mk, ORFS run target)
-#
-# XPMC_ECO_STEP is check (extract, read the mode's SDC, report) or repair
-# (hold, slew and clock slew, then place and route the changes). The repair
-# session reads the check's SPEF and extracts nothing itself, because after an
-# extraction in the same session the detailed router read the routed block
-# with 450,000 violations.
+# ECO on a routed database, run by mk/eco.mk through the ORFS run target
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 
 set step $::env(XPMC_ECO_STEP)
-set mode $::env(XPMC_ECO_MODE)
-set stem $::env(REPORTS_DIR)/eco_$mode
-set hold_margin $::env(HOLD_SLACK_MARGIN)
+set label $::env(XPMC_ECO_LABEL)
+set stem $::env(REPORTS_DIR)/eco_$label
+set hold_margin $::env(XPMC_ECO_HOLD_MARGIN)
 set setup_margin $::env(XPMC_ECO_SETUP_MARGIN)
+set max_slew $::env(XPMC_ECO_MAX_SLEW_PS)
 set clock_slew_limit $::env(XPMC_ECO_CLOCK_SLEW_PS)
 set clock_slew_target $::env(XPMC_ECO_CLOCK_SLEW_TARGET_PS)
 set failures {}
 
 proc fail { message } {
-  global failures mode
+  global failures label
   lappend failures $message
-  puts "ECO FAIL $mode: $message"
+  puts "ECO FAIL $label: $message"
 }
 
 proc ps { seconds } {
@@ -29,6 +24,16 @@ proc ps { seconds } {
     return inf
   }
   return [format %.1f [expr { $seconds * 1e12 }]]
+}
+
+proc read_lines { path } {
+  if { ![file exists $path] } {
+    return {}
+  }
+  set file [open $path]
+  set lines [split [string trim [read $file]] \n]
+  close $file
+  return $lines
 }
 
 # Libraries
@@ -58,9 +63,126 @@ source $::env(SET_RC_TCL)
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Wires and guides
+proc destroy_wires { nets } {
+  foreach net $nets {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+proc nets_without_guides { nets } {
+  set missing {}
+  foreach net $nets {
+    if { [llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      lappend missing [$net getName]
+    }
+  }
+  if { [llength $missing] } {
+    error "[llength $missing] nets to reroute have no global route guides: [lrange $missing 0 9]"
+  }
+}
+
+# The database still holds the guides of the first global route, and the
+# detailed router routes every net that has guides. Only the nets to reroute
+# keep theirs, so the router leaves the other nets' wires as they are.
+proc keep_guides { nets } {
+  foreach net [[ord::get_db_block] getNets] {
+    if { ![$net isSpecial] && ![dict exists $nets [$net getName]] } {
+      $net clearGuides
+    }
+  }
+  nets_without_guides [dict values $nets]
+}
+
+# Route
+# The repair session routed its nets globally, since the global router only
+# takes nets that changed in its own session. A routed block's ECO route can
+# stop with DRT-1231 on a pin without access on a net that was not touched.
+# The session then writes that net to the blocked list and stops, and make
+# runs the route again with that net's wires gone too. Such a net still has
+# its guides from the first global route.
+if { $step eq "route" } {
+  set touched {}
+  foreach name [concat [read_lines $::env(XPMC_ECO_NETS)] [read_lines $::env(XPMC_ECO_BLOCKED)]] {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      error "net $name to reroute is not in the database"
+    }
+    dict set touched $name $net
+  }
+  puts "ECO $label nets to reroute: [dict size $touched]"
+  destroy_wires [dict values $touched]
+  keep_guides $touched
+
+  set route_args [list -output_drc $stem.drc.rpt -verbose 1]
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  if { [catch { log_cmd detailed_route {*}$route_args } message] } {
+    if { ![string match *DRT-1231* $message] } {
+      error $message
+    }
+    # The error names no pin, so the pins come from this session's own log.
+    set file [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
+    set text [read $file]
+    close $file
+    set blocked {}
+    foreach { match pin_name } [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      set split [string last / $pin_name]
+      set inst [$block findInst [string map {\\ ""} [string range $pin_name 0 [expr { $split - 1 }]]]]
+      if { $inst eq "NULL" } {
+        error "DRT-1231 names $pin_name, which is not in the database"
+      }
+      set iterm [$inst findITerm [string range $pin_name [expr { $split + 1 }] end]]
+      if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![dict exists $touched [[$iterm getNet] getName]] } {
+        puts "ECO $label DRT-1231 at $pin_name, net [[$iterm getNet] getName] joins the reroute"
+        lappend blocked [[$iterm getNet] getName]
+      }
+    }
+    if { ![llength $blocked] } {
+      error "DRT-1231 names no new net to reroute: $message"
+    }
+    set file [open $::env(XPMC_ECO_BLOCKED) a]
+    puts $file [join $blocked \n]
+    close $file
+    puts "ECO route retry"
+    exit
+  }
+
+  set violations 0
+  if { [file exists $stem.drc.rpt] } {
+    set report [open $stem.drc.rpt]
+    set violations [regexp -all -line {^\s*violation type:} [read $report]]
+    close $report
+  }
+  puts "ECO $label route violations: $violations"
+  if { $violations } {
+    fail "$violations routing violations, see $stem.drc.rpt"
+  }
+  if { ![design_is_routed -verbose] } {
+    fail "unrouted nets after detailed route"
+  }
+
+  # Fill and supplies
+  log_cmd filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+
+  if { [llength $failures] } {
+    error "ECO route failed: [join $failures {; }]"
+  }
+  write_db $::env(XPMC_ECO_OUTPUT)
+  puts "ECO step done ($label)"
+  exit
+}
+
 # Parasitics, one extraction for every corner as in sign-off
 set spef $::env(XPMC_ECO_SPEF)
-if { $step eq "check" } {
+if { $step eq "check" && $::env(XPMC_ECO_EXTRACT) } {
   define_process_corner -ext_model_index 0 X
   log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
@@ -70,9 +192,16 @@ foreach corner $corners {
 }
 
 # Mode constraints
+# A session times one mode. OpenSTA can neither unset nor replace the port
+# delays that the SDCs set against a reference pin, so a second mode would
+# need a session of its own.
 set ::clock_tree_built 1
-log_cmd read_sdc $::env(XPMC_ECO_SDC)
+set mode $::env(XPMC_ECO_MODE)
+log_cmd read_sdc $::env(XPMC_ECO_SDC_DIR)/$::env(DESIGN_NAME).$mode.sdc
 set_propagated_clock [all_clocks]
+# The partition views give their inputs no slew limit, so nets into the
+# partitions are held to the kit's 320 ps here.
+set_max_transition $max_slew [current_design]
 
 # Clock pins of registers and clock gates. The SRAM clock pins hang on the
 # register tree but are no register pins, so they are reported on their own.
@@ -113,59 +242,73 @@ proc clock_pins_over { sinks limit_ps } {
   return [lsort -real -decreasing -index 1 $over]
 }
 
-set sinks [clock_sinks 0]
-set macro_sinks [clock_sinks 1]
+proc hold_endpoints_under { margin_ps } {
+  return [llength [find_timing_paths -path_delay min -group_path_count 1000000 \
+                     -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $margin_ps]]
+}
 
 # Check
 if { $step eq "check" } {
-  set label $::env(XPMC_ECO_LABEL)
   set figures {}
+  set sinks [clock_sinks 0]
   foreach corner {WC BC} {
     set scene [sta::find_scene $corner]
     dict set figures setup_$corner [sta::worst_slack_scene $scene max]
     dict set figures hold_$corner [sta::worst_slack_scene $scene min]
-    puts "ECO $mode $label $corner setup [ps [dict get $figures setup_$corner]] ps,\
+    puts "ECO $label $mode $corner setup [ps [dict get $figures setup_$corner]] ps,\
       hold [ps [dict get $figures hold_$corner]] ps"
   }
-  set under [llength [find_timing_paths -path_delay min -group_path_count 1000000 \
-                        -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $hold_margin]]
+  set under [hold_endpoints_under $hold_margin]
+  set negative [hold_endpoints_under 0]
   set slew_count [sta::max_slew_violation_count]
   set cap_count [sta::max_capacitance_violation_count]
-  puts "ECO $mode $label endpoints under the $hold_margin ps hold margin: $under"
-  puts "ECO $mode $label max slew violations: $slew_count, max capacitance violations: $cap_count"
+  puts "ECO $label $mode endpoints under the $hold_margin ps hold margin: $under, under 0: $negative"
+  puts "ECO $label $mode max slew violations: $slew_count, max capacitance violations: $cap_count"
 
   set over [clock_pins_over $sinks $clock_slew_limit]
   set worst 0
   foreach pin $sinks {
     set worst [expr { max($worst, [typical_slew $pin]) }]
   }
-  puts "ECO $mode $label clock pins over $clock_slew_limit ps at TC: [llength $over] of\
+  puts "ECO $label $mode clock pins over $clock_slew_limit ps at TC: [llength $over] of\
     [llength $sinks], worst [ps $worst] ps"
   foreach entry [lrange $over 0 9] {
     lassign $entry pin slew
-    puts "ECO $mode $label clock pin [get_full_name $pin] [ps $slew] ps"
+    puts "ECO $label $mode clock pin [get_full_name $pin] [ps $slew] ps"
   }
-  foreach pin $macro_sinks {
-    puts "ECO $mode $label macro clock pin [get_full_name $pin] [ps [typical_slew $pin]] ps at TC"
+  foreach pin [clock_sinks 1] {
+    puts "ECO $label $mode macro clock pin [get_full_name $pin] [ps [typical_slew $pin]] ps at TC"
   }
-  set clock_work [llength [clock_pins_over $sinks $clock_slew_target]]
-  puts "ECO $mode $label work: [expr { $under + $slew_count + $cap_count + $clock_work }]"
 
-  report_check_types -max_slew -max_capacitance -violators > $stem.$label.electrical.rpt
-  report_checks -path_delay min -group_path_count 20 -format end > $stem.$label.hold.rpt
-  report_checks -path_delay max -group_path_count 20 -format end > $stem.$label.setup.rpt
+  report_check_types -max_slew -max_capacitance -violators > $stem.electrical.rpt
+  report_checks -path_delay min -group_path_count 20 -format end > $stem.hold.rpt
+  report_checks -path_delay max -group_path_count 20 -format end > $stem.setup.rpt
+  report_checks -path_delay min -group_path_count 5 -fields {slew cap input_pins} > $stem.hold_paths.rpt
 
-  # Hold repair must not cost setup
-  if { [info exists ::env(XPMC_ECO_BEFORE)] && $::env(XPMC_ECO_BEFORE) ne "" } {
-    set file [open $::env(XPMC_ECO_BEFORE)]
-    set before [read $file]
-    close $file
+  # Endpoints under the hold margin, for the repair session of the other mode
+  set file [open $::env(XPMC_ECO_HOLD_LIST) w]
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $hold_margin] {
+    puts $file "[get_full_name [get_property $path endpoint]] [format %.2f [get_property $path slack]]"
+  }
+  close $file
+
+  # Verdict after a repair
+  if { $::env(XPMC_ECO_VERDICT) } {
     foreach corner {WC BC} {
-      set old [dict get $before setup_$corner]
-      set new [dict get $figures setup_$corner]
-      if { $new < $setup_margin * 1e-12 && $new < $old - 1e-12 } {
-        fail "setup at $corner fell from [ps $old] to [ps $new] ps"
+      set setup [dict get $figures setup_$corner]
+      if { $setup < $setup_margin * 1e-12 } {
+        fail "$mode setup at $corner is [ps $setup] ps, under the $setup_margin ps margin"
       }
+    }
+    if { $negative } {
+      fail "$mode has $negative endpoints under 0 ps of hold"
+    }
+    if { $slew_count + $cap_count } {
+      fail "$mode has $slew_count slew and $cap_count capacitance violations"
+    }
+    if { [llength $over] } {
+      fail "$mode has [llength $over] clock pins over $clock_slew_limit ps at TC"
     }
   }
   set file [open $::env(XPMC_ECO_FIGURES) w]
@@ -173,9 +316,9 @@ if { $step eq "check" } {
   close $file
 
   if { [llength $failures] } {
-    error "ECO check $mode failed: [join $failures {; }]"
+    error "ECO check $label failed: [join $failures {; }]"
   }
-  puts "ECO step done ($mode $label)"
+  puts "ECO step done ($label)"
   exit
 }
 
@@ -189,16 +332,15 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Slew and capacitance
-# The nets that repair_design changes get placement estimates. Without a
-# source it falls back to wire load models, and with the routed source it
+# The nets that the repairs change get placement estimates. Without a source
+# repair_design falls back to wire load models, and with the routed source it
 # stops on RSZ-0074, since a fresh session holds no complete global routes.
 est::set_parasitics_src placement
-log_cmd repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 
 # Clock pin slew at the typical corner
-# repair_design leaves clock nets alone, so each pass upsizes the buffer or
-# gate that drives a clock pin over the target to its next drive strength.
+# repair_design leaves clock nets alone. Each pass upsizes the buffer that
+# drives a clock pin over the target, and a driver that cannot grow gets a
+# buffer at the centre of its slow pins instead.
 proc stronger { cell } {
   set name [get_name $cell]
   if { ![regexp {^([A-Z]+)x[0-9p]+[a-z]*_ASAP7_75t_(\w+)$} $name -> family flavor] } {
@@ -224,37 +366,108 @@ proc stronger { cell } {
   return $best
 }
 
-for { set pass 1 } { $pass <= 4 } { incr pass } {
-  set drivers {}
-  foreach entry [clock_pins_over $sinks $clock_slew_target] {
-    set pin [lindex $entry 0]
-    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+proc repair_clock_pins { sinks } {
+  global label clock_slew_target
+  set inserted 0
+  for { set pass 1 } { $pass <= 6 } { incr pass } {
+    set drivers {}
+    foreach entry [clock_pins_over $sinks $clock_slew_target] {
+      set pin [lindex $entry 0]
+      set net [get_nets -of_objects $pin]
+      set driver [get_pins -of_objects $net -filter "direction==output"]
+      dict lappend drivers [get_full_name $driver] $pin
     }
-  }
-  if { ![dict size $drivers] } {
-    break
-  }
-  set resized 0
-  foreach name [dict keys $drivers] {
-    set inst [get_cells $name]
-    set cell [get_lib_cells -of_objects $inst]
-    set better [stronger $cell]
-    if { $better eq "" } {
-      puts "ECO $mode clock driver $name ([get_name $cell]) has no stronger equivalent"
-      continue
+    if { ![dict size $drivers] } {
+      return
     }
-    replace_cell $inst $better
-    puts "ECO $mode clock driver $name [get_name $cell] to [get_name $better]"
-    incr resized
-  }
-  if { !$resized } {
-    break
+    set changed 0
+    dict for { driver_name pins } $drivers {
+      set inst [get_cells -of_objects [get_pins $driver_name]]
+      set cell [get_lib_cells -of_objects $inst]
+      set better [stronger $cell]
+      if { $better ne "" } {
+        replace_cell $inst $better
+        puts "ECO $label clock driver [get_full_name $inst] [get_name $cell] to [get_name $better]"
+        incr changed
+        continue
+      }
+      if { $inserted >= 20 } {
+        continue
+      }
+      set x 0
+      set y 0
+      foreach pin $pins {
+        lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] px py
+        set x [expr { $x + $px }]
+        set y [expr { $y + $py }]
+      }
+      set units [[ord::get_db_tech] getDbUnitsPerMicron]
+      set x [expr { $x / [llength $pins] / double($units) }]
+      set y [expr { $y / [llength $pins] / double($units) }]
+      set name eco_clock_buffer_$inserted
+      insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0] -load_pins $pins \
+        -location [list $x $y] -buffer_name $name -net_name eco_clock_net_$inserted
+      puts "ECO $label clock buffer $name at ($x, $y) for [llength $pins] pins behind $driver_name"
+      incr inserted
+      incr changed
+    }
+    if { !$changed } {
+      return
+    }
   }
 }
 
-# Hold, with setup kept above its margin
+# Hold in the other modes
+# This session times one mode, so each endpoint that another mode's check
+# found under the hold margin gets delay cells in front of it. They go in
+# until this mode's path, which is the same data path, is slower by what the
+# other mode missed.
+set delay_cell [lindex [get_lib_cells */$::env(XPMC_ECO_DELAY_CELL)] 0]
+set delay_count 0
+foreach list_file $::env(XPMC_ECO_OTHER_HOLD_LISTS) {
+  if { ![file exists $list_file] } {
+    error "hold list $list_file is missing"
+  }
+  foreach line [read_lines $list_file] {
+    lassign $line pin_name slack
+    set pin [get_pins -quiet $pin_name]
+    if { $pin eq "" } {
+      fail "hold endpoint $pin_name is no instance pin and gets no delay cell"
+      continue
+    }
+    set needed [expr { $hold_margin - $slack }]
+    set start [get_property $pin slack_min]
+    if { ![string is double -strict $start] || abs($start) > 1e6 } {
+      fail "hold endpoint $pin_name is not timed in $mode and gets no delay cell"
+      continue
+    }
+    for { set count 1 } { $count <= 4 } { incr count } {
+      insert_buffer -buffer_cell $delay_cell -load_pins $pin \
+        -buffer_name eco_hold_$delay_count -net_name eco_hold_net_$delay_count
+      incr delay_count
+      set added [expr { [get_property $pin slack_min] - $start }]
+      if { $added >= $needed } {
+        break
+      }
+    }
+    puts "ECO $label delay cells at $pin_name: $count, [format %.1f $added] ps for $needed ps"
+  }
+}
+
+# Slew and capacitance
+log_cmd repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
+repair_clock_pins [clock_sinks 0]
+
+# Setup, then hold with setup kept above its margin
+if { [sta::worst_slack_scene [sta::find_scene WC] max] < $setup_margin * 1e-12 } {
+  # Pin swaps and removed buffers would change nets that the reroute below
+  # does not collect, so setup repair may only resize and add cells.
+  log_cmd repair_timing -setup -setup_margin $::env(XPMC_ECO_SETUP_TARGET) -skip_pin_swap -skip_buffer_removal -verbose
+}
 log_cmd repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+puts "ECO $label $mode after repair: [hold_endpoints_under 0] endpoints under 0 ps of hold,\
+  WC setup [ps [sta::worst_slack_scene [sta::find_scene WC] max]] ps,\
+  [llength [clock_pins_over [clock_sinks 0] $clock_slew_limit]] clock pins over $clock_slew_limit ps at TC"
 
 # Placement of the new and resized cells only
 set changed {}
@@ -268,45 +481,21 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-puts "ECO $mode changed cells: [llength $changed]"
+puts "ECO $label changed cells: [llength $changed]"
+set removed 0
+foreach name [dict keys $masters] {
+  if { [$block findInst $name] eq "NULL" } {
+    incr removed
+  }
+}
+if { $removed } {
+  error "repair removed $removed cells, whose nets would not be rerouted"
+}
 log_cmd detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-
-# Wires and guides
-proc destroy_wires { nets } {
-  foreach net $nets {
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
-
-# The database still holds the guides of the first global route, and the
-# detailed router routes every net that has guides. Only the nets to reroute
-# keep theirs, so the router leaves the other nets' wires as they are.
-proc keep_guides { nets } {
-  set block [ord::get_db_block]
-  set missing 0
-  foreach net [$block getNets] {
-    if { [$net isSpecial] } {
-      continue
-    }
-    if { [dict exists $nets [$net getName]] } {
-      if { [llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
-        incr missing
-      }
-    } else {
-      $net clearGuides
-    }
-  }
-  if { $missing } {
-    error "$missing nets to reroute have no global route guides"
-  }
-}
 
 set touched {}
 foreach inst $changed {
@@ -317,80 +506,17 @@ foreach inst $changed {
     }
   }
 }
-puts "ECO $mode nets to reroute: [dict size $touched]"
+puts "ECO $label nets to reroute: [dict size $touched]"
 destroy_wires [dict values $touched]
 foreach net [dict values $touched] {
   grt::add_net_to_route $net
 }
 log_cmd global_route -end_incremental -congestion_report_file $stem.congestion.rpt
-keep_guides $touched
+nets_without_guides [dict values $touched]
 
-# Detailed route
-# A routed block's ECO route can stop with DRT-1231 on a pin without access
-# on a net that was not touched. Its wires go too, and the route runs again.
-set route_args [list -output_drc $stem.drc.rpt -verbose 1]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-for { set attempt 1 } { 1 } { incr attempt } {
-  if { ![catch { log_cmd detailed_route {*}$route_args } message] } {
-    break
-  }
-  if { $attempt >= 3 || ![string match *DRT-1231* $message] } {
-    error $message
-  }
-  # The error names no pin, so the pins come from this session's own log.
-  set file [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
-  set text [read $file]
-  close $file
-  set blocked {}
-  foreach { match pin_name } [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    set split [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr { $split - 1 }]]]
-    if { $inst eq "NULL" } {
-      error "DRT-1231 names $pin_name, which is not in the database"
-    }
-    set iterm [$inst findITerm [string range $pin_name [expr { $split + 1 }] end]]
-    if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" } {
-      puts "ECO $mode DRT-1231 at $pin_name, rerouting [[$iterm getNet] getName]"
-      lappend blocked [$iterm getNet]
-    }
-  }
-  if { ![llength $blocked] } {
-    error "DRT-1231 names no net that can be rerouted: $message"
-  }
-  log_cmd global_route -start_incremental
-  destroy_wires $blocked
-  foreach net $blocked {
-    grt::add_net_to_route $net
-    dict set touched [$net getName] $net
-  }
-  log_cmd global_route -end_incremental
-  keep_guides $touched
-}
+set file [open $::env(XPMC_ECO_NETS) w]
+puts $file [join [lsort [dict keys $touched]] \n]
+close $file
 
-set violations 0
-if { [file exists $stem.drc.rpt] } {
-  set report [open $stem.drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $report]]
-  close $report
-}
-puts "ECO $mode route violations: $violations"
-if { $violations } {
-  fail "$violations routing violations, see $stem.drc.rpt"
-}
-if { ![design_is_routed -verbose] } {
-  fail "unrouted nets after detailed route"
-}
-
-# Fill and supplies
-log_cmd filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-if { [llength $failures] } {
-  error "ECO repair $mode failed: [join $failures {; }]"
-}
 write_db $::env(XPMC_ECO_OUTPUT)
-puts "ECO step done ($mode repair)"
+puts "ECO step done ($label)"
