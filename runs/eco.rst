@@ -1,163 +1,186 @@
-ECO stage on the routed partition
-=================================
+ECO stage on the routed top
+===========================
 
 The ECO stage repairs hold in both modes, slew and clock-pin slew on a routed
-database, routes the changes incrementally and writes the final database,
-GDS, netlist and SPEF as the ORFS variant ``eco``. ``make subcarrier-eco`` and
-``make top-eco`` run it on the build named by ``SUBCARRIER_BUILD`` or
-``TOP_BUILD`` (``mk/eco.mk``, ``flow/scripts/eco.tcl``).
+database, routes the changed nets and writes the final database and GDS as
+the ORFS variant ``eco``. ``make top-eco`` and ``make subcarrier-eco`` run it
+on the build named by ``TOP_BUILD`` or ``SUBCARRIER_BUILD`` (``mk/eco.mk``,
+``flow/scripts/eco.tcl``).
 
 How a run goes
 --------------
 
-Each mode gets a round, ``func`` first and then ``shift``, each on the
-database of the round before. A round has up to three OpenROAD sessions:
+Each step is an OpenROAD session of its own:
 
-#. A check extracts the database with the platform's rules (one set for every
-   corner, as sign-off does), reads the mode's sign-off SDC and reports setup
-   and hold at the slow and fast corners, the endpoints under the hold
-   margin, slew and capacitance violations, and the clock-pin slew at the
-   typical corner. Where nothing is under its margin the round ends here and
-   the database passes on unchanged.
-#. A repair session reads that SPEF and the same SDC, removes the fillers,
-   repairs slew (``repair_design`` with the flow's ``SLEW_MARGIN``), upsizes
-   the drivers of clock pins over 57 ps at the typical corner, and repairs
-   hold with the level's ``HOLD_SLACK_MARGIN`` (15 ps in the partition, 10 ps
-   at the top) and a 5 ps setup margin. Only the new and resized cells are
-   legalized, the others are held LOCKED. The nets at those cells lose their
-   wires, are routed globally and then in detail, and the fillers go back.
-#. A check of the result, which also fails when setup at either corner fell
-   below the margin and below its figure before the round.
+#. A check of the routed input in each mode (``before_func``,
+   ``before_shift``). The first extracts the database with the platform's
+   rules, one set for every corner as sign-off does, and the second reads
+   that SPEF. Each reports setup and hold at the slow and fast corners, the
+   endpoints under the hold margin, slew and capacitance violations against
+   a 320 ps limit on the design, and clock-pin slew at the typical corner.
+   It also lists its endpoints under the hold margin with their slack.
+#. One repair session in ``func``. Every endpoint that the ``shift`` check
+   listed gets delay cells (``HB1xp67``) in front of it until the ``func``
+   path is slower by what ``shift`` missed, since both modes share the data
+   path. Then ``repair_design`` fixes slew, clock pins over 57 ps get a
+   stronger driver or a ``BUFx4`` at the centre of their slow pins, setup is
+   repaired to 10 ps without pin swaps or buffer removal, and hold is
+   repaired to the 5 ps margin with setup kept above 5 ps. Only new and
+   resized cells are legalized, the rest stay LOCKED. The nets at those cells
+   lose their wires and are routed globally in the same session.
+#. A detailed route of those nets only. Every other net loses its guides,
+   so the router leaves its wires alone. If the router stops on DRT-1231,
+   the session adds the named pin's net to a blocked list and stops, and
+   make runs the route again with that net's wires gone too (up to four
+   tries). A blocked net keeps its guides from the first global route.
+#. The ORFS final report and GDS merge in the ``eco`` variant.
+#. A check of the final database in each mode (``after_func``,
+   ``after_shift``) that fails the target on setup under 5 ps at either
+   corner, on any hold endpoint under 0, on any slew or capacitance
+   violation and on any clock pin over 60 ps at the typical corner.
 
-A last check reads the final database in ``func`` again, since the ``shift``
-round may have changed it. The ORFS final report and GDS merge then run in
-the ``eco`` variant on ``6_1_fill.odb``. The sign-off SDCs are read as they
-are. The clock gates' arc condition is removed in run-time copies of the
-sequential libraries, as in ``make flat-timing``, so the registers behind
-them are timed in shift mode too.
+The route session fails on any routing violation or unrouted net left. The
+verdict of the final check was seen to fail on the unrepaired top (a
+``func`` check with the verdict on, ``eco_verdict_test.log``)::
 
-The target fails when a session stops on an error, when the router leaves a
-violation or an unrouted net, or when setup fell.
+    ECO FAIL verdict_test: func setup at WC is -0.9 ps, under the 5 ps margin
+    ECO FAIL verdict_test: func has 1 endpoints under 0 ps of hold
+    ECO FAIL verdict_test: func has 151 slew and 0 capacitance violations
+    ECO FAIL verdict_test: func has 20 clock pins over 60 ps at TC
 
-Traps on the way
-----------------
+Run on the top's second pass
+----------------------------
 
-The routed database still holds the guides of the first global route, and
-the detailed router takes every net that has guides (398,006 guides on the
-first try). The repair session clears the guides of every net that keeps its
-wires, which leaves the router 2,773 guides of the 242 rerouted nets. That
-alone did not help the first tries (try 2 below). The violations came from
-the extraction.
+The run used a copy of the top's second pass (top flow b6627d7 on the
+partition views of its second pass) in ``build/eco_top/xpmc_top``, with the
+partition's LEF, views and GDS from that same pass, the scripts of commit
+3929971, 4 threads. The check before the repair agrees with the sign-off run
+of the same database to a tenth of a picosecond except shift hold (-7.3
+against -7.4 ps)::
 
-An extraction in the same session changes how the router reads the existing
-wires. On the first tries the repair session extracted its own parasitics
-and the router's first pass counted 450,761 violations at 30% (the full route
-of the same block had 2,649 at that point). ``drt::check_drc`` on one
-20 x 20 um window of the p2 database found 46 markers as read and 38,849
-after ``extract_parasitics``. The repair session now reads the check's SPEF
-and extracts nothing.
+    ECO before_func func WC setup -0.9 ps, hold 25.7 ps
+    ECO before_func func BC setup 205.6 ps, hold -0.7 ps
+    ECO before_func func clock pins over 60 ps at TC: 20 of 2188, worst 158.9 ps
+    ECO before_shift shift BC setup 6456.4 ps, hold -7.3 ps
+    ECO before_shift shift endpoints under the 5 ps hold margin: 71, under 0: 17
 
-A repair_design with the routed parasitics source stopped on RSZ-0074
-(``found route to 1 pins, expected 2``), because a fresh session holds no
-complete global routes. Its new nets take placement estimates instead.
+The 151 slew violations that the check counts, against 15 pins in sign-off,
+include the partition input pins on the same nets, because the 320 ps limit
+now stands on the whole design.
 
-Results on the p2 partition
----------------------------
+The repair session gave::
 
-The ECO was developed on a copy of the partition's second pass
-(``build/p2/xpmc_subcarrier``, routed with the synthesis fix, the 15 ps hold
-margin and the 30% slew margin) in ``build/eco_dev/xpmc_subcarrier``, with the
-partition's sign-off SDCs of commit e75e0cb (``rst_n`` back at 250 ps). The
-check of the ``func`` round reads the p2 database as sign-off does::
+    ECO repair delay cells at u_subcarrier5/err_in_valid: 1, 13.0 ps for 12.32 ps
+    [INFO RSZ-0034] Found 324 slew violations.
+    [INFO RSZ-0038] Inserted 131 buffers in 313 nets.
+    ECO repair clock driver wire7112 BUFx16f_ASAP7_75t_SL to BUFx24_ASAP7_75t_SL
+    ECO repair clock buffer eco_clock_buffer_1 at (271.986, 101.73) for 9 pins behind wire7112/Y
+    [INFO RSZ-0094] Found 8 endpoints with setup violations.
+    [INFO RSZ-0046] Found 15 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 31 hold buffers.
+    ECO repair func after repair: 0 endpoints under 0 ps of hold, WC setup 10.4 ps, 0 clock pins over 60 ps at TC
+    ECO repair changed cells: 275
+    ECO repair nets to reroute: 488
 
-    ECO func before WC setup 11.6 ps, hold 30.6 ps
-    ECO func before BC setup 143.8 ps, hold 6.6 ps
-    ECO func before endpoints under the 15 ps hold margin: 113
-    ECO func before max slew violations: 33, max capacitance violations: 0
-    ECO func before clock pins over 60 ps at TC: 0 of 2770, worst 55.5 ps
-    ECO func before macro clock pin u_history.u_sram/u_macro/rclk 73.0 ps at TC
+Each of the 71 ``shift`` endpoints took one delay cell. The eight setup
+misses came from the ``err_in`` paths behind the new delay cells and the
+slew buffers, and were repaired by resizing. The clock pins' four wire
+buffers went up one or two sizes and five buffers went in next to the slow
+flops.
 
-A sign-off run of the same database (``--only slack,electrical,clocks``,
-``build/eco_dev/so_base``, with the functional SDC of 3db10b7, whose 600 ps
-on ``rst_n`` gave -307 ps of setup) agrees on what the ECO is for::
-
-    fail slew/func/SS: 33 pins over; worst u_rotation/_30248_/B2 0.3905 ns (at most 0.32)
-    PASS  clocks       10 of 10 items passed
-    figures: period_ns=1 setup_slack_ns=-0.30695 hold_slack_ns=0.006637
-
-So the p2 database already meets hold (6.6 ps) and clock-pin slew (55.5 ps).
-Its misses are 33 slew pins in seven nets of the rotation array, and 113
-endpoints sit under the 15 ps hold margin that the partition keeps for flat
-timing. The sign-off's clock-pin count (2,770) leaves out the three SRAM
-clock pins, and so does the ECO's. The history SRAM's ``rclk`` has 73.0 ps at
-the typical corner, which the ECO reports and does not repair.
-
-The repair session of the ``func`` round gave::
-
-    [INFO RSZ-0034] Found 7 slew violations.
-    [INFO RSZ-0038] Inserted 9 buffers in 7 nets.
-    [INFO RSZ-0046] Found 113 endpoints with hold violations.
-    [INFO RSZ-0032] Inserted 113 hold buffers.
-    ECO func changed cells: 122
-    ECO func nets to reroute: 242
-
-On 3 threads, pin access took 9 minutes and the router's first pass about
-18 minutes. The first pass of the third try stopped at about 75% with 262
-violations counted so far::
-
-    [ERROR DRT-1231] Pin u_phase/aggregate\[2\]\[10\]$_SDFF_PN0_/SE does not have access point
-
-That flop's scan enable net was not among the 242. The error text reaches
-Tcl as ``DRT-1231`` alone, so the repair session now reads the pin from its
-own log, takes the net's wires off, routes it globally and runs the detailed
-route again.
+The detailed route of the 488 nets got past pin access (3 min 12 s) without
+DRT-1231 and then went as follows, with a peak of 11.4 GB:
 
 .. list-table::
    :header-rows: 1
 
-   * - Try
-     - What ran
-     - Outcome
+   * - Iteration
+     - Violations
+     - Time
+   * - 0
+     - 6,268
+     - 45 min
    * - 1
-     - repair session with its own extraction, all first-route guides kept
-     - 450,746 violations at 40% of the first pass, stopped by hand
+     - 325
+     - 44 min
    * - 2
-     - as 1, guides kept only on the 242 nets
-     - 450,761 violations at 30%, stopped by hand
+     - 227
+     - 9 min 40 s
    * - 3
-     - SPEF from the check session, guides on the 242 nets
-     - 158 violations at 30%, 262 at 70%, then DRT-1231
-   * - 4
-     - as 3, with the DRT-1231 reroute
-     - the same DRT-1231 at the same point; the pin was read from the log,
-       but the global route gave its net (``net7414``) no guides, and the
-       session stopped on its own guide check
+     - 171 (M1 spacing 43, M2 spacing 114, shorts 14)
+     - 8 min
 
-Two runs before these stopped ahead of routing. In one the script was
-edited while the session ran and the session read a broken line, in the
-other ``repair_design`` stopped on RSZ-0074.
+The router walks the whole die in the first two iterations however few
+nets it has, so this route costs about as much as the flow's full route of
+the top (61 min on 7 threads). The 43 M1 spacing markers did not change from
+iteration 2 to 3. M1 carries no routing here, so they sit at cell pins,
+probably between a rerouted net's via and a neighbour whose wires are held.
+
+Before and after
+----------------
+
+The "before" figures are the sign-off run of the second pass. The "after"
+column holds the repair session's own timing on placement estimates for the
+changed nets. Figures after the route do not exist yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Miss
+     - Before (sign-off)
+     - After repair (own timing, not routed)
+   * - Setup, func, slow corner
+     - -0.86 ps, 1 endpoint
+     - +10.4 ps
+   * - Hold, func, fast corner
+     - -0.72 ps, 1 endpoint
+     - 0 endpoints under 0
+   * - Hold, shift, fast corner
+     - -7.4 ps, 17 endpoints
+     - 71 endpoints given a delay cell, not timed in shift
+   * - Slew over 320 ps, slow corner
+     - 15 pins, worst 473 ps
+     - 131 buffers, not counted again
+   * - Clock pins over 60 ps, typical corner
+     - 20, worst 158.9 ps
+     - 0
+
+Earlier tries
+-------------
+
+The ECO was first developed on a copy of the partition's second pass. Those
+tries never finished. With an extraction in the repair session the router
+counted 450,000 violations (a 20 x 20 um window had 46 markers as read and
+38,849 after ``extract_parasitics``), so the repair session reads the
+check's SPEF and extracts nothing. A ``repair_design`` with the routed
+parasitics source stopped on RSZ-0074, so the changed nets take placement
+estimates. The detailed route then stopped with DRT-1231 on the scan enable
+pin of an untouched flop, and a second incremental global route in the same
+session left that net without guides.
+
+On the top, three more ways failed before this run:
+
+- Both modes in one session. OpenSTA crashed in its arrival search after
+  the clocks were deleted and the second mode's SDC was read, and it can
+  neither unset nor replace a port delay set against a reference pin, which
+  the sign-off SDCs use. Each session now times one mode.
+- A global route in the route session. The incremental global router only
+  takes nets that changed in its own session, so 236 of the 481 nets came
+  out without guides. The global route moved into the repair session.
+- Setup repair removed three buffers, whose nets the reroute does not
+  collect. Setup repair now runs with ``-skip_pin_swap`` and
+  ``-skip_buffer_removal``, and the repair session stops if any cell is gone.
 
 Open and unchecked
 ------------------
 
-- No try has yet routed the p2 copy to the end, so there are no figures
-  after the ECO, no sign-off run of its result and no GDS from it.
-- The DRT-1231 reroute does not work yet. ``grt::add_net_to_route`` between
-  ``global_route -start_incremental`` and ``-end_incremental`` left the net
-  without guides in the same session, so its wires are gone and it cannot be
-  routed. The deterministic DRT-1231 at the same pin means a retry gets to
-  the same point after another pin access and 13 minutes of the first pass
-  (about 27 minutes on 3 threads).
-- The check after a repair (with its setup comparison), the ``shift``
-  round, the final ``func`` check and the final report and GDS in the
-  ``eco`` variant have not run yet. Every try stopped in the first repair
-  session.
-- The clock-pin repair (upsizing the driver) has never had a pin to work on
-  in the partition. A clock pin driven by the largest buffer (``BUFx24``) or
-  by a clock gate, whose cells are on the don't-use list, is reported and
-  left.
-- ``make top-eco`` has not run. The top's typical libraries are given on the
-  command line, since its configuration has none.
-- After a round, the database holds guides only for the nets that the round
-  rerouted, so a later round's global route sees the other nets' wires only
-  in detailed routing.
+- The route of this run was still in iteration 4 with 171 violations when this record was written. Whether it
+  reaches zero, and the report, GDS and final checks after it, are not known.
+- No sign-off run has read the ECO's result yet.
+- The ``shift`` hold repair rests on the ``func`` timing of the same paths.
+  Only the final ``shift`` check shows whether each endpoint reached the
+  margin.
+- The route costs about an hour on 4 threads. If it keeps failing, the
+  fallback is to destroy every signal wire, keep the guides of the first
+  global route plus those of the changed nets, and route in full.
+- ``make subcarrier-eco`` has not run with these scripts.
