@@ -174,8 +174,8 @@ On the top, three more ways failed before this run:
 Open and unchecked
 ------------------
 
-- The route of this run was still in iteration 4 with 171 violations when this record was written. Whether it
-  reaches zero, and the report, GDS and final checks after it, are not known.
+- The route of this run was still in iteration 4 with 171 violations when
+  this record was written. Whether it reaches zero, and the report, GDS and final checks after it, are not known.
 - No sign-off run has read the ECO's result yet.
 - The ``shift`` hold repair rests on the ``func`` timing of the same paths.
   Only the final ``shift`` check shows whether each endpoint reached the
