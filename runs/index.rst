@@ -279,3 +279,33 @@ the run did not reach global or detailed routing.
      - 
      - 
      - `top_second_pass.rst`
+   * - partition, M4 pads on the second pass
+     - d4207df
+     - GDS and sign-off run
+     - +19.8
+     - 0
+     - +7.1
+     - 
+     - 0 after routing; kit deck clean of M4.W.3 on the whole GDS
+     - 141.48 x 88.56 um core
+     - `subcarrier_m4_pads.rst`
+   * - top, third pass
+     - 4f6b2e0
+     - GDS and sign-off run
+     - see record
+     - 0
+     - see record
+     - 0
+     - 0 after routing
+     - 615.67 x 207.12 um
+     - `top_third_pass.rst`
+   * - flat timing, third pass
+     - 4f6b2e0
+     - both routed levels, SPEF
+     - -2.5
+     - -3.6
+     - +4.1
+     - 
+     - 
+     - 
+     - `top_third_pass.rst`

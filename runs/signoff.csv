@@ -19,16 +19,16 @@ xpmc_top,bench_cycles,3000
 xpmc_top,bench_steady_end_ns,3000.5
 xpmc_top,bench_steady_start_ns,600.5
 xpmc_top,bench_symbols_per_cycle,32
-xpmc_top,cell_area_um2,2419.55
+xpmc_top,cell_area_um2,2510.27
 xpmc_top,core_area_um2,125745
 xpmc_top,die_area_um2,127518
 xpmc_top,excepted_endpoints,4
 xpmc_top,exceptions,8
-xpmc_top,hold_slack_ns,-0.007433
+xpmc_top,hold_slack_ns,0.00413
 xpmc_top,max_delays_ns,11
 xpmc_top,period_ns,1
-xpmc_top,power_mw,375.682
-xpmc_top,setup_slack_ns,-0.000857
+xpmc_top,power_mw,375.639
+xpmc_top,setup_slack_ns,0.016625
 xpmc_top,synth_cells,11900
 xpmc_top,timed_endpoints,14510
-xpmc_top,wire_length_um,383544
+xpmc_top,wire_length_um,381465
