@@ -131,7 +131,8 @@ Hold now passes at both corners in both modes (-0.7 and -5.4 ps on the second
 pass). The one miss is func setup at two ``err_in`` endpoints of
 ``u_subcarrier3``, -2.5 ps (-1.6 ps at four endpoints before). The top's own
 analysis on the partition's view reads +16.6 ps for the same port, so the
-view is more optimistic than the flat netlist here by about 19 ps, where the
-OCV inside the partition between its clock pin and the error register counts
-in full. The ``err_in`` window is tight from both sides: the hold
+view reads about 19 ps better than the flat netlist here. The difference
+lies inside the partition, between its clock pin and the error register,
+which the view carries as one check value; the cause has not been traced
+further. The ``err_in`` window is tight from both sides: the hold
 allowance at these ports buys the hold that flat timing now passes with 4 ps.
