@@ -9,6 +9,12 @@ Top flow of 4f6b2e0, built in build/p4/xpmc_top on 8 threads: about 30 minutes t
 placement, then 78 minutes from the tree to GDS, of which 61 in detailed
 routing.
 
+.. image:: pictures/top_routed.png
+
+The picture is the ORFS final report's routing image of this database,
+scaled to 640 pixels with ImageMagick (``convert final_routing.webp.png
+-resize 640x -colors 64``).
+
 Causes and fixes
 ----------------
 
