@@ -359,7 +359,10 @@ Clock           Period      Mode    Setup / hold unc.   Source
 ``scan_clk``    10.0 ns     shift   30 ps / 8 ps        top port, mux
 ==============  ==========  ======  ==================  ==============
 
-The clock mux sits at the west end of the spine, next to the clock pins. A
+The clock mux sits at the west end of the spine, next to the clock pins.
+The flow fixes it in place before the tree, since the tree builder would
+otherwise clone it for the far partitions and lead ``scan_clk`` to it on a
+detour whose OCV a port's hold check can't recover in shift mode. A
 trunk runs along the spine and taps off at each partition's ``clk`` pin,
 which is at the center of its spine side, and at the top's register groups.
 In shift mode the partitions see ``scan_clk`` on their ``clk`` port, so the
