@@ -267,3 +267,28 @@ tables of ``make idle-power`` on those two databases, all in
      - the run above itself, where the steady load passed (worst 2.87%) and
        the sign-off load failed on the first pass's top grid (5.46%), so the
        sum failed ("FAIL, load signoff")
+
+Third pass
+----------
+
+``make checks`` on the partition with M4 pads (build/p4/xpmc_subcarrier) and
+the top's third pass (build/p4/xpmc_top) first failed in the scan check at
+the top::
+
+    FAIL chain 65: the netlist lacks 1 of its 548 links, the first from top_rsp_rdata[16]$_SDFF_PN0_/QN to partition_enable[6]$_SDFF_PN0_/SI
+    FAIL chain 66: the netlist lacks 2 of its 548 links, ...
+    FAIL chain 67: the netlist lacks 1 of its 548 links, the first from scan_in[67] to partition_rst_n[0]$_DFF_P_/SI
+
+The shift simulation of the same chains passed (each out after 547 cycles as
+expected). The link trace searched at most 12 repeaters deep, and the third
+pass's hold repair strings more than that ahead of the far registers that now
+have clock buffers of their own. With a depth of 64 the check passes, and it
+counts 292 and 371 buffers on chains 65 and 66 (280 and 344 before)::
+
+    check-scan subcarrier: PASS (97 s)
+    check-scan top: PASS (57 s)
+    RESET FOURSTATE PASS
+    check-latency: PASS
+
+A link that is really missing still fails, as the bad inputs above show; the
+deeper search was not run on them again.

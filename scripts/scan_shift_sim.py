@@ -108,7 +108,7 @@ def repeater_kind(master):
     return None
 
 
-def find_path(netlist, start_net, target, depth=12):
+def find_path(netlist, start_net, target, depth=64):
     """Buffers and inverters from start_net to a target, which is (cell, pin) or a port net.
     Returns the buffers and inverters on the way, or None."""
     frontier = [(start_net, [])]
