@@ -142,3 +142,29 @@ lies inside the partition, between its clock pin and the error register,
 which the view carries as one check value; the cause has not been traced
 further. The ``err_in`` window is tight from both sides: the hold
 allowance at these ports buys the hold that flat timing now passes with 4 ps.
+
+Own scripts
+-----------
+
+On the partition with M4 pads and this top, with the scripts of bd65d61:
+
+========================  =================================================  ======
+Script                    Result                                             Verdict
+========================  =================================================  ======
+``make checks``           reset, scan shift (8 + 4 chains), latency          pass
+``make check-slvt``       22.7% of 389,409 cells, at most 35%                pass
+``make clock-report``     top registers 273 to 513 ps, mean 417 ps;          report
+                          partition clock pins 1.2 to 35.1 ps after it
+``make idle-power``       3.29% of full load (7.27 of 220.9 mW), at most     pass
+                          14%
+``make ir-sum``           2.12% worst (VDD, ``u_subcarrier3``) at 1.25        pass
+                          times the sign-off load, 1.20% at 1.25 times the
+                          steady load (estimate)
+``make flat-timing``      func slow setup -2.5 ps, all else passes           fail
+========================  =================================================  ======
+
+The IR sum hardly moved from the second pass (2.11% and 1.20%), since the
+grids are the same. Its largest bump currents are 43.27 mA (VDD, r0c10 over
+``u_subcarrier4``) and 46.05 mA (VSS, r0c1 over ``u_subcarrier7``) at 1.25
+times the sign-off load, against a mean of 27.95 mA, and 29.80 and 31.23 mA
+at the steady load.
