@@ -54,8 +54,8 @@ or on their specified or modelled rather than simulated power.
 | Four-state reset | no unknown control output | passes | `make check-reset` at 6f4f8e1 |
 | Partition IR drop at workload power | 0.6% per rail | 0.33% VDD, 0.27% VSS (estimate) | partition sign-off, d4207df |
 | Top IR drop at workload power | 1.8% per rail | 1.39% VDD, 1.31% VSS (estimate) | top third pass |
-| Summed IR drop per instance at 1.25 times virus power | 3% per rail | 2.11% worst (VDD, `u_subcarrier3`) at 1.25 times the sign-off's load and 1.20% at 1.25 times the steady workload with the SRAMs at 3 and 4 mW, every copy and the top's cells (estimate); first pass 5.94% | `make ir-sum` on both second-pass levels, `runs/ir_second_pass.rst` |
-| Idle standard-cell power | 14% of full load at most | 3.40% (7.51 of 220.9 mW) | `make idle-power` on both second-pass levels |
+| Summed IR drop per instance at 1.25 times virus power | 3% per rail | 2.12% worst (VDD, `u_subcarrier3`) at 1.25 times the sign-off's load and 1.20% at 1.25 times the steady workload with the SRAMs at 3 and 4 mW, every copy and the top's cells (estimate); largest bump 46.05 mA (VSS) against a mean of 27.95 mA; first pass 5.94% | `make ir-sum` on the partition and the third-pass top, `runs/top_third_pass.rst` |
+| Idle standard-cell power | 14% of full load at most | 3.29% (7.27 of 220.9 mW) | `make idle-power`, partition and third-pass top |
 | Power at the workload | about 30 mW a partition, 250 mW in all | 25.6 mW of standard cells a partition at full load, 221.6 mW in all without SRAMs (301.6 mW with the specified SRAMs, estimate) | `runs/power.rst` |
 | Routing, DRC, LVS | clean | both levels route with 0 violations and pass LVS and the sign-off's sampled DRC; the kit's M4, M5, V3 and V4 rules pass on the whole partition GDS | partition sign-off d4207df, top third pass |
 | Clock skew and slew | port registers within 50 ps, clock pins 60 ps at TT | partition 275 ps mean, 38.7 ps skew, passes; top port registers 98.9 ps (7 of 71 over, the reset copies), 5 clock pins up to 71.2 ps; `make clock-report`: top registers 273 to 513 ps (mean 417), partition clock pins 1.2 to 35.1 ps after it | sign-off runs; `make clock-report`, third pass |
