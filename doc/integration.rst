@@ -111,7 +111,9 @@ mode). All figures are in ps.
 
 The second pass puts a buffer at each partition's ``clk`` pin and builds a
 tree for ``scan_clk`` (run record "Top timing fixes ahead of the rebuild"),
-so these figures will move. They have not been measured on the second pass.
+so these figures will move. On the third pass ``make clock-report`` reads
+the top's registers at 273 to 513 ps (mean 417 ps) and the partition clock
+pins 1.2 to 35.1 ps after that mean; the table has not been redone.
 
 Reset
 -----
@@ -348,7 +350,9 @@ still used the first pass's routed partition with its old grid, whose part
 (up to 6.9 mV at 1.25 times) is over the partition's 0.75%. The partition's
 new grid read 0.39% on VDD and 0.27% on VSS against its 0.6% in a trial on
 the first pass's routed partition (run record "Partition power grid, second
-pass"). No IR run has read the routed second pass yet.
+pass"). On the routed partition and the top's third pass, ``make ir-sum``
+reads 2.12% at worst at 1.25 times the sign-off's load and 1.20% at 1.25
+times the steady load (run record "Top, third pass").
 
 Timing is closed at 0.63 V, which is 10% under the 0.7 V nominal, so the
 supply at the bumps must stay at 0.65 V or more at the slow corner under
@@ -473,39 +477,31 @@ in the first pass).
 Known misses and estimates
 --------------------------
 
-The design is not signed off. The first full pass missed static IR drop and
-fast-corner hold at both levels, slew and clock slew, the partition's
-register names after synthesis, and flat timing across the levels, and each
-miss stands with its figure among the sign-off's pending items. The second pass carries the fixes. Its
-partition has been routed and its top taken to global route in three trials,
-but neither has had a sign-off run. For the chip this means:
+The design is not signed off. The partition gives SIGNOFF PASS. The top's
+third pass passes timing in both modes at every corner, slew, IR drop, DRC
+on the sampled windows, LVS and the levels check, and fails the clock check
+only (run record "Top, third pass"). For the chip this means:
 
+* Seven of the top's 71 port registers, the reset copies at the partitions'
+  ``rst_n`` pins among them, are clocked up to 98.9 ps after the mean of the
+  port registers at the slow corner, against 50 ps. Five register clock pins
+  read up to 71.2 ps of slew at the typical corner, against 60 ps. Both come
+  from the flow's buffers for far clock pins and need another top pass.
+* Flat timing across the levels misses func setup by 2.5 ps at two
+  ``err_in`` endpoints of ``u_subcarrier3`` (slow corner), where the top's
+  analysis on the partition's view reads +16.6 ps. Flat hold passes in both
+  modes with 4.1 ps. Flat timing on the netlists and parasitics is the
+  figure to trust at the ``err_in`` ports.
 * Timing through the SRAMs rests on the kit's typical-only view, derated by
-  10% at every corner, so every SRAM path is an estimate. The first pass's
-  only partition timing miss was hold at one SRAM data pin (-1.05 ps at
-  ``u_symbol_delay.u_sram_low`` ``wdata_in[63]``, fast corner), which the
-  second pass's 15 ps hold margin is meant to clear. The ECO stage that
-  repairs what is left of hold and slew on the routed databases has not yet
-  finished a run (run record "ECO stage on the routed partition").
+  10% at every corner, so every SRAM path is an estimate.
 * The SRAMs draw their specified 3 and 4 mW, not a simulated figure. The
   sign-off's power check adds that to the Liberty model's own power (4.75 mW
   a macro at 1 GHz), so every IR figure carries each SRAM's current twice.
-  The model alone gives 16.5 mW for a partition's three SRAMs in the
-  workload window, against 10 mW specified. Every power and IR figure here is
-  an estimate.
-* The top's second-pass trials are estimates at global route. The third
-  read +0.12 ps of setup on the partition views, and flat timing read
-  -6.2 ps of setup at ``scan_in[35]`` into ``u_subcarrier4`` (slow corner)
-  and -1.4 ps of hold on 10 endpoints (fast corner). Shift mode was not run
-  on it (run record "Top timing fixes ahead of the rebuild").
-* The top's own analysis on the partition views counts the port budgets from
-  a reference up to 6 ps (func) and 21 ps (shift) away from flat timing's,
-  and a partition whose ``clk`` pin gets a slow edge reads hold on the view
-  up to 18 ps optimistic at the fast corner (see `Checks of the views`_).
-  Flat timing on the netlists and parasitics is the figure to trust.
-* DRC of the first pass passed on sampled windows only (261 of the top's
-  1,302 and 36 of the partition's 135), and LVS traced the metal without
-  device extraction. The second-pass grid has not been through DRC.
+  Every power and IR figure here is an estimate.
+* DRC passed on sampled windows only (261 of the top's 1,302 and 36 of the
+  partition's 135). The kit's M4, M5, V3 and V4 rules ran on the whole
+  partition GDS after the M4 pad fix of its supply vias. LVS traced the
+  metal without device extraction.
 * The reset check is a zero-delay simulation, so the synchronizer's
   metastability and the phase of ``rst_n`` are covered by the 4-cycle
   minimum alone, not by a run.
