@@ -161,6 +161,8 @@ Script                    Result                                             Ver
                           times the sign-off load, 1.20% at 1.25 times the
                           steady load (estimate)
 ``make flat-timing``      func slow setup -2.5 ps, all else passes           fail
+``make views``            both levels' hand-off views and the abstract       pass
+                          check
 ========================  =================================================  ======
 
 The IR sum hardly moved from the second pass (2.11% and 1.20%), since the
