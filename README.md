@@ -87,9 +87,10 @@ or on their specified or modelled rather than simulated power.
   615.67 x 207.12 um against the plan's 530 x 180.
 - `make signoff` has not been run end to end from a clean checkout, so
   release 1.0 is not marked.
-- A clean CI trial of 4f6b2e0 (`.ci/run` with an empty HOME) passed in
-  26 min 28 s with two place-and-route runs on the machine (load about 15);
-  the clean trials of 44144b9 and 821e767 took 19 min 13 s and 21 min 19 s.
+- Clean CI trials (`.ci/run` with an empty HOME) of 5528970 and 4f6b2e0
+  passed in 22 min 39 s and 26 min 28 s with an ECO route and other runs on
+  the machine, against an aim of 20; the later commits change records only.
+  The clean trials of 44144b9 and 821e767 took 19 min 13 s and 21 min 19 s.
   A CI function check that fails only on the sign-off command's "Text file
   busy" runs once more.
 
