@@ -15,7 +15,12 @@ ECO_MAX_SLEW_PS     ?= 320
 ECO_CLOCK_SLEW_PS        ?= 60
 ECO_CLOCK_SLEW_TARGET_PS ?= 57
 ECO_DELAY_CELL           ?= HB1xp67_ASAP7_75t_R
-ECO_ROUTE_TRIES          ?= 4
+# The route works on the ECO's nets alone, with the shapes of the nets
+# within this distance of their guides as obstructions (flow/scripts/eco_route.py)
+ECO_ROUTE_MARGIN_UM      ?= 4
+# Optional files of clock edits and given guides (flow/scripts/eco.tcl, eco_route.py)
+ECO_CLOCK_EDITS          ?=
+ECO_GUIDES               ?=
 ECO_REPAIR_MODE = $(firstword $(ECO_MODES))
 ECO_OTHER_MODES = $(wordlist 2,$(words $(ECO_MODES)),$(ECO_MODES))
 
@@ -24,11 +29,11 @@ ECO_SETTINGS = RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) FLOW_VARIANT=$(ECO_VAR
   XPMC_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_PS) XPMC_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_PS) \
   XPMC_ECO_SETUP_TARGET=$(ECO_SETUP_TARGET_PS) XPMC_ECO_MAX_SLEW_PS=$(ECO_MAX_SLEW_PS) \
   XPMC_ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) XPMC_ECO_CLOCK_SLEW_TARGET_PS=$(ECO_CLOCK_SLEW_TARGET_PS) \
-  XPMC_ICG_LIBERTY_AWK=$(abspath scripts/flat_icg_liberty.awk)
+  XPMC_ICG_LIBERTY_AWK=$(abspath scripts/flat_icg_liberty.awk) XPMC_ECO_CLOCK_EDITS=$(ECO_CLOCK_EDITS)
 
 # A check of the routed input in every mode, one repair session in the first
-# mode that also takes the other modes' hold endpoints, the route (again with
-# the blocked nets when the router stops on DRT-1231), the final report and
+# mode that also takes the other modes' hold endpoints, the route of the
+# changed nets alone, fill, the final report and
 # GDS, and a check of the final database in every mode that fails on setup
 # under its margin or on any miss that is left. The run target pipes
 # OpenROAD through tee, so each verdict is read from its log.
@@ -57,12 +62,14 @@ define eco_stage
 	rm -f $$eco/eco_nets.txt $$eco/eco_blocked_nets.txt $$eco/6_final.odb $$eco/6_final.gds; \
 	checks before $$base/6_final.odb 0; \
 	step repair repair $(ECO_REPAIR_MODE) $$base/6_final.odb $$eco/5_eco_repaired.odb before 0 0; \
-	for try in $$(seq $(ECO_ROUTE_TRIES)); do \
-	  step route route $(ECO_REPAIR_MODE) $$eco/5_eco_repaired.odb $$eco/6_1_fill.odb before 0 0; \
-	  if ! grep -q "^ECO route retry" $$logs/eco_route.log; then break; fi; \
-	  cp $$logs/eco_route.log $$logs/eco_route_try$$try.log; \
-	done; \
-	if ! grep -q "^ECO step done" $$logs/eco_route.log; then echo "$(4): route failed"; exit 1; fi; \
+	log=$$logs/eco_route.log; rm -f $$log; \
+	XPMC_ECO_INPUT=$$eco/5_eco_repaired.odb XPMC_ECO_OUTPUT=$$eco/5_eco_routed.odb XPMC_ECO_NETS=$$eco/eco_nets.txt \
+	  XPMC_ECO_DRC=$$eco/eco_route.drc.rpt XPMC_ECO_THREADS=$(ECO_THREADS) XPMC_ECO_MARGIN_UM=$(ECO_ROUTE_MARGIN_UM) \
+	  XPMC_ECO_GUIDES=$(ECO_GUIDES) \
+	  openroad -python -no_splash -exit $(abspath flow/scripts/eco_route.py) > $$log 2>&1 || true; \
+	grep -h "^ECO ROUTE" $$log || true; \
+	grep -q "^ECO ROUTE DONE" $$log || { echo "$(4): route failed, see $$log"; exit 1; }; \
+	step fill fill $(ECO_REPAIR_MODE) $$eco/5_eco_routed.odb $$eco/6_1_fill.odb before 0 0; \
 	cp $$base/6_1_fill.sdc $$eco/6_1_fill.sdc; \
 	cp $$base/6_final.sdc $$eco/6_final.sdc; \
 	$(1) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS) do-6_report do-gds; \
@@ -78,5 +85,28 @@ subcarrier-eco:
 
 # The top's configuration names no typical libraries, which the clock pin
 # slew needs, so the partition's typical view joins the kit's here.
+top-eco: ECO_CLOCK_EDITS = $(abspath flow/xpmc_top/eco_clock_edits.txt)
+top-eco: ECO_GUIDES = $(abspath flow/xpmc_top/eco_guides.txt)
 top-eco:
 	$(call eco_stage,$(TOP_ORFS) TC_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(abspath $(TOP_PARTITION_LIB_TYPICAL))',$(TOP_BUILD),xpmc_top,top-eco)
+
+# Trial of the top ECO's clock edits on the flow's routed top with the
+# sign-off's SPEF, one session a corner (flow/scripts/clock_edit_trial.tcl).
+# Needs a sign-off run of that database in build/signoff_full/xpmc_top.
+TRIAL_OUT ?= build/eco_trial
+.PHONY: top-clock-trial
+top-clock-trial:
+	@set -e; mkdir -p $(TRIAL_OUT); \
+	for entry in slow:WC:SS:max fast:BC:FF:min typical:TC:TT:max; do \
+	  set -- $$(echo $$entry | tr : ' '); \
+	  $(MAKE) --no-print-directory top-orfs ORFS_TARGET=run RUN_SCRIPT=$(abspath flow/scripts/clock_edit_trial.tcl) \
+	    RUN_LOG_NAME_STEM=clock_trial_$$1 TOP_THREADS=2 CORNERS=$$2 \
+	    TC_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(abspath $(TOP_PARTITION_LIB_TYPICAL))' \
+	    XPMC_TRIAL_ODB=6_final.odb XPMC_TRIAL_SDC=6_final.sdc \
+	    XPMC_TRIAL_MODE_SDC=$(abspath constraints/xpmc_top.func.sdc) \
+	    XPMC_TRIAL_SPEF=$(abspath build/signoff_full/xpmc_top/parasitics)/$$3.spef \
+	    XPMC_TRIAL_EDITS=$(abspath flow/xpmc_top/eco_clock_edits.txt) XPMC_TRIAL_CHECK=$$4 \
+	    > $(TRIAL_OUT)/$$1.log 2>&1 || { echo "top-clock-trial: $$1 failed, see $(TRIAL_OUT)/$$1.log"; exit 1; }; \
+	  grep -q "^TRIAL done" $(TRIAL_OUT)/$$1.log || { echo "top-clock-trial: $$1 did not finish"; exit 1; }; \
+	  grep "^TRIAL [ab]" $(TRIAL_OUT)/$$1.log | sed "s/^/$$1: /"; \
+	done

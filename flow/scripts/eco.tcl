@@ -97,6 +97,19 @@ proc keep_guides { nets } {
   nets_without_guides [dict values $nets]
 }
 
+# Fill and supplies after the route of flow/scripts/eco_route.py
+if { $step eq "fill" } {
+  log_cmd filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  if { ![design_is_routed -verbose] } {
+    error "unrouted nets after the ECO route"
+  }
+  write_db $::env(XPMC_ECO_OUTPUT)
+  puts "ECO step done ($label)"
+  exit
+}
+
 # Route
 # The repair session routed its nets globally, since the global router only
 # takes nets that changed in its own session. A routed block's ECO route can
@@ -417,6 +430,14 @@ proc repair_clock_pins { sinks } {
   }
 }
 
+# Clock edits of named registers (XPMC_ECO_CLOCK_EDITS, optional; see
+# flow/scripts/clock_edits.tcl)
+set edited_nets {}
+if { [info exists ::env(XPMC_ECO_CLOCK_EDITS)] && $::env(XPMC_ECO_CLOCK_EDITS) ne "" } {
+  source [file join [file dirname [info script]] clock_edits.tcl]
+  set edited_nets [apply_clock_edits $::env(XPMC_ECO_CLOCK_EDITS) $label]
+}
+
 # Hold in the other modes
 # This session times one mode, so each endpoint that another mode's check
 # found under the hold margin gets delay cells in front of it. They go in
@@ -506,12 +527,29 @@ foreach inst $changed {
     }
   }
 }
+dict for { name net } $edited_nets {
+  dict set touched $name $net
+}
 puts "ECO $label nets to reroute: [dict size $touched]"
 destroy_wires [dict values $touched]
 foreach net [dict values $touched] {
   grt::add_net_to_route $net
 }
 log_cmd global_route -end_incremental -congestion_report_file $stem.congestion.rpt
+# The incremental global route also takes the wires off nets that the
+# repairs touched and restored, which the list above misses (on the fourth
+# pass, _01036_): every signal net left without wires is routed again too.
+set unwired 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]] } {
+    continue
+  }
+  if { [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+    dict set touched [$net getName] $net
+    incr unwired
+  }
+}
+puts "ECO $label nets without wires that are routed again: $unwired"
 nets_without_guides [dict values $touched]
 
 set file [open $::env(XPMC_ECO_NETS) w]

@@ -1,0 +1,198 @@
+# Detailed route of an ECO's nets alone on a routed database
+# (openroad -python, run by mk/eco.mk)
+#
+# A detailed route in a fresh session rips up and routes again every net
+# that has wires, over the whole die, in its first iteration (runs/eco.rst:
+# 45 minutes and 6,268 violations for 488 changed nets on the top). Here
+# only the ECO's nets have wires and guides for the router: every other
+# signal net's wire is detached from its net for the route, and the nets
+# whose wires lie near the ECO's guides get special copies of their shapes,
+# which the router takes as fixed. After the route the copies go and each
+# wire is attached to its net again; the script fails if any of them
+# changed.
+#
+# Environment:
+#   XPMC_ECO_INPUT   database whose ECO nets have global route guides
+#   XPMC_ECO_OUTPUT  database written when the ECO nets route clean
+#   XPMC_ECO_NETS    file with the names of the nets to route, one a line
+#   XPMC_ECO_DRC     the router's violation report
+#   XPMC_ECO_THREADS threads
+#   XPMC_ECO_MARGIN_UM  how far around the guides the shapes are copied
+
+import os
+import sys
+
+import odb
+from openroad import Design, Tech
+
+
+def fail(message):
+    print(f"ECO ROUTE FAIL: {message}", flush=True)
+    sys.exit(1)
+
+
+def env(name):
+    value = os.environ.get(name)
+    if not value:
+        fail(f"{name} is not set")
+    return value
+
+
+tech = Tech()
+design = Design(tech)
+design.readDb(env("XPMC_ECO_INPUT"))
+block = design.getBlock()
+units = block.getDbUnitsPerMicron()
+margin = int(float(env("XPMC_ECO_MARGIN_UM")) * units)
+
+names = []
+with open(env("XPMC_ECO_NETS")) as file:
+    names = sorted({line.strip() for line in file if line.strip()})
+if not names:
+    fail("no net to route")
+touched = {}
+for name in names:
+    net = block.findNet(name)
+    if net is None:
+        fail(f"net {name} is not in the database")
+    if net.isSpecial():
+        fail(f"net {name} is special")
+    if len(net.getITerms()) + len(net.getBTerms()) > 1 and not net.getGuides():
+        fail(f"net {name} has no global route guides")
+    touched[name] = net
+
+# Guides given by the ECO (XPMC_ECO_GUIDES, optional): "NET LAYER X1 Y1 X2 Y2"
+# in microns, which replace the global router's guides of that net
+guide_file = os.environ.get("XPMC_ECO_GUIDES", "")
+if guide_file:
+    given = {}
+    with open(guide_file) as file:
+        for line in file:
+            fields = line.split("#")[0].split()
+            if not fields:
+                continue
+            if len(fields) != 6:
+                fail(f"guide line not understood: {line.strip()}")
+            name, layer_name = fields[:2]
+            if name not in touched:
+                fail(f"guide for {name}, which is not an ECO net")
+            layer = block.getTech().findLayer(layer_name)
+            if layer is None:
+                fail(f"guide layer {layer_name} is not in the technology")
+            x1, y1, x2, y2 = (int(round(float(value) * units)) for value in fields[2:])
+            given.setdefault(name, []).append((layer, odb.Rect(x1, y1, x2, y2)))
+    for name, boxes in given.items():
+        touched[name].clearGuides()
+        for layer, rect in boxes:
+            odb.dbGuide.create(touched[name], layer, layer, rect, False)
+        print(f"ECO ROUTE {name}: {len(boxes)} given guides", flush=True)
+
+# The region that the router works in: the ECO nets' guides and a margin
+region = []
+for net in touched.values():
+    wire = net.getWire()
+    if wire is not None:
+        odb.dbWire_destroy(wire)
+    for guide in net.getGuides():
+        box = guide.getBox()
+        region.append((box.xMin() - margin, box.yMin() - margin,
+                       box.xMax() + margin, box.yMax() + margin))
+
+
+def near(rect):
+    for x1, y1, x2, y2 in region:
+        if rect.xMin() <= x2 and rect.xMax() >= x1 and rect.yMin() <= y2 and rect.yMax() >= y1:
+            return True
+    return False
+
+
+def signature(wire):
+    return hash(tuple((wire.getOpcode(i), wire.getData(i)) for i in range(wire.length())))
+
+
+def copy_shapes(net, wire):
+    """Special copies of a wire's segments and vias; returns their count"""
+    swire = odb.dbSWire_create(net, "ROUTED")
+    count = 0
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        shape = odb.dbWirePathShape()
+        while paths.getNextShape(shape):
+            item = shape.shape
+            if item.isVia():
+                via = item.getTechVia() or item.getVia()
+                x, y = item.getViaXY()
+                odb.dbSBox_create(swire, via, x, y, "NONE")
+            else:
+                odb.dbSBox_create(swire, item.getTechLayer(), item.xMin(), item.yMin(),
+                                  item.xMax(), item.yMax(), "NONE")
+            count += 1
+    return count
+
+
+held = {}
+copied_nets = 0
+copied_shapes = 0
+for net in block.getNets():
+    if net.isSpecial() or net.getName() in touched:
+        continue
+    if net.getSigType() in ("POWER", "GROUND"):
+        continue
+    wire = net.getWire()
+    if wire is None:
+        if len(net.getITerms()) + len(net.getBTerms()) > 1:
+            fail(f"net {net.getName()} has no wires and is not an ECO net")
+        continue
+    net.clearGuides()
+    if net.getSWires():
+        fail(f"signal net {net.getName()} has special wires")
+    # A net's wires stay within a few tracks of its pins' box
+    box = net.getTermBBox()
+    box = odb.Rect(box.xMin() - 2 * units, box.yMin() - 2 * units,
+                   box.xMax() + 2 * units, box.yMax() + 2 * units)
+    if near(box):
+        copied_shapes += copy_shapes(net, wire)
+        copied_nets += 1
+    held[net.getName()] = (net, wire, signature(wire))
+    wire.detach()
+print(f"ECO ROUTE nets to route: {len(touched)}, held: {len(held)}, "
+      f"copied as obstructions: {copied_nets} nets, {copied_shapes} shapes", flush=True)
+
+drc = env("XPMC_ECO_DRC")
+if os.path.exists(drc):
+    os.remove(drc)
+# The flow's own route arguments (ORFS detail_route.tcl as configured here)
+design.evalTclString(f"set_thread_count {int(env('XPMC_ECO_THREADS'))}")
+design.evalTclString("set_routing_layers -signal M2-M7")
+# A router error ends the process with exit code 1
+design.evalTclString(
+    f"if {{[catch {{detailed_route -output_drc {drc} -verbose 1 -droute_end_iter 64}} message]}} "
+    f"{{ puts \"ECO ROUTE FAIL: $message\"; exit 1 }}")
+
+violations = 0
+if os.path.exists(drc):
+    with open(drc) as file:
+        violations = sum(1 for line in file if line.strip().startswith("violation type:"))
+
+# Held nets get their own wires back, and the copies go
+changed = []
+for name, (net, wire, before) in held.items():
+    net.destroySWires()
+    if net.getWire() is not None:
+        fail(f"the route gave held net {name} a wire")
+    wire.attach(net)
+    if signature(net.getWire()) != before:
+        changed.append(name)
+if changed:
+    fail(f"the wires of {len(changed)} held nets changed, for example {changed[:5]}")
+unrouted = [name for name, net in touched.items()
+            if len(net.getITerms()) + len(net.getBTerms()) > 1 and net.getWire() is None]
+print(f"ECO ROUTE violations: {violations}, unrouted ECO nets: {len(unrouted)}", flush=True)
+if violations:
+    fail(f"{violations} routing violations, see {drc}")
+if unrouted:
+    fail(f"unrouted ECO nets: {unrouted[:10]}")
+design.writeDb(env("XPMC_ECO_OUTPUT"))
+print("ECO ROUTE DONE", flush=True)
