@@ -23,7 +23,7 @@ clock-report-slow clock-report-fast: clock-report-%:
 	CLOCK_MACRO_PINS="*/u_macro/rclk" CLOCK_REPORT=$(CLOCK_OUT)/subcarrier_$*.txt \
 	  $(CLOCK_RUN) > $(CLOCK_OUT)/subcarrier_$*.log 2>&1
 	grep -q "^CLOCK done" $(CLOCK_OUT)/subcarrier_$*.log
-	CLOCK_DB=$(TOP_RESULTS)/6_final.odb CLOCK_SPEF=$(TOP_RESULTS)/6_final.spef \
+	CLOCK_DB=$(TOP_FINAL)/6_final.odb CLOCK_SPEF=$(TOP_FINAL)/6_final.spef \
 	CLOCK_SDC=constraints/xpmc_top.func.sdc \
 	CLOCK_LIBS="$(CLOCK_LIBS_$*) $(SUBCARRIER_VIEWS)/xpmc_subcarrier_$*.lib" \
 	CLOCK_MACRO_PINS="u_subcarrier*/clk" CLOCK_REPORT=$(CLOCK_OUT)/top_$*.txt \

@@ -7,7 +7,7 @@ FLAT_MODES   ?= func shift
 FLAT_CORNERS ?= slow fast
 
 # Routed netlists and SPEF of both levels
-FLAT_TOP_RESULTS       ?= build/xpmc_top/results/asap7/xpmc_top/base
+FLAT_TOP_RESULTS       ?= $(TOP_FINAL)
 FLAT_PARTITION_RESULTS ?= build/xpmc_subcarrier/results/asap7/xpmc_subcarrier/base
 FLAT_TOP_NETLIST       ?= $(FLAT_TOP_RESULTS)/6_final.v
 FLAT_TOP_SPEF          ?= $(FLAT_TOP_RESULTS)/6_final.spef
@@ -18,7 +18,7 @@ FLAT_PARTITION_SPEF    ?= $(FLAT_PARTITION_RESULTS)/6_final.spef
 # with netlists and estimated SPEF written under $(FLAT_OUT)/estimated. Its
 # figures serve development only.
 FLAT_PARASITICS    ?= spef
-FLAT_TOP_ODB       ?= $(FLAT_TOP_RESULTS)/3_place.odb
+FLAT_TOP_ODB       ?= $(TOP_RESULTS)/3_place.odb
 FLAT_TOP_ESTIMATE  ?= placement
 FLAT_PARTITION_ODB ?= $(FLAT_PARTITION_RESULTS)/3_place.odb
 FLAT_PARTITION_ESTIMATE ?= placement

@@ -13,7 +13,7 @@ IR_ZERO           ?=
 IR_PARTITION_ZERO ?=
 
 IR_PARTITION_ODB   ?= $(SUBCARRIER_BUILD)/results/asap7/xpmc_subcarrier/base/6_final.odb
-IR_TOP_ODB         ?= $(TOP_BUILD)/results/asap7/xpmc_top/base/6_final.odb
+IR_TOP_ODB         ?= $(TOP_FINAL)/6_final.odb
 IR_TOP_TOML        ?= signoff/xpmc_top.toml
 IR_BUMP_SCRIPT     ?= flow/scripts/top_bumps.tcl
 IR_MACRO_LIMITS    ?= signoff/xpmc_subcarrier.limits.toml

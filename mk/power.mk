@@ -7,7 +7,7 @@ POWER_PLATFORM := $(FLOW_HOME)/platforms/asap7
 # 3_place.odb and leave the netlists and SPEF empty: the netlists are then
 # written from the databases and the parasitics estimated from placement.
 POWER_PART_BASE ?= $(SUBCARRIER_RESULTS)
-POWER_TOP_BASE  ?= $(TOP_RESULTS)
+POWER_TOP_BASE  ?= $(TOP_FINAL)
 POWER_PART_ODB     ?= $(POWER_PART_BASE)/6_final.odb
 POWER_PART_NETLIST ?= $(POWER_PART_BASE)/6_final.v
 POWER_PART_SPEF    ?= $(POWER_PART_BASE)/6_final.spef

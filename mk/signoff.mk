@@ -16,7 +16,7 @@ SIGNOFF_JOBS ?= 3
 
 .PHONY: signoff
 
-SIGNOFF_STEPS := subcarrier-final subcarrier-views top-final \
+SIGNOFF_STEPS := subcarrier-final subcarrier-views top-final top-eco \
                  subcarrier-signoff top-bumps top-signoff checks check-slvt clock-report flat-timing idle-power ir-sum \
                  views
 SIGNOFF_RC := $(addprefix $(SIGNOFF_LOG)/,$(addsuffix .rc,$(SIGNOFF_STEPS)))
@@ -40,13 +40,15 @@ $(SIGNOFF_LOG)/%.rc:
 $(SIGNOFF_LOG)/subcarrier-views.rc: $(SIGNOFF_LOG)/subcarrier-final.rc
 $(SIGNOFF_LOG)/subcarrier-signoff.rc: $(SIGNOFF_LOG)/subcarrier-final.rc
 $(SIGNOFF_LOG)/top-final.rc: $(SIGNOFF_LOG)/subcarrier-views.rc
-$(SIGNOFF_LOG)/top-bumps.rc: $(SIGNOFF_LOG)/top-final.rc
+# The ECO's clock edits and repairs on the routed top (mk/eco.mk)
+$(SIGNOFF_LOG)/top-eco.rc: $(SIGNOFF_LOG)/top-final.rc
+$(SIGNOFF_LOG)/top-bumps.rc: $(SIGNOFF_LOG)/top-eco.rc
 # The levels check reads the partition's sign-off report
 $(SIGNOFF_LOG)/top-signoff.rc: $(SIGNOFF_LOG)/top-bumps.rc $(SIGNOFF_LOG)/subcarrier-signoff.rc
 # Our own scripts read the routed top; they wait for the bumps (seconds) too,
 # so that the top's sign-off, the longest step, takes the first free slot
 $(foreach step,checks check-slvt clock-report flat-timing idle-power,\
-  $(eval $(SIGNOFF_LOG)/$(step).rc: $(SIGNOFF_LOG)/top-final.rc $(SIGNOFF_LOG)/top-bumps.rc))
+  $(eval $(SIGNOFF_LOG)/$(step).rc: $(SIGNOFF_LOG)/top-eco.rc $(SIGNOFF_LOG)/top-bumps.rc))
 # The sum reads both levels' sign-off power tables and the idle check's workload tables
 $(SIGNOFF_LOG)/ir-sum.rc: $(SIGNOFF_LOG)/idle-power.rc $(SIGNOFF_LOG)/top-signoff.rc
 $(SIGNOFF_LOG)/views.rc: $(filter-out $(SIGNOFF_LOG)/views.rc,$(SIGNOFF_RC))

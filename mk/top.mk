@@ -3,6 +3,9 @@
 TOP_BUILD   := build/xpmc_top
 TOP_WORK    := $(abspath $(TOP_BUILD))
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/xpmc_top/base
+# The routed top that sign-off and our own scripts read: the ECO's result
+# (make top-eco, mk/eco.mk) on the flow's routed database
+TOP_FINAL   ?= $(TOP_BUILD)/results/asap7/xpmc_top/eco
 # Every routed build so far ran on 8 threads; a run repeats only at the same count
 TOP_THREADS := 8
 TOP_SIGNOFF_JOBS ?= 8
@@ -56,7 +59,7 @@ top-final:
 	$(TOP_ORFS) finish
 
 top-signoff:
-	$(SIGNOFF) run signoff/xpmc_top.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff_full/xpmc_top
+	$(SIGNOFF) run signoff/xpmc_top.toml -D top=$(TOP_FINAL) -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff_full/xpmc_top
 
 # Any other ORFS target, for example: make top-orfs ORFS_TARGET=clean_floorplan
 top-orfs:

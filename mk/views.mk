@@ -12,7 +12,7 @@ VIEW_SDC_CORNER := WC
 SUBCARRIER_VIEW_NETLIST ?= $(SUBCARRIER_VIEW_ODB:.odb=.v)
 
 TOP_VIEWS        := $(TOP_BUILD)/views
-TOP_VIEW_ODB     ?= $(TOP_RESULTS)/6_final.odb
+TOP_VIEW_ODB     ?= $(TOP_FINAL)/6_final.odb
 TOP_VIEW_SPEF    ?= $(TOP_VIEW_ODB:.odb=.spef)
 TOP_VIEW_NETLIST ?= $(TOP_VIEW_ODB:.odb=.v)
 TOP_VIEW_GDS     ?= $(TOP_VIEW_ODB:.odb=.gds)
