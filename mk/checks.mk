@@ -18,6 +18,7 @@ check-latency:
 # SLVT share of the routed design, the top and its eight partition copies
 .PHONY: check-slvt
 check-slvt:
+	mkdir -p build/checks
 	SLVT_TOP_DB=$(TOP_FINAL)/6_final.odb \
 	SLVT_PARTITION_DB=build/xpmc_subcarrier/results/asap7/xpmc_subcarrier/base/6_final.odb \
 	SLVT_MAX_PCT=35 openroad -no_init -no_splash -exit -threads 1 scripts/slvt_share.tcl > build/checks/slvt.log 2>&1; \

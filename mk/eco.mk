@@ -18,6 +18,8 @@ ECO_DELAY_CELL           ?= HB1xp67_ASAP7_75t_R
 # The route works on the ECO's nets alone, with the shapes of the nets
 # within this distance of their guides as obstructions (flow/scripts/eco_route.py)
 ECO_ROUTE_MARGIN_UM      ?= 4
+# ECO_START=route starts again from the repair session's database
+ECO_START                ?= before
 # Optional files of clock edits and given guides (flow/scripts/eco.tcl, eco_route.py)
 ECO_CLOCK_EDITS          ?=
 ECO_GUIDES               ?=
@@ -59,9 +61,14 @@ define eco_stage
 	  extract=1; \
 	  for mode in $(ECO_MODES); do step $$1_$$mode check $$mode $$2 "" $$1 $$extract $$3; extract=0; done; \
 	}; \
-	rm -f $$eco/eco_nets.txt $$eco/eco_blocked_nets.txt $$eco/6_final.odb $$eco/6_final.gds; \
-	checks before $$base/6_final.odb 0; \
-	step repair repair $(ECO_REPAIR_MODE) $$base/6_final.odb $$eco/5_eco_repaired.odb before 0 0; \
+	rm -f $$eco/6_final.odb $$eco/6_final.gds; \
+	if [ "$(ECO_START)" = route ]; then \
+	  test -s $$eco/5_eco_repaired.odb && test -s $$eco/eco_nets.txt || { echo "$(4): no repaired database to route"; exit 1; }; \
+	else \
+	  rm -f $$eco/eco_nets.txt $$eco/eco_blocked_nets.txt; \
+	  checks before $$base/6_final.odb 0; \
+	  step repair repair $(ECO_REPAIR_MODE) $$base/6_final.odb $$eco/5_eco_repaired.odb before 0 0; \
+	fi; \
 	log=$$logs/eco_route.log; rm -f $$log; \
 	XPMC_ECO_INPUT=$$eco/5_eco_repaired.odb XPMC_ECO_OUTPUT=$$eco/5_eco_routed.odb XPMC_ECO_NETS=$$eco/eco_nets.txt \
 	  XPMC_ECO_DRC=$$eco/eco_route.drc.rpt XPMC_ECO_THREADS=$(ECO_THREADS) XPMC_ECO_MARGIN_UM=$(ECO_ROUTE_MARGIN_UM) \

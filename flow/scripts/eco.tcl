@@ -479,6 +479,48 @@ foreach list_file $::env(XPMC_ECO_OTHER_HOLD_LISTS) {
 log_cmd repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 repair_clock_pins [clock_sinks 0]
 
+# Output ports over the slew limit
+# repair_design leaves the slew at an output port, which only the SDC's load
+# sets, to its driver (the fourth pass's first ECO kept three of them at
+# 321 to 339 ps behind BUFx2 output buffers, one of which had read under the
+# limit before the route). Each pass upsizes the drivers of the ports over
+# 85% of the limit.
+proc repair_output_ports {} {
+  global label max_slew
+  set target [expr { 0.85 * $max_slew }]
+  for { set pass 1 } { $pass <= 4 } { incr pass } {
+    set changed 0
+    foreach port [get_ports -quiet * -filter "direction == output"] {
+      # in the SDC's unit, ps
+      set slew [expr { max([get_property $port slew_max_rise], [get_property $port slew_max_fall]) }]
+      if { $slew <= $target } {
+        continue
+      }
+      # a top port's net has the port's name
+      set net [get_nets -quiet [get_full_name $port]]
+      set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+      if { [llength $driver] != 1 } {
+        puts "ECO $label output [get_full_name $port] at [format %.1f $slew] ps: no single driver"
+        continue
+      }
+      set inst [get_cells -of_objects $driver]
+      set cell [get_lib_cells -of_objects $inst]
+      set better [stronger $cell]
+      if { $better eq "" } {
+        puts "ECO $label output [get_full_name $port] at [format %.1f $slew] ps: [get_full_name $inst] cannot grow"
+        continue
+      }
+      replace_cell $inst $better
+      puts "ECO $label output [get_full_name $port] at [format %.1f $slew] ps: [get_full_name $inst] [get_name $cell] to [get_name $better]"
+      incr changed
+    }
+    if { !$changed } {
+      return
+    }
+  }
+}
+repair_output_ports
+
 # Setup, then hold with setup kept above its margin
 if { [sta::worst_slack_scene [sta::find_scene WC] max] < $setup_margin * 1e-12 } {
   # Pin swaps and removed buffers would change nets that the reroute below

@@ -99,10 +99,22 @@ for net in touched.values():
                        box.xMax() + margin, box.yMax() + margin))
 
 
-def near(rect):
-    for x1, y1, x2, y2 in region:
-        if rect.xMin() <= x2 and rect.xMax() >= x1 and rect.yMin() <= y2 and rect.yMax() >= y1:
-            return True
+BIN = 20 * units
+bins = {}
+for region_box in region:
+    x1, y1, x2, y2 = region_box
+    for ix in range(x1 // BIN, x2 // BIN + 1):
+        for iy in range(y1 // BIN, y2 // BIN + 1):
+            bins.setdefault((ix, iy), []).append(region_box)
+
+
+def near_box(box):
+    bx1, by1, bx2, by2 = box
+    for ix in range(bx1 // BIN, bx2 // BIN + 1):
+        for iy in range(by1 // BIN, by2 // BIN + 1):
+            for x1, y1, x2, y2 in bins.get((ix, iy), ()):
+                if bx1 <= x2 and bx2 >= x1 and by1 <= y2 and by2 >= y1:
+                    return True
     return False
 
 
@@ -110,10 +122,9 @@ def signature(wire):
     return hash(tuple((wire.getOpcode(i), wire.getData(i)) for i in range(wire.length())))
 
 
-def copy_shapes(net, wire):
-    """Special copies of a wire's segments and vias; returns their count"""
-    swire = odb.dbSWire_create(net, "ROUTED")
-    count = 0
+def wire_shapes(wire):
+    """The wire's segments and vias: (layer or via, box or origin)"""
+    shapes = []
     paths = odb.dbWirePathItr()
     paths.begin(wire)
     path = odb.dbWirePath()
@@ -123,13 +134,20 @@ def copy_shapes(net, wire):
             item = shape.shape
             if item.isVia():
                 via = item.getTechVia() or item.getVia()
-                x, y = item.getViaXY()
-                odb.dbSBox_create(swire, via, x, y, "NONE")
+                shapes.append((via, item.getViaXY(), (item.xMin(), item.yMin(), item.xMax(), item.yMax())))
             else:
-                odb.dbSBox_create(swire, item.getTechLayer(), item.xMin(), item.yMin(),
-                                  item.xMax(), item.yMax(), "NONE")
-            count += 1
-    return count
+                shapes.append((item.getTechLayer(), None, (item.xMin(), item.yMin(), item.xMax(), item.yMax())))
+    return shapes
+
+
+def copy_shapes(net, shapes):
+    """Special copies of a wire's segments and vias"""
+    swire = odb.dbSWire_create(net, "ROUTED")
+    for owner, origin, box in shapes:
+        if origin is not None:
+            odb.dbSBox_create(swire, owner, origin[0], origin[1], "NONE")
+        else:
+            odb.dbSBox_create(swire, owner, *box, "NONE")
 
 
 held = {}
@@ -148,12 +166,13 @@ for net in block.getNets():
     net.clearGuides()
     if net.getSWires():
         fail(f"signal net {net.getName()} has special wires")
-    # A net's wires stay within a few tracks of its pins' box
-    box = net.getTermBBox()
-    box = odb.Rect(box.xMin() - 2 * units, box.yMin() - 2 * units,
-                   box.xMax() + 2 * units, box.yMax() + 2 * units)
-    if near(box):
-        copied_shapes += copy_shapes(net, wire)
+    # The shapes of every held wire are read, and those of a wire that comes
+    # near the ECO's guides anywhere are copied. (A net's pins can lie far
+    # from its wires, for example at a port, so their box is no measure.)
+    shapes = wire_shapes(wire)
+    if any(near_box(box) for _, _, box in shapes):
+        copy_shapes(net, shapes)
+        copied_shapes += len(shapes)
         copied_nets += 1
     held[net.getName()] = (net, wire, signature(wire))
     wire.detach()
