@@ -122,6 +122,28 @@ def signature(wire):
     return hash(tuple((wire.getOpcode(i), wire.getData(i)) for i in range(wire.length())))
 
 
+held_index = {}
+
+
+def index_shape(layer, box, name):
+    x1, y1, x2, y2 = box
+    for ix in range(x1 // BIN, x2 // BIN + 1):
+        for iy in range(y1 // BIN, y2 // BIN + 1):
+            held_index.setdefault((layer, ix, iy), []).append((box, name))
+
+
+def overlaps(layer, box):
+    """Held segments on the same layer that share area with box"""
+    x1, y1, x2, y2 = box
+    found = set()
+    for ix in range(x1 // BIN, x2 // BIN + 1):
+        for iy in range(y1 // BIN, y2 // BIN + 1):
+            for (hx1, hy1, hx2, hy2), name in held_index.get((layer, ix, iy), ()):
+                if x1 < hx2 and x2 > hx1 and y1 < hy2 and y2 > hy1:
+                    found.add(name)
+    return found
+
+
 def wire_shapes(wire):
     """The wire's segments and vias: (layer or via, box or origin)"""
     shapes = []
@@ -140,9 +162,17 @@ def wire_shapes(wire):
     return shapes
 
 
-def copy_shapes(net, shapes):
+# The copies go on one special net of their own: the router reads special
+# wires only on special nets, and it crashed writing access points back
+# (dbITerm::setAccessPoint) when the held nets themselves were special.
+obstruction_net = odb.dbNet_create(block, "eco_route_held_shapes")
+obstruction_net.setSpecial()
+obstruction_wire = odb.dbSWire_create(obstruction_net, "ROUTED")
+
+
+def copy_shapes(shapes):
     """Special copies of a wire's segments and vias"""
-    swire = odb.dbSWire_create(net, "ROUTED")
+    swire = obstruction_wire
     for owner, origin, box in shapes:
         if origin is not None:
             odb.dbSBox_create(swire, owner, origin[0], origin[1], "NONE")
@@ -170,11 +200,15 @@ for net in block.getNets():
     # near the ECO's guides anywhere are copied. (A net's pins can lie far
     # from its wires, for example at a port, so their box is no measure.)
     shapes = wire_shapes(wire)
-    if any(near_box(box) for _, _, box in shapes):
-        copy_shapes(net, shapes)
+    copied = any(near_box(box) for _, _, box in shapes)
+    if copied:
+        copy_shapes(shapes)
         copied_shapes += len(shapes)
         copied_nets += 1
-    held[net.getName()] = (net, wire, signature(wire))
+    for owner, origin, box in shapes:
+        if origin is None:
+            index_shape(owner.getName(), box, net.getName())
+    held[net.getName()] = (net, wire, signature(wire), copied)
     wire.detach()
 print(f"ECO ROUTE nets to route: {len(touched)}, held: {len(held)}, "
       f"copied as obstructions: {copied_nets} nets, {copied_shapes} shapes", flush=True)
@@ -196,9 +230,25 @@ if os.path.exists(drc):
         violations = sum(1 for line in file if line.strip().startswith("violation type:"))
 
 # Held nets get their own wires back, and the copies go
+# Own check for shorts: no segment of an ECO net may share area with a held
+# segment on its layer (the router's own report sees only what it was given)
+shorts = []
+for name, net in touched.items():
+    wire = net.getWire()
+    if wire is None:
+        continue
+    for owner, origin, box in wire_shapes(wire):
+        if origin is None:
+            for other in overlaps(owner.getName(), box):
+                shorts.append((name, other, owner.getName(), box))
+print(f"ECO ROUTE segments of ECO nets on held segments: {len(shorts)}", flush=True)
+for name, other, layer, box in shorts[:10]:
+    print(f"ECO ROUTE short: {name} on {other}, {layer} at "
+          f"({box[0] / units:.3f}, {box[1] / units:.3f}) - ({box[2] / units:.3f}, {box[3] / units:.3f})", flush=True)
+
 changed = []
-for name, (net, wire, before) in held.items():
-    net.destroySWires()
+odb.dbNet_destroy(obstruction_net)
+for name, (net, wire, before, copied) in held.items():
     if net.getWire() is not None:
         fail(f"the route gave held net {name} a wire")
     wire.attach(net)
@@ -211,6 +261,8 @@ unrouted = [name for name, net in touched.items()
 print(f"ECO ROUTE violations: {violations}, unrouted ECO nets: {len(unrouted)}", flush=True)
 if violations:
     fail(f"{violations} routing violations, see {drc}")
+if shorts:
+    fail(f"{len(shorts)} segments of ECO nets lie on held segments")
 if unrouted:
     fail(f"unrouted ECO nets: {unrouted[:10]}")
 design.writeDb(env("XPMC_ECO_OUTPUT"))
