@@ -287,58 +287,51 @@ foreach net_name {VDD VSS} {
 close $file
 say "current of each bump in $dir/bump_currents.csv"
 
-# Maps of the worst rail: the partition copy with the worst drop of its own, the top, and the sum
-set rail VDD
-set rail_worst -1
-foreach net_name {VDD VSS} {
-  dict for {copy figures} [dict get $summary $net_name copy] {
-    if {[lindex $figures 0] > $rail_worst} {
-      set rail_worst [lindex $figures 0]
-      set rail $net_name
+# Maps of each rail: the partition copy with the worst drop of its own, the
+# top, and the sum
+foreach rail {VDD VSS} {
+  set worst_part -1
+  dict for {copy figures} [dict get $summary $rail copy] {
+    lassign $figures total part index
+    if {$part > $worst_part} {
+      set worst_part $part
+      set part_copy $copy
+      set part_index $index
     }
   }
-}
-set worst_part -1
-dict for {copy figures} [dict get $summary $rail copy] {
-  lassign $figures total part index
-  if {$part > $worst_part} {
-    set worst_part $part
-    set part_copy $copy
-    set part_index $index
+  set items [lmap row [dict get $summary $rail partition_rows $part_index] { list {*}[lrange $row 1 3] }]
+  set part_top [tcl::mathfunc::max {*}[lmap item $items { lindex $item 2 }]]
+  set file [open $dir/partition/outline.txt]
+  lassign [gets $file] width height
+  close $file
+  draw_map $dir/map_partition_$rail.png "$rail drop inside the partition ($part_copy)" $width $height 1.0 \
+    [lmap item $items { lassign $item x y drop ; list $x $y $x $y $drop }] $part_top
+
+  # Taps fill the lattice cell around them, so the top map reads as the drop on M7.
+  set top_items {}
+  foreach item [dict get $summary $rail taps] {
+    lassign $item x y drop
+    lappend top_items [list [expr {$x - 5.4}] [expr {$y - 2.7}] [expr {$x + 5.4}] [expr {$y + 2.7}] $drop]
   }
-}
-set items [lmap row [dict get $summary $rail partition_rows $part_index] { list {*}[lrange $row 1 3] }]
-set part_top [tcl::mathfunc::max {*}[lmap item $items { lindex $item 2 }]]
-set file [open $dir/partition/outline.txt]
-lassign [gets $file] width height
-close $file
-draw_map $dir/map_partition_$rail.png "$rail drop inside the partition ($part_copy)" $width $height 1.0 \
-  [lmap item $items { lassign $item x y drop ; list $x $y $x $y $drop }] $part_top
+  foreach cell [dict get $summary $rail top_cells] {
+    lassign $cell inst x y drop
+    lappend top_items [list $x $y $x $y $drop]
+  }
+  set file [open $dir/top/outline.txt]
+  lassign [gets $file] die_width die_height
+  close $file
+  set top_top [tcl::mathfunc::max {*}[lmap item $top_items { lindex $item 4 }]]
+  draw_map $dir/map_top_$rail.png "$rail drop at the top, partitions at their connection points" $die_width $die_height 1.0 \
+    $top_items $top_top
 
-# Taps fill the lattice cell around them, so the top map reads as the drop on M7.
-set top_items {}
-foreach item [dict get $summary $rail taps] {
-  lassign $item x y drop
-  lappend top_items [list [expr {$x - 5.4}] [expr {$y - 2.7}] [expr {$x + 5.4}] [expr {$y + 2.7}] $drop]
+  # The sum map runs to the limit, or further when the worst drop is over it.
+  set limit_v [expr {$limit_pct * $supply_v / 100}]
+  set sum_items [lmap item [dict get $summary $rail sum] { lassign $item x y drop ; list $x $y $x $y $drop }]
+  set sum_top [expr {max($limit_v, [tcl::mathfunc::max {*}[lmap item $sum_items { lindex $item 4 }]])}]
+  draw_map $dir/map_sum_$rail.png [format "%s drop, partition and top added (limit %.2f mV)" $rail [expr {$limit_v * 1e3}]] \
+    $die_width $die_height 1.0 $sum_items $sum_top
+  say "maps of $rail in $dir (map_partition_$rail.png, map_top_$rail.png, map_sum_$rail.png)"
 }
-foreach cell [dict get $summary $rail top_cells] {
-  lassign $cell inst x y drop
-  lappend top_items [list $x $y $x $y $drop]
-}
-set file [open $dir/top/outline.txt]
-lassign [gets $file] die_width die_height
-close $file
-set top_top [tcl::mathfunc::max {*}[lmap item $top_items { lindex $item 4 }]]
-draw_map $dir/map_top_$rail.png "$rail drop at the top, partitions at their connection points" $die_width $die_height 1.0 \
-  $top_items $top_top
-
-# The sum map runs to the limit, or further when the worst drop is over it.
-set limit_v [expr {$limit_pct * $supply_v / 100}]
-set sum_items [lmap item [dict get $summary $rail sum] { lassign $item x y drop ; list $x $y $x $y $drop }]
-set sum_top [expr {max($limit_v, [tcl::mathfunc::max {*}[lmap item $sum_items { lindex $item 4 }]])}]
-draw_map $dir/map_sum_$rail.png [format "%s drop, partition and top added (limit %.2f mV)" $rail [expr {$limit_v * 1e3}]] \
-  $die_width $die_height 1.0 $sum_items $sum_top
-say "maps of $rail in $dir (map_partition_$rail.png, map_top_$rail.png, map_sum_$rail.png)"
 
 # Table of the worst point of each copy and of the top's cells, on each rail, for a run record
 set file [open $dir/ir_sum_table.rst w]

@@ -1,0 +1,153 @@
+Top ECO on the fourth pass: port register clocks, hold and the M6 short
+========================================================================
+
+The fourth pass's top (flow 5c2d4a3, ``runs/top_fourth_pass.rst``) failed
+sign-off on three checks: ``clocks`` (port registers up to 63.4 ps from the
+mean, slow corner), ``slack`` (setup -16.6 ps at one endpoint, hold -11.2 ps
+at 15) and ``routing`` (one M6 short of ``net935`` with ``u_subcarrier5``'s
+obstruction). This record covers ``make top-eco``, a scripted stage on that
+routed database (``mk/eco.mk``), which fixes them at their causes without
+a new route of the top.
+
+Causes, from the sign-off's SPEF
+--------------------------------
+
+A trial session (``make top-clock-trial``, ``flow/scripts/clock_edit_trial.tcl``)
+reads the routed top with the sign-off's own SPEF, one corner a session,
+and prints the port registers' clock arrivals against the mean over the
+top's 2,188 registers (each clock pin's early and late arrival averaged,
+partitions and clock gates left out, as ``port_skew`` measures them)::
+
+    slow:    mean 693.1 ps; 71 port registers from -61.3 to +63.6 ps, 3 over 50
+    fast:    mean 441.5 ps; 71 port registers from -49.7 to +49.8 ps, 0 over 50
+    typical: mean 532.7 ps; 71 port registers from -54.6 to +54.7 ps, 6 over 50
+
+Clock paths of the outliers (slow corner):
+
+- ``u_reset_sync.stage1_n`` and ``stage2_n`` (+63.6 ps): their far buffer
+  ``clkbuf_far_47209`` at (8.2, 103.4) hangs on a 180 um wire from
+  ``clkbuf_1_0_1_core_clk_regs`` at (186.6, 103.7); 617.9 ps at that buffer's
+  output, 756.5 ps at the far buffer's.
+- ``partition_rst_n[0]`` and ``[7]`` (-61 ps): their far buffers hang on
+  ``clkbuf_1_0_0_core_clk_regs``, one level above the tree's leaves (564.2
+  ps), 632 ps at the register.
+- The configuration registers behind the clock gates ``_21169_``,
+  ``_21175_`` and its clone ``clone_1__21175_`` stood 45 to 50 ps early at
+  every corner; at the typical corner four of them were the other over-limit
+  registers.
+
+The tree near the west edge, where the reset synchroniser sits, is almost
+all gated: the nearest net of the free-running tree is ``delaynet_29_clk``
+(559.6 ps, 43 um east), which also clocks ``_21169_``. A first trial moved
+the synchroniser onto ``clknet_port_47222`` (650 ps, 4 um away); its trace
+showed that net to be behind ``clone_1__21175_``, a clock gate, and the
+edit was dropped. A buffer in front of ``clkbuf_far_27207`` (four
+configuration registers at -45.9 ps) put the registers under
+``clknet_1_0_1_core_clk_regs`` about 20 ps later in the trial, since that
+trunk net would be estimated and routed again; it was dropped too.
+
+The edits
+---------
+
+``flow/xpmc_top/eco_clock_edits.txt`` (read by ``flow/scripts/clock_edits.tcl``):
+
+- both synchroniser stages move to ``delaynet_29_clk`` behind five
+  ``BUFx2_ASAP7_75t_R`` of their own, placed beside them;
+  ``clkbuf_far_47209`` keeps its input and is left with no load, so the
+  tree above it does not change;
+- one ``BUFx2_ASAP7_75t_R`` in front of each of the two early
+  ``partition_rst_n`` copies and in front of the clock pins of the three
+  clock gates;
+- ``net935`` is routed again.
+
+The trial of these edits (placement estimates on the changed nets, the
+sign-off's SPEF elsewhere)::
+
+    slow:    mean 694.1 ps; 71 port registers from -45.9 to +35.0 ps, 0 over 50
+    fast:    mean 442.0 ps; 71 port registers from -45.1 to +18.7 ps, 0 over 50
+    typical: mean 533.3 ps; 71 port registers from -46.2 to +23.8 ps, 0 over 50
+
+The reset synchroniser then sits 0.1 ps from the mean at the slow corner.
+The four configuration registers on ``clkbuf_far_27207`` (-45.9, -45.1,
+-46.2 ps) are the nearest to the limit, with 4 to 5 ps to spare.
+
+The route of the changed nets alone
+-----------------------------------
+
+Every earlier ECO route on the top ran the detailed router over the whole
+die: in a fresh session it rips up and routes every net that has wires in
+its first iteration (``runs/eco.rst``: 45 minutes and 6,268 violations for
+488 nets), and ``make top-reroute`` of the one shorted net was still in its
+first pass after 17 minutes. ``flow/scripts/eco_route.py`` instead detaches
+the wires of every net that the ECO did not change, gives the nets whose
+pins lie within 4 um of the changed nets' guides special copies of their
+shapes, which the router takes as fixed, routes the changed nets, removes
+the copies and attaches each wire to its net again; it fails if any held
+wire changed, if a violation is left, or if a net outside the ECO has no
+wires. On ``net935`` alone, on the fourth pass's filled database:
+
+- with the global router's guides, the router kept the same M6 short for 64
+  iterations (11 minutes) and the script failed on it;
+- with the guides of ``flow/xpmc_top/eco_guides.txt``, which keep the
+  climb one gcell column west of the partition's edge and reach the M4 pin
+  from the west, it routed clean in its fourth iteration (3.5 minutes in
+  all, 2 minutes of them pin access).
+
+Two attempts at holding the other nets failed first: marking them special
+made the router crash while it wrote access points back (signal 11 in
+``updateDbAccessPoints``), and with ``-no_pin_access`` the router rewrote
+every special net's wires.
+
+The repair session found one net whose wires the incremental global route
+had taken off although no repaired cell was on it (``_01036_``); the first
+full run of the stage failed at fill on it ("Net _01036_ is not routed").
+The repair session now adds every signal net left without wires to the
+route, and the route script fails on such a net that is not in its list
+(seen on the first run's routed database).
+
+First ECO and its sign-off
+--------------------------
+
+``make top-eco ECO_THREADS=4`` at 4f890c0 (with the fix above), on the
+fourth pass's routed top, 55 minutes in all: checks of the input in both
+modes, the repair session (5 minutes: the clock edits, 35 delay cells for
+hold endpoints of the other mode, ``repair_design``, hold repair; 105
+changed cells, 197 nets to route), the route of those nets (20 minutes, 13
+violations after the first iteration and none after the second), fill, the
+flow's final report and GDS, and checks of the result::
+
+    ECO after_func func WC setup 9.2 ps, hold 27.2 ps
+    ECO after_func func BC setup 198.2 ps, hold 1.4 ps
+    ECO after_func func endpoints under the 5 ps hold margin: 15, under 0: 0
+    ECO after_func func max slew violations: 3, max capacitance violations: 0
+    ECO FAIL after_func: func has 3 slew and 0 capacitance violations
+
+The three slew misses are output ports (``sym_out_data[533]``, ``[645]``,
+``[657]``, 321 to 339 ps against the stage's own 320 ps) behind
+``BUFx2`` output buffers, which ``repair_design`` leaves alone; the input
+had five such ports up to 355 ps, which the sign-off's ``electrical`` check
+does not count.
+
+``signoff run signoff/xpmc_top.toml -D top=.../eco -j 7 --record`` on this
+result (stopped once its verdicts below were in, during ``drc``)::
+
+    FAIL  slack    30 of 32 items passed
+        fail pending/setup/func/SS: nothing fails under the pending row: remove the row
+        fail pending/hold/*/FF: nothing fails under the pending row: remove the row
+    FAIL  clocks   10 of 11 items passed
+        fail pending/port_skew/func/*/clk: nothing fails under the pending row: remove the row
+    FAIL  lvs      6 of 7 items passed
+        fail shorts: 89 shorts: scan_in[3] to scan_in[4] to scan_in[5], ...
+    FAIL  routing  4 of 26 items passed (1,121 markers)
+    PASS  ir, electrical, power, corners, sdc, constrained, exceptions, bench, gatesim, coverage and the rest
+
+The clock edits and the hold repair did what they were for: setup, hold and
+the port registers pass, and only their pending rows fail. The route did
+not: of the markers that name two nets, 995 are between an ECO net and a
+held net, none between two ECO nets. The route script had chosen the held
+wires to copy by the box of their pins, and the wires of port nets, whose
+pins lie at the die edge and at the partitions, run outside that box, so the
+router never saw them. The script now reads every held wire's own shapes
+and copies those that come within 4 um of a guide (17,049 nets and 287,101
+shapes instead of 15,828 and 273,686), and the repair session gives every
+output port over 85% of the slew limit a stronger driver (41 ports).

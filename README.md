@@ -10,19 +10,31 @@ far subcarriers, decodes configuration packets and controls idle. The block
 is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with OpenROAD-flow-scripts
 and our own Tcl hooks.
 
-The design is **not signed off**. The partition `xpmc_subcarrier`, built
-again from a clean checkout of 627e5ab, gives SIGNOFF PASS (setup +3.1 ps,
-hold +5.8 ps, IR 0.23% and 0.27% against 0.6%). The top's fourth pass, built
-on that partition's views with the flow of 5c2d4a3, gives SIGNOFF FAIL on
-three checks: `clocks` (three port registers up to 63.4 ps from the mean
-against 50; seven up to 98.9 ps on the third pass), `slack` (-16.6 ps of
-setup at one endpoint and -11.2 ps of hold at 15, both at the late reset
-synchroniser) and `routing` (one M6 short at a partition pin). Clock pin
-slew now passes (44.9 ps against 60), and IR (1.39% and 1.32% against 1.8%),
-DRC, LVS and the levels check pass (runs/top_fourth_pass.rst). The third
-pass (runs/top_third_pass.rst) failed `clocks` alone; its database was lost
-with the previous build machine. Every miss stands in `signoff/pending` with
-its figure and cause. The RTL is frozen at commit 4f3578b.
+The design is **not signed off**. The partition `xpmc_subcarrier` gives
+SIGNOFF PASS from a clean checkout of 627e5ab (setup +3.1 ps, hold +5.8 ps,
+IR 0.23% and 0.27% against 0.6%), and again in the clean-checkout run of
+b71b539 (+3.07 ps, +5.53 ps). The top's fourth pass (flow 5c2d4a3) failed
+`clocks`, `slack` and `routing` at three causes: the reset synchroniser
+clocked late behind a long wire, two `partition_rst_n` copies early, and
+one M6 short into a partition's obstruction (runs/top_fourth_pass.rst).
+`make top-eco` now fixes those on the routed database (runs/top_eco.rst):
+clock edits of the port registers, hold and output-slew repair, and a
+detailed route of the changed nets alone with every other wire held. The
+first ECO's sign-off passed `slack` (its setup and hold pending rows now
+cover nothing) and `clocks` (port registers within 50 ps at every corner),
+but its route left shorts against wires that the route script had not
+given the router (89 LVS shorts, 1,121 routing markers); the route script
+was corrected twice, and the sign-off of the corrected ECO had not run when
+this README was written. Every miss stands in `signoff/pending` with its
+figure and cause. The RTL is frozen at commit 4f3578b.
+
+The first end-to-end `make signoff` from a clean checkout (b71b539, about
+five hours, runs/clean_checkout_b71b539.rst) built a top that differs from
+the fourth pass: it routes clean and meets setup (+2.1 ps) and hold
+(+1.8 ps), and fails only `clocks`, with the reset synchroniser 58.0 ps
+after the mean. Release 1.0 is not marked: that run is at a commit before
+the ECO stage, and a clean build does not repeat the fourth pass on which
+the ECO's clock edits were written.
 
 ![Routed partition, second pass, SRAMs along the north edge](runs/pictures/subcarrier_routed.png)
 
@@ -32,8 +44,10 @@ Figures come from the run named in each row. The partition was built from a
 clean checkout of 627e5ab, its views written at 5c2d4a3, and signed off with
 `signoff run --record` (runs/top_fourth_pass.rst). The top is the fourth
 pass, top flow 5c2d4a3 on those views, run through `signoff run --record`
-at 5e7bada; flat timing, the checks, the SLVT share, idle power and the
-clock report ran on these two builds. Rows that name an earlier pass were
+at 5e7bada, and the ECO on it (`make top-eco`, runs/top_eco.rst); the
+clean-checkout run of b71b539 built both levels again
+(runs/clean_checkout_b71b539.rst). runs/signoff.csv still holds the fourth
+pass's figures: neither ECO sign-off reached its record step. Rows that name an earlier pass were
 not run again. "Estimate" marks a figure that rests on the SRAMs'
 typical-only timing view or on their specified or modelled rather than
 simulated power.
@@ -48,10 +62,10 @@ simulated power.
 | Partition setup, slow corner, extracted | 0 or better | +3.1 ps | partition, clean checkout |
 | Partition hold, fast corner | 0 or better | +5.8 ps (estimate: SRAM pins on the typical view) | partition, clean checkout |
 | Partition cells | about 28,000 | 43,956 synthesized, 46,445 placed | partition second pass |
-| Top setup and hold, extracted | 0 or better | **setup -16.6 ps** at 1 endpoint (slow); **hold -11.2 ps** at 15 endpoints (fast) in func and shift, all at `u_reset_sync.stage2_n` | top fourth pass, `runs/top_fourth_pass.rst` |
-| Flat timing across the levels | 0 or better | **func setup -16.6 ps** (1 endpoint, slow), **hold -11.2 ps** (13, fast) in func and shift, the top's misses; shift slow passes; the third pass's -2.5 ps at `err_in` is gone | `make flat-timing`, fourth pass |
+| Top setup and hold, extracted | 0 or better | fourth pass **setup -16.6 ps** (1 endpoint, slow), **hold -11.2 ps** (15, fast); after `make top-eco`, the first ECO's sign-off passes `slack` (the ECO's own check after its corrected route: setup +9.2 ps, hold +0.6 ps); clean-checkout build of b71b539: setup +2.1 ps, hold +1.8 ps | fourth pass; `runs/top_eco.rst` (ECO at 4f890c0 to ffb27f3); `runs/clean_checkout_b71b539.rst` |
+| Flat timing across the levels | 0 or better | **hold -6.0 ps** at 3 top registers fed from a partition, fast corner, func and shift, on the ECO's database before its route was corrected (slow corner passes); **hold -1.1 ps** at 2 in the clean-checkout build of b71b539; fourth pass -16.6 ps setup and -11.2 ps hold | `make flat-timing`, `runs/top_eco.rst`, `runs/clean_checkout_b71b539.rst` |
 | Partition starting utilization | 53% | 52% (54.4% placed and routed) | partition second pass |
-| SLVT share, all cells | 35% at most | 22.9% of 386,730 | `make check-slvt`, fourth pass |
+| SLVT share, all cells | 35% at most | 22.9% of 386,831 | `make check-slvt` on the ECO's database (before its route was corrected) |
 | Exchange latency beyond the fine delay | 5 cycles at most | 2 | `make check-latency` at 6f4f8e1 |
 | Error port to tap in use | 5 cycles at most | 4 | `make check-latency` at 6f4f8e1 |
 | Scan shift, every chain | passes | 8 partition and 4 top chains on the routed netlists | `make check-scan` at 6f4f8e1 |
@@ -59,36 +73,37 @@ simulated power.
 | Partition IR drop at workload power | 0.6% per rail | 0.23% VDD, 0.27% VSS (estimate) | partition, clean checkout |
 | Top IR drop at workload power | 1.8% per rail | 1.39% VDD, 1.32% VSS (estimate) | top fourth pass |
 | Summed IR drop per instance at 1.25 times virus power | 3% per rail | 2.12% worst (VDD, `u_subcarrier3`) at 1.25 times the sign-off's load and 1.20% at 1.25 times the steady workload with the SRAMs at 3 and 4 mW, every copy and the top's cells (estimate); largest bump 46.05 mA (VSS) against a mean of 27.95 mA; first pass 5.94% | `make ir-sum` on the partition and the third-pass top, `runs/top_third_pass.rst` |
-| Idle standard-cell power | 14% of full load at most | 3.33% (7.35 of 220.75 mW) | `make idle-power`, fourth pass |
+| Idle standard-cell power | 14% of full load at most | 3.37% in the clean-checkout build of b71b539; 3.33% (7.35 of 220.75 mW) on the fourth pass | `make idle-power` |
 | Power at the workload | about 30 mW a partition, 250 mW in all | 25.6 mW of standard cells a partition at full load, 221.6 mW in all without SRAMs (301.6 mW with the specified SRAMs, estimate) | `runs/power.rst` |
-| Routing, DRC, LVS | clean | partition routes with 0 violations; **top: one M6 short** of `net935` with `u_subcarrier5`'s obstruction; both pass LVS and the sign-off's sampled DRC | partition clean checkout, top fourth pass |
-| Clock skew and slew | port registers within 50 ps, clock pins 60 ps at TT | partition 32.0 ps skew, 53.5 ps slew, passes; **top port registers 63.4 ps** (3 of 71 over, slow) and 54.6 ps (6 over, typical); top clock pins 44.9 ps at TT, passes | sign-off runs, fourth pass |
+| Routing, DRC, LVS | clean | partition routes with 0 violations; top fourth pass: **one M6 short**; the first ECO: **89 LVS shorts and 1,121 routing markers** from its route script, since corrected and not yet signed off; clean-checkout build of b71b539: routing, LVS and sampled DRC pass | partition clean checkout; `runs/top_eco.rst`; `runs/clean_checkout_b71b539.rst` |
+| Clock skew and slew | port registers within 50 ps, clock pins 60 ps at TT | partition 32.0 ps skew, 53.5 ps slew, passes; top: fourth pass **63.4 ps** (3 of 71 over, slow); after `make top-eco`, the first ECO's sign-off passes every port-skew item; clean-checkout build of b71b539 **58.0 ps** (1 over, the reset synchroniser); top clock pins 44.9 ps at TT, passes | sign-off runs; `runs/top_eco.rst`; `runs/clean_checkout_b71b539.rst` |
 
 ## Open items
 
-- The top's `clocks`, `slack` and `routing` checks (signoff/pending). The
-  fourth pass moves each far register group's buffer up the tree to the
-  registers' mean at the tree stage, on placement parasitics; routed, the
-  reset synchroniser came out 63.4 ps late and two `partition_rst_n` copies
-  about 60 ps early. The late synchroniser also gives the setup miss (-16.6
-  ps into a clock gate's enable) and the hold misses (-11.2 ps on scan paths
-  into it). The next step is to move those three buffers one net along their
-  chains on the routed database; it was not run. One M6 short of `net935`
-  at `u_subcarrier5`'s west edge was left by the router; `make top-reroute`
-  did not finish its first pass in 17 minutes and was stopped
-  (runs/top_fourth_pass.rst).
-- Flat timing shows the top's own misses (setup -16.6 ps, hold -11.2 ps);
-  the third pass's -2.5 ps at `err_in` is gone.
+- The top is not signed off. `make top-eco` (runs/top_eco.rst) fixes the
+  fourth pass's three causes on its routed database; its first sign-off
+  passed `slack` and `clocks` but failed `routing` and `lvs` on the route
+  script's held wires. The script was corrected (the held wires' copies
+  now sit on one special net, which the router does read, and an own check
+  fails on any ECO segment over a held one); the corrected ECO's route was
+  still running at landing, and no sign-off has read it.
+- The ECO's clock edits (`flow/xpmc_top/eco_clock_edits.txt`) name cells and
+  nets of the fourth pass's database. The clean-checkout build of b71b539
+  differs from it (reset synchroniser 58.0 ps late, one register), so `make
+  signoff` from a clean checkout needs `make top-clock-trial` and new edits
+  for that build, or clock edits computed by a script rather than listed.
+- Flat timing: hold -6.0 ps at three top registers fed from a partition
+  (fast corner) on the ECO's database, -1.1 ps on the clean-checkout build;
+  the ECO repairs hold on the partition's view with a 5 ps margin, which
+  does not cover the 6.6 ps by which the flat netlist reads worse.
 - `make ir-sum` on the fourth pass: the sign-off load gave 2.13% worst
   against 3% (PASS; largest bump 46.07 mA VSS against a mean of 27.95 mA).
-  Its steady load had not finished at landing, so the make target's verdict
-  is not in, and the table's IR sum row stays the third pass's. `make views`
-  has not run on the fourth pass.
-- The ECO stage (`make top-eco`) now gets through its repair on the top's
-  second pass (275 cells, 488 nets), but its detailed route had not reached
-  zero violations (171 after the fourth iteration) when this README was
-  written, and no sign-off has read an ECO result (runs/eco.rst). Every
-  third-pass fix went into the flow instead.
+  It has not run on the ECO's database. It now draws the maps of both rails;
+  that change has not run in full. `make views` has not run on the ECO's
+  database.
+- A clean build does not repeat an earlier one bit for bit: the partition of
+  the b71b539 run read setup +3.07 ps against +3.11 ps at 627e5ab with the
+  same flow (runs/clean_checkout_b71b539.rst).
 - The sign-off's power check adds the specified SRAM power to the SRAM
   Liberty model's own, so each SRAM counts 7.8 to 8.8 mW in its `power` and
   `ir` figures, and it averages the whole bench run (design review R18).
@@ -97,10 +112,9 @@ simulated power.
 - Partition size: 43,956 cells against the plan's 28,000, at the smallest
   accepted tap count, with no function cut or padded. The die is
   615.67 x 207.12 um against the plan's 530 x 180.
-- `make signoff` has not been run end to end from a clean checkout, so
-  release 1.0 is not marked. Its steps now run side by side; the partition's
-  build from a clean checkout (85 minutes) and the top's (about 2 hours) are
-  the fourth pass's step times.
+- Release 1.0 is not marked: the one clean-checkout `make signoff` ran at
+  b71b539, before the ECO stage, and its top failed `clocks`
+  (runs/clean_checkout_b71b539.rst).
 - A clean CI trial (`.ci/run` with an empty HOME, under `nice` beside the
   top's route) of 5c2d4a3 passed in 23 min 47 s.
 - Clean CI trials of 5528970 and 4f6b2e0
@@ -144,8 +158,11 @@ each level, and then our own scripts: `checks`, `check-slvt`, `clock-report`,
 SDC per mode, the top's GDS, netlist, SPEF and SDC, and the abstract check).
 Its steps run side by side where their inputs allow (three at a time: the
 partition's sign-off beside the top's flow, our scripts beside the top's
-sign-off), each logged in `build/signoff_full/steps/`. From the fourth pass's step times it should take about four
-and a half hours on 15 cores (it has not yet run end to end in this form); it lists every step that failed at the end.
+sign-off), each logged in `build/signoff_full/steps/`. The top's sign-off and
+our scripts read the ECO's result (`make top-eco`, after the top's flow).
+From a clean checkout of b71b539, before the ECO step was added, it ran end
+to end in about five hours on 15 cores (runs/clean_checkout_b71b539.rst);
+it lists every step that failed at the end.
 `make signoff SIGNOFF_FLAGS=--record` also writes the sign-off figures to
 `runs/signoff.csv`. Every flow runs on 8 threads, as every recorded build
 did, since a run repeats exactly only at the same thread count.
