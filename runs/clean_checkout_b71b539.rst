@@ -83,7 +83,23 @@ Own scripts
 - ``flat-timing``: FAIL, func and shift at the fast corner, hold -1.1 ps at
   two endpoints; slow corner passes (setup +12.6 ps).
 - ``idle-power``: 3.37%, PASS.
-- ``ir-sum`` and ``views``: not finished when this record was written.
+- ``ir-sum``: the sign-off load's sum gave ``ir_sum: signoff worst 2.13%
+  against 3.0%`` and ``ir_sum: signoff PASS`` (largest bump 46.09 mA, VSS
+  r0c1, mean 27.97 mA). Its steady load and ``views`` had not finished when
+  this record was written.
+
+The same sum, run again on this build's data with the scripts of 89185e7,
+which draw both rails, gave the same figures and the maps
+``pictures/ir_sum_VDD_b71b539.png`` and ``pictures/ir_sum_VSS_b71b539.png``
+(each scaled to its 21.00 mV limit, 3% of 0.70 V, at 1.25 times the
+sign-off's load; SRAMs at their specified power, so the figures are
+estimates). The worst drop of each instance and of the top's own cells on
+each rail is in ``ir_sum_instances_b71b539.rst``: 1.79 to 2.13% on VDD and
+1.56 to 2.09% on VSS for the eight copies, 1.47% and 1.55% for the top's
+cells, every one under 3%. The first pass, before the grid work, read 5.94%
+(``ir_first_pass.rst``; its VSS map was not kept).
+
+.. image:: pictures/ir_sum_VSS_b71b539.png
 
 What it showed
 --------------

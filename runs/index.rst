@@ -339,3 +339,33 @@ the run did not reach global or detailed routing.
      - 
      - 
      - `top_fourth_pass.rst`
+   * - top ECO, first (clock edits, hold, route of changed nets)
+     - 4f890c0
+     - routed top, sign-off SPEF
+     - +9.2 (own check)
+     - 0
+     - +1.4 (own check)
+     - 
+     - 89 LVS shorts, 1,121 markers
+     - 615.67 x 207.12 um
+     - `top_eco.rst`
+   * - clean-checkout make signoff, top
+     - b71b539
+     - routed, sign-off
+     - +2.1
+     - 0
+     - +1.8
+     - 
+     - 0
+     - 615.67 x 207.12 um
+     - `clean_checkout_b71b539.rst`
+   * - clean-checkout make signoff, partition
+     - b71b539
+     - routed, sign-off
+     - +3.07
+     - 0
+     - +5.53
+     - 
+     - 0
+     - 143.856 x 89.910 um core
+     - `clean_checkout_b71b539.rst`
