@@ -151,3 +151,56 @@ router never saw them. The script now reads every held wire's own shapes
 and copies those that come within 4 um of a guide (17,049 nets and 287,101
 shapes instead of 15,828 and 273,686), and the repair session gives every
 output port over 85% of the slew limit a stronger driver (41 ports).
+
+Second ECO: a corrected route
+-----------------------------
+
+The second ECO (variant folder ``eco2``, ``make top-eco ECO_VARIANT=eco2``
+with the output-port repair) first routed with the copies still on the held
+nets themselves. Its own checks after the route passed (setup +9.2 ps, hold
++0.6 ps, no slew or capacitance violations in either mode), but the
+sign-off found 140 LVS shorts, among them ``scan_in[4]`` laid over
+``scan_in[3]`` on M2 for 32 um. ``scan_in[4]`` was an ECO net and
+``scan_in[3]`` a held net whose copies had been made: the router reads
+special wires only on special nets, so it never saw them, and its own
+report showed no violation. Marking the held nets special crashed the
+router again, in ``dbITerm::setAccessPoint`` while it wrote access points
+back. The copies now sit on one new special net of their own, removed after
+the route, and the script checks every ECO segment against every held
+segment on its layer. On ``scan_in[4]`` alone, on the second ECO's routed
+database:
+
+- with no copies (``XPMC_ECO_MARGIN_UM=-1000``) the router reported no
+  violation and the own check failed: ``ECO ROUTE short: scan_in[4] on
+  scan_in[3], M2 at (0.252, 94.338) - (35.694, 94.356)``;
+- with the copies on their own net it routed around them, and the check
+  found no segment over a held one.
+
+The route of the second ECO's 283 nets was then run again from its
+repaired database (``ECO_START=route``, on 12 threads for the route; the
+repair had run on 4). With the held wires now in its way the router
+started at 216 violations after its first iteration, 11 after the second
+and 10 M2 shorts after the third and fourth; it was still running when
+this record was written, so the corrected ECO has no report, GDS or
+sign-off yet.
+
+Flat timing
+-----------
+
+``make flat-timing`` on the second ECO's first (uncorrected) route passed
+the slow corner in both modes and failed the fast corner: hold -6.0 ps at
+``source_data[30]``, -1.4 ps at ``[27]`` and -0.7 ps at ``[32]``, paths
+from ``u_subcarrier2``'s ``pwr_out_data`` registers into top registers.
+The ECO's own check, on the partition's timing view, read +0.6 ps of hold
+at its worst endpoint: the flat netlist reads these paths about 6.6 ps
+worse, more than the ECO's 5 ps hold margin. A larger margin for endpoints
+fed by a partition is the likely fix; it was not run.
+
+Not done
+--------
+
+- No sign-off of a corrected ECO; ``signoff/pending`` keeps the
+  ``clocks`` row for the clean build's 58.0 ps and notes the ECO's result.
+- The clock edits name the fourth pass's cells and nets; a new build needs
+  a new trial and new edits.
+- ``clkbuf_far_47209`` stays in place with no load after the ECO.

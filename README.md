@@ -23,9 +23,9 @@ detailed route of the changed nets alone with every other wire held. The
 first ECO's sign-off passed `slack` (its setup and hold pending rows now
 cover nothing) and `clocks` (port registers within 50 ps at every corner),
 but its route left shorts against wires that the route script had not
-given the router (89 LVS shorts, 1,121 routing markers); the route script
-was corrected twice, and the sign-off of the corrected ECO had not run when
-this README was written. Every miss stands in `signoff/pending` with its
+given the router (89 LVS shorts, 1,121 routing markers). The route script
+was corrected twice; the corrected route had 10 M2 shorts left after four
+iterations when this README was written, and no sign-off has read it. Every miss stands in `signoff/pending` with its
 figure and cause. The RTL is frozen at commit 4f3578b.
 
 The first end-to-end `make signoff` from a clean checkout (b71b539, about
@@ -85,8 +85,9 @@ simulated power.
   passed `slack` and `clocks` but failed `routing` and `lvs` on the route
   script's held wires. The script was corrected (the held wires' copies
   now sit on one special net, which the router does read, and an own check
-  fails on any ECO segment over a held one); the corrected ECO's route was
-  still running at landing, and no sign-off has read it.
+  fails on any ECO segment over a held one); the corrected ECO's route stood
+  at 10 M2 shorts after four iterations at landing, and no sign-off has read
+  it.
 - The ECO's clock edits (`flow/xpmc_top/eco_clock_edits.txt`) name cells and
   nets of the fourth pass's database. The clean-checkout build of b71b539
   differs from it (reset synchroniser 58.0 ps late, one register), so `make
@@ -115,8 +116,9 @@ simulated power.
 - Release 1.0 is not marked: the one clean-checkout `make signoff` ran at
   b71b539, before the ECO stage, and its top failed `clocks`
   (runs/clean_checkout_b71b539.rst).
-- A clean CI trial (`.ci/run` with an empty HOME, under `nice` beside the
-  top's route) of 5c2d4a3 passed in 23 min 47 s.
+- A clean CI trial (`.ci/run` with an empty HOME, under `nice -n 15`
+  beside the ECO route and the clean-checkout run) of 89185e7 passed in
+  25 min 55 s against an aim of about 20; of 5c2d4a3, in 23 min 47 s.
 - Clean CI trials of 5528970 and 4f6b2e0
   passed in 22 min 39 s and 26 min 28 s with an ECO route and other runs on
   the machine, against an aim of 20; the later commits change records only.
