@@ -72,7 +72,7 @@ simulated power.
 | Four-state reset | no unknown control output | passes | `make check-reset` at 6f4f8e1 |
 | Partition IR drop at workload power | 0.6% per rail | 0.23% VDD, 0.27% VSS (estimate) | partition, clean checkout |
 | Top IR drop at workload power | 1.8% per rail | 1.39% VDD, 1.32% VSS (estimate) | top fourth pass |
-| Summed IR drop per instance at 1.25 times virus power | 3% per rail | 2.12% worst (VDD, `u_subcarrier3`) at 1.25 times the sign-off's load and 1.20% at 1.25 times the steady workload with the SRAMs at 3 and 4 mW, every copy and the top's cells (estimate); largest bump 46.05 mA (VSS) against a mean of 27.95 mA; first pass 5.94% | `make ir-sum` on the partition and the third-pass top, `runs/top_third_pass.rst` |
+| Summed IR drop per instance at 1.25 times virus power | 3% per rail | 2.13% worst (VDD, `u_subcarrier3`) at 1.25 times the sign-off's load, every copy 1.56 to 2.13% and the top's cells 1.47% and 1.55% on the two rails (estimate: SRAMs at their specified power); largest bump 46.09 mA (VSS) against a mean of 27.97 mA; maps of both rails in `runs/pictures/ir_sum_*_b71b539.png`; first pass 5.94% | `make ir-sum` in the clean-checkout run of b71b539, `runs/clean_checkout_b71b539.rst`, `runs/ir_sum_instances_b71b539.rst` |
 | Idle standard-cell power | 14% of full load at most | 3.37% in the clean-checkout build of b71b539; 3.33% (7.35 of 220.75 mW) on the fourth pass | `make idle-power` |
 | Power at the workload | about 30 mW a partition, 250 mW in all | 25.6 mW of standard cells a partition at full load, 221.6 mW in all without SRAMs (301.6 mW with the specified SRAMs, estimate) | `runs/power.rst` |
 | Routing, DRC, LVS | clean | partition routes with 0 violations; top fourth pass: **one M6 short**; the first ECO: **89 LVS shorts and 1,121 routing markers** from its route script, since corrected and not yet signed off; clean-checkout build of b71b539: routing, LVS and sampled DRC pass | partition clean checkout; `runs/top_eco.rst`; `runs/clean_checkout_b71b539.rst` |
