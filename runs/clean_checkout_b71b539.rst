@@ -25,7 +25,10 @@ From ``signoff:`` lines of the run (UTC, 24 December)::
     flat-timing         05:32 - 06:02  exit 2   (FAIL, below)
     idle-power          05:32 - 06:36  exit 0   3.37%, PASS
     top-signoff         05:28 - 06:42  exit 2   SIGNOFF FAIL (below)
-    ir-sum              06:42 -
+    ir-sum              06:42 - 07:22  exit 0   PASS, both loads
+    views               07:22 - 07:32  exit 0
+    signoff: ended 2026-12-24 07:32 UTC   (5 h 16 min; exit 1: top-signoff,
+             check-slvt and flat-timing FAILED, every other step passed)
 
 ``check-slvt`` failed on a missing folder: it wrote its log into
 ``build/checks`` before ``checks``, which makes that folder, had done so.
@@ -85,8 +88,11 @@ Own scripts
 - ``idle-power``: 3.37%, PASS.
 - ``ir-sum``: the sign-off load's sum gave ``ir_sum: signoff worst 2.13%
   against 3.0%`` and ``ir_sum: signoff PASS`` (largest bump 46.09 mA, VSS
-  r0c1, mean 27.97 mA). Its steady load and ``views`` had not finished when
-  this record was written.
+  r0c1, mean 27.97 mA); the steady load (workload window 600.5 to 1100.5 ns)
+  gave 1.24%, and the step ended ``ir-sum: PASS, both loads``.
+- ``views``: passed (the partition's LEF, Liberty of each corner, netlist,
+  SPEF and SDC, the top's GDS, netlist, SPEF and SDC, and the abstract
+  check).
 
 The same sum, run again on this build's data with the scripts of 89185e7,
 which draw both rails, gave the same figures and the maps
@@ -106,7 +112,7 @@ What it showed
 
 - The step graph runs from an empty build/ and in the expected order; the
   partition and top flows took 82 and 104 minutes on 8 threads, and the
-  whole run about five hours with the IR sum.
+  whole run 5 hours 16 minutes.
 - A clean build does not repeat an earlier one exactly, even at the same
   thread count, so a routed-database ECO written for one build (names of
   nets and buffers in ``flow/xpmc_top/eco_clock_edits.txt``) does not carry

@@ -28,8 +28,10 @@ was corrected twice; the corrected route had 10 M2 shorts left after four
 iterations when this README was written, and no sign-off has read it. Every miss stands in `signoff/pending` with its
 figure and cause. The RTL is frozen at commit 4f3578b.
 
-The first end-to-end `make signoff` from a clean checkout (b71b539, about
-five hours, runs/clean_checkout_b71b539.rst) built a top that differs from
+The first end-to-end `make signoff` from a clean checkout (b71b539, 5 h 16
+min, runs/clean_checkout_b71b539.rst; every step but top-signoff,
+check-slvt and flat-timing passed, with the IR sum at 2.13% and 1.24% for its
+two loads and the views written) built a top that differs from
 the fourth pass: it routes clean and meets setup (+2.1 ps) and hold
 (+1.8 ps), and fails only `clocks`, with the reset synchroniser 58.0 ps
 after the mean. Release 1.0 is not marked: that run is at a commit before
@@ -163,7 +165,7 @@ partition's sign-off beside the top's flow, our scripts beside the top's
 sign-off), each logged in `build/signoff_full/steps/`. The top's sign-off and
 our scripts read the ECO's result (`make top-eco`, after the top's flow).
 From a clean checkout of b71b539, before the ECO step was added, it ran end
-to end in about five hours on 15 cores (runs/clean_checkout_b71b539.rst);
+to end in 5 h 16 min on 15 cores (runs/clean_checkout_b71b539.rst);
 it lists every step that failed at the end.
 `make signoff SIGNOFF_FLAGS=--record` also writes the sign-off figures to
 `runs/signoff.csv`. Every flow runs on 8 threads, as every recorded build
