@@ -12,13 +12,15 @@ the second-pass power grid, which is described after the table.
 
 A serious item gives wrong data or misses a sign-off target in normal
 operation. A moderate one does so at a limit, after an error or across a mode
-change, or puts a budget at risk. Status is "in place" when the covering run
-exists in the repository and passes on the current design, "open" when it
-exists but has not passed on the current design yet, and "planned" when it
-does not exist yet. Every bench run named below passes in the sign-off
-command's bench check on the frozen RTL and in its gate-level simulation of
-both levels' netlists of the first full pass, and the four-state reset check
-passes on the RTL. The results are kept in the run records, not here.
+change, or puts a budget at risk. Status is "in place" when the fix is made
+and the covering run passes on the current design, and "open" when the fix
+or its covering run is still missing, with the reason in the row. Every
+bench run named below passed in both levels' sign-off runs of the
+clean-checkout ``make signoff`` of b71b539, in the bench check on the frozen
+RTL and in the gate-level simulation of the routed netlists, and the
+four-state reset check passed in the same run
+(``runs/clean_checkout_b71b539.rst``). The results are kept in the run
+records, not here.
 
 .. list-table::
    :header-rows: 1
@@ -71,10 +73,11 @@ passes on the RTL. The results are kept in the run records, not here.
        into the accumulate stage, and the symbol SRAM output is registered.
        About 640 ps of margin is left (estimate).
      - placed timing at the slow corner with ideal clocks: +558 ps from the
-       history SRAM and +577 ps from the symbol SRAM (estimate, typical
-       SRAM view with 10% derate). The partition's sign-off run of the first
-       full pass then passed setup at the slow corner with extracted
-       parasitics, +7.6 ps worst over every path (estimate, same view)
+       history SRAM and +577 ps from the symbol SRAM
+       (``runs/subcarrier_placement.rst``). The partition's sign-off in the
+       clean-checkout run of b71b539 passed setup at the slow corner with
+       extracted parasitics, +3.07 ps worst over every path. Both are
+       estimates, on the typical SRAM view with 10% derate
      - in place
    * - R5
      - Reset takes four edges to assert, not two. ``cfg_in_ready`` still
@@ -141,12 +144,12 @@ passes on the RTL. The results are kept in the run records, not here.
      - moderate
      - Each bump lands on the M9 straps under its footprint, with one source
        point on each strap.
-     - top-level DRC in the first full pass: the sign-off command's drc
-       check passes on 261 of the die's 1,302 windows. A run of the deck on
-       the bare grid's M6 to M9 found no width or spacing error. The
-       second-pass grid (M8 and M9 on a 6.0 um pair period, dense M7 over the
-       partitions) has not been through DRC yet
-     - open
+     - the top's sign-off drc check on the present grid (M8 and M9 on a
+       6.0 um pair period, dense M7 over the partitions), which passes on
+       261 of the die's 1,302 windows in the third pass
+       (``runs/top_third_pass.rst``) and in the clean-checkout run of
+       b71b539. The deck has not run over the whole top grid
+     - in place
    * - R12
      - At 3.3 W/mm2 over a partition and 5,000 um2 per bump and rail, the
        only measured mesh on this kit (1.3% at 1.6 W/mm2) scales to about
@@ -156,13 +159,14 @@ passes on the RTL. The results are kept in the run records, not here.
        30% of each layer, and a drop run on the bare top grid with bump
        sources before the partition's M6 pins are frozen.
      - the bare top grid IR run: 1.31% VDD and 1.52% VSS at the workload
-       (estimate, planned power and an abstract of the placed partition).
-       The top's ``ir`` check then failed in the first full pass at 3.52%
-       and 3.72%. With the second-pass grid, ``make ir-trial``, which gives
-       that check's figure when fed the same way, reads 1.39% and 1.31% on
-       the first pass's placed top (estimate). The check has not run on the
-       second pass
-     - open
+       (``runs/ir_early_bare_grid.rst``, planned power and an abstract of
+       the placed partition). The top's ``ir`` check failed in the first
+       full pass at 3.52% and 3.72%, and passes on the present grid: 1.39%
+       VDD and 1.32% VSS against 1.8% in the fourth pass
+       (``runs/top_fourth_pass.rst``), and again in the clean-checkout run
+       of b71b539. All are estimates, with the SRAMs at their specified
+       power
+     - in place
    * - R13
      - The top's IR analysis has no true picture of partition current. With
        a timing-only partition view it sees about 10 mW instead of 240, and
@@ -174,13 +178,12 @@ passes on the RTL. The results are kept in the run records, not here.
        connection and applied in the top's analysis, drops are added
        location by location, and the check fails when the total current
        differs from the workload's.
-     - ``make ir-sum``. In the first full pass the applied current matched
-       the workload within 0.002%, and the summed drop was up to 5.94%,
-       over the limit (run record "IR drop, first full pass"). With the
-       second-pass top grid on the first pass's placed top it reads 2.74%
-       (estimate, run record "IR drop budget by layer"). It has not run on
-       the routed second pass
-     - open
+     - ``make ir-sum``, which failed at 5.94% in the first full pass
+       (``runs/ir_first_pass.rst``) and passes in the clean-checkout run of
+       b71b539: 2.13% at worst at 1.25 times the sign-off load, every copy
+       and the top's cells under 3% on both rails
+       (``runs/ir_sum_instances_b71b539.rst``, estimate)
+     - in place
    * - R14
      - DEPTH is raised from 12 to 40 while a subcarrier is idle. The read
        moves back to words written before it was unprovisioned, whose valid
@@ -236,8 +239,11 @@ passes on the RTL. The results are kept in the run records, not here.
        (the idle check's cycles 600 to 1,100) and the SRAMs with the
        specified 3 and 4 mW only, and passes only when both loads pass. The
        specification's budget section says which load each figure uses.
-     - ``make ir-sum`` on the routed second pass with both loads
-     - planned
+     - ``make ir-sum`` with both loads, which passes in the clean-checkout
+       run of b71b539 at 2.13% for the sign-off load and 1.24% for the
+       steady load (``runs/clean_checkout_b71b539.rst``, estimate). The
+       specification's section Budget split gives the two loads
+     - in place
    * - R19
      - The global route that shows the top's symbol-bus corridors free sees
        almost none of the dense M7 over the partitions. Its M7 resource fell
@@ -250,9 +256,14 @@ passes on the RTL. The results are kept in the run records, not here.
      - moderate
      - Routing blockages on M7 over each partition between its free ends,
        in the top's floorplan, so that global route plans around the straps.
-     - the second-pass top's detailed route with no M7 signal wire over a
-       partition, and its sign-off routing check
-     - planned
+     - no run covers it, because the blockages have not been added to the
+       top's floorplan. The failing case has not been seen either. Every
+       top that the flow routed on the present grid ended detailed routing
+       with no M7 violation, and the top of the b71b539 run passed the
+       sign-off's routing and LVS checks but for a stale pending row
+       (``runs/clean_checkout_b71b539.rst``). No check looks for an M7
+       wire over a partition
+     - open
    * - R20
      - The specification and the integration notes give about 28 mA a bump
        at 1.25 times the IR load, the mean of the array. The bumps of the
@@ -264,12 +275,13 @@ passes on the RTL. The results are kept in the run records, not here.
      - moderate
      - ``make ir-sum`` lists each bump's current, and both documents give
        the largest current a bump and where it lies.
-     - ``make ir-sum`` on the routed second pass, which now adds the
-       source points of each bump and fails on a point outside exactly one
-       footprint of its rail. At 1.25 times the sign-off's load the bumps
-       carry 15.5 to 46.0 mA, the largest 46.0 mA (VSS) and 43.3 mA (VDD)
-       at the two bumps above (run record "IR drop, second pass of both
-       levels")
+     - ``make ir-sum``, which adds the source points of each bump and fails
+       on a point outside exactly one footprint of its rail. It was seen to
+       fail on such a point (``runs/ir_second_pass.rst``). In the
+       clean-checkout run of b71b539 the largest bump carries 46.09 mA
+       (VSS, at the bump above) against a mean of 27.97 mA, and in the
+       third pass the largest VDD bump 43.27 mA
+       (``runs/top_third_pass.rst``). Both are estimates
      - in place
 
 Second-pass power grid
@@ -348,6 +360,9 @@ Not checked: the top's ``ir`` check and ``make ir-sum`` on the routed
 second-pass top, which had not been routed at the time, a DRC run over the whole top grid
 with its signal wires, and the detailed routing of the corridors (R19).
 The partition's grid trials A to D name no run folder and were not repeated,
-but its second pass agrees with trial C. The record of the top grid trials
+but its second pass agrees with trial C. The routed tops have since been
+through the top's ``ir`` check and ``make ir-sum`` (R12, R13 and R18 above).
+A DRC run over the whole top grid and a check of M7 wires over the
+partitions (R19) have still not been done. The record of the top grid trials
 gives the first bump column as x = 22.02 um, where the committed sources and
 the specification have 20.03 um.

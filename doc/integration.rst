@@ -9,25 +9,27 @@ Configuration travels in packets on a 32-bit valid/ready stream. Apart from
 those streams the block needs a clock, a reset, the scan controls and its
 supply bumps.
 
-The die is larger than the 530 x 180 um first planned, because the
-partitions came out larger (Ironstone-XPMC specification, sections Sizes and
-Top and die). The die is derived from the partition's abstract, so it is
-final only once that abstract is handed off.
+Inside, eight copies of the partition ``xpmc_subcarrier`` stand in two rows
+of four, and the top's own logic sits in a spine between the rows. The die is
+larger than the 530 x 180 um first planned, because the partitions came out
+larger (Ironstone-XPMC specification, sections Sizes and Top and die). The
+ports, registers and cycle timing are given in Ironstone-XPMC interface.
 
-The ports, registers and cycle timing are given in Ironstone-XPMC interface.
-The structure and the derivation of the figures below are in Ironstone-XPMC
-specification. The design is not signed off yet, and the figures here come
-from the first full pass unless a run says otherwise (see `Known misses and
-estimates`_).
+The block is not signed off. The partition passes sign-off, and the top
+misses the port register skew limit at one register by 8 ps (see `Known
+misses and estimates`_). Each figure below names the run that measured it,
+and the run records are kept under ``runs/`` in the repository. Figures that
+rest on the SRAMs' typical-only timing view or on their specified power are
+marked as estimates.
 
 Ports and budgets
 -----------------
 
 Every port is timed against ``clk`` in functional mode and against
 ``scan_clk`` in shift mode. The budgets below are what the chip may use
-outside the block, measured from the mean clock arrival at the block's
-registers. Minimum delays are 0. The block assumes ``BUFx2_ASAP7_75t_R``
-drivers and 5 fF loads on every port, clocks included.
+outside the block, counted from the clock arrival at the block's reference
+register (see `Clock latency`_). Minimum delays are 0. The block assumes
+``BUFx2_ASAP7_75t_R`` drivers and 5 fF loads on every port, clocks included.
 
 =========================================  ============================  ========  ===========
 Ports                                      Die edge                      Pins      Budget (ps)
@@ -44,7 +46,7 @@ Ports                                      Die edge                      Pins   
 ``scan_mode``, ``scan_en``                 west, at the spine            2
 =========================================  ============================  ========  ===========
 
-In shift mode every port has 3,000 ps each way. In functional mode the
+In shift mode every data port has 3,000 ps each way. In functional mode the
 tester holds ``scan_in`` steady, and the 100 ps only keeps those ports
 constrained. ``scan_mode`` and ``scan_en`` are constants in each mode and
 have no budget, and ``rst_n`` is synchronized inside the block (see
@@ -52,10 +54,9 @@ have no budget, and ``rst_n`` is synchronized inside the block (see
 
 The error budget is the widest because carrier recovery sits across the die.
 Slice i of each bus belongs to subcarrier i, and its pins lie over partition
-i, so the symbol buses of neighboring subcarriers never cross. The outer edge
-is north for subcarriers 0 to 3 and south for 4 to 7. The pins sit on the die
-edge and reach 0.24 um into it, on M5 every 0.192 um along the north and
-south edges and on M4 every 0.096 um on the west edge.
+i, so the symbol buses of neighboring subcarriers never cross. The pins sit
+on the die edge and reach 0.24 um into it, on M5 every 0.192 um along the
+north and south edges and on M4 every 0.096 um on the west edge.
 
 The symbol and error streams have no backpressure. Carrier recovery must take
 ``sym_out`` in every cycle in which its valid is high. The configuration
@@ -83,37 +84,42 @@ registers and to each partition's ``clk`` pin.
 Clock latency
 ~~~~~~~~~~~~~
 
-The top level has no timing model. The chip times the block from its
-netlist, parasitics and constraints (see `Hand-off views`_), in which every
-port budget is an input or output delay on one register clock pin of the
-block (``-reference_pin``), the one whose arrival lies nearest the mean over
-the top's registers. The chip's analysis adds that pin's latency to the
-budget, so the chip's symbol and error interfaces should be balanced to the
-insertion delay below.
+In the constraints that the block hands off, every port budget is an input
+or output delay on one register clock pin of the top (``-reference_pin``).
+That register is the one whose clock arrives nearest the mean over the top's
+registers, and it is chosen when the constraints are written. The chip's
+analysis therefore starts each budget at that pin's arrival. The chip's own
+registers on the symbol, error and configuration streams should be clocked at
+about the same insertion delay, or the difference must come out of the
+budget.
 
-The first full pass gave these insertion delays from the ``clk`` pin, with
-the constraints' ``BUFx2_ASAP7_75t_R`` driving it (``make flat-timing`` at
-f312e3d on both routed levels with every partition copy's parasitics, func
-mode). All figures are in ps.
+The top's sign-off in the clean-checkout run of b71b539 measured these
+arrivals from the ``clk`` pin, with the constraints' ``BUFx2_ASAP7_75t_R``
+driving it (``runs/clean_checkout_b71b539.rst``). Each register's arrival is
+taken midway between its early and late values.
 
-.. list-table::
-   :header-rows: 1
+========  =========================  ==========================================
+Corner    Mean over the top's        Port registers (71)
+          registers (ps)
+========  =========================  ==========================================
+slow      668.8                      within 50 ps of the mean, except the reset
+                                     synchronizer at +58.0 ps
+typical   507.9                      worst the reset synchronizer, +54.3 ps
+fast      417.2                      worst the reset synchronizer, +52.0 ps
+========  =========================  ==========================================
 
-   * - Registers
-     - Slow corner
-     - Fast corner
-   * - the top's own (2,181)
-     - 691 to 895, mean 784
-     - 439 to 560, mean 498
-   * - each partition (2,773 with its SRAMs)
-     - 692 to 891, means 771 to 806
-     - 441 to 593, means 493 to 532
+The fourth pass of the top read 693.1, 532.7 and 441.5 ps
+(``runs/top_eco.rst``), so the figures move by about 25 ps from one build to
+the next. The chip should take them from the views it receives.
 
-The second pass puts a buffer at each partition's ``clk`` pin and builds a
-tree for ``scan_clk`` (run record "Top timing fixes ahead of the rebuild"),
-so these figures will move. On the third pass ``make clock-report`` reads
-the top's registers at 273 to 513 ps (mean 417 ps) and the partition clock
-pins 1.2 to 35.1 ps after that mean; the table has not been redone.
+Inside a partition the registers are clocked 193.6 to 261.8 ps after its
+``clk`` pin in the slow view, with a mean of 219.07 ps (views of the
+partition built from a clean checkout of 627e5ab,
+``runs/top_fourth_pass.rst``). The top's tree places its own registers at a
+partition pin's arrival plus that mean, so that the registers of both levels
+share one mean. Each view writes its own mean beside its Liberty file
+(``xpmc_subcarrier_CORNER.latency``). The typical and fast figures are not in
+a run record.
 
 Reset
 -----
@@ -123,10 +129,10 @@ the block synchronizes it. It must stay low, with ``clk`` running, for at
 least **4 cycles of clk** (Ironstone-XPMC interface, section Reset). Two
 cycles make sure that the first synchronizer flop takes it low at one edge
 whatever its phase, and the other two are margin. The top's registers reset
-at the third edge of ``clk`` and the partitions at the fourth. The block has
-no other reset input. From the second pass on, each partition's reset comes
-from a register of its own in the top, placed at the partition's ``rst_n``
-pin.
+at the third edge of ``clk`` and the partitions at the fourth, each partition
+from a reset register of its own that is placed at its ``rst_n`` pin. The
+block has no other reset input, and the partitions' resets are not brought
+out.
 
 ``rst_n`` has no input delay. The constraints bound the wire from the pin to
 the first synchronizer flop to one cycle of the mode's clock (1,000 ps in
@@ -192,19 +198,21 @@ configuration path runs. When the bit is set again the gates open at the next
 edge, and ``sym_out_valid`` stays low until the first new vector has passed
 the symbol delay.
 
-The idle check measured standard-cell power with no subcarrier provisioned
-against the power virus (``make idle-power`` at 361a118 on the netlists and
-parasitics of the first full pass, typical corner):
+The idle check (``make idle-power``) simulates the testbench's idle run and
+its workload on the routed netlists with their parasitics at the typical
+corner, and compares the standard-cell power of the two. The limit is 14% of
+the full load.
 
-===============================================  ==================
-Run of the testbench                             Standard cells
-===============================================  ==================
-workload, cycles 600 to 1,100, all busy          221.6 mW
-idle, configuration traffic only                 6.95 mW, 3.13%
-===============================================  ==================
+=============================  ==============================  ====================================
+Run                            Idle against full load          Record
+=============================  ==============================  ====================================
+fourth pass                    7.35 of 220.75 mW, 3.33%        ``runs/top_fourth_pass.rst``
+clean checkout of b71b539      3.37%                           ``runs/clean_checkout_b71b539.rst``
+                               (the powers are not recorded)
+=============================  ==============================  ====================================
 
-The limit is 14% of the full load. The SRAMs are not in these figures, since
-the limit counts standard cells only, and their idle power is not measured.
+The SRAMs are left out of these figures, since the limit counts standard
+cells only. Their idle power was not measured.
 
 Scan
 ----
@@ -216,20 +224,17 @@ of every scan flop and the test enable of every clock gate, so every gate is
 open while shifting. Each chain goes from a ``scan_in`` bit to the
 ``scan_out`` bit of the same index.
 
-=============================  =====================  ==================================
-Bits of the scan ports         Chains                 Flops a chain
-=============================  =====================  ==================================
-8i to 8i + 7                   8 of partition i       346, and 347 on chains 3 and 7
-                                                      of each partition
-64 to 67                       4 of the top           545, and 546 on chain 67
-=============================  =====================  ==================================
+==============================  ====================  ================  ==================================
+Bits of the scan ports          Chains                Flops a chain     Record
+==============================  ====================  ================  ==================================
+8i to 8i + 7                    8 of partition i      346, and 347 on   ``runs/checks.rst``, first full
+                                                      chains 3 and 7    pass
+64 to 67                        4 of the top          547               ``runs/checks.rst``, third pass
+==============================  ====================  ================  ==================================
 
-The chain lengths come from the scan shift check on the placed netlists of
-the first full pass (run record "Own checks: reset, scan shift and fixed
-latencies"). The top's netlist of the second pass holds eight reset
-registers for the partitions where the first had one, so its chain lengths
-may differ, and they have not been measured yet. The longest chain sets the
-load time, about 5.5 us at 100 MHz.
+The scan shift check (``make check-scan``) passed on the partition and the
+top in the clean-checkout run of b71b539, which did not record the chain
+lengths. The longest chain sets the load time, about 5.5 us at 100 MHz.
 
 The scan flops have only an inverted output and the chains hold no inverter,
 so each chain with an odd number of flops inverts its data. The order and
@@ -253,9 +258,8 @@ Power pins and bumps
 
 The block has one supply pair, VDD and VSS, at 0.7 V nominal. It takes them
 only from bumps that land on its own M9 straps, and its GDS holds the whole
-grid from there down to the cells. This is the grid of the second pass (top
-flow of 45e8f78 and 1363cd9, partition flow of 7e72723). The first full pass
-had sparser M7 and M5 straps and its M9 on a 6.666 um pair period.
+grid from there down to the cells. Every build from the second pass on,
+including the clean-checkout run of b71b539, has the grid below.
 
 =============  ==========  ============  ===========================================
 Layer          Width (um)  One rail      Where
@@ -278,8 +282,8 @@ supply only on its M6 pins, and the top crosses every one of them with M7 every
 top built elsewhere around the partition abstract must feed those pins at
 least as densely.
 
-The bumps are the chip's, but the block's IR figures assume exactly this
-array:
+The bumps belong to the chip, but the block's IR figures assume exactly this
+array, which ``make top-bumps`` lays out from the top's own M9 straps.
 
 =========================  ==================================================
 Item                       Value
@@ -299,65 +303,100 @@ sign-off configuration gives each bump's contact as seven 2.0 um squares
 along every strap under its footprint. A different pitch, offset or rail
 assignment needs a new IR run.
 
-==================================================  =============  ==========================
-Figure                                              Value          Run
-==================================================  =============  ==========================
-Standard cells at the workload                      221.6 mW       idle check, first full pass
-SRAMs as specified, 3 and 4 mW a macro              80 mW          estimate
-Block at the workload                               about 302 mW,  estimate
-                                                    431 mA
-Power that the IR analyses load                     375 mW,        both sign-off runs, first
-                                                    536 mA         full pass (estimate)
-Current per bump at 1.25 times that power           about 28 mA    estimate
-Largest current of one bump at 1.25 times           46.0 mA        ``make ir-sum``, second
-                                                                   pass (estimate)
-==================================================  =============  ==========================
+Power and bump currents
+~~~~~~~~~~~~~~~~~~~~~~~
 
-The mean hides the bumps next to the symbol SRAMs. Over each partition
-copy, one bump of the outer row carries 1.5 to 1.6 times the mean. The
-largest is the VSS bump at x = 70.03 um, y = 28.56 um (j = 0, k = 1, over
-``u_subcarrier7``) with 46.0 mA, and the largest VDD bump, at
-x = 520.03 um, y = 28.56 um (j = 0, k = 10, over ``u_subcarrier4``),
-carries 43.3 mA. Bumps and package must be rated for these currents.
+Currents are at 0.7 V. Every figure here that contains SRAM power is an
+estimate, because the SRAMs draw their specified 3 and 4 mW and not a
+simulated figure, and so is every bump current.
 
-Currents are at 0.7 V. The sign-off's power check counts each SRAM twice, once
-with its Liberty model's own power and once with the specified power, and it
-averages the cells over the whole workload run including reset (run record
-"Workload power, idle check against sign-off"). The IR figures rest on that
-power.
+==================================================  ==============  ==================================
+Figure                                              Value           Run
+==================================================  ==============  ==================================
+Standard cells at the workload                      220.75 mW       ``make idle-power``, fourth pass
+                                                                    (``runs/top_fourth_pass.rst``)
+SRAMs at their specified power                      80 mW           specification value
+Block at the workload                               about 301 mW,   the two rows above
+                                                    430 mA
+Power that the IR analyses load                     375.9 mW,       the top's sign-off, clean
+                                                    537 mA          checkout of b71b539
+Mean bump current at 1.25 times that power          27.97 mA        ``make ir-sum``, clean checkout
+                                                                    of b71b539
+Largest bump current at 1.25 times, VSS             46.09 mA        the same
+Largest bump current at 1.25 times, VDD             43.27 mA        ``make ir-sum``, third pass
+                                                                    (``runs/top_third_pass.rst``)
+==================================================  ==============  ==================================
+
+The power that the IR analyses load is higher than the workload's, because
+the sign-off's power check counts each SRAM twice (its Liberty model's power
+and the specified power) and averages the cells over the whole testbench run
+including reset (run record ``runs/power.rst``). The clean-checkout run
+recorded the largest bump of the VSS rail only.
+
+The mean hides the bumps next to the symbol SRAMs. Over each partition copy
+one bump of the outer row carried 1.5 to 1.6 times the mean in the second
+pass (``runs/ir_second_pass.rst``), and 1.65 times in the b71b539 run. The
+largest is
+the VSS bump at x = 70.03 um, y = 28.56 um (j = 0, k = 1, over
+``u_subcarrier7``). On VDD the largest is at x = 520.03 um, y = 28.56 um
+(j = 0, k = 10, over ``u_subcarrier4``). Bumps and package must be rated for
+these currents, not for the mean.
+
+IR drop
+~~~~~~~
 
 The limit on static drop is 3% of the supply on each rail at 1.25 times the
 power-virus power, with the partition's and the top's drops added at every
-instance. These are the figures so far, all estimates because the SRAMs draw
-their specified power:
+instance. ``make ir-sum`` adds them location by location. It runs two loads,
+the sign-off's power table (above) and the steady workload window with each
+SRAM at exactly its specified power, and passes only when both pass. In the
+clean-checkout run of b71b539 the sign-off load gave these worst drops at
+1.25 times (``runs/ir_sum_instances_b71b539.rst``), and the steady load
+1.24% at worst.
 
-.. list-table::
-   :header-rows: 1
+=====================  ==========  ==========
+Instance               VDD         VSS
+=====================  ==========  ==========
+``u_subcarrier0``      2.06%       1.91%
+``u_subcarrier1``      2.09%       1.64%
+``u_subcarrier2``      1.89%       2.00%
+``u_subcarrier3``      2.13%       1.56%
+``u_subcarrier4``      1.79%       2.09%
+``u_subcarrier5``      2.07%       1.67%
+``u_subcarrier6``      1.82%       1.97%
+``u_subcarrier7``      2.02%       1.83%
+top cells              1.47%       1.55%
+=====================  ==========  ==========
 
-   * - Run
-     - Top at the workload
-     - Sum at 1.25 times, worst
-   * - first full pass, sign-off and ``make ir-sum``
-     - 3.52% VDD, 3.72% VSS
-     - 5.94% VDD, 5.18% VSS
-   * - second-pass top grid on the first pass's placed top, ``make
-       ir-trial`` and ``make ir-sum``
-     - 1.39% VDD, 1.31% VSS
-     - 2.74% VDD, 2.59% VSS
+Every copy is worst at one of its symbol SRAMs. At the worst point
+(``u_subcarrier3``, VDD) the partition contributes 2.04 mV and the top
+12.88 mV. Before the hot spots were cleared, the first full pass summed 5.94%
+on VDD at ``u_subcarrier0`` and 5.18% on VSS at ``u_subcarrier7``, and every
+copy was over 3% (``runs/ir_first_pass.rst``). The maps are kept as
+pictures, each scaled to 21 mV (3% of 0.7 V).
 
-The top's share is 1.8% at the workload. The sum on the second-pass grid
-still used the first pass's routed partition with its old grid, whose part
-(up to 6.9 mV at 1.25 times) is over the partition's 0.75%. The partition's
-new grid read 0.39% on VDD and 0.27% on VSS against its 0.6% in a trial on
-the first pass's routed partition (run record "Partition power grid, second
-pass"). On the routed partition and the top's third pass, ``make ir-sum``
-reads 2.12% at worst at 1.25 times the sign-off's load and 1.20% at 1.25
-times the steady load (run record "Top, third pass").
+================================================  ======================================
+Map at 1.25 times the sign-off load               Picture in ``runs/pictures``
+================================================  ======================================
+VDD before the hot spots were cleared, first      ``ir_sum_VDD_before.png``
+full pass
+VDD after, clean checkout of b71b539              ``ir_sum_VDD_b71b539.png``
+VSS after, clean checkout of b71b539              ``ir_sum_VSS_b71b539.png``
+================================================  ======================================
 
-Timing is closed at 0.63 V, which is 10% under the 0.7 V nominal, so the
-supply at the bumps must stay at 0.65 V or more at the slow corner under
-load, with regulator tolerance, package drop and dynamic droop all counted by
-the chip.
+The first pass's VSS map was not kept.
+
+Each level alone, at the workload's power, was measured by the sign-off's
+``ir`` check. The partition built from a clean checkout of 627e5ab read
+0.23% on VDD and 0.27% on VSS against its 0.6%, and the top's fourth pass
+1.39% and 1.32% against its 1.8% (``runs/top_fourth_pass.rst``). Both checks
+passed again in the clean-checkout run of b71b539, which did not record
+their figures.
+
+Timing is closed at 0.63 V at the slow corner, and the block's grid may drop
+up to 21 mV (3% of 0.7 V) below its bumps. The supply at the bumps must
+therefore stay at 0.65 V or more at the slow corner under load, after the
+chip has counted regulator tolerance, package drop and dynamic droop.
 
 Layers and keep-outs
 ~~~~~~~~~~~~~~~~~~~~
@@ -372,86 +411,122 @@ chip-level DRC and LVS must treat them as black boxes.
 Hand-off views
 --------------
 
-``make views`` builds every view from the final routed database of each
-level. The databases are make variables (``SUBCARRIER_VIEW_ODB`` and
-``TOP_VIEW_ODB``), so the views follow the ECO's database once it exists.
-Each netlist, SPEF and GDS is taken from beside its database. Nothing under
-``build/`` is committed. The IR maps are not built here. They are committed
-pictures with their own run records.
+``make views`` writes the hand-off views of both levels from their final
+routed databases. It builds the partition's views first, then the top's.
+Nothing under ``build/`` is committed, so the views are built from a
+checkout. The IR maps are not built here. They are committed pictures with
+their run records.
 
-=================================  ==========================================  ========================
-Partition view                     Contents                                    Written by
-=================================  ==========================================  ========================
-``xpmc_subcarrier.lef``            abstract: pins, M6 supply straps,           ``write_abstract_lef``
-                                   obstructions over M1 to M6
-``xpmc_subcarrier_CORNER.lib``     timing model for each corner                ``write_timing_model``,
-                                                                               then our OCV values
-``xpmc_subcarrier.v``              netlist of the routed partition             the flow's final stage
-``xpmc_subcarrier_CORNER.spef``    parasitics for each corner                  the flow's final stage
-``xpmc_subcarrier_MODE.sdc``       constraints for func and shift              ``write_sdc``
-=================================  ==========================================  ========================
+The partition's views land in ``build/xpmc_subcarrier/views``. They are read
+from the partition's routed database (``6_final.odb`` of its flow, the make
+variable ``SUBCARRIER_VIEW_ODB``), and the netlist and SPEF are copied from
+beside it.
 
-The partition's views land in ``build/xpmc_subcarrier/views`` and the top's
-in ``build/xpmc_top/views``.
+====================================  ==============================================  ===========================
+Partition view                        Contents                                        Written by
+====================================  ==============================================  ===========================
+``xpmc_subcarrier.lef``               abstract with the pins, the M6 supply straps    ``write_abstract_lef``, in
+                                      as VDD and VSS pins, and an obstruction over    the slow corner's session
+                                      each of M1 to M6
+``xpmc_subcarrier_CORNER.lib``        timing model, one file for each of slow,        ``write_timing_model``,
+                                      typical and fast                                one session a corner
+``xpmc_subcarrier_CORNER.latency``    mean register clock latency of that corner      the same session
+``xpmc_subcarrier.v``                 netlist of the routed partition                 the flow's final stage
+``xpmc_subcarrier_CORNER.spef``       parasitics for slow, typical and fast           the flow's final stage
+``xpmc_subcarrier_MODE.sdc``          constraints for func and shift                  ``write_sdc``
+``check_abstract.log``                the abstract check (below)                      ``make check-abstract``
+====================================  ==============================================  ===========================
 
-=================================  ==========================================  ========================
-Top view                           Contents                                    Written by
-=================================  ==========================================  ========================
-``xpmc_top.gds``                   the top with the eight partitions merged    the flow's final stage
-``xpmc_top.v``                     netlist, partitions as cells                the flow's final stage
-``xpmc_top_CORNER.spef``           parasitics of the top for each corner       the flow's final stage
-``xpmc_top_MODE.sdc``              constraints for func and shift              ``write_sdc``
-=================================  ==========================================  ========================
+The top's views land in ``build/xpmc_top/views``. They are read from the
+database in the make variable ``TOP_VIEW_ODB``, which defaults to the result
+of the top's ECO stage (``make top-eco``). The GDS, netlist and SPEF are
+copied from beside that database, and ``make views`` stops if the
+partition's cell in the GDS holds no shapes.
+
+====================================  ==============================================  ===========================
+Top view                              Contents                                        Written by
+====================================  ==============================================  ===========================
+``xpmc_top.gds``                      the top with the eight partitions merged        the flow's final stage
+``xpmc_top.v``                        netlist, partitions as cells                    the flow's final stage
+``xpmc_top_CORNER.spef``              parasitics of the top for slow, typical and     the flow's final stage
+                                      fast
+``xpmc_top_MODE.sdc``                 constraints for func and shift                  ``write_sdc``
+====================================  ==============================================  ===========================
 
 The corners are slow (SS 0.63 V 100 C), typical (TT 0.7 V 25 C) and fast
 (FF 0.77 V 0 C). The kit has one set of extraction rules, so the three SPEF
-files of a level hold the same parasitics. Times are in ps and
-capacitances in fF throughout.
+files of a level are copies of one file. Times are in ps and capacitances in
+fF throughout.
 
-The constraints are written from the project's mode SDC as read on the final
-database. Its port budgets count from the mean clock arrival at the
-registers, which the SDC finds at run time, so the written file names that
-reference as one register clock pin, chosen at the slow corner. The
-written files carry no comments, and the reason for each exception is in the
-project's SDC of that mode. The partition's constraints are those of its own
-sign-off, with a ``BUFx2_ASAP7_75t_R`` driver and 5 fF on every port.
+The top has no abstract and no timing model of its own. The chip places it
+from the GDS and times it from the top's netlist, SPEF and constraints,
+either with the partition's timing models or flat with the partition's
+netlist and SPEF for every copy, as ``make flat-timing`` does. Flat timing
+is the one to trust at the partition pins (see `Checks of the views`_).
+
+The last views were written in the clean-checkout run of b71b539, from the
+flow's routed top (``build/xpmc_top/results/asap7/xpmc_top/base``), since
+the ECO stage did not exist at that commit. ``make views`` has not run on
+an ECO's database. Until the ECO stage gives a signed-off top, the views of
+the flow's routed top are written with
+``make views TOP_VIEW_ODB=build/xpmc_top/results/asap7/xpmc_top/base/6_final.odb``.
+
+Constraints
+~~~~~~~~~~~
+
+Each mode's constraints are written in a session of their own at the slow
+corner. The session reads the level's routed database and SPEF and the
+project's SDC of that mode (``constraints/xpmc_subcarrier.func.sdc`` and so
+on), then writes what it holds with ``write_sdc``. The project's SDC finds
+its port budget reference at run time as the register clock pin nearest the
+mean clock arrival, so the written file names that pin as the
+``-reference_pin`` of every input and output delay. The written files carry
+no comments, and the reason for each exception is in the project's SDC of
+that mode. Both levels' constraints include the ``BUFx2_ASAP7_75t_R``
+driving cell and the 5 fF load on every port.
 
 Partition timing model
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each corner's model is written in a session with only that corner loaded.
-Its arcs start at the partition's pins, so the top supplies its own drivers,
-wires and loads:
+Each corner's model is written in a session with only that corner loaded,
+from the routed partition and its SPEF. The session reads the partition's
+flow constraints, which are the functional ones with ``scan_en`` and
+``scan_mode`` left free, without a driving cell, since
+``write_timing_model`` would count the driver into every arc and the top adds
+its own. The arcs start at the partition's pins, so the top supplies its own
+drivers, wires and loads:
 
-* The pin capacitances are the partition's own (0.75 fF at ``err_in_data[3]``,
-  about 10 fF at ``clk``), with no port load from the SDC.
-* Every setup and hold value carries the partition's own OCV (5% on cells
-  and nets, 10% on the SRAMs), because the top's derates can't reach a check
-  value. Clock-to-output arcs carry none, and the top's 5% applies to them
-  as to any cell delay.
-* The arcs are taken at fixed input edges, given below. An edge that the top
-  makes slower than this at ``clk`` delays the partition's tree and makes the
-  model's hold values at the inputs optimistic, by about 0.07 ps for every ps
-  at the fast corner and 0.15 ps at the slow corner.
+* The pin capacitances are the partition's own, with the SDC's 5 fF port
+  loads taken off before the parasitics are read (0.75 fF at
+  ``err_in_data[3]`` and about 10 fF at ``clk`` in the first-pass views,
+  ``runs/views.rst``).
+* Every setup and hold value is timed again with the partition's own OCV
+  (5% on cells and nets, 10% on the SRAMs) and written over the model's,
+  because the top's derates can't reach a check value. Clock-to-output arcs
+  carry none, and the top's 5% applies to them as to any cell delay.
+* The arcs are taken at the fixed input edges in the table below. The data
+  pin edge is that of ``BUFx2_ASAP7_75t_R`` at the smallest load in the
+  kit's tables, and the clk edge that of the top's tree buffer
+  ``BUFx24_ASAP7_75t_L`` into the clk pin, both without the driver's delay.
 * Every input pin that reaches a register has a ``max_transition`` of
-  320 ps, the kit's limit on the cells behind it, and ``clk`` has 60 ps in
-  the typical model, the clock pin limit of the sign-off.
+  320 ps, the kit's limit on the cells behind it. ``clk`` has 60 ps in the
+  typical model, the clock pin limit of the sign-off, and 320 ps in the
+  others.
 
-======== ================ ========= ====================== ======================
-Corner   Data pin edge    clk edge  clk to registers, min  clk to registers, max
-======== ================ ========= ====================== ======================
-slow     16               16        192 (rise), 209 (fall)  251 (rise), 282 (fall)
-typical  10               12        147, 154                197, 204
-fast     7                10        121, 125                168, 172
-======== ================ ========= ====================== ======================
+========  =======================  ==================
+Corner    Data pin edge (ps)       clk edge (ps)
+========  =======================  ==================
+slow      16                       16
+typical   10                       12
+fast      7                        10
+========  =======================  ==================
 
-The data pin edge is that of ``BUFx2_ASAP7_75t_R`` at the smallest load in
-the kit's tables, and the clk edge that of the top's tree buffer
-``BUFx24_ASAP7_75t_L`` into the clk pin, both without the driver's delay.
-The latencies come from the models of the first-pass routed partition
-written at commit 8310ee8. The SRAMs have only a typical timing view, so
-every figure that passes through them is an estimate. No SRAM path reaches a
-port, because every port is registered.
+An edge at ``clk`` slower than the table delays the partition's tree, which
+a fixed check value can't follow, so the model's hold values at the inputs
+become optimistic. In the first-pass views a 60 ps edge added 9 ps to the
+fast model's hold values (``runs/views.rst``). The SRAMs have only a typical
+timing view, so every figure that passes through them is an estimate. No
+SRAM path reaches a port, because every port is registered.
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
@@ -460,51 +535,71 @@ Checks of the views
 routed partition. Every port must appear as a pin with the same direction,
 layer and boxes, and no other pin may exist. The VDD and VSS pins must be
 exactly the nets' M6 straps, and on every layer the extent of all wires,
-special wires and cells must lie inside one obstruction on that layer.
+special wires and cells must lie inside one obstruction on that layer. It
+passed in the clean-checkout run of b71b539, and it was seen to fail on an
+abstract with a moved pin, a missing M5 obstruction, a missing VSS strap and
+a missing file (``runs/views.rst``).
 
-The timing model was compared with flat timing on the first pass (runs,
-record Partition views against flat timing). In the top's own analysis the
-slack at every partition input then agrees with flat timing to within 2 ps
-of hold at the fast corner, 4 ps of hold at the slow corner and 3 ps of
-setup, where a tree leaf drives the partition's ``clk`` directly and once
-the two runs' port budget references are allowed for. The reference
-is the mean clock arrival over the registers that each run sees. The top's
-analysis sees only the top's own registers, and flat timing sees the
-partitions' registers as well, so the references differ by the top tree's
-imbalance between the levels (2 to 6 ps in func and 16 to 21 ps in shift
-in the first pass).
+The timing model was compared with flat timing on the first pass
+(``runs/views.rst``). At every partition input the top's analysis on the
+model then agreed with flat timing to within 2 ps of hold at the fast
+corner, 4 ps of hold at the slow corner and 3 ps of setup, wherever a tree
+leaf drives the partition's ``clk`` and once the two runs' reference
+registers are allowed for. The two references differ because the top's
+analysis sees only the top's registers and flat timing sees the partitions'
+too. The partition's outputs were not compared pin by pin. On the ECO's
+database flat timing read the hold of three top registers fed from
+``pwr_out_data`` of ``u_subcarrier2`` about 6.6 ps worse than the top's
+analysis on the model (``runs/top_eco.rst``).
 
 Known misses and estimates
 --------------------------
 
-The design is not signed off. The partition gives SIGNOFF PASS. The top's
-third pass passes timing in both modes at every corner, slew, IR drop, DRC
-on the sampled windows, LVS and the levels check, and fails the clock check
-only (run record "Top, third pass"). For the chip this means:
+The design is not signed off, and the README's open items and
+``signoff/pending`` list what is missing. In the clean-checkout run of
+b71b539 the partition gave SIGNOFF PASS (setup +3.07 ps at the slow corner,
+hold +5.53 ps at the fast corner). The top routed clean and met setup
+(+2.1 ps) and hold (+1.8 ps), and missed one check. For the chip this means:
 
-* Seven of the top's 71 port registers, the reset copies at the partitions'
-  ``rst_n`` pins among them, are clocked up to 98.9 ps after the mean of the
-  port registers at the slow corner, against 50 ps. Five register clock pins
-  read up to 71.2 ps of slew at the typical corner, against 60 ps. Both come
-  from the flow's buffers for far clock pins and need another top pass.
-* Flat timing across the levels misses func setup by 2.5 ps at two
-  ``err_in`` endpoints of ``u_subcarrier3`` (slow corner), where the top's
-  analysis on the partition's view reads +16.6 ps. Flat hold passes in both
-  modes with 4.1 ps. Flat timing on the netlists and parasitics is the
-  figure to trust at the ``err_in`` ports.
+* The reset synchronizer of the top is clocked 58.0 ps after the mean of the
+  top's registers at the slow corner, against 50 ps for port registers
+  (54.3 ps typical, 52.0 ps fast). Its buffer hangs on a long wire from the
+  tree. This is the top's one sign-off miss in that run.
+* ``make top-eco`` fixes the same cause on the fourth pass's database with
+  listed clock edits, but those edits name the cells and nets of that build
+  and fail on any other. The sign-offs of its first two routes found 89 and
+  140 LVS shorts against wires that the route had not held, and the
+  corrected route stood at 10 M2 shorts when it was last recorded. No
+  sign-off has read it (``runs/top_eco.rst``).
+* Flat timing across the levels misses hold by 1.1 ps at two endpoints at
+  the fast corner in both modes, and passes the slow corner with 12.6 ps of
+  setup (clean checkout of b71b539). On the ECO's database before its
+  route was corrected the miss was 6.0 ps at three top registers fed from a
+  partition.
 * Timing through the SRAMs rests on the kit's typical-only view, derated by
-  10% at every corner, so every SRAM path is an estimate.
+  10% at every corner, so every SRAM path and the partition's hold margin at
+  the SRAM pins are estimates.
 * The SRAMs draw their specified 3 and 4 mW, not a simulated figure. The
-  sign-off's power check adds that to the Liberty model's own power (4.75 mW
-  a macro at 1 GHz), so every IR figure carries each SRAM's current twice.
-  Every power and IR figure here is an estimate.
-* DRC passed on sampled windows only (261 of the top's 1,302 and 36 of the
+  sign-off's power check adds that to the Liberty model's own power, so every
+  IR figure of the sign-off load carries each SRAM's current twice. Every
+  figure here that contains SRAM power, and every current and IR figure, is
+  an estimate.
+* DRC ran on sampled windows only (261 of the top's 1,302 and 36 of the
   partition's 135). The kit's M4, M5, V3 and V4 rules ran on the whole
   partition GDS after the M4 pad fix of its supply vias. LVS traced the
   metal without device extraction.
+* The SLVT share was not measured in the clean-checkout run, because the
+  check failed to start there. The fourth pass read 22.9% of 386,730 cells
+  against 35%.
 * The reset check is a zero-delay simulation, so the synchronizer's
   metastability and the phase of ``rst_n`` are covered by the 4-cycle
   minimum alone, not by a run.
+* A clean build does not repeat an earlier one bit for bit. The partition
+  read setup +3.07 ps in the b71b539 run and +3.11 ps at 627e5ab with the
+  same flow, so the figures of a new build will differ slightly.
+* The top's floorplan has no M7 routing blockage over the partitions, where
+  the dense M7 straps leave no track (design review R19). The routed builds
+  so far put no failing M7 route there, but nothing checks it.
 
 What the chip must provide
 --------------------------
@@ -516,16 +611,17 @@ What the chip must provide
 * ``scan_mode`` and ``scan_en`` held at 0 in functional operation.
 * Symbol, error and configuration signals within the budgets above, from
   drivers no weaker than ``BUFx2_ASAP7_75t_R``, and loads on the outputs of
-  5 fF or less.
+  5 fF or less, with the chip's interface registers clocked near the block's
+  insertion delay.
 * A carrier recovery that takes every valid ``sym_out`` vector, returns each
   error a fixed L cycles later with L no more than 114 at ``TAPS`` = 3, and
   raises ``err_in_valid`` only for errors of valid vectors.
 * A configuration host that follows valid and ready, restarts a packet cut
   by reset, programs LOOP_DELAY for its carrier recovery, and changes DEPTH
-  only as described under Bring-up.
+  only as described under `Bring-up`_.
 * Bumps on the 48 sites of the array under `Power pins and bumps`_, with the
-  rails as given there, and a supply of at least 0.65 V at the bumps at the
-  slow corner under load.
+  rails as given there, rated for the largest bump currents, and a supply of
+  at least 0.65 V at the bumps at the slow corner under load.
 * No routing or other shape over the block on any layer, and routes that
   reach the pins from outside the outline, on M4 at the west edge and on M5
   at the north and south edges.

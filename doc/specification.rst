@@ -405,9 +405,10 @@ Scan
 
 Full scan uses the kit's SDFH flops. They have only QN, so the chains invert.
 Each partition has 8 chains and the top 4, and every chain reaches a top
-port, 68 in all. The placed partition has 2,770 flops in chains of 346 and
-347, and the top 2,181 in chains of 545 and 546 (measured, scan shift
-check on the placed netlists), so a load takes about 5.5 us at 100 MHz.
+port, 68 in all. The partition has 2,770 flops in chains of 346 and 347
+(scan shift check on the first full pass, ``runs/checks.rst``). The top's
+third pass has 2,188 in four chains of 547 (the same record), so a load
+takes about 5.5 us at 100 MHz.
 ``scan_en`` is the test enable of every clock gate, so every gate is open
 while shifting.
 
@@ -443,10 +444,11 @@ unprovisioned. Its sources are zero from the next edge, so the links empty
 within 9 cycles and the aggregate within 7.
 
 The ungated registers are about 230 in a partition and 300 at the top, which
-is about 9% of the block's 24,341 flops. The idle check compares the
-testbench's idle run with its workload. On the first full pass the full load
-is 221.6 mW of standard cells, so the limit is 31.0 mW, and the idle run
-draws 6.95 mW, 3.13% (see `Power`_).
+is about 9% of the block's 24,000 flops. The idle check compares the
+testbench's idle run with its workload. On the fourth pass the full load is
+220.75 mW of standard cells, so the limit is 30.9 mW, and the idle run draws
+7.35 mW, 3.33% (``runs/top_fourth_pass.rst``). The clean-checkout run of
+b71b539 read 3.37% (see `Power`_).
 
 Floorplan
 ---------
@@ -588,9 +590,11 @@ Power grid and IR drop
 The block has one supply pair. The bumps land on M9, and M9 and M8 spread the
 current over the whole die. The top's M7 takes it down into each partition's
 M6 pins, and the partition's M5 straps and M1 and M2 rails carry it to the
-cells. The SRAMs have their supply on M4 and get M5 straps of their own. This
-is the grid of the second pass (top flow of 45e8f78 and 1363cd9, partition
-flow of 7e72723). We derived it again from the drop that the first full pass
+cells. The SRAMs have their supply on M4 and get M5 straps of their own.
+Every build from the second pass on has this grid (partition grid of
+7e72723, to which d4207df added 72 nm M4 pads, top grid of 45e8f78, bump
+sources of 1363cd9), and so has the clean-checkout run of b71b539 that gives
+most figures below. We derived it from the drop that the first full pass
 measured layer by layer, as set out below.
 
 .. list-table::
@@ -680,22 +684,83 @@ of our bumps serves twice the area, so the same mesh would give about
 straps are as wide and as dense as the deck allows from the first pass. The
 bare top grid, checked with the bump sources before the partition's M6 pins
 were frozen, read 1.31% on VDD and 1.52% on VSS at the planned 250 mW
-(estimate, on an abstract of the placed partition).
+(estimate, on an abstract of the placed partition, ``runs/ir_early_bare_grid.rst``).
+
+Two loads are used. The sign-off load is the power table of the sign-off's
+power check, which averages the whole 3,000-cycle testbench run and counts
+each SRAM twice, once with its Liberty model's power and once with the
+specified 3 or 4 mW (see `Power`_). The sign-off's own ``ir`` checks of each
+level use it at the workload's power. The steady load takes the idle
+check's workload window (cycles 600 to 1,100) with every SRAM at exactly its
+specified power. ``make ir-sum`` applies both at 1.25 times and passes only
+when both pass. Every drop figure in this section rests on the SRAMs'
+specified or modelled power, not on a simulated one, and is an estimate.
+
+Measured drop
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 10 28
+
+   * - Figure
+     - VDD
+     - VSS
+     - Limit
+     - Run
+   * - Partition alone, sign-off load at the workload's power
+     - 0.23%
+     - 0.27%
+     - 0.6%
+     - partition from a clean checkout of 627e5ab,
+       ``runs/top_fourth_pass.rst``
+   * - Top alone, sign-off load at the workload's power
+     - 1.39%
+     - 1.32%
+     - 1.8%
+     - top fourth pass, ``runs/top_fourth_pass.rst``
+   * - Sum per instance at 1.25 times the sign-off load, worst copy
+     - 2.13% (``u_subcarrier3``)
+     - 2.09% (``u_subcarrier4``)
+     - 3%
+     - clean checkout of b71b539,
+       ``runs/ir_sum_instances_b71b539.rst``
+   * - Top's own cells in the same sum
+     - 1.47%
+     - 1.55%
+     - 3%
+     - the same
+   * - Sum at 1.25 times the steady load, worst of both rails
+     - 1.24% (rail not recorded)
+     -
+     - 3%
+     - clean checkout of b71b539,
+       ``runs/clean_checkout_b71b539.rst``
+   * - First full pass, sum at 1.25 times the sign-off load
+     - 5.94%
+     - 5.18%
+     - 3%
+     - ``runs/ir_first_pass.rst``
+
+Both levels' ``ir`` checks passed again in the clean-checkout run of b71b539,
+which did not record their figures. At the worst point of the sum the
+partition contributes 2.04 mV and the top 12.88 mV (VDD, at the low symbol
+SRAM of ``u_subcarrier3``), against shares of 5.25 mV and 15.75 mV at
+1.25 times. On VSS the partition's part is 2.34 or 2.48 mV, depending on
+which symbol SRAM is worst. Every copy's worst point, on both rails, lies at
+one of its symbol SRAMs on the die's north or south edge.
 
 The first full pass read 3.52% on VDD and 3.72% on VSS at the top, 0.91% and
-0.71% in the partition, and 5.94% summed at 1.25 times (run record "IR drop,
-first full pass"). Its partitions drew 45.1 mW each in the sign-off's power
-check, 1.5 times the plan. Its partition grid had the platform's default
-widths and pitches, its top M7 covered about 5% a rail, and each bump fed
-one 2 um square on each strap. We therefore split the drop at each worst
-point into the layers it crosses (run record "IR drop budget by layer") and
+0.71% in the partition, and 5.94% summed at 1.25 times
+(``runs/ir_first_pass.rst``). Its partitions drew 45.1 mW each in the
+sign-off's power check, 1.5 times the plan. Its partition grid had the
+platform's default widths and pitches, its top M7 covered about 5% a rail,
+and each bump fed one 2 um square on each strap. We therefore split the drop
+at each worst point into the layers it crosses (``runs/ir_budget.rst``) and
 sized each level's grid against its share.
 
 Every figure below uses the sign-off's own layer resistances (0.401 ohm a
-square on M7 to M9, 8.2 ohm a cut on V6 and V7, 6.3 ohm on V8). Every one is
-an estimate, because it rests on the SRAMs' specified power, which the
-sign-off's power check adds to the power of their Liberty model (see
-`Power`_).
+square on M7 to M9, 8.2 ohm a cut on V6 and V7, 6.3 ohm on V8).
 
 Partition grid
 ~~~~~~~~~~~~~~
@@ -715,8 +780,7 @@ worst at the low symbol SRAM. The three SRAMs draw 24.3 of the partition's
 So we halved the core M5 pitch and widened and doubled the SRAM straps. Each
 trial rebuilt the grid of the first pass's routed partition, put the
 sign-off's power on every instance and fed both rails over the M6 pins, as
-the partition's own check does (run record "Partition power grid, second
-pass"):
+the partition's own check does (``runs/subcarrier_grid.rst``):
 
 =====  =======================  ======================  ========  ========
 Trial  Core M5 straps           SRAM M5 straps          VDD       VSS
@@ -730,20 +794,21 @@ D      0.216 um at 2.7 um       0.216 um at 1.08 um     0.27%     0.25%
 
 Either change alone leaves the other hot spot in place. Trial D gains 0.12
 points more than C but takes twice the M5 of C across the whole core, so the
-flow takes C, which reads 0.39% and 0.27% against the partition's 0.6%. The
-M6 straps keep their width, pitch and offset, so the top's pattern over them
-holds. The flow also pads every clock tree cell by six sites on each side
-before the detailed placement after the tree, so root buffers and their
-loads no longer share a few microns of rail. The partition's second pass
-reached global route with the padding at +0.2 ps of setup and +15 ps of hold
-(e75e0cb).
+flow takes C. The M6 straps keep their width, pitch and offset, so the top's
+pattern over them holds. The flow also pads every clock tree cell by six
+sites on each side before the detailed placement after the tree, so root
+buffers and their loads no longer share a few microns of rail.
+
+Routed with this grid, the partition's sign-off read 0.33% on VDD and 0.25%
+on VSS in the second pass (``runs/subcarrier_second_pass.rst``), and 0.23%
+and 0.27% when built from a clean checkout of 627e5ab
+(``runs/top_fourth_pass.rst``), against 0.6%.
 
 Each SRAM strap lands on a stripe through a via whose M4 pad pdngen sizes to
 the stripe, 96 nm tall. The kit's rule M4.W.3 forbids an M4 width that is an
 even multiple of 24 nm, and the SRAM cells are empty in the GDS, so the pads
 stand alone there. The flow cuts every such pad to 72 nm after pdngen, with
-one 0.216 x 0.024 um cut in place of two (run record "M4 pads of the
-partition's SRAM grid").
+one 0.216 x 0.024 um cut in place of two (``runs/subcarrier_m4_pads.rst``).
 
 Top grid
 ~~~~~~~~
@@ -764,13 +829,20 @@ down the middle of its M6 pins. One M7 VDD strap lies on that line and one
 VSS strap 0.64 um off it.
 
 M8 and M9 stay at their 2.0 um maximum width with the 1.0 um that the deck
-asks between straps that wide, now on a 6.0 um pair period (6.666 um in the
-first pass), so each rail has a third of each layer. A global route of the
-placed top with this grid has no overflow on any layer and uses 1.3% of M7,
-none of it over a partition between the free ends. The router counted only
-part of the new straps against M7, so this also rests on the first pass,
-whose M7 signal wire all lies in the channels and at the partition ends. The
-new grid has not been through DRC.
+asks between straps that wide, on a 6.0 um pair period (6.666 um in the
+first pass), so each rail has a third of each layer.
+
+The global router counts only part of the dense M7 straps against its M7
+resource, so its reports of free M7 over a partition mean little (design
+review R19). Every top routed by the flow on this grid (second, third and
+fourth pass and the b71b539 run) ended detailed routing with no violation on
+M7. The fourth pass's global route had no overflow and
+used 1.5% of M7 (``runs/top_fourth_pass.rst``), and the top of the b71b539
+run routed clean (``runs/clean_checkout_b71b539.rst``). The top's sign-off
+DRC passed on its sampled windows (261 of 1,302) in the third pass and in
+the b71b539 run. The second pass had failed it on M4.W.3 at the
+partitions' SRAM straps, which the 72 nm pads above removed
+(``runs/top_third_pass.rst``). No DRC run has covered the whole top grid.
 
 Bumps
 ~~~~~
@@ -793,28 +865,54 @@ as seven 2.0 um squares along it, 0.29 um apart, which makes 392 VDD and 448
 VSS points in all. ``make top-bumps`` writes them into the top's sign-off
 configuration from the floorplan's own M9 straps.
 
-==================================================  ==========================
-Item                                                Value
-==================================================  ==========================
-Bumps                                               48, 24 a rail
-Area served by each bump of a rail                  about 5,300 um2
-Power that the IR analyses load (estimate)          375 mW, 536 mA at 0.7 V
-Current per bump at 1.25 times that power           about 28 mA on average,
-                                                    46.0 mA at most (estimate)
-Power density over a partition, at 45.1 mW          3.6 W/mm2
-Power density over the die                          2.9 W/mm2
-==================================================  ==========================
+The power and current figures are estimates, since the SRAMs draw their
+specified power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 26 30
+
+   * - Item
+     - Value
+     - Run
+   * - Bumps
+     - 48, 24 a rail
+     -
+   * - Area served by each bump of a rail
+     - about 5,300 um2
+     -
+   * - Power that the IR analyses load (sign-off load)
+     - 375.9 mW, 537 mA at 0.7 V
+     - top sign-off, clean checkout of b71b539
+   * - Mean bump current at 1.25 times that power
+     - 27.97 mA
+     - ``make ir-sum``, clean checkout of b71b539
+   * - Largest bump current at 1.25 times, VSS
+     - 46.09 mA (row 0, column 1)
+     - the same
+   * - Largest bump current at 1.25 times, VDD
+     - 43.27 mA (row 0, column 10)
+     - ``make ir-sum``, third pass, ``runs/top_third_pass.rst``
+   * - Largest bump currents at 1.25 times the steady load
+     - 29.80 mA VDD, 31.23 mA VSS
+     - the same
+   * - Power density over a partition, at its sign-off 45.23 mW
+     - 3.6 W/mm2
+     - partition sign-off, clean checkout of b71b539
+   * - Power density over the die, at 375.9 mW
+     - 2.9 W/mm2
+     - top sign-off, clean checkout of b71b539
 
 The bumps do not share the current evenly. At 1.25 times the sign-off's load
-on the routed second pass, the eight heaviest bumps (four of each rail) lie
-in the outer rows next to the symbol SRAMs, one over each partition copy,
-and carry 1.5 to 1.6 times the mean. The largest is the VSS bump in row 0, column 1
-(x = 70.03 um, y = 28.56 um, over ``u_subcarrier7``) at 46.0 mA, and on VDD
-the bump in row 0, column 10 (x = 520.03 um, y = 28.56 um, over
-``u_subcarrier4``) at 43.3 mA. The lightest bump carries 15.5 mA. A bump or
-package must therefore be rated for the largest current, not the mean.
-``make ir-sum`` lists every bump's current for each of its loads (run record
-"IR drop, second pass of both levels").
+the eight heaviest bumps (four of each rail) lie in the outer rows next to
+the symbol SRAMs, one over each partition copy, and carry 1.5 to 1.6 times
+the mean (``runs/ir_second_pass.rst``). The largest is the VSS bump in row 0,
+column 1 (x = 70.03 um, y = 28.56 um, over ``u_subcarrier7``), and on VDD the
+bump in row 0, column 10 (x = 520.03 um, y = 28.56 um, over
+``u_subcarrier4``). The b71b539 run recorded the largest bump of the VSS
+rail only. A bump or package must therefore be rated for the largest
+current, not the mean. ``make ir-sum`` lists every bump's current for each
+of its loads.
 
 Drop by layer
 ~~~~~~~~~~~~~
@@ -823,7 +921,8 @@ At the workload power the top alone is worst at a partition copy, at the
 middle of its M6 pins. Before is the routed first pass. After is the first
 pass's placed top with the grid and bump sources above, loaded and fed as
 the top's sign-off does it (``make ir-trial``, which reads the sign-off's
-own first-pass figure on the routed first pass). Figures are in mV.
+own first-pass figure on the routed first pass). Figures are in mV, from
+``runs/ir_budget.rst``.
 
 ==========================================  ==========  ==========  ==========  ==========
 Part                                        VDD before  VSS before  VDD after   VSS after
@@ -848,7 +947,8 @@ In the sum each partition draws its current where its own analysis finds it,
 most of it near the symbol SRAMs, 8 um outside the outer bump rows, and M9
 carries three quarters of the top's part to them. These steps led to the
 grid above, each keeping the ones before it (``make ir-sum`` at 1.25 times on
-the first pass's placed top, with the first pass's routed partition):
+the first pass's placed top, with the first pass's routed partition,
+``runs/ir_budget.rst``):
 
 ===================================  ==================
 Step                                 Sum, worst (top)
@@ -862,14 +962,12 @@ M7 1.35 um a rail                    2.74% (12.5 mV)
 ===================================  ==================
 
 The first row is the first pass's own sum, with the extraction rules' M8 and
-M9 resistance and one 1 um source a strap. With the grid above the worst sum
-is 2.74% on VDD (19.19 mV, 6.67 mV in the partition and 12.52 mV at the top,
-at ``u_subcarrier3``'s low symbol SRAM) and 2.59% on VSS, against 3%. The
-top's part is within its 15.75 mV share at 1.25 times. The partition's part
-still comes from its first-pass grid and is over its 5.25 mV share, so the sum
-passes only because the top is under its share. The sum took the top's cells
-at default activity on a placed database without clock and hold buffers, and
-it has not been run on the routed second pass.
+M9 resistance and one 1 um source a strap. The last row still had the first
+pass's partition grid, whose part (6.67 mV) was over its 5.25 mV share. With
+both levels' new grids routed, the sum came to 2.11% in the second pass
+(``runs/ir_second_pass.rst``), 2.12% in the third (``runs/top_third_pass.rst``)
+and 2.13% in the clean-checkout run of b71b539, where the partition's part is
+down to 2.04 mV.
 
 Partition currents at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -895,9 +993,18 @@ pass the partition was worst at such a cluster next to the history SRAM and
 at the symbol SRAMs, and the sum at the symbol SRAMs of every copy. The
 denser partition M5 and SRAM straps, the padding of the clock tree cells, the
 dense M7 over the partitions and the bump columns against the SRAMs, all
-above, are the fix. The map of the summed drop at 1.25 times before the fix
-is kept with the run record "IR drop, first full pass". The map after it
-needs the routed second pass, which has not been analyzed yet.
+above, are the fix. The sum is still worst at the symbol SRAMs, at 2.13%
+instead of 5.94%. With the steady load, where every SRAM draws exactly its
+specified power, the worst points move to clock buffers and load cells of
+the partitions (``runs/ir_second_pass.rst``).
+
+The maps of the summed drop at 1.25 times the sign-off load are kept in
+``runs/pictures``, each scaled to 21 mV (3% of 0.7 V). Before the fix there
+is the VDD map of the first full pass (``ir_sum_VDD_before.png``, with
+``runs/ir_first_pass.rst``). After it there are the VDD and VSS maps of the
+clean-checkout run of b71b539 (``ir_sum_VDD_b71b539.png`` and
+``ir_sum_VSS_b71b539.png``), whose worst drop for each instance is listed in
+``runs/ir_sum_instances_b71b539.rst``.
 
 Timing budgets
 --------------
@@ -948,197 +1055,212 @@ keeps some hold margin. Our own flat timing script checks both.
 Sizes
 -----
 
-The plan put a partition at 28,000 cells and the top at 15,000. The design
-came out well above that for the partition, with no function cut or padded.
-The table gives the planned figure next to the measured one where a run
-exists, and the source of each measurement.
+The plan put a partition at 28,000 cells and the top at 15,000. The partition
+came out well above that, with no function cut or padded. The table gives the
+planned figure next to the measured one and the run that measured it. The
+run records named here are kept under ``runs/``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 16 18 32
+   :widths: 34 14 18 34
 
    * - Figure
      - Planned
      - Measured
-     - Source
-   * - Partition cells, ``TAPS`` = 3
-     - 27,200
-     - 35,256
-     - first synthesis of the RTL in the flow, RVT library at the slow
-       corner
-   * - Partition cells, ``TAPS`` = 4
+     - Run
+   * - Partition cells, flow synthesis, ``TAPS`` = 3
      - 28,000
-     - 38,546
-     - as above
-   * - Partition cells, ``TAPS`` = 6
-     - 29,600
-     - 44,475
-     - as above
-   * - Partition cells, ``TAPS`` = 3, flow settings
+     - 43,956
+     - partition sign-off, clean checkout of 627e5ab (``runs/signoff.csv``),
+       the same in the second pass (``runs/subcarrier_second_pass.rst``)
+   * - Partition cells, placed
      -
-     - 44,846
-     - the flow's synthesis, partition sign-off run of the first full pass
-   * - Partition cells, ``TAPS`` = 3, placed
-     -
-     - 44,763
-     - placed partition
+     - 46,445
+     - second pass (``runs/subcarrier_second_pass.rst``)
    * - Partition logic cells, routed
      -
-     - 46,415
-     - ``make check-slvt``, first full pass
-   * - Top cells
-     - 15,000
-     - 11,886
-     - the flow's synthesis, top sign-off run of the first full pass
-   * - Top cells, routed
+     - 46,177
+     - ``make check-slvt``, second pass (``runs/top_second_pass.rst``)
+   * - Partition standard-cell area
      -
-     - 17,988
-     - first full pass
+     - 5,738.7 um2
+     - partition sign-off, clean checkout of b71b539
+       (``runs/clean_checkout_b71b539.rst``)
    * - Partition flip-flops
      - about 3,200
      - 2,770
-     - scan shift check, placed partition
+     - scan shift check, first full pass (``runs/checks.rst``)
+   * - Top cells, flow synthesis
+     - 15,000
+     - 11,900
+     - top sign-off, fourth pass (``runs/signoff.csv``)
+   * - Top logic cells, routed
+     -
+     - 18,755
+     - ``make check-slvt``, second pass (``runs/top_second_pass.rst``)
+   * - Top standard-cell area
+     -
+     - 2,317.5 um2
+     - top sign-off, fourth pass (``runs/signoff.csv``)
    * - Top flip-flops
      - about 2,700
-     - 2,181
-     - scan shift check, placed top
+     - 2,188
+     - four scan chains of 547, third pass (``runs/checks.rst``), and the
+       top's registers in the fourth pass (``runs/top_eco.rst``)
    * - SLVT share of the placed partition
      - 35% or less
      - 23.2%
-     - placed partition
+     - placed partition at 95a3d12 (``runs/subcarrier_placement.rst``)
    * - SLVT share over every logic cell, routed
      - 35% or less
-     - 21.8% of 389,280
-     - ``make check-slvt``, first full pass
+     - 22.9% of 386,730
+     - ``make check-slvt``, fourth pass (``runs/top_fourth_pass.rst``)
+   * - Partition utilization
+     - 53% at the start
+     - 53.0% at the start, 54.4% routed
+     - second pass (``runs/subcarrier_second_pass.rst``)
    * - Partition outline (um)
      - 120 x 75
      - 141.48 x 88.56
      - `Partition outline`_
    * - Die (um)
      - 530 x 180
-     - 615.67 x 207.12
-     - `Top and die`_
+     - 615.67 x 207.12, 127,518 um2
+     - `Top and die`_, top sign-off (``runs/signoff.csv``)
 
 The cell ceiling in the limits is 56,000 for a partition and 30,000 for the
-top, and both levels stay under it. The routed first full pass holds
-389,280 logic cells in the top and its eight partition copies, and 24,341
-flops.
+top, and both levels stay under it. The routed fourth pass holds 386,730
+logic cells in the top and its eight partition copies. The SLVT share was
+not measured in the clean-checkout run of b71b539, because the check failed
+to start there.
 
-``TAPS`` = 3 was chosen because it comes nearest the planned 28,000. One
-tap costs about 3,000 cells across both filters (3,290 from 3 to 4, and
-2,965 a tap from 4 to 6), not the 800 that the plan assumed, because each tap
+``TAPS`` = 3 was chosen because it comes nearest the planned 28,000. The
+first syntheses of the RTL, before the flow's timing settings, gave 35,256,
+38,546 and 44,475 cells at ``TAPS`` = 3, 4 and 6, so one tap costs about
+3,000 cells across both filters, not the 800 that the plan assumed. Each tap
 adds a 12 x 16 multiplier and its adder tree input to each of the two
-filters.
-
-A count by unit of the RTL synthesized at ``TAPS`` = 4, about 39,000 cells
-in all, shows where the cells go. The rotation array alone is more than half
-the planned partition.
-
-==========================  ===========
-Unit                        Cells
-==========================  ===========
-Rotation                    15,963
-Power unit                  5,883
-Lower neighbor filter       5,755
-Upper neighbor filter       5,755
-LMS unit                    2,051
-Symbol delay                1,367
-Sine tables                 696
-Registers                   600
-Phase unit                  479
-Power history               152
-Other logic                 281
-==========================  ===========
+filters. Only the count at ``TAPS`` = 4 is kept in a run record
+(``runs/subcarrier_placement.rst``), and the other two rest on syntheses
+that have no record.
 
 Two things in this kit raise every count. Every flop has a synchronous reset,
 since the scan flops have no asynchronous one, and that costs a gate in front
-of each of about 2,950 flops. The kit's adders have inverted outputs, and
-about 10,500 inverters are left after mapping to restore the polarity.
+of each flop. The kit's adders have inverted outputs, and many inverters are
+left after mapping to restore the polarity. The flow's synthesis, with the
+settings chosen for timing (hierarchy kept, its own adder mapping, LVT, RVT
+and SLVT cells), then adds about 6,000 cells to the plain count
+(``runs/subcarrier_placement.rst``), and the clock tree and hold buffers
+bring the routed partition to about 46,000 logic cells. So the partition
+stays well above 28,000 at any accepted ``TAPS``.
 
-The flow's synthesis, with the settings chosen for timing (hierarchy kept,
-its own adder mapping, LVT, RVT and SLVT cells), gives about 27% more cells
-than the first synthesis, 44,846 at ``TAPS`` = 3. Placement ends at 44,763,
-and the clock tree and hold buffers bring the routed partition to 46,415
-logic cells. So the partition stays well above 28,000 at any accepted
-``TAPS``.
+The power breakdown of the routed first pass shows where a partition's
+cells go (``runs/power.rst``). The rotation array alone is more than half the
+planned partition. Registers are counted in their own row. The groups add
+up to 46,683 cells, a little more than the 46,415 logic cells that ``make
+check-slvt`` counted in the same pass, and the difference was not traced.
+
+==========================================  ===========
+Group, routed first pass                    Cells
+==========================================  ===========
+Rotation                                    20,125
+Power unit                                  5,822
+Upper neighbor filter                       5,322
+Lower neighbor filter                       5,294
+Registers                                   2,770
+LMS unit                                    1,814
+Hold buffers                                1,012
+Phase unit tables                           639
+Port buffers                                389
+Clock tree (buffers, inverters, gates)      382
+Symbol delay and power history, logic       325
+Other flat logic of the partition           2,789
+==========================================  ===========
 
 Power
 ~~~~~
 
-Power was measured on the routed netlists and parasitics of the first full
-pass at the typical corner (TT, 0.70 V, 25 C), in two ways that agree on the
-same activity (run record "Workload power, idle check against sign-off"). The
-idle check (``make idle-power`` at 361a118) simulates the testbench's
-workload at gate level and takes cycles 600 to 1,100, when all eight
-partitions carry traffic. The sign-off's power check averages its whole
-3,000-cycle run, which includes reset, configuration and about 430 cycles
-before the partitions are enabled, and reads 0.854 of the steady figure in
-a partition. The steady window is the full load that the idle limit is a
-share of.
+Power is measured at the typical corner (TT, 0.70 V, 25 C) on the routed
+netlists with their parasitics, in two ways (``runs/power.rst``). The idle
+check (``make idle-power``) simulates the testbench's workload at gate level
+and takes cycles 600 to 1,100, when all eight partitions carry traffic. This
+steady window is the full load that the idle limit is a share of. The
+sign-off's power check averages its whole 3,000-cycle run, which includes
+reset, configuration and about 430 cycles before the partitions are enabled,
+and reads 0.854 of the steady figure in a partition. On the same activity
+our setup and the sign-off's give the same figures.
 
 The sign-off's check also counts every SRAM twice, once with the power of
 the fakeregfile Liberty model (4.75 mW a macro at 1 GHz) and once more with
-the specified 3 or 4 mW. Of its 45.09 mW a partition, 24.29 mW are SRAM and
-20.80 mW standard cells. The IR analyses load that figure.
-
-All figures are in mW, and the partition column is the mean of the eight
-copies.
+the specified 3 or 4 mW. In the first full pass 24.29 of its 45.09 mW a
+partition were SRAM and 20.80 mW standard cells. The IR analyses' sign-off
+load is that figure. Every figure that contains SRAM power rests on the
+specified power or on the Liberty model, not on a simulated figure, and is
+an estimate.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 48 18 34
 
    * - Figure
-     - Partition
-     - Top
-     - Block
-   * - Planned power at the workload, SRAMs included
+     - mW
+     - Run
+   * - Planned, a partition with its SRAMs
      - 30
-     - 10
+     - plan
+   * - Planned, the block
      - 250
-   * - Standard cells, steady workload
+     - plan
+   * - Standard cells of the block, steady workload
+     - 220.75
+     - ``make idle-power``, fourth pass (``runs/top_fourth_pass.rst``)
+   * - Standard cells of a partition, steady workload, mean of eight
      - 25.58
+     - first full pass (``runs/power.rst``)
+   * - Standard cells of the top, steady workload
      - 17.02
-     - 221.65
-   * - Standard cells, the sign-off's run average
+     - first full pass (``runs/power.rst``)
+   * - Standard cells of a partition, the sign-off's run average
      - 20.80
-     - 14.45
-     - 180.9
-   * - SRAMs as specified (estimate)
+     - first full pass (``runs/power.rst``)
+   * - SRAMs of a partition at their specified power (estimate)
      - 10
-     -
-     - 80
-   * - SRAMs by the Liberty model, steady workload (estimate)
+     - specification value
+   * - SRAMs of a partition by the Liberty model, steady workload
+       (estimate)
      - 16.55
-     -
-     - 132.4
-   * - Steady workload with the specified SRAMs (estimate)
-     - 35.6
-     - 17.0
-     - 301.6
-   * - Supply current of that at 0.7 V, mA (estimate)
-     - 50.8
-     - 24.3
-     - 430.9
-   * - The sign-off's power, SRAMs counted twice (estimate)
-     - 45.09
-     - 14.45
-     - 375.2
-   * - Standard cells, idle run
-     -
-     -
-     - 6.95
+     - first full pass (``runs/power.rst``)
+   * - The block at the steady workload with the specified SRAMs
+       (estimate)
+     - about 301, 430 mA at 0.7 V
+     - 220.75 mW above plus 80 mW of SRAM
+   * - The sign-off's power of a partition, SRAMs counted twice (estimate)
+     - 45.23
+     - partition sign-off, clean checkout of b71b539
+       (``runs/clean_checkout_b71b539.rst``)
+   * - The sign-off's power of the block, SRAMs counted twice (estimate)
+     - 375.9
+     - top sign-off, clean checkout of b71b539
+   * - Standard cells of the block, idle run
+     - 7.35
+     - ``make idle-power``, fourth pass (``runs/top_fourth_pass.rst``)
 
-The idle run draws 3.13% of the steady workload's standard-cell power,
-against the limit of 14% (31.0 mW). A partition's standard cells draw
-25.6 mW in the steady window against the 20 mW planned, with 1.6 times the
-planned cells at synthesis. The two copies at the ends of the row draw less than the
-inner six, because one of their neighbor filters never gets a valid power
-input. In the steady window a partition's standard-cell power goes as
-follows. The registers of every unit count under registers.
+The idle run draws 3.33% of the steady workload's standard-cell power in the
+fourth pass, against the limit of 14% (30.9 mW). The clean-checkout run of
+b71b539 read 3.37% and did not record the powers. A partition's standard
+cells draw 25.6 mW in the steady window against the 20 mW planned, with 1.6
+times the planned cells at synthesis. The two copies at the ends of the row
+draw less than the inner six, because one of their neighbor filters never
+gets a valid power input.
+
+The steady standard-cell power has hardly moved since the first full pass,
+which read 221.65 mW. The second and third passes read 220.9 mW
+(``runs/top_second_pass.rst``, ``runs/top_third_pass.rst``) and the fourth
+220.75 mW. The split by level, and by group below, was measured on the first
+full pass only. In its steady window a partition's standard-cell power goes
+as follows. The registers of every unit count under registers.
 
 =============================================  ========  ======
-Group                                          mW        Share
+Group, routed first pass                       mW        Share
 =============================================  ========  ======
 Rotation                                       7.98      31.2%
 Registers                                      5.35      20.9%
@@ -1149,10 +1271,6 @@ LMS unit                                       0.68      2.7%
 Other logic, port and hold buffers, leakage    2.27      8.9%
 Standard cells                                 25.58     100%
 =============================================  ========  ======
-
-The second pass has not been measured. Its partition is repaired to larger
-hold and slew margins, and its top has eight reset registers where the first
-had one and a buffered ``scan_clk`` tree.
 
 Verification
 ------------
