@@ -21,7 +21,7 @@ IR_MACRO_LIMITS    ?= signoff/xpmc_subcarrier.limits.toml
 # Sign-off's workload power of each level. IR_PARTITION_POWER=estimate (or IR_TOP_POWER)
 # takes default activity on the database and its SDC instead, and the report says so.
 IR_PARTITION_POWER ?= build/signoff_full/xpmc_subcarrier/power/instances.tsv
-IR_TOP_POWER       ?= build/signoff_full/xpmc_top/power/instances.tsv
+IR_TOP_POWER       ?= build/signoff_power/xpmc_top/power/instances.tsv
 IR_PARTITION_SDC   ?= $(basename $(IR_PARTITION_ODB)).sdc
 IR_TOP_SDC         ?= $(basename $(IR_TOP_ODB)).sdc
 
@@ -66,7 +66,7 @@ IR_LOAD = $(IR_STAGE); load() { \
 # with each SRAM's specified power added to its model's, and the steady workload window by
 # copy with the SRAMs at their specified power alone. The sum passes only when both pass.
 # Each load also adds up its source point currents by bump, with the bumps laid out by
-# IR_BUMP_SCRIPT on the top database.
+# IR_BUMP_SCRIPT on the top database. The two loads run side by side.
 ir-sum:
 	@for input in $(IR_PARTITION_ODB) $(IR_TOP_ODB) $(IR_TOP_TOML) $(IR_BUMP_SCRIPT) $(IR_MACRO_LIMITS) \
 	  $(if $(filter estimate,$(IR_PARTITION_POWER)),$(IR_PARTITION_SDC),$(IR_PARTITION_POWER)) \
@@ -78,7 +78,7 @@ ir-sum:
 	  { echo "ir-sum: the steady load's partition ($(POWER_BUILD)/netlist/partition.odb) is not $(IR_PARTITION_ODB)"; exit 1; }
 	@cmp -s $(POWER_BUILD)/netlist/top.odb $(IR_TOP_ODB) || \
 	  { echo "ir-sum: the steady load's top ($(POWER_BUILD)/netlist/top.odb) is not $(IR_TOP_ODB)"; exit 1; }
-	rm -rf $(IR_DIR)/signoff $(IR_DIR)/steady $(IR_DIR)/*.log $(IR_DIR)/ir_sum.rpt $(IR_DIR)/power_*.tsv \
+	rm -rf $(IR_DIR)/signoff $(IR_DIR)/steady $(IR_DIR)/*.out $(IR_DIR)/*.rc $(IR_DIR)/*.log $(IR_DIR)/ir_sum.rpt $(IR_DIR)/power_*.tsv \
 	  $(IR_DIR)/points.csv $(IR_DIR)/bumps.csv $(IR_DIR)/bump_points.csv $(IR_DIR)/bump_layout
 	mkdir -p $(IR_DIR)
 	@$(IR_STAGE); \
@@ -93,10 +93,16 @@ ir-sum:
 	  BUMPS=$(IR_DIR)/bumps.csv BUMP_POINTS=$(IR_DIR)/bump_points.csv $(IR_OPENROAD) scripts/ir_sum_points.tcl
 	@echo "ir-sum: steady load from the workload window $$(cat $(POWER_BUILD)/workload/window_ns) ns in $(POWER_BUILD)"
 	@$(IR_LOAD); failed=""; \
-	load signoff "$(IR_PARTITION_TSV)" $(IR_TOP_TSV) added \
+	( load signoff "$(IR_PARTITION_TSV)" $(IR_TOP_TSV) added \
 	  $(if $(filter estimate,$(IR_PARTITION_POWER)),estimate,run_average) $(if $(filter estimate,$(IR_TOP_POWER)),estimate,run_average) \
-	  || failed="$$failed signoff"; \
-	load steady "$(IR_STEADY_PARTITION_POWER)" $(IR_STEADY_TOP_POWER) replaced steady_window steady_window || failed="$$failed steady"; \
+	  > $(IR_DIR)/signoff.out 2>&1; echo $$? > $(IR_DIR)/signoff.rc ) & \
+	( load steady "$(IR_STEADY_PARTITION_POWER)" $(IR_STEADY_TOP_POWER) replaced steady_window steady_window \
+	  > $(IR_DIR)/steady.out 2>&1; echo $$? > $(IR_DIR)/steady.rc ) & \
+	wait; \
+	for name in signoff steady; do \
+	  cat $(IR_DIR)/$$name.out; \
+	  [ "$$(cat $(IR_DIR)/$$name.rc 2> /dev/null)" = 0 ] || failed="$$failed $$name"; \
+	done; \
 	cat $(IR_DIR)/signoff/ir_sum.rpt $(IR_DIR)/steady/ir_sum.rpt > $(IR_DIR)/ir_sum.rpt 2> /dev/null; \
 	if [ -n "$$failed" ]; then echo "ir-sum: FAIL, load$$failed" | tee -a $(IR_DIR)/ir_sum.rpt; exit 1; fi; \
 	echo "ir-sum: PASS, both loads" | tee -a $(IR_DIR)/ir_sum.rpt

@@ -3,7 +3,8 @@
 # Each step runs whatever failed before it, and the summary lists every miss.
 # The steps run side by side where their inputs allow (SIGNOFF_JOBS at once):
 # the partition's sign-off beside the top's flow, and our own scripts beside
-# the top's sign-off. Each step's make runs without the job server, since the
+# the top's sign-off. The IR sum takes the top's power table from a run of the
+# power check alone, so it need not wait for the top's DRC. Each step's make runs without the job server, since the
 # flow's own make rules are not safe in parallel. The partition comes first,
 # since the top is built on its views; the views step comes last, since it
 # writes the partition's Liberty again while other steps may read it.
@@ -12,12 +13,12 @@
 #   make signoff SIGNOFF_FLAGS=--record  the sign-off runs also write runs/signoff.csv
 
 SIGNOFF_LOG  := build/signoff_full/steps
-SIGNOFF_JOBS ?= 3
+SIGNOFF_JOBS ?= 4
 
 .PHONY: signoff
 
 SIGNOFF_STEPS := subcarrier-final subcarrier-views top-final top-eco \
-                 subcarrier-signoff top-bumps top-signoff checks check-slvt clock-report flat-timing idle-power ir-sum \
+                 subcarrier-signoff top-bumps top-signoff idle-power top-power flat-timing checks check-slvt clock-report ir-sum \
                  views
 SIGNOFF_RC := $(addprefix $(SIGNOFF_LOG)/,$(addsuffix .rc,$(SIGNOFF_STEPS)))
 
@@ -49,6 +50,7 @@ $(SIGNOFF_LOG)/top-signoff.rc: $(SIGNOFF_LOG)/top-bumps.rc $(SIGNOFF_LOG)/subcar
 # so that the top's sign-off, the longest step, takes the first free slot
 $(foreach step,checks check-slvt clock-report flat-timing idle-power,\
   $(eval $(SIGNOFF_LOG)/$(step).rc: $(SIGNOFF_LOG)/top-eco.rc $(SIGNOFF_LOG)/top-bumps.rc))
+$(SIGNOFF_LOG)/top-power.rc: $(SIGNOFF_LOG)/top-eco.rc $(SIGNOFF_LOG)/top-bumps.rc
 # The sum reads both levels' sign-off power tables and the idle check's workload tables
-$(SIGNOFF_LOG)/ir-sum.rc: $(SIGNOFF_LOG)/idle-power.rc $(SIGNOFF_LOG)/top-signoff.rc
+$(SIGNOFF_LOG)/ir-sum.rc: $(SIGNOFF_LOG)/idle-power.rc $(SIGNOFF_LOG)/top-power.rc $(SIGNOFF_LOG)/subcarrier-signoff.rc
 $(SIGNOFF_LOG)/views.rc: $(filter-out $(SIGNOFF_LOG)/views.rc,$(SIGNOFF_RC))

@@ -38,7 +38,7 @@ TOP_ORFS = mkdir -p $(TOP_BUILD) && \
   XPMC_PARTITION_LIB_FAST=$(abspath $(TOP_PARTITION_LIB_FAST)) \
   XPMC_PARTITION_GDS=$(abspath $(TOP_PARTITION_GDS))
 
-.PHONY: top-reroute top-synth top-floorplan top-place top-cts top-route top-final top-signoff top-orfs top-ir-early top-bumps top-placed-timing top-early
+.PHONY: top-power top-reroute top-synth top-floorplan top-place top-cts top-route top-final top-signoff top-orfs top-ir-early top-bumps top-placed-timing top-early
 
 top-synth:
 	$(TOP_ORFS) synth
@@ -60,6 +60,11 @@ top-final:
 
 top-signoff:
 	$(SIGNOFF) run signoff/xpmc_top.toml -D top=$(TOP_FINAL) -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff_full/xpmc_top
+
+# The sign-off's power check alone, whose table the IR sum reads. The whole
+# sign-off takes over an hour longer on the top, most of it in DRC.
+top-power:
+	$(SIGNOFF) run signoff/xpmc_top.toml -D top=$(TOP_FINAL) --only power -j 2 --out build/signoff_power/xpmc_top
 
 # Any other ORFS target, for example: make top-orfs ORFS_TARGET=clean_floorplan
 top-orfs:
