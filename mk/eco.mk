@@ -2,7 +2,9 @@
 # and clock slew, an incremental route, then the final report and GDS
 
 ECO_VARIANT  ?= eco
-ECO_THREADS  ?= 4
+# The flow variant whose routed database the ECO starts from
+ECO_BASE     ?= base
+ECO_THREADS  ?= 8
 ECO_MODES    ?= func shift
 ECO_HOLD_MARGIN_PS ?= 5
 # Hold repair may take setup down to this margin and no further, and the
@@ -18,11 +20,28 @@ ECO_DELAY_CELL           ?= HB1xp67_ASAP7_75t_R
 # The route works on the ECO's nets alone, with the shapes of the nets
 # within this distance of their guides as obstructions (flow/scripts/eco_route.py)
 ECO_ROUTE_MARGIN_UM      ?= 4
-# ECO_START=route starts again from the repair session's database
+# ECO_START=repair starts again from the checks of the input,
+# ECO_START=route from the repair session's database, and ECO_START=check
+# only checks the final database again
 ECO_START                ?= before
 # Optional files of clock edits and given guides (flow/scripts/eco.tcl, eco_route.py)
 ECO_CLOCK_EDITS          ?=
 ECO_GUIDES               ?=
+# Hold uncertainty at the clock pins of hard macros (ECO_MACRO_CLOCK_PINS) in
+# the repair session alone, with the setup value that the pin setting replaces
+ECO_MACRO_CLOCK_PINS     ?=
+ECO_MACRO_HOLD_PS        ?= 0
+ECO_MACRO_SETUP_PS       ?= 0
+# Port registers' clocks moved within this window of the registers' mean in
+# the repair session (flow/scripts/port_clock_balance.tcl), and the check
+# after the route fails beyond the limit. Empty leaves them alone.
+ECO_PORT_WINDOW_PS       ?=
+ECO_PORT_LIMIT_PS        ?= 45
+ECO_PORT_RADIUS_UM       ?= 80
+ECO_PORT_BUFFER          ?= BUFx2_ASAP7_75t_R
+# Early cell derate of the macros of master ECO_MACRO_MASTER in the repair session
+ECO_MACRO_MASTER         ?=
+ECO_MACRO_EARLY_DERATE   ?= 0.95
 ECO_REPAIR_MODE = $(firstword $(ECO_MODES))
 ECO_OTHER_MODES = $(wordlist 2,$(words $(ECO_MODES)),$(ECO_MODES))
 
@@ -31,7 +50,12 @@ ECO_SETTINGS = RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) FLOW_VARIANT=$(ECO_VAR
   XPMC_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_PS) XPMC_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_PS) \
   XPMC_ECO_SETUP_TARGET=$(ECO_SETUP_TARGET_PS) XPMC_ECO_MAX_SLEW_PS=$(ECO_MAX_SLEW_PS) \
   XPMC_ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) XPMC_ECO_CLOCK_SLEW_TARGET_PS=$(ECO_CLOCK_SLEW_TARGET_PS) \
-  XPMC_ICG_LIBERTY_AWK=$(abspath scripts/flat_icg_liberty.awk) XPMC_ECO_CLOCK_EDITS=$(ECO_CLOCK_EDITS)
+  XPMC_ICG_LIBERTY_AWK=$(abspath scripts/flat_icg_liberty.awk) XPMC_ECO_CLOCK_EDITS=$(ECO_CLOCK_EDITS) \
+  XPMC_ECO_MACRO_CLOCK_PINS='$(ECO_MACRO_CLOCK_PINS)' XPMC_ECO_MACRO_HOLD_PS=$(ECO_MACRO_HOLD_PS) \
+  XPMC_ECO_MACRO_SETUP_PS=$(ECO_MACRO_SETUP_PS) \
+  XPMC_ECO_MACRO_MASTER=$(ECO_MACRO_MASTER) XPMC_ECO_MACRO_EARLY_DERATE=$(ECO_MACRO_EARLY_DERATE) \
+  XPMC_ECO_PORT_WINDOW_PS=$(ECO_PORT_WINDOW_PS) XPMC_ECO_PORT_LIMIT_PS=$(ECO_PORT_LIMIT_PS) \
+  XPMC_ECO_PORT_RADIUS_UM=$(ECO_PORT_RADIUS_UM) XPMC_ECO_PORT_BUFFER=$(ECO_PORT_BUFFER)
 
 # A check of the routed input in every mode, one repair session in the first
 # mode that also takes the other modes' hold endpoints, the route of the
@@ -42,7 +66,7 @@ ECO_SETTINGS = RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) FLOW_VARIANT=$(ECO_VAR
 # $(1) ORFS command, $(2) build folder, $(3) design name, $(4) target name
 define eco_stage
 	@set -e; \
-	base=$(abspath $(2))/results/asap7/$(3)/base; \
+	base=$(abspath $(2))/results/asap7/$(3)/$(ECO_BASE); \
 	eco=$(abspath $(2))/results/asap7/$(3)/$(ECO_VARIANT); \
 	logs=$(abspath $(2))/logs/asap7/$(3)/$(ECO_VARIANT); \
 	mkdir -p $$eco $$logs; \
@@ -53,7 +77,8 @@ define eco_stage
 	    XPMC_ECO_SPEF=$$eco/eco_$$6.spef XPMC_ECO_EXTRACT=$$7 XPMC_ECO_VERDICT=$$8 \
 	    XPMC_ECO_FIGURES=$$eco/eco_$$1.figures XPMC_ECO_HOLD_LIST=$$eco/eco_$$1.hold \
 	    XPMC_ECO_OTHER_HOLD_LISTS="$(foreach mode,$(ECO_OTHER_MODES),$$eco/eco_before_$(mode).hold)" \
-	    XPMC_ECO_NETS=$$eco/eco_nets.txt XPMC_ECO_BLOCKED=$$eco/eco_blocked_nets.txt > /dev/null 2>&1 || true; \
+	    XPMC_ECO_NETS=$$eco/eco_nets.txt XPMC_ECO_CELLS=$$eco/eco_cells.txt \
+	    XPMC_ECO_BLOCKED=$$eco/eco_blocked_nets.txt > /dev/null 2>&1 || true; \
 	  grep -h "^ECO " $$log || true; \
 	  if ! grep -q "^ECO step done\|^ECO route retry" $$log; then echo "$(4): $$1 failed, see $$log"; exit 1; fi; \
 	}; \
@@ -61,16 +86,27 @@ define eco_stage
 	  extract=1; \
 	  for mode in $(ECO_MODES); do step $$1_$$mode check $$mode $$2 "" $$1 $$extract $$3; extract=0; done; \
 	}; \
+	if [ "$(ECO_START)" = check ]; then \
+	  test -s $$eco/6_final.odb || { echo "$(4): no final database to check"; exit 1; }; \
+	  checks after $$eco/6_final.odb 1; exit 0; \
+	fi; \
 	rm -f $$eco/6_final.odb $$eco/6_final.gds; \
 	if [ "$(ECO_START)" = route ]; then \
-	  test -s $$eco/5_eco_repaired.odb && test -s $$eco/eco_nets.txt || { echo "$(4): no repaired database to route"; exit 1; }; \
+	  test -s $$eco/5_eco_repaired.odb && test -s $$eco/eco_nets.txt && test -f $$eco/eco_cells.txt \
+	    || { echo "$(4): no repaired database to route"; exit 1; }; \
 	else \
-	  rm -f $$eco/eco_nets.txt $$eco/eco_blocked_nets.txt; \
-	  checks before $$base/6_final.odb 0; \
+	  rm -f $$eco/eco_nets.txt $$eco/eco_cells.txt $$eco/eco_blocked_nets.txt; \
+	  if [ "$(ECO_START)" = repair ]; then \
+	    for mode in $(ECO_MODES); do test -f $$eco/eco_before_$$mode.hold && test -s $$eco/eco_before.spef \
+	      || { echo "$(4): no checks of the input to repair from"; exit 1; }; done; \
+	  else \
+	    checks before $$base/6_final.odb 0; \
+	  fi; \
 	  step repair repair $(ECO_REPAIR_MODE) $$base/6_final.odb $$eco/5_eco_repaired.odb before 0 0; \
 	fi; \
 	log=$$logs/eco_route.log; rm -f $$log; \
 	XPMC_ECO_INPUT=$$eco/5_eco_repaired.odb XPMC_ECO_OUTPUT=$$eco/5_eco_routed.odb XPMC_ECO_NETS=$$eco/eco_nets.txt \
+	  XPMC_ECO_CELLS=$$eco/eco_cells.txt \
 	  XPMC_ECO_DRC=$$eco/eco_route.drc.rpt XPMC_ECO_THREADS=$(ECO_THREADS) XPMC_ECO_MARGIN_UM=$(ECO_ROUTE_MARGIN_UM) \
 	  XPMC_ECO_GUIDES=$(ECO_GUIDES) \
 	  openroad -python -no_splash -exit $(abspath flow/scripts/eco_route.py) > $$log 2>&1 || true; \
@@ -92,8 +128,21 @@ subcarrier-eco:
 
 # The top's configuration names no typical libraries, which the clock pin
 # slew needs, so the partition's typical view joins the kit's here.
-top-eco: ECO_CLOCK_EDITS = $(abspath flow/xpmc_top/eco_clock_edits.txt)
-top-eco: ECO_GUIDES = $(abspath flow/xpmc_top/eco_guides.txt)
+# Flat hold reads up to 6.6 ps worse than the top's analysis on the
+# partition's views, which carry no OCV inside: into a partition at its own
+# registers (-1.1 ps, clean-checkout run of b71b539) and out of one at the
+# top's (-6.0 ps, runs/top_eco.rst). The repair therefore works against 10 ps
+# more hold uncertainty at the partition clock pins (the mode's setup
+# uncertainty stays) and an early derate of 0.92 instead of 0.95 on the
+# partitions' own arcs, about 9 ps on a 300 ps clock-to-output arc.
+# Port registers go within 30 ps of the mean at the slow corner, so that the
+# route and the sign-off's extraction keep them inside its 50 ps.
+top-eco: ECO_PORT_WINDOW_PS = 30
+top-eco: ECO_MACRO_CLOCK_PINS = u_subcarrier*/clk
+top-eco: ECO_MACRO_HOLD_PS = 18
+top-eco: ECO_MACRO_SETUP_PS = 30
+top-eco: ECO_MACRO_MASTER = xpmc_subcarrier
+top-eco: ECO_MACRO_EARLY_DERATE = 0.92
 top-eco:
 	$(call eco_stage,$(TOP_ORFS) TC_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(abspath $(TOP_PARTITION_LIB_TYPICAL))',$(TOP_BUILD),xpmc_top,top-eco)
 
@@ -103,6 +152,7 @@ top-eco:
 TRIAL_OUT ?= build/eco_trial
 .PHONY: top-clock-trial
 top-clock-trial:
+	@test -n "$(ECO_CLOCK_EDITS)" || { echo "top-clock-trial: name the edits file in ECO_CLOCK_EDITS"; exit 1; }
 	@set -e; mkdir -p $(TRIAL_OUT); \
 	for entry in slow:WC:SS:max fast:BC:FF:min typical:TC:TT:max; do \
 	  set -- $$(echo $$entry | tr : ' '); \
@@ -112,7 +162,7 @@ top-clock-trial:
 	    XPMC_TRIAL_ODB=6_final.odb XPMC_TRIAL_SDC=6_final.sdc \
 	    XPMC_TRIAL_MODE_SDC=$(abspath constraints/xpmc_top.func.sdc) \
 	    XPMC_TRIAL_SPEF=$(abspath build/signoff_full/xpmc_top/parasitics)/$$3.spef \
-	    XPMC_TRIAL_EDITS=$(abspath flow/xpmc_top/eco_clock_edits.txt) XPMC_TRIAL_CHECK=$$4 \
+	    XPMC_TRIAL_EDITS=$(abspath $(ECO_CLOCK_EDITS)) XPMC_TRIAL_CHECK=$$4 \
 	    > $(TRIAL_OUT)/$$1.log 2>&1 || { echo "top-clock-trial: $$1 failed, see $(TRIAL_OUT)/$$1.log"; exit 1; }; \
 	  grep -q "^TRIAL done" $(TRIAL_OUT)/$$1.log || { echo "top-clock-trial: $$1 did not finish"; exit 1; }; \
 	  grep "^TRIAL [ab]" $(TRIAL_OUT)/$$1.log | sed "s/^/$$1: /"; \

@@ -293,6 +293,15 @@ if { $step eq "check" } {
     puts "ECO $label $mode macro clock pin [get_full_name $pin] [ps [typical_slew $pin]] ps at TC"
   }
 
+  # Port registers against the sign-off's 50 ps, on the slow corner's late arrivals
+  if { $::env(XPMC_ECO_PORT_WINDOW_PS) ne "" } {
+    source [file join [file dirname [info script]] port_clock_balance.tcl]
+    lassign [balance_range] target low high
+    puts [format "ECO %s %s port registers %+.1f to %+.1f ps from the mean of %.1f ps" $label $mode $low $high $target]
+    dict set figures port_low $low
+    dict set figures port_high $high
+  }
+
   report_check_types -max_slew -max_capacitance -violators > $stem.electrical.rpt
   report_checks -path_delay min -group_path_count 20 -format end > $stem.hold.rpt
   report_checks -path_delay max -group_path_count 20 -format end > $stem.setup.rpt
@@ -323,6 +332,9 @@ if { $step eq "check" } {
     if { [llength $over] } {
       fail "$mode has [llength $over] clock pins over $clock_slew_limit ps at TC"
     }
+    if { [dict exists $figures port_low] && max(-[dict get $figures port_low], [dict get $figures port_high]) > $::env(XPMC_ECO_PORT_LIMIT_PS) } {
+      fail "$mode has port registers more than $::env(XPMC_ECO_PORT_LIMIT_PS) ps from the mean"
+    }
   }
   set file [open $::env(XPMC_ECO_FIGURES) w]
   puts $file $figures
@@ -336,6 +348,17 @@ if { $step eq "check" } {
 }
 
 # Repair session
+if { $::env(XPMC_ECO_MACRO_CLOCK_PINS) ne "" } {
+  set macro_clock_pins [get_pins $::env(XPMC_ECO_MACRO_CLOCK_PINS)]
+  set_clock_uncertainty -hold $::env(XPMC_ECO_MACRO_HOLD_PS) $macro_clock_pins
+  set_clock_uncertainty -setup $::env(XPMC_ECO_MACRO_SETUP_PS) $macro_clock_pins
+  puts "ECO $label hold uncertainty $::env(XPMC_ECO_MACRO_HOLD_PS) ps at [llength $macro_clock_pins] macro clock pins"
+}
+if { $::env(XPMC_ECO_MACRO_MASTER) ne "" } {
+  set macro_cells [get_cells -filter "ref_name == $::env(XPMC_ECO_MACRO_MASTER)" *]
+  set_timing_derate -early -cell_delay $::env(XPMC_ECO_MACRO_EARLY_DERATE) $macro_cells
+  puts "ECO $label early derate $::env(XPMC_ECO_MACRO_EARLY_DERATE) on [llength $macro_cells] macros"
+}
 log_cmd remove_fillers
 source $::env(FASTROUTE_TCL)
 log_cmd global_route -start_incremental
@@ -436,6 +459,15 @@ set edited_nets {}
 if { [info exists ::env(XPMC_ECO_CLOCK_EDITS)] && $::env(XPMC_ECO_CLOCK_EDITS) ne "" } {
   source [file join [file dirname [info script]] clock_edits.tcl]
   set edited_nets [apply_clock_edits $::env(XPMC_ECO_CLOCK_EDITS) $label]
+}
+
+# Port registers' clocks near the mean (XPMC_ECO_PORT_WINDOW_PS, optional)
+if { $::env(XPMC_ECO_PORT_WINDOW_PS) ne "" } {
+  source [file join [file dirname [info script]] port_clock_balance.tcl]
+  dict for { name net } [balance_port_clocks $::env(XPMC_ECO_PORT_WINDOW_PS) $::env(XPMC_ECO_PORT_RADIUS_UM) \
+                           $::env(XPMC_ECO_PORT_BUFFER) $label] {
+    dict set edited_nets $name $net
+  }
 }
 
 # Hold in the other modes
@@ -596,6 +628,11 @@ nets_without_guides [dict values $touched]
 
 set file [open $::env(XPMC_ECO_NETS) w]
 puts $file [join [lsort [dict keys $touched]] \n]
+close $file
+set file [open $::env(XPMC_ECO_CELLS) w]
+foreach inst $changed {
+  puts $file [$inst getName]
+}
 close $file
 
 write_db $::env(XPMC_ECO_OUTPUT)

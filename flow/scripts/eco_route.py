@@ -15,6 +15,7 @@
 #   XPMC_ECO_INPUT   database whose ECO nets have global route guides
 #   XPMC_ECO_OUTPUT  database written when the ECO nets route clean
 #   XPMC_ECO_NETS    file with the names of the nets to route, one a line
+#   XPMC_ECO_CELLS   file with the names of the cells that the ECO placed or resized
 #   XPMC_ECO_DRC     the router's violation report
 #   XPMC_ECO_THREADS threads
 #   XPMC_ECO_MARGIN_UM  how far around the guides the shapes are copied
@@ -36,6 +37,24 @@ def env(name):
     if not value:
         fail(f"{name} is not set")
     return value
+
+
+def wire_shapes(wire):
+    """The wire's segments and vias: (layer or via, box or origin)"""
+    shapes = []
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        shape = odb.dbWirePathShape()
+        while paths.getNextShape(shape):
+            item = shape.shape
+            if item.isVia():
+                via = item.getTechVia() or item.getVia()
+                shapes.append((via, item.getViaXY(), (item.xMin(), item.yMin(), item.xMax(), item.yMax())))
+            else:
+                shapes.append((item.getTechLayer(), None, (item.xMin(), item.yMin(), item.xMax(), item.yMax())))
+    return shapes
 
 
 tech = Tech()
@@ -86,6 +105,66 @@ if guide_file:
         for layer, rect in boxes:
             odb.dbGuide.create(touched[name], layer, layer, rect, False)
         print(f"ECO ROUTE {name}: {len(boxes)} given guides", flush=True)
+
+# Held wires on the ECO's cells
+# The repair places new cells and resizes others under wires that it does not
+# touch, and an M1 or M2 wire of another net across such a cell's pins gives
+# the router a short that it cannot clear while that wire is held (10 M2
+# shorts after four iterations on the second ECO of runs/top_eco.rst). Those
+# nets are routed again too, in their guides from the first global route.
+cell_file = env("XPMC_ECO_CELLS")
+cell_boxes = []
+with open(cell_file) as file:
+    for line in file:
+        name = line.strip()
+        if not name:
+            continue
+        inst = block.findInst(name)
+        if inst is None:
+            fail(f"ECO cell {name} is not in the database")
+        box = inst.getBBox()
+        cell_boxes.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+CELL_BIN = 10 * units
+cell_bins = {}
+for cell_box in cell_boxes:
+    x1, y1, x2, y2 = cell_box
+    for ix in range(x1 // CELL_BIN, x2 // CELL_BIN + 1):
+        for iy in range(y1 // CELL_BIN, y2 // CELL_BIN + 1):
+            cell_bins.setdefault((ix, iy), []).append(cell_box)
+
+
+def on_cell(box):
+    bx1, by1, bx2, by2 = box
+    for ix in range(bx1 // CELL_BIN, bx2 // CELL_BIN + 1):
+        for iy in range(by1 // CELL_BIN, by2 // CELL_BIN + 1):
+            for x1, y1, x2, y2 in cell_bins.get((ix, iy), ()):
+                if bx1 < x2 and bx2 > x1 and by1 < y2 and by2 > y1:
+                    return True
+    return False
+
+
+LOW_LAYERS = {"M1", "M2"}
+ripped = []
+for net in block.getNets():
+    name = net.getName()
+    if net.isSpecial() or name in touched or net.getSigType() in ("POWER", "GROUND"):
+        continue
+    wire = net.getWire()
+    if wire is None:
+        continue
+    for owner, origin, box in wire_shapes(wire):
+        if origin is None:
+            low = owner.getName() in LOW_LAYERS
+        else:
+            low = owner.getBottomLayer().getName() in LOW_LAYERS
+        if low and on_cell(box):
+            ripped.append(net)
+            break
+for net in ripped:
+    if not net.getGuides():
+        fail(f"net {net.getName()} crosses an ECO cell and has no global route guides")
+    touched[net.getName()] = net
+print(f"ECO ROUTE {len(cell_boxes)} ECO cells, {len(ripped)} more nets with M1 or M2 wires on them", flush=True)
 
 # The region that the router works in: the ECO nets' guides and a margin
 region = []
@@ -142,24 +221,6 @@ def overlaps(layer, box):
                 if x1 < hx2 and x2 > hx1 and y1 < hy2 and y2 > hy1:
                     found.add(name)
     return found
-
-
-def wire_shapes(wire):
-    """The wire's segments and vias: (layer or via, box or origin)"""
-    shapes = []
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    while paths.getNextPath(path):
-        shape = odb.dbWirePathShape()
-        while paths.getNextShape(shape):
-            item = shape.shape
-            if item.isVia():
-                via = item.getTechVia() or item.getVia()
-                shapes.append((via, item.getViaXY(), (item.xMin(), item.yMin(), item.xMax(), item.yMax())))
-            else:
-                shapes.append((item.getTechLayer(), None, (item.xMin(), item.yMin(), item.xMax(), item.yMax())))
-    return shapes
 
 
 # The copies go on one special net of their own: the router reads special

@@ -1,0 +1,301 @@
+# Port registers' clocks near the mean arrival, on a routed database (sourced
+# by flow/scripts/eco.tcl in its repair session, with the routed parasitics
+# read and placement estimates for the nets that change)
+#
+# The sign-off holds every register at a port within 50 ps of the mean clock
+# arrival of the top's registers, at every corner. The tree builder's own
+# balancing works on placement estimates, which put a register behind a long
+# wire 20 to 40 ps earlier than its route (runs/top_eco.rst). Here a late port
+# register moves to a nearby net of its own clock domain that is early enough,
+# behind buffers of its own, and an early one gets buffers in front of its
+# clock pin, until it lies within the window. Returns the nets whose pins
+# changed, by name.
+
+# Arrivals are in the session's time unit, ps on this kit
+proc balance_mean { pins } {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr { $total + [get_property $pin arrival_max_rise] }]
+  }
+  return [expr { $total / [llength $pins] }]
+}
+
+proc balance_arrival { pins } {
+  return [balance_mean $pins]
+}
+
+# Registers with a timed path from an input or to an output, partitions and
+# clock gates left out
+proc balance_port_pins {} {
+  set cells {}
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -group_path_count 100000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+    if { $cell ne "" } { dict set cells [get_full_name $cell] 1 }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+    if { $cell ne "" } { dict set cells [get_full_name $cell] 1 }
+  }
+  set pins {}
+  foreach name [dict keys $cells] {
+    set master [get_property [get_cells $name] ref_name]
+    if { $master eq "xpmc_subcarrier" || [string match ICG* $master] } {
+      continue
+    }
+    set pin [lindex [get_pins -quiet -of_objects [get_cells $name] -filter "is_clock"] 0]
+    if { $pin ne "" } {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc balance_register_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if { $master ne "xpmc_subcarrier" && ![string match ICG* $master] } {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# First driver up a net's chain of buffers: the clock gate, mux or port that
+# the net's domain hangs from
+proc balance_domain { net } {
+  for { set level 0 } { $level < 64 } { incr level } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return "port:[$net getName]"
+    }
+    set inst [$driver getInst]
+    if { ![string match BUF* [[$inst getMaster] getName]] } {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "clock balance: no end to the buffer chain above [$net getName]"
+}
+
+# Registers behind a clock gate, through buffers, by instance name
+proc balance_gate_sinks { gate } {
+  set sinks {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while { [llength $nets] } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] ne "INPUT" } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [string match BUF* [[$inst getMaster] getName]] } {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend sinks [$inst getName]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc balance_centre { pins } {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found px py
+    set x [expr { $x + $px }]
+    set y [expr { $y + $py }]
+  }
+  return [list [expr { $x / [llength $pins] }] [expr { $y / [llength $pins] }]]
+}
+
+proc balance_delay { pins master label } {
+  global balance_count
+  incr balance_count
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [balance_centre $pins] x y
+  insert_buffer -buffer_cell $master -load_pins $pins \
+    -location [list [expr { $x / $units }] [expr { $y / $units }]] \
+    -buffer_name eco_port_clock_${label}_$balance_count -net_name eco_port_clock_net_${label}_$balance_count
+}
+
+proc balance_port_clocks { window_ps radius_um master_name label } {
+  global balance_count
+  set balance_count 0
+  set block [ord::get_db_block]
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set master [lindex [get_lib_cells */$master_name] 0]
+  set edited {}
+  set registers [balance_register_pins]
+  set target [balance_arrival $registers]
+  set port_pins [balance_port_pins]
+
+  # Late and early port registers, grouped by clock net
+  set late {}
+  set early {}
+  set offsets {}
+  set pin_of {}
+  foreach pin $port_pins {
+    set offset [expr { [get_property $pin arrival_max_rise] - $target }]
+    dict set offsets [[[sta::sta_to_db_pin $pin] getInst] getName] $offset
+    dict set pin_of [[[sta::sta_to_db_pin $pin] getInst] getName] $pin
+    set net_name [[[sta::sta_to_db_pin $pin] getNet] getName]
+    if { $offset > $window_ps } {
+      dict lappend late $net_name $pin
+    } elseif { $offset < -$window_ps } {
+      dict lappend early $net_name $pin
+    }
+  }
+  puts [format "ECO %s port clocks: mean %.1f ps over %d registers, %d of %d port registers late and %d early by over %.0f ps" \
+    $label $target [llength $registers] [llength [concat {*}[dict values $late]]] [llength $port_pins] \
+    [llength [concat {*}[dict values $early]]] $window_ps]
+
+  # Clock nets by domain, with their drivers' places and arrivals
+  set nets_by_domain {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    set driver_pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    if { $driver_pin eq "NULL" || $driver_pin eq "" || ![sta::is_clock $driver_pin] } {
+      continue
+    }
+    dict lappend nets_by_domain [balance_domain $net] \
+      [list $net {*}[lrange [$driver getAvgXY] 1 2] [get_property $driver_pin arrival_max_rise]]
+  }
+
+  # Late groups: a nearby net of the same domain early enough for a buffer
+  # or more of their own, the one that needs the fewest buffers and the
+  # least wire.
+  dict for { net_name pins } $late {
+    set old [$block findNet $net_name]
+    set domain [balance_domain $old]
+    lassign [balance_centre $pins] cx cy
+    set before [expr { [balance_arrival $pins] - $target }]
+    set best ""
+    set best_cost 1e30
+    set best_distance 0
+    foreach entry [dict get $nets_by_domain $domain] {
+      lassign $entry net x y arrival
+      set distance [expr { (abs($x - $cx) + abs($y - $cy)) / double($units) }]
+      if { $net eq $old || $distance > $radius_um || $arrival > $target - 20.0 } {
+        continue
+      }
+      # Buffers of about 25 ps to make up, and a buffer's worth for each 40 um of wire
+      set cost [expr { ($target - $arrival) / 25.0 + $distance / 40.0 }]
+      if { $cost < $best_cost } {
+        set best $net
+        set best_cost $cost
+        set best_distance $distance
+      }
+    }
+    if { $best eq "" } {
+      puts [format "ECO %s port clocks: %d late registers on %s (%+.1f ps) have no net of their domain within %.0f um" \
+        $label [llength $pins] $net_name $before $radius_um]
+      continue
+    }
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      $iterm disconnect
+      $iterm connect $best
+    }
+    dict set edited $net_name $old
+    dict set edited [$best getName] $best
+    balance_delay $pins $master $label
+    set after [expr { [balance_arrival $pins] - $target }]
+    set buffers 1
+    while { $after < -$window_ps / 3.0 && $buffers < 24 } {
+      balance_delay $pins $master $label
+      incr buffers
+      set after [expr { [balance_arrival $pins] - $target }]
+    }
+    puts [format "ECO %s port clocks: %d registers from %s to %s, %.0f um away, behind %d buffers: %+.1f to %+.1f ps" \
+      $label [llength $pins] $net_name [$best getName] $best_distance $buffers $before $after]
+  }
+
+  # Early groups: buffers in front of their clock pins. Where every port
+  # register behind a clock gate is more than half the window early, and
+  # three quarters of its registers are such, the buffers go in front of the
+  # gate's clock pin instead, which also gives its enable the time.
+  set gated {}
+  set groups {}
+  dict for { net_name pins } $early {
+    set gate [$block findInst [balance_domain [$block findNet $net_name]]]
+    if { $gate ne "NULL" && [string match ICG* [[$gate getMaster] getName]] } {
+      set sinks [balance_gate_sinks $gate]
+      set outside 0
+      set others 0
+      set port_sinks {}
+      foreach name $sinks {
+        if { ![dict exists $offsets $name] } {
+          incr others
+        } elseif { [dict get $offsets $name] > -$window_ps / 2.0 } {
+          incr outside
+        } else {
+          lappend port_sinks $name
+        }
+      }
+      if { !$outside && 4 * $others <= [llength $sinks] } {
+        dict set gated [$gate getName] $port_sinks
+        continue
+      }
+      puts "ECO $label port clocks: [$gate getName] above $net_name also clocks $outside port registers less than\
+        [expr { $window_ps / 2.0 }] ps early and $others other registers, of [llength $sinks]"
+    }
+    dict set groups $net_name [list $pins $pins]
+  }
+  dict for { gate_name sinks } $gated {
+    set pins {}
+    foreach name $sinks {
+      lappend pins [dict get $pin_of $name]
+    }
+    set clock_pin [sta::find_pin $gate_name/CLK]
+    if { $clock_pin eq "NULL" || $clock_pin eq "" } {
+      error "clock balance: clock gate $gate_name has no pin CLK"
+    }
+    dict set groups $gate_name [list $pins $clock_pin]
+  }
+  dict for { group_name entry } $groups {
+    lassign $entry pins delayed
+    set net_name [get_full_name [get_nets -of_objects [lindex $delayed 0]]]
+    set before [expr { [balance_arrival $pins] - $target }]
+    set after $before
+    set buffers 0
+    while { $after < -$window_ps / 3.0 && $buffers < 8 } {
+      balance_delay $delayed $master $label
+      incr buffers
+      set last $after
+      set after [expr { [balance_arrival $pins] - $target }]
+      if { $after > $window_ps / 3.0 && abs($after) > abs($last) } {
+        break
+      }
+    }
+    dict set edited $net_name [$block findNet $net_name]
+    puts [format "ECO %s port clocks: %d registers of %s behind %d buffers: %+.1f to %+.1f ps" \
+      $label [llength $pins] $group_name $buffers $before $after]
+  }
+
+  # The result, on routed parasitics elsewhere and placement estimates here
+  lassign [balance_range] target low high
+  puts [format "ECO %s port clocks: %d buffers; port registers now %+.1f to %+.1f ps from the mean of %.1f ps" \
+    $label $balance_count $low $high $target]
+  return $edited
+}
+
+# Mean of the registers and the port registers' lowest and highest offsets from it, in ps
+proc balance_range {} {
+  set target [balance_arrival [balance_register_pins]]
+  set low 1e9
+  set high -1e9
+  foreach pin [balance_port_pins] {
+    set offset [expr { [get_property $pin arrival_max_rise] - $target }]
+    set low [expr { min($low, $offset) }]
+    set high [expr { max($high, $offset) }]
+  }
+  return [list $target $low $high]
+}
