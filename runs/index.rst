@@ -369,3 +369,13 @@ the run did not reach global or detailed routing.
      - 0
      - 143.856 x 89.910 um core
      - `clean_checkout_b71b539.rst`
+   * - top ECO on the clean build of b71b539, edits by script (eco_t2)
+     - 36bd075
+     - routed, ECO's own checks
+     - +15.2
+     - 
+     - -12.6
+     - 
+     - 0
+     - 615.67 x 207.12 um
+     - `top_eco.rst`

@@ -204,3 +204,80 @@ Not done
 - The clock edits name the fourth pass's cells and nets; a new build needs
   a new trial and new edits.
 - ``clkbuf_far_47209`` stays in place with no load after the ECO.
+
+ECO on the clean build of b71b539, edits found by script
+--------------------------------------------------------
+
+The edits above name cells of the fourth pass, and the clean-checkout build
+of b71b539 (``clean_checkout_b71b539.rst``) has other cells and one miss of
+its own: the reset synchroniser 58.0 ps after the mean at the slow corner.
+We first looked at the cause on that build. Its synchroniser sits at the west
+edge behind ``clkbuf_far_117240``, which hangs on a 180 um wire from a tree
+buffer at 614 ps. Timing on global-route parasitics read +59.1 ps against the
+sign-off's +58.0, so the global route is a fair judge of this miss; the
+tree builder's own balancing works on placement estimates, which had put the
+same register well inside.
+
+Attempts that failed:
+
+- Moving the far buffer along its wire, or a repeater half way, read +69 to
+  +105 ps on global-route parasitics (``make top-orfs`` trial sessions on the
+  b71b539 top); stepping its input one tree level up read +52 ps at 324 ps of
+  input slew.
+- Placing both synchroniser stages at the centre of the eight
+  ``partition_rst_n`` copies (variant ``p5`` of that build, from global
+  placement on). The synchroniser then came in at -18 ps, but the tree built
+  on the new placement put the configuration decoder's port registers at
+  +77 to +79 ps and ``partition_rst_n[0]`` at +98 ps on global-route
+  parasitics, worse than before. The run was stopped at detailed routing and
+  the change dropped.
+
+``make top-eco`` now finds its own edits (``flow/scripts/port_clock_balance.tcl``,
+``ECO_PORT_WINDOW_PS=30`` for the top). In the repair session, on the
+input's extracted parasitics, each late group of port registers moves to the
+nearby net of its own clock domain (same clock gate or mux above) that needs
+the fewest buffers and least wire, behind buffers of its own. Each early group
+gets buffers in front of its clock pins, or in front of its clock gate's pin
+where nearly all of the gate's registers are early port registers, which also
+gives the gate's enable the time. The route rips up, besides the changed nets,
+every held net with an M1 or M2 wire over a cell that the ECO placed or
+resized. The repair also works against 10 ps more hold uncertainty at the
+partition clock pins and an early derate of 0.92 on the partitions, for the
+flat-timing difference above.
+
+On the b71b539 top (variant ``eco_t2``; the first try ``eco_t1`` delayed the
+configuration registers themselves and left the enable of ``clone_1__21175_``
+at +1.6 ps of setup)::
+
+    ECO before_func func WC setup 1.6 ps, hold 28.1 ps
+    ECO before_func func port registers -45.4 to +57.2 ps from the mean of 715.7 ps
+    ECO repair port clocks: 1 registers from clknet_far_27226 to delaynet_40_clk, 36 um away, behind 5 buffers: +57.2 to -8.1 ps
+    ECO repair port clocks: 11 registers of clone_1__21175_ behind 1 buffers: -38.4 to +16.2 ps
+    ECO repair port clocks: 13 buffers; port registers now -20.8 to +19.1 ps from the mean of 716.3 ps
+    ECO ROUTE 291 ECO cells, 289 more nets with M1 or M2 wires on them
+    ECO ROUTE violations: 0, unrouted ECO nets: 0
+    ECO after_func func WC setup 15.2 ps, hold -9.7 ps
+    ECO after_func func BC setup 215.3 ps, hold -12.6 ps
+    ECO after_func func port registers -26.9 to +18.8 ps from the mean of 719.9 ps
+    ECO FAIL after_func: func has 1 endpoints under 0 ps of hold
+    ECO FAIL after_func: func has 3 slew and 0 capacitance violations
+
+The port registers and setup pass the ECO's own checks (these read the late
+arrival of the slow corner; the sign-off reads each corner's mean of early and
+late). The route of 855 nets finished clean in its fifth iteration. The same
+rip-up on the second ECO's database of the fourth pass, whose route had
+stayed at 10 M2 shorts, finished with no violation, no ECO segment on a held
+one and every held wire unchanged. Two misses are left:
+
+- hold -12.6 ps at ``u_config_decoder.word[0]/SI``, fed straight from
+  ``u_reset_sync.stage2_n``, whose clock the edit moved. The repair session
+  timed the new clock nets on placement estimates and saw this path inside
+  its margin; routed, the synchroniser's clock came about 19 ps earlier than
+  estimated.
+- three ``sym_out_data`` ports at 328 to 337 ps of slew against the ECO's
+  320 ps.
+
+A second round of the ECO on its own result (``ECO_BASE=eco_t2``) would
+repair both on routed parasitics. It was started, together with a sign-off
+and flat timing of ``eco_t2``, when the session had to land, and none of
+them has a result here.

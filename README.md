@@ -24,8 +24,9 @@ first ECO's sign-off passed `slack` (its setup and hold pending rows now
 cover nothing) and `clocks` (port registers within 50 ps at every corner),
 but its route left shorts against wires that the route script had not
 given the router (89 LVS shorts, 1,121 routing markers). The route script
-was corrected twice; the corrected route had 10 M2 shorts left after four
-iterations when this README was written, and no sign-off has read it. Every miss stands in `signoff/pending` with its
+was corrected since (held wires as one special net, and a rip-up of held
+M1 and M2 wires over the ECO's cells, with which that route finished clean);
+no sign-off has read a corrected ECO yet. Every miss stands in `signoff/pending` with its
 figure and cause. The RTL is frozen at commit 4f3578b.
 
 The first end-to-end `make signoff` from a clean checkout (b71b539, 5 h 16
@@ -90,11 +91,14 @@ simulated power.
   fails on any ECO segment over a held one); the corrected ECO's route stood
   at 10 M2 shorts after four iterations at landing, and no sign-off has read
   it.
-- The ECO's clock edits (`flow/xpmc_top/eco_clock_edits.txt`) name cells and
-  nets of the fourth pass's database. The clean-checkout build of b71b539
-  differs from it (reset synchroniser 58.0 ps late, one register), so `make
-  signoff` from a clean checkout needs `make top-clock-trial` and new edits
-  for that build, or clock edits computed by a script rather than listed.
+- The ECO now finds its clock edits by script instead of reading a list
+  named for the fourth pass (`flow/scripts/port_clock_balance.tcl`), and its
+  route rips up held M1 and M2 wires over the cells that it placed. On the
+  clean build of b71b539 it took the port registers from -45.4/+57.2 ps to
+  -26.9/+18.8 ps and routed clean, but left hold -12.6 ps at one scan input
+  fed from the moved reset synchroniser and three output ports at up to
+  337 ps of slew (runs/top_eco.rst, 36bd075). A second ECO round on routed
+  parasitics is the next step; no sign-off has read this ECO yet.
 - Flat timing: hold -6.0 ps at three top registers fed from a partition
   (fast corner) on the ECO's database, -1.1 ps on the clean-checkout build;
   the ECO repairs hold on the partition's view with a 5 ps margin, which
@@ -117,7 +121,10 @@ simulated power.
   615.67 x 207.12 um against the plan's 530 x 180.
 - Release 1.0 is not marked: the one clean-checkout `make signoff` ran at
   b71b539, before the ECO stage, and its top failed `clocks`
-  (runs/clean_checkout_b71b539.rst).
+  (runs/clean_checkout_b71b539.rst). `make signoff` now runs the IR sum
+  beside the top's sign-off (its two loads side by side, the top's power
+  table from `make top-power`), which took the sum from 40 to 20.5 minutes
+  with the same figures on the b71b539 data (cda396f).
 - A clean CI trial (`.ci/run` with an empty HOME, under `nice -n 15`
   beside the ECO route and the clean-checkout run) of 89185e7 passed in
   25 min 55 s against an aim of about 20; of 5c2d4a3, in 23 min 47 s.
