@@ -546,8 +546,8 @@ partition. There the eight response buses (264 wires), the request bus (42),
 the 64 partition scan chains in and out (128) and the aggregate and control
 wires (about 60) come together, about 500 wires. M4 and M6 give about 36
 horizontal tracks per um, so at 70% use the spine needs about 20 um. The
-top's 11,894 cells after synthesis (1,604 um2, measured) fill about an
-eighth of it, which leaves room for repeaters and the clock trunk.
+top's 11,908 cells after synthesis (1,608 um2, in the synthesis report of
+the clean-checkout build of b71b539) fill about an eighth of it, which leaves room for repeaters and the clock trunk.
 
 The die follows from the partition outline. The plan's 530 x 180 um assumed
 120 x 75 um partitions. With the outline of `Partition outline`_ it grows to:

@@ -287,7 +287,7 @@ the run did not reach global or detailed routing.
      - +7.1
      - 
      - 0 after routing; kit deck clean of M4.W.3 on the whole GDS
-     - 141.48 x 88.56 um core
+     - 141.48 x 88.56 um outline
      - `subcarrier_m4_pads.rst`
    * - top, third pass
      - 4f6b2e0
@@ -317,7 +317,7 @@ the run did not reach global or detailed routing.
      - +5.8
      - 
      - 0 after routing
-     - 141.48 x 88.56 um core
+     - 141.48 x 88.56 um outline
      - `top_fourth_pass.rst`
    * - top, fourth pass
      - 5c2d4a3
@@ -367,7 +367,7 @@ the run did not reach global or detailed routing.
      - +5.53
      - 
      - 0
-     - 143.856 x 89.910 um core
+     - 141.48 x 88.56 um outline
      - `clean_checkout_b71b539.rst`
    * - top ECO on the clean build of b71b539, edits by script (eco_t2)
      - 36bd075

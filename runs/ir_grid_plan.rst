@@ -53,8 +53,9 @@ and south edges, lie about 8 um beyond the outer rows. Along a row the
 rails alternate every 50 um, so a column placed on an SRAM would leave the
 other rail 50 um away. The columns are therefore placed with the SRAMs of the
 first partition (36 um from its west edge) midway between a VDD and a VSS
-bump, and the first column moves onto the nearest VDD strap (x = 22.02 um).
-The partition pitch is three bump pitches and 1.4 um, so every partition's
+bump, and the first column moves onto the nearest VDD strap (x = 20.03 um
+in the bump sources of the clean-checkout build of b71b539). The partition
+pitch is three bump pitches and 1.4 um, so every partition's
 SRAMs land within about 5 um of that midpoint.
 
 A bump's 16 um footprint lands on the two or three M9 straps of its rail
