@@ -24,6 +24,13 @@ ECO_ROUTE_MARGIN_UM      ?= 4
 # ECO_START=route from the repair session's database, and ECO_START=check
 # only checks the final database again
 ECO_START                ?= before
+# A round that fails its own check after the route is followed by another
+# on the routed result, up to ECO_ROUNDS: the first round times its new nets
+# on placement estimates (on the clean build of b71b539 a moved clock net
+# came out 19 ps early, and three output ports' rerouted nets 65 ps slower),
+# a later one on the previous round's extraction. ECO_START applies to the
+# first round.
+ECO_ROUNDS               ?= 2
 # Optional files of clock edits and given guides (flow/scripts/eco.tcl, eco_route.py)
 ECO_CLOCK_EDITS          ?=
 ECO_GUIDES               ?=
@@ -80,43 +87,63 @@ define eco_stage
 	    XPMC_ECO_NETS=$$eco/eco_nets.txt XPMC_ECO_CELLS=$$eco/eco_cells.txt \
 	    XPMC_ECO_BLOCKED=$$eco/eco_blocked_nets.txt > /dev/null 2>&1 || true; \
 	  grep -h "^ECO " $$log || true; \
-	  if ! grep -q "^ECO step done\|^ECO route retry" $$log; then echo "$(4): $$1 failed, see $$log"; exit 1; fi; \
+	  if grep -q "^ECO step done\|^ECO route retry" $$log; then return 0; fi; \
+	  echo "$(4): $$1 failed, see $$log"; \
+	  if grep -q "ECO check $$1 failed: " $$log; then return 2; fi; \
+	  return 1; \
 	}; \
 	checks() { \
-	  extract=1; \
-	  for mode in $(ECO_MODES); do step $$1_$$mode check $$mode $$2 "" $$1 $$extract $$3; extract=0; done; \
+	  extract=1; status=0; \
+	  for mode in $(ECO_MODES); do \
+	    step $$1_$$mode check $$mode $$2 "" $$1 $$extract $$3 || { code=$$?; if [ $$code -gt $$status ]; then status=$$code; fi; }; \
+	    extract=0; \
+	  done; \
+	  return $$status; \
 	}; \
 	if [ "$(ECO_START)" = check ]; then \
 	  test -s $$eco/6_final.odb || { echo "$(4): no final database to check"; exit 1; }; \
-	  checks after $$eco/6_final.odb 1; exit 0; \
+	  checks after $$eco/6_final.odb 1 || exit 1; exit 0; \
 	fi; \
-	rm -f $$eco/6_final.odb $$eco/6_final.gds; \
-	if [ "$(ECO_START)" = route ]; then \
-	  test -s $$eco/5_eco_repaired.odb && test -s $$eco/eco_nets.txt && test -f $$eco/eco_cells.txt \
-	    || { echo "$(4): no repaired database to route"; exit 1; }; \
-	else \
-	  rm -f $$eco/eco_nets.txt $$eco/eco_cells.txt $$eco/eco_blocked_nets.txt; \
-	  if [ "$(ECO_START)" = repair ]; then \
-	    for mode in $(ECO_MODES); do test -f $$eco/eco_before_$$mode.hold && test -s $$eco/eco_before.spef \
-	      || { echo "$(4): no checks of the input to repair from"; exit 1; }; done; \
+	rm -f $$eco/6_final.odb $$eco/6_final.gds $$eco/round_*.odb; \
+	input=$$base/6_final.odb; round=1; start=$(ECO_START); \
+	while :; do \
+	  echo "$(4): round $$round of at most $(ECO_ROUNDS) from $$input"; \
+	  if [ "$$start" = route ]; then \
+	    test -s $$eco/5_eco_repaired.odb && test -s $$eco/eco_nets.txt && test -f $$eco/eco_cells.txt \
+	      || { echo "$(4): no repaired database to route"; exit 1; }; \
 	  else \
-	    checks before $$base/6_final.odb 0; \
+	    rm -f $$eco/eco_nets.txt $$eco/eco_cells.txt $$eco/eco_blocked_nets.txt; \
+	    if [ "$$start" = repair ]; then \
+	      for mode in $(ECO_MODES); do test -f $$eco/eco_before_$$mode.hold && test -s $$eco/eco_before.spef \
+	        || { echo "$(4): no checks of the input to repair from"; exit 1; }; done; \
+	    else \
+	      checks before $$input 0 || exit 1; \
+	    fi; \
+	    step repair repair $(ECO_REPAIR_MODE) $$input $$eco/5_eco_repaired.odb before 0 0 || exit 1; \
 	  fi; \
-	  step repair repair $(ECO_REPAIR_MODE) $$base/6_final.odb $$eco/5_eco_repaired.odb before 0 0; \
-	fi; \
-	log=$$logs/eco_route.log; rm -f $$log; \
-	XPMC_ECO_INPUT=$$eco/5_eco_repaired.odb XPMC_ECO_OUTPUT=$$eco/5_eco_routed.odb XPMC_ECO_NETS=$$eco/eco_nets.txt \
-	  XPMC_ECO_CELLS=$$eco/eco_cells.txt \
-	  XPMC_ECO_DRC=$$eco/eco_route.drc.rpt XPMC_ECO_THREADS=$(ECO_THREADS) XPMC_ECO_MARGIN_UM=$(ECO_ROUTE_MARGIN_UM) \
-	  XPMC_ECO_GUIDES=$(ECO_GUIDES) \
-	  openroad -python -no_splash -exit $(abspath flow/scripts/eco_route.py) > $$log 2>&1 || true; \
-	grep -h "^ECO ROUTE" $$log || true; \
-	grep -q "^ECO ROUTE DONE" $$log || { echo "$(4): route failed, see $$log"; exit 1; }; \
-	step fill fill $(ECO_REPAIR_MODE) $$eco/5_eco_routed.odb $$eco/6_1_fill.odb before 0 0; \
-	cp $$base/6_1_fill.sdc $$eco/6_1_fill.sdc; \
-	cp $$base/6_final.sdc $$eco/6_final.sdc; \
-	$(1) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS) do-6_report do-gds; \
-	checks after $$eco/6_final.odb 1
+	  log=$$logs/eco_route.log; rm -f $$log; \
+	  XPMC_ECO_INPUT=$$eco/5_eco_repaired.odb XPMC_ECO_OUTPUT=$$eco/5_eco_routed.odb XPMC_ECO_NETS=$$eco/eco_nets.txt \
+	    XPMC_ECO_CELLS=$$eco/eco_cells.txt \
+	    XPMC_ECO_DRC=$$eco/eco_route.drc.rpt XPMC_ECO_THREADS=$(ECO_THREADS) XPMC_ECO_MARGIN_UM=$(ECO_ROUTE_MARGIN_UM) \
+	    XPMC_ECO_GUIDES=$(ECO_GUIDES) \
+	    openroad -python -no_splash -exit $(abspath flow/scripts/eco_route.py) > $$log 2>&1 || true; \
+	  grep -h "^ECO ROUTE" $$log || true; \
+	  grep -q "^ECO ROUTE DONE" $$log || { echo "$(4): route failed, see $$log"; exit 1; }; \
+	  step fill fill $(ECO_REPAIR_MODE) $$eco/5_eco_routed.odb $$eco/6_1_fill.odb before 0 0 || exit 1; \
+	  cp $$base/6_1_fill.sdc $$eco/6_1_fill.sdc; \
+	  cp $$base/6_final.sdc $$eco/6_final.sdc; \
+	  $(1) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS) do-6_report do-gds; \
+	  status=0; checks after $$eco/6_final.odb 1 || status=$$?; \
+	  if [ $$status = 0 ]; then break; fi; \
+	  if [ $$status = 1 ]; then echo "$(4): a check of round $$round did not finish"; exit 1; fi; \
+	  if [ $$round -ge $(ECO_ROUNDS) ]; then echo "$(4): the check fails after round $$round"; exit 1; fi; \
+	  for log in $$logs/eco_*.log; do case $$log in *.round_*) ;; *) cp $$log $${log%.log}.round_$$round.log;; esac; done; \
+	  mv $$eco/6_final.odb $$eco/round_$$round.odb; rm -f $$eco/6_final.gds; \
+	  mv $$eco/eco_after.spef $$eco/eco_before.spef; \
+	  for mode in $(ECO_MODES); do mv $$eco/eco_after_$$mode.hold $$eco/eco_before_$$mode.hold; done; \
+	  input=$$eco/round_$$round.odb; round=$$((round + 1)); start=repair; \
+	done; \
+	rm -f $$eco/round_*.odb
 	test -s $(2)/results/asap7/$(3)/$(ECO_VARIANT)/6_final.odb
 	test -s $(2)/results/asap7/$(3)/$(ECO_VARIANT)/6_final.gds
 endef

@@ -76,7 +76,14 @@ for name in names:
         fail(f"net {name} is not in the database")
     if net.isSpecial():
         fail(f"net {name} is special")
-    if len(net.getITerms()) + len(net.getBTerms()) > 1 and not net.getGuides():
+    if len(net.getITerms()) + len(net.getBTerms()) < 2:
+        # nothing to route (see the stubs below)
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+        net.clearGuides()
+        print(f"ECO ROUTE net {name} has one pin and is not routed", flush=True)
+        continue
+    if not net.getGuides():
         fail(f"net {name} has no global route guides")
     touched[name] = net
 
@@ -160,6 +167,17 @@ for net in block.getNets():
         if low and on_cell(box):
             ripped.append(net)
             break
+# A net with one pin has nothing to route: its wire (a stub left by a
+# buffer without load) goes, and with it the guides that the router would
+# otherwise try to reach its pin in (DRT-0222 on two such far clock buffers
+# in a second round on the clean build of b71b539).
+stubs = [net for net in ripped if len(net.getITerms()) + len(net.getBTerms()) < 2]
+for net in stubs:
+    odb.dbWire_destroy(net.getWire())
+    net.clearGuides()
+ripped = [net for net in ripped if len(net.getITerms()) + len(net.getBTerms()) >= 2]
+if stubs:
+    print(f"ECO ROUTE stub wires of one-pin nets on ECO cells removed: {len(stubs)}", flush=True)
 for net in ripped:
     if not net.getGuides():
         fail(f"net {net.getName()} crosses an ECO cell and has no global route guides")
@@ -167,6 +185,7 @@ for net in ripped:
 print(f"ECO ROUTE {len(cell_boxes)} ECO cells, {len(ripped)} more nets with M1 or M2 wires on them", flush=True)
 
 # The region that the router works in: the ECO nets' guides and a margin
+saved_guides = {}
 region = []
 for net in touched.values():
     wire = net.getWire()
@@ -253,7 +272,17 @@ for net in block.getNets():
     if wire is None:
         if len(net.getITerms()) + len(net.getBTerms()) > 1:
             fail(f"net {net.getName()} has no wires and is not an ECO net")
+        # a net with one pin or none: the router must not try to reach it
+        net.clearGuides()
         continue
+    # The guides go for the route and come back after it, so that a second
+    # ECO round's incremental global route starts from a complete set (one
+    # without them left three nets of the second round on the clean build of
+    # b71b539 with no guides at all).
+    saved_guides[net.getName()] = [
+        (guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested(),
+         guide.isJumper(), guide.isConnectedToTerm())
+        for guide in net.getGuides()]
     net.clearGuides()
     if net.getSWires():
         fail(f"signal net {net.getName()} has special wires")
@@ -317,6 +346,15 @@ for name, (net, wire, before, copied) in held.items():
         changed.append(name)
 if changed:
     fail(f"the wires of {len(changed)} held nets changed, for example {changed[:5]}")
+restored = 0
+for name, guides in saved_guides.items():
+    net = block.findNet(name)
+    for layer, via_layer, box, congested, jumper, to_term in guides:
+        guide = odb.dbGuide.create(net, layer, via_layer, box, congested)
+        guide.setIsJumper(jumper)
+        guide.setIsConnectedToTerm(to_term)
+        restored += 1
+print(f"ECO ROUTE guides restored: {restored} on {len(saved_guides)} held nets", flush=True)
 unrouted = [name for name, net in touched.items()
             if len(net.getITerms()) + len(net.getBTerms()) > 1 and net.getWire() is None]
 print(f"ECO ROUTE violations: {violations}, unrouted ECO nets: {len(unrouted)}", flush=True)
