@@ -24,7 +24,9 @@ ECO_ROUTE_MARGIN_UM      ?= 4
 # ECO_START=route from the repair session's database, and ECO_START=check
 # only checks the final database again
 ECO_START                ?= before
-# A round that fails its own check after the route is followed by another
+# An input that passes the checks below in every mode is the result as it
+# stands: no repair, no route. A round that fails its own check after the
+# route is followed by another
 # on the routed result, up to ECO_ROUNDS: the first round times its new nets
 # on placement estimates (on the clean build of b71b539 a moved clock net
 # came out 19 ps early, and three output ports' rerouted nets 65 ps slower),
@@ -64,12 +66,13 @@ ECO_SETTINGS = RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) FLOW_VARIANT=$(ECO_VAR
   XPMC_ECO_PORT_WINDOW_PS=$(ECO_PORT_WINDOW_PS) XPMC_ECO_PORT_LIMIT_PS=$(ECO_PORT_LIMIT_PS) \
   XPMC_ECO_PORT_RADIUS_UM=$(ECO_PORT_RADIUS_UM) XPMC_ECO_PORT_BUFFER=$(ECO_PORT_BUFFER)
 
-# A check of the routed input in every mode, one repair session in the first
-# mode that also takes the other modes' hold endpoints, the route of the
-# changed nets alone, fill, the final report and
-# GDS, and a check of the final database in every mode that fails on setup
-# under its margin or on any miss that is left. The run target pipes
-# OpenROAD through tee, so each verdict is read from its log.
+# A check of the routed input in every mode (an input that passes it is the
+# result), one repair session in the first mode that also takes the other
+# modes' hold endpoints, the route of the changed nets alone, fill, the final
+# report and GDS, and a check of the final database in every mode that fails
+# on setup under its margin or on any miss that is left; a failed check
+# starts the next round on that database, up to ECO_ROUNDS. The run target
+# pipes OpenROAD through tee, so each verdict is read from its log.
 # $(1) ORFS command, $(2) build folder, $(3) design name, $(4) target name
 define eco_stage
 	@set -e; \
@@ -117,7 +120,14 @@ define eco_stage
 	      for mode in $(ECO_MODES); do test -f $$eco/eco_before_$$mode.hold && test -s $$eco/eco_before.spef \
 	        || { echo "$(4): no checks of the input to repair from"; exit 1; }; done; \
 	    else \
-	      checks before $$input 0 || exit 1; \
+	      status=0; checks before $$input 1 || status=$$?; \
+	      if [ $$status = 1 ]; then echo "$(4): a check of the input did not finish"; exit 1; fi; \
+	      if [ $$status = 0 ]; then \
+	        echo "$(4): the input passes the ECO's checks in every mode, and its files are the result"; \
+	        for file in 6_final.odb 6_final.gds 6_final.sdc 6_final.spef 6_final.v 6_final.def 6_1_fill.sdc; do \
+	          cp $$base/$$file $$eco/$$file; done; \
+	        break; \
+	      fi; \
 	    fi; \
 	    step repair repair $(ECO_REPAIR_MODE) $$input $$eco/5_eco_repaired.odb before 0 0 || exit 1; \
 	  fi; \

@@ -277,7 +277,107 @@ one and every held wire unchanged. Two misses are left:
 - three ``sym_out_data`` ports at 328 to 337 ps of slew against the ECO's
   320 ps.
 
-A second round of the ECO on its own result (``ECO_BASE=eco_t2``) would
-repair both on routed parasitics. It was started, together with a sign-off
-and flat timing of ``eco_t2``, when the session had to land, and none of
-them has a result here.
+A sign-off of ``eco_t2`` (``signoff run``, stopped after its ``bench``
+check when that session landed) read the same miss in ``slack``, hold
+-9.7 ps at the slow and -12.6 ps at the fast corner at
+``u_config_decoder.word[0]/SI`` in both modes; it passed ``electrical``,
+whose port slew the ECO's own check holds tighter (320 ps on every pin).
+
+Second round on the routed result
+---------------------------------
+
+The first try of a second round (``eco_t3``, ``ECO_BASE=eco_t2``) stopped in
+its repair session::
+
+    Error: eco.tcl, 627 3 nets to reroute have no global route guides: net1856 {sym_out_data[528]} {sym_in_data[226]}
+
+The ECO route clears the guides of every net that it holds, so that the
+router leaves them alone, and wrote the database without them; the next
+round's incremental global route then left three resized nets without
+guides. ``flow/scripts/eco_route.py`` now saves the held nets' guides and
+puts them back after the route. On ``eco_t2`` the guides were copied back
+from the flow's database for the test (variant ``eco_t2g``, a script in
+``/tmp``, not committed). The first route of that round (``eco_t4``) then
+stopped on::
+
+    [ERROR DRT-0222] Pin clkbuf_far_117240/Y is not visited by any guide
+    [ERROR DRT-0222] Pin clkbuf_far_27231/Y is not visited by any guide
+
+These far clock buffers drive nothing after the first round's clock edits;
+their one-pin nets kept guides and no wire. The route script now leaves
+one-pin nets unrouted and without guides. The second round then ran
+(``eco_t4``, 6 threads, ``ECO_START=repair`` from the checks of ``eco_t2``)::
+
+    ECO repair port clocks: mean 719.9 ps over 2188 registers, 0 of 72 port registers late and 0 early by over 30 ps
+    ECO repair delay cells at u_config_decoder.word[0]$_SDFF_PN0_/SI: 2, 26.1 ps for 17.57 ps
+    ECO repair output sym_out_data[513] at 337.1 ps: output1845 BUFx3_ASAP7_75t_R to BUFx4_ASAP7_75t_R
+    ...
+    ECO repair changed cells: 61
+    ECO ROUTE 61 ECO cells, 108 more nets with M1 or M2 wires on them
+    ECO ROUTE guides restored: 170465 on 20114 held nets
+    ECO ROUTE violations: 0, unrouted ECO nets: 0
+    ECO after_func func WC setup 15.1 ps, hold 26.4 ps
+    ECO after_func func BC setup 215.3 ps, hold 5.9 ps
+    ECO after_func func endpoints under the 5 ps hold margin: 0, under 0: 0
+    ECO after_func func max slew violations: 0, max capacitance violations: 0
+    ECO after_func func clock pins over 60 ps at TC: 0 of 2188, worst 55.0 ps
+    ECO after_func func port registers -26.9 to +18.8 ps from the mean of 719.9 ps
+    ECO after_shift shift endpoints under the 5 ps hold margin: 0, under 0: 0
+
+The second round passes every item of the ECO's own check in both modes.
+Its route of 229 nets took 62 minutes on 6 threads (the first round's
+855 nets, 79 minutes on 8): the detailed router's first two iterations
+cover the whole die whatever the number of nets (22 and 27 minutes), as
+long as the flow's own full route (17 and 24 minutes). ``make top-eco`` now
+runs such rounds by itself (``ECO_ROUNDS=2``): a round whose check fails
+after its route is followed by one on its result.
+
+The port registers' verdict (``ECO_PORT_LIMIT_PS``) was seen failing on a
+bad input: ``make top-eco ECO_START=check ECO_PORT_LIMIT_PS=10`` on
+``eco_t2`` (func only) ended with::
+
+    ECO FAIL after_func: func has 1 endpoints under 0 ps of hold
+    ECO FAIL after_func: func has 3 slew and 0 capacitance violations
+    ECO FAIL after_func: func has port registers more than 10 ps from the mean
+
+Flat timing on the second round's result (``make flat-timing`` on
+``eco_t4``, build/flat_t4) passes at both corners in both modes::
+
+    FLAT func slow setup wns_ps 18.5 tns_ps 0.0 failing 0
+    FLAT func slow hold wns_ps 26.4 tns_ps 0.0 failing 0
+    FLAT func fast hold wns_ps 5.5 tns_ps 0.0 failing 0
+    FLAT func fast boundary_in_hold wns_ps 6.4 clock_skew_ps -486.6 from err_in_data[12] to u_subcarrier1/u_lms/error[2]$_SDFF_PN0_/D
+    FLAT shift fast hold wns_ps 5.5 tns_ps 0.0 failing 0
+    FLAT verdict PASS
+
+An input that already passes the ECO's own checks in every mode is now the
+ECO's result as it stands, with no repair and no route: ``make top-eco``
+with ``ECO_BASE=eco_t4`` ran the two checks (10 minutes) and copied the
+database::
+
+    top-eco: the input passes the ECO's checks in every mode, and its files are the result
+
+The ECO's time and the release run
+----------------------------------
+
+A round takes about two hours on this top (checks 10 minutes, repair 12,
+route 60 to 80, fill, report and GDS 11, checks 5), so ``make signoff``
+with two rounds needs about 7.5 hours from a clean checkout, more than a
+session allows before it must land. The port registers' edits belong
+before the detailed route, where global-route parasitics predict the
+sign-off's port skew within about 1 ps. A hook after the flow's global
+route (``POST_GLOBAL_ROUTE_TCL``) that ran ``port_clock_balance.tcl`` in the
+flow's own session was tried three times on variant ``g1`` of the b71b539
+top and stopped each time at the first inserted buffer::
+
+    XPMC global route pass 1: port registers -38.3 to +58.9 ps from the mean of 760.9 ps
+    [ERROR EST-0104] inconsistent parasitics state
+        while executing "rsz::insert_buffer_before_load_cmd ..."
+
+``insert_buffer`` refuses once the session holds global-route estimates,
+whether they are read back from SPEF or followed by placement estimates,
+while the ECO's fresh session, which holds only SPEF, accepts it. The next
+step is a session of its own between the global and the detailed route,
+on ``5_1_grt.odb`` with the global route's SPEF, as the ECO's repair session
+does; the hook was taken out again.
+
