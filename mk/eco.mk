@@ -12,6 +12,8 @@ ECO_HOLD_MARGIN_PS ?= 5
 ECO_SETUP_MARGIN_PS ?= 5
 ECO_SETUP_TARGET_PS ?= 10
 ECO_MAX_SLEW_PS     ?= 320
+# Output ports are repaired to this share of the slew limit
+ECO_OUTPUT_TARGET   ?= 0.85
 # Clock pins at the typical corner are held to the specification's 60 ps and
 # repaired to 57, which leaves room for the sign-off's own extraction.
 ECO_CLOCK_SLEW_PS        ?= 60
@@ -58,6 +60,7 @@ ECO_SETTINGS = RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) FLOW_VARIANT=$(ECO_VAR
   XPMC_ECO_SDC_DIR=$(abspath constraints) XPMC_ECO_DELAY_CELL=$(ECO_DELAY_CELL) \
   XPMC_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_PS) XPMC_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_PS) \
   XPMC_ECO_SETUP_TARGET=$(ECO_SETUP_TARGET_PS) XPMC_ECO_MAX_SLEW_PS=$(ECO_MAX_SLEW_PS) \
+  XPMC_ECO_OUTPUT_TARGET=$(ECO_OUTPUT_TARGET) \
   XPMC_ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) XPMC_ECO_CLOCK_SLEW_TARGET_PS=$(ECO_CLOCK_SLEW_TARGET_PS) \
   XPMC_ICG_LIBERTY_AWK=$(abspath scripts/flat_icg_liberty.awk) XPMC_ECO_CLOCK_EDITS=$(ECO_CLOCK_EDITS) \
   XPMC_ECO_MACRO_CLOCK_PINS='$(ECO_MACRO_CLOCK_PINS)' XPMC_ECO_MACRO_HOLD_PS=$(ECO_MACRO_HOLD_PS) \
@@ -174,14 +177,51 @@ subcarrier-eco:
 # partitions' own arcs, about 9 ps on a 300 ps clock-to-output arc.
 # Port registers go within 30 ps of the mean at the slow corner, so that the
 # route and the sign-off's extraction keep them inside its 50 ps.
-top-eco: ECO_PORT_WINDOW_PS = 30
-top-eco: ECO_MACRO_CLOCK_PINS = u_subcarrier*/clk
-top-eco: ECO_MACRO_HOLD_PS = 18
-top-eco: ECO_MACRO_SETUP_PS = 30
-top-eco: ECO_MACRO_MASTER = xpmc_subcarrier
-top-eco: ECO_MACRO_EARLY_DERATE = 0.92
+top-eco top-port-clocks: ECO_PORT_WINDOW_PS = 30
+top-eco top-port-clocks: ECO_MACRO_CLOCK_PINS = u_subcarrier*/clk
+top-eco top-port-clocks: ECO_MACRO_HOLD_PS = 18
+top-eco top-port-clocks: ECO_MACRO_SETUP_PS = 30
+top-eco top-port-clocks: ECO_MACRO_MASTER = xpmc_subcarrier
+top-eco top-port-clocks: ECO_MACRO_EARLY_DERATE = 0.92
 top-eco:
 	$(call eco_stage,$(TOP_ORFS) TC_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(abspath $(TOP_PARTITION_LIB_TYPICAL))',$(TOP_BUILD),xpmc_top,top-eco)
+
+# The ECO's repair session on the flow's global route, before its detailed
+# route: port registers' clock edits, hold, slew and output ports on the
+# global route's parasitics (flow/xpmc_top/post_grt.tcl writes them), with
+# the changed nets routed globally again. A post-route ECO round takes about
+# two hours on this top, a detailed route of its own included (runs/top_eco.rst);
+# here the flow's one detailed route follows. The session runs once for each
+# new 5_1_grt.odb: it keeps the flow's database as 5_1_grt_flow.odb and
+# writes its own as 5_1_grt.odb, with a stamp after it.
+# On variant g1 of the b71b539 top the first try repaired hold to the ECO's
+# 5 ps and the output ports to 85%; routed, one scan input read -1.9 ps of
+# hold and ten ports 321 to 357 ps, a quarter or more over their global-route
+# estimates. The session therefore holds the flow's own hold margin
+# (HOLD_SLACK_MARGIN, 15 ps) and takes the output ports to 65% of the limit.
+top-port-clocks: ECO_HOLD_MARGIN_PS = 15
+top-port-clocks: ECO_OUTPUT_TARGET = 0.65
+TOP_GRT_RESULTS = $(abspath $(TOP_BUILD))/results/asap7/xpmc_top/$(ECO_BASE)
+TOP_GRT_LOGS    = $(abspath $(TOP_BUILD))/logs/asap7/xpmc_top/$(ECO_BASE)
+.PHONY: top-port-clocks
+top-port-clocks:
+	@set -e; r=$(TOP_GRT_RESULTS); \
+	test -s $$r/5_1_grt.odb || { echo "top-port-clocks: no $$r/5_1_grt.odb"; exit 1; }; \
+	if [ -f $$r/5_1_grt_port_clocks.stamp ] && [ ! $$r/5_1_grt.odb -nt $$r/5_1_grt_port_clocks.stamp ]; then \
+	  echo "top-port-clocks: 5_1_grt.odb already has its clock edits"; exit 0; fi; \
+	test -s $$r/5_1_grt_WC.spef || { echo "top-port-clocks: no global-route SPEF $$r/5_1_grt_WC.spef"; exit 1; }; \
+	mv $$r/5_1_grt.odb $$r/5_1_grt_flow.odb; \
+	$(TOP_ORFS) TC_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(abspath $(TOP_PARTITION_LIB_TYPICAL))' run \
+	  $(ECO_SETTINGS) FLOW_VARIANT=$(ECO_BASE) RUN_LOG_NAME_STEM=eco_grt XPMC_ECO_LABEL=grt XPMC_ECO_STEP=repair \
+	  XPMC_ECO_MODE=$(ECO_REPAIR_MODE) XPMC_ECO_LIBERTY_DIR=$$r/liberty \
+	  XPMC_ECO_INPUT=$$r/5_1_grt_flow.odb XPMC_ECO_OUTPUT=$$r/5_1_grt_port_clocks.odb \
+	  XPMC_ECO_SPEF=$$r/5_1_grt_WC.spef XPMC_ECO_EXTRACT=0 XPMC_ECO_VERDICT=0 \
+	  XPMC_ECO_FIGURES=$$r/grt.figures XPMC_ECO_HOLD_LIST=$$r/grt.hold XPMC_ECO_OTHER_HOLD_LISTS= \
+	  XPMC_ECO_NETS=$$r/grt_nets.txt XPMC_ECO_CELLS=$$r/grt_cells.txt \
+	  XPMC_ECO_BLOCKED=$$r/grt_blocked.txt > /dev/null 2>&1 || true; \
+	log=$(TOP_GRT_LOGS)/eco_grt.log; grep -h "^ECO " $$log | grep -v " output " || true; \
+	grep -q "^ECO step done" $$log || { mv $$r/5_1_grt_flow.odb $$r/5_1_grt.odb; echo "top-port-clocks: failed, see $$log"; exit 1; }; \
+	mv $$r/5_1_grt_port_clocks.odb $$r/5_1_grt.odb; touch $$r/5_1_grt_port_clocks.stamp
 
 # Trial of the top ECO's clock edits on the flow's routed top with the
 # sign-off's SPEF, one session a corner (flow/scripts/clock_edit_trial.tcl).

@@ -55,7 +55,11 @@ top-cts:
 top-route:
 	$(TOP_ORFS) route
 
+# The flow to its global route, the port registers' clock edits on it
+# (make top-port-clocks, mk/eco.mk), then the detailed route and the rest
 top-final:
+	$(TOP_ORFS) grt
+	$(MAKE) --no-print-directory top-port-clocks
 	$(TOP_ORFS) finish
 
 top-signoff:

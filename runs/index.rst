@@ -379,3 +379,23 @@ the run did not reach global or detailed routing.
      - 0
      - 615.67 x 207.12 um
      - `top_eco.rst`
+   * - top ECO, second round on eco_t2 (eco_t4), sign-off
+     - 16229e4
+     - routed, sign-off
+     - +15.7
+     - 0
+     - +5.9
+     - 
+     - 138 routing, 100 DRC
+     - 615.67 x 207.12 um
+     - `top_eco.rst`
+   * - top, port registers' edits at global route (g1), ECO's checks
+     - d27edcb
+     - routed, ECO's own checks
+     - +17.2
+     - 
+     - -1.9
+     - 
+     - 0 (router)
+     - 615.67 x 207.12 um
+     - `top_eco.rst`

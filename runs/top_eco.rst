@@ -376,8 +376,76 @@ top and stopped each time at the first inserted buffer::
 
 ``insert_buffer`` refuses once the session holds global-route estimates,
 whether they are read back from SPEF or followed by placement estimates,
-while the ECO's fresh session, which holds only SPEF, accepts it. The next
-step is a session of its own between the global and the detailed route,
-on ``5_1_grt.odb`` with the global route's SPEF, as the ECO's repair session
-does; the hook was taken out again.
+while the ECO's fresh session, which holds only SPEF, accepts it.
 
+Sign-off of the second round
+----------------------------
+
+``signoff run`` on ``eco_t4`` (the b71b539 top after both rounds):
+``slack``, ``electrical``, ``lvs``, ``ir``, ``power``, ``levels`` and the
+function checks pass, and so does every port-skew item of ``clocks`` (its
+only failure is the pending row, which now covers nothing there). It fails
+``routing`` and ``drc``::
+
+    FAIL  routing      5 of 14 items passed, 2044 s
+        fail rules/Corner_Spacing/M2: 30 ... _00898_ and _11468_ at 14.861 102.267 um ...
+        fail rules/Corner_Spacing/M3: 79 ...
+        fail rules/Lef58EolKeepOut/M4: 12 ... agg_valid and clknet_3_3_0_exchange_clk at 306.661 111.168 um ...
+    FAIL  drc          3 of 7 items passed, 7584 s
+        fail rule/M2.S.6: 17 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+        fail rule/M3.S.6: 77 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+        fail rule/M4.S.2: 4 ...
+        fail rule/M5.S.2: 2 ...
+
+The flow's own route of the same top passes both. Of the 138 routing
+markers, 52 name a net that one of the two rounds' repairs touched and 86
+name other nets, which are those that the route ripped up and routed again
+among held wires. The ECO route hands the held wires to the router as
+shapes of one special net, and the router does not hold a routed net to
+corner spacing and end-of-line rules against such shapes; its own report and
+the script's overlap check both read clean. The detailed router's own
+checker (``drt::check_drc`` on the whole die) is no judge here: it reads 227
+markers on the flow's clean database too. The post-route ECO route is
+therefore not sign-off clean as it stands.
+
+Port registers at the global route
+----------------------------------
+
+The ECO's repair session needs only a database and SPEF, so it also runs on
+the flow's global route, before the one detailed route: a hook after the
+global route (``flow/xpmc_top/post_grt.tcl``) writes the global route's
+parasitics, and ``make top-port-clocks`` runs the repair session on
+``5_1_grt.odb`` (clock edits, hold, slew, output ports), routes the changed
+nets globally and writes ``5_1_grt.odb`` back. ``make top-final`` runs the
+flow to its global route, this step, then the rest. A first try (variant
+``g1`` of the b71b539 top, from its clock tree on, the repair at the ECO's
+5 ps hold margin and 85% of the output slew limit)::
+
+    ECO grt port clocks: mean 760.9 ps over 2188 registers, 8 of 72 port registers late and 13 early by over 30 ps
+    ECO grt port clocks: 1 registers from clknet_far_27226 to delaynet_40_clk, 36 um away, behind 6 buffers: +58.9 to +14.2 ps
+    ECO grt port clocks: 13 buffers; port registers now -19.6 to +44.0 ps from the mean of 761.3 ps
+    ECO grt func after repair: 0 endpoints under 0 ps of hold, WC setup 8.7 ps, 0 clock pins over 60 ps at TC
+
+The flow's detailed route then finished with no violation (49 minutes),
+and the ECO's checks on the routed, extracted result read::
+
+    ECO before_func func WC setup 17.2 ps, hold 10.5 ps
+    ECO before_func func BC setup 213.0 ps, hold -1.9 ps
+    ECO before_func func max slew violations: 10, max capacitance violations: 0
+    ECO before_func func port registers -29.8 to +20.0 ps from the mean of 718.8 ps
+
+The port registers land within the ECO's 30 ps window (sign-off: 50 ps)
+without a post-route ECO. ``signoff run`` on ``g1`` (DRC still running at
+this record's commit) passes ``clocks`` on every port-skew item (its one
+failure is the pending row, which covers nothing there), ``routing``,
+``lvs``, ``electrical`` and ``ir``, and fails ``slack`` on that one hold
+path alone::
+
+    fail hold/func/FF: -0.001857 ns (at least 0), u_config_decoder.word[29]$_SDFF_PN0_/QN to cfg_out_data[21]$_SDFF_PN0_/SI; 1 of 6121 endpoints miss
+ Two misses are left: hold -1.9 ps at
+``cfg_out_data[21]/SI`` and five more scan inputs under 5 ps, and ten output
+ports at 321 to 357 ps, a quarter or more over their global-route
+estimates. The step now repairs hold to the flow's own 15 ps margin and
+output ports to 65% of the limit (variant ``g2``, running at this record's
+commit). ``make top-eco`` still follows it and, where the routed top passes
+its checks, copies it unchanged.

@@ -516,10 +516,10 @@ repair_clock_pins [clock_sinks 0]
 # sets, to its driver (the fourth pass's first ECO kept three of them at
 # 321 to 339 ps behind BUFx2 output buffers, one of which had read under the
 # limit before the route). Each pass upsizes the drivers of the ports over
-# 85% of the limit.
+# XPMC_ECO_OUTPUT_TARGET times the limit.
 proc repair_output_ports {} {
   global label max_slew
-  set target [expr { 0.85 * $max_slew }]
+  set target [expr { $::env(XPMC_ECO_OUTPUT_TARGET) * $max_slew }]
   for { set pass 1 } { $pass <= 4 } { incr pass } {
     set changed 0
     foreach port [get_ports -quiet * -filter "direction == output"] {

@@ -100,6 +100,10 @@ export SLEW_MARGIN        = 30
 # instances (4,607 buffers, RSZ-0060) with 49 ps still to go
 export XPMC_HOLD_BUFFER_PERCENT = 35
 
+# The global route's parasitics for the port registers' clock edits before
+# the detailed route (make top-port-clocks)
+export POST_GLOBAL_ROUTE_TCL = $(XPMC_HOOKS)/post_grt.tcl
+
 # Finishing
 # The partition GDS holds the SRAMs as empty cells.
 export ADDITIONAL_GDS       = $(XPMC_PARTITION_GDS)

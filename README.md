@@ -13,47 +13,50 @@ and our own Tcl hooks.
 The design is **not signed off**. The partition `xpmc_subcarrier` gives
 SIGNOFF PASS from a clean checkout of 627e5ab (setup +3.1 ps, hold +5.8 ps,
 IR 0.23% and 0.27% against 0.6%), and again in the clean-checkout run of
-b71b539 (+3.07 ps, +5.53 ps). The top's fourth pass (flow 5c2d4a3) failed
-`clocks`, `slack` and `routing` at three causes: the reset synchroniser
-clocked late behind a long wire, two `partition_rst_n` copies early, and
-one M6 short into a partition's obstruction (runs/top_fourth_pass.rst).
-`make top-eco` now fixes those on the routed database (runs/top_eco.rst):
-clock edits of the port registers, hold and output-slew repair, and a
-detailed route of the changed nets alone with every other wire held. The
-first ECO's sign-off passed `slack` (its setup and hold pending rows now
-cover nothing) and `clocks` (port registers within 50 ps at every corner),
-but its route left shorts against wires that the route script had not
-given the router (89 LVS shorts, 1,121 routing markers). The route script
-was corrected since (held wires as one special net, and a rip-up of held
-M1 and M2 wires over the ECO's cells, with which that route finished clean);
-no sign-off has read a corrected ECO yet. Every miss stands in `signoff/pending` with its
-figure and cause. The RTL is frozen at commit 4f3578b.
+b71b539 (+3.07 ps, +5.53 ps). The top from that run routes clean and fails
+only `clocks`: the reset synchroniser sits 58.0 ps after the registers' mean
+(limit 50) behind a long wire (runs/clean_checkout_b71b539.rst). The RTL is
+frozen at commit 4f3578b.
 
-The first end-to-end `make signoff` from a clean checkout (b71b539, 5 h 16
-min, runs/clean_checkout_b71b539.rst; every step but top-signoff,
-check-slvt and flat-timing passed, with the IR sum at 2.13% and 1.24% for its
-two loads and the views written) built a top that differs from
-the fourth pass: it routes clean and meets setup (+2.1 ps) and hold
-(+1.8 ps), and fails only `clocks`, with the reset synchroniser 58.0 ps
-after the mean. Release 1.0 is not marked: that run is at a commit before
-the ECO stage, and a clean build does not repeat the fourth pass on which
-the ECO's clock edits were written.
+On that same top (a copy of the clean build, runs/top_eco.rst):
+
+- `make top-eco` in two rounds (variant `eco_t4`: the first round on the
+  flow's route, the second on the first's extraction) passes every item of
+  its own check, flat timing passes (setup +18.5 ps, hold +5.5 ps), and its
+  sign-off passes `slack`, `clocks` (every port-skew item), `electrical`,
+  `lvs` and `ir`, but fails `routing` (138 markers) and `drc` (100, corner
+  spacing on M2 and M3): the ECO's route holds the other nets' wires as one
+  special net, against which the router does not apply corner spacing or
+  end-of-line rules. A round also takes about two hours, so two rounds put
+  `make signoff` near 7.5 hours.
+- The port registers' edits now run before the flow's one detailed route,
+  on the global route's parasitics (`make top-port-clocks`, part of
+  `make top-final`). Its first try (variant `g1`) routed clean in the flow
+  and put the port registers at -29.8/+20.0 ps, inside the limit; its
+  sign-off passes `clocks`, `routing`, `lvs`, `electrical` and `ir` (DRC
+  unfinished at this commit) and fails `slack` on one scan-input hold path
+  (-1.9 ps, fast corner), and ten output ports read over our own 320 ps
+  check. The step now repairs to the flow's 15 ps hold margin and 65% of
+  the slew limit (variant `g2`, unfinished at this commit); `make top-eco`
+  then copies a top that passes its checks without a route of its own.
+
+Release 1.0 is not marked: `make signoff` has not run from a clean checkout
+since b71b539.
 
 ![Routed partition, second pass, SRAMs along the north edge](runs/pictures/subcarrier_routed.png)
 
 ## Targets and results
 
 Figures come from the run named in each row. The partition was built from a
-clean checkout of 627e5ab, its views written at 5c2d4a3, and signed off with
-`signoff run --record` (runs/top_fourth_pass.rst). The top is the fourth
-pass, top flow 5c2d4a3 on those views, run through `signoff run --record`
-at 5e7bada, and the ECO on it (`make top-eco`, runs/top_eco.rst); the
-clean-checkout run of b71b539 built both levels again
-(runs/clean_checkout_b71b539.rst). runs/signoff.csv still holds the fourth
-pass's figures: neither ECO sign-off reached its record step. Rows that name an earlier pass were
-not run again. "Estimate" marks a figure that rests on the SRAMs'
-typical-only timing view or on their specified or modelled rather than
-simulated power.
+clean checkout of 627e5ab and again in the clean-checkout run of b71b539
+(runs/clean_checkout_b71b539.rst). The top figures come from that run's top
+and from variants built on a copy of it at 16229e4 to this commit
+(`eco_t4`: the ECO's two rounds; `g1`: port-register edits at the global
+route), as runs/top_eco.rst records. runs/signoff.csv still holds the
+fourth pass's figures: no later top sign-off ran with `--record`. Rows that
+name an earlier pass were not run again. "Estimate" marks a figure that
+rests on the SRAMs' typical-only timing view or on their specified or
+modelled rather than simulated power.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -65,49 +68,45 @@ simulated power.
 | Partition setup, slow corner, extracted | 0 or better | +3.1 ps | partition, clean checkout |
 | Partition hold, fast corner | 0 or better | +5.8 ps (estimate: SRAM pins on the typical view) | partition, clean checkout |
 | Partition cells | about 28,000 | 43,956 synthesized, 46,445 placed | partition second pass |
-| Top setup and hold, extracted | 0 or better | fourth pass **setup -16.6 ps** (1 endpoint, slow), **hold -11.2 ps** (15, fast); after `make top-eco`, the first ECO's sign-off passes `slack` (the ECO's own check after its corrected route: setup +9.2 ps, hold +0.6 ps); clean-checkout build of b71b539: setup +2.1 ps, hold +1.8 ps | fourth pass; `runs/top_eco.rst` (ECO at 4f890c0 to ffb27f3); `runs/clean_checkout_b71b539.rst` |
-| Flat timing across the levels | 0 or better | **hold -6.0 ps** at 3 top registers fed from a partition, fast corner, func and shift, on the ECO's database before its route was corrected (slow corner passes); **hold -1.1 ps** at 2 in the clean-checkout build of b71b539; fourth pass -16.6 ps setup and -11.2 ps hold | `make flat-timing`, `runs/top_eco.rst`, `runs/clean_checkout_b71b539.rst` |
+| Top setup and hold, extracted | 0 or better | b71b539 clean build: setup +2.1 ps, hold +1.8 ps; `eco_t4` sign-off: setup +15.7 ps, hold +5.9 ps, `slack` PASS; `g1` (ECO's check): setup +17.2 ps, **hold -1.9 ps** at one scan input | `runs/clean_checkout_b71b539.rst`; `runs/top_eco.rst` |
+| Flat timing across the levels | 0 or better | `eco_t4`: setup +18.5 ps, hold +5.5 ps, PASS in both modes at both corners; b71b539 clean build: **hold -1.1 ps** at 2 endpoints | `make flat-timing`, `runs/top_eco.rst`, `runs/clean_checkout_b71b539.rst` |
 | Partition starting utilization | 53% | 52% (54.4% placed and routed) | partition second pass |
-| SLVT share, all cells | 35% at most | 22.9% of 386,831 | `make check-slvt` on the ECO's database (before its route was corrected) |
+| SLVT share, all cells | 35% at most | 22.9% of 387,125 | `make check-slvt` on `eco_t4` |
 | Exchange latency beyond the fine delay | 5 cycles at most | 2 | `make check-latency` at 6f4f8e1 |
 | Error port to tap in use | 5 cycles at most | 4 | `make check-latency` at 6f4f8e1 |
 | Scan shift, every chain | passes | 8 partition and 4 top chains on the routed netlists | `make check-scan` at 6f4f8e1 |
 | Four-state reset | no unknown control output | passes | `make check-reset` at 6f4f8e1 |
 | Partition IR drop at workload power | 0.6% per rail | 0.23% VDD, 0.27% VSS (estimate) | partition, clean checkout |
 | Top IR drop at workload power | 1.8% per rail | 1.39% VDD, 1.32% VSS (estimate) | top fourth pass |
-| Summed IR drop per instance at 1.25 times virus power | 3% per rail | 2.13% worst (VDD, `u_subcarrier3`) at 1.25 times the sign-off's load, every copy 1.56 to 2.13% and the top's cells 1.47% and 1.55% on the two rails (estimate: SRAMs at their specified power); largest bump 46.09 mA (VSS) against a mean of 27.97 mA; maps of both rails in `runs/pictures/ir_sum_*_b71b539.png`; first pass 5.94% | `make ir-sum` in the clean-checkout run of b71b539, `runs/clean_checkout_b71b539.rst`, `runs/ir_sum_instances_b71b539.rst` |
-| Idle standard-cell power | 14% of full load at most | 3.37% in the clean-checkout build of b71b539; 3.33% (7.35 of 220.75 mW) on the fourth pass | `make idle-power` |
+| Summed IR drop per instance at 1.25 times virus power | 3% per rail | 2.13% worst (VDD, `u_subcarrier3`) at 1.25 times the sign-off's load, 1.27% at 1.25 times the steady window (estimate: SRAMs at their specified power); largest bump 46.10 mA (VSS) against a mean of 27.98 mA; maps of both rails of the b71b539 build in `runs/pictures/ir_sum_*_b71b539.png`; first pass 5.94% | `make ir-sum` on `eco_t4`; b71b539 clean-checkout run (same 2.13%), `runs/ir_sum_instances_b71b539.rst` |
+| Idle standard-cell power | 14% of full load at most | 3.39% on `eco_t4`; 3.37% in the clean-checkout build of b71b539 | `make idle-power` |
 | Power at the workload | about 30 mW a partition, 250 mW in all | 25.6 mW of standard cells a partition at full load, 221.6 mW in all without SRAMs (301.6 mW with the specified SRAMs, estimate) | `runs/power.rst` |
-| Routing, DRC, LVS | clean | partition routes with 0 violations; top fourth pass: **one M6 short**; the first ECO: **89 LVS shorts and 1,121 routing markers** from its route script, since corrected and not yet signed off; clean-checkout build of b71b539: routing, LVS and sampled DRC pass | partition clean checkout; `runs/top_eco.rst`; `runs/clean_checkout_b71b539.rst` |
-| Clock skew and slew | port registers within 50 ps, clock pins 60 ps at TT | partition 32.0 ps skew, 53.5 ps slew, passes; top: fourth pass **63.4 ps** (3 of 71 over, slow); after `make top-eco`, the first ECO's sign-off passes every port-skew item; clean-checkout build of b71b539 **58.0 ps** (1 over, the reset synchroniser); top clock pins 44.9 ps at TT, passes | sign-off runs; `runs/top_eco.rst`; `runs/clean_checkout_b71b539.rst` |
+| Routing, DRC, LVS | clean | partition routes with 0 violations; b71b539 clean build and `g1`: the flow's route has 0 violations, and b71b539 passes `routing`, LVS and sampled DRC; `eco_t4` (ECO route): **`routing` 138 markers, `drc` 100** (corner spacing between rerouted and held nets), LVS passes | partition clean checkout; `runs/clean_checkout_b71b539.rst`; `runs/top_eco.rst` |
+| Clock skew and slew | port registers within 50 ps, clock pins 60 ps at TT | partition 32.0 ps skew, 53.5 ps slew, passes; top: b71b539 clean build **58.0 ps** (1 over, the reset synchroniser); `eco_t4` sign-off passes every port-skew item (ECO's check -26.9/+18.8 ps, slow corner); `g1` -29.8/+20.0 ps in the ECO's check; top clock pins 55.0 ps at TT on `eco_t4` | sign-off runs; `runs/top_eco.rst`; `runs/clean_checkout_b71b539.rst` |
 
 ## Open items
 
-- The top is not signed off. `make top-eco` (runs/top_eco.rst) fixes the
-  fourth pass's three causes on its routed database; its first sign-off
-  passed `slack` and `clocks` but failed `routing` and `lvs` on the route
-  script's held wires. The script was corrected (the held wires' copies
-  now sit on one special net, which the router does read, and an own check
-  fails on any ECO segment over a held one); the corrected ECO's route stood
-  at 10 M2 shorts after four iterations at landing, and no sign-off has read
-  it.
-- The ECO now finds its clock edits by script instead of reading a list
-  named for the fourth pass (`flow/scripts/port_clock_balance.tcl`), and its
-  route rips up held M1 and M2 wires over the cells that it placed. On the
-  clean build of b71b539 it took the port registers from -45.4/+57.2 ps to
-  -26.9/+18.8 ps and routed clean, but left hold -12.6 ps at one scan input
-  fed from the moved reset synchroniser and three output ports at up to
-  337 ps of slew (runs/top_eco.rst, 36bd075). A second ECO round on routed
-  parasitics is the next step; no sign-off has read this ECO yet.
-- Flat timing: hold -6.0 ps at three top registers fed from a partition
-  (fast corner) on the ECO's database, -1.1 ps on the clean-checkout build;
-  the ECO repairs hold on the partition's view with a 5 ps margin, which
-  does not cover the 6.6 ps by which the flat netlist reads worse.
-- `make ir-sum` on the fourth pass: the sign-off load gave 2.13% worst
-  against 3% (PASS; largest bump 46.07 mA VSS against a mean of 27.95 mA).
-  It has not run on the ECO's database. It now draws the maps of both rails;
-  that change has not run in full. `make views` has not run on the ECO's
-  database.
+- The top is not signed off. `make top-final` now makes the port
+  registers' clock edits on the global route (`make top-port-clocks`); on
+  the b71b539 top (variant `g1`) the port registers came within the limit
+  with a clean route, but one scan input missed hold by 1.9 ps and ten
+  output ports read over 320 ps in the ECO's own check. The step's margins
+  were raised for that (15 ps of hold, 65% of the slew limit); their run
+  (`g2`) had no result at this commit (runs/top_eco.rst).
+- The ECO's own route is not sign-off clean: on `eco_t4` it left 138
+  routing and 100 DRC markers (corner spacing and end-of-line between the
+  nets it routed and the wires it held as one special net), which neither
+  the router nor the script's overlap check sees. `make top-eco` reaches
+  that route only when the routed top fails the ECO's checks; a top that
+  passes them is copied unchanged. A round also costs about two hours.
+- `make signoff` with the new steps has not run from a clean checkout; at
+  the last step times it needs about 5 hours if the ECO finds nothing to
+  repair, and about 7.5 with two ECO rounds, more than a session allows
+  before it lands.
+- The ECO's output-port check holds every port to 320 ps; the sign-off's
+  `electrical` passed with three ports at 328 to 337 ps on `eco_t2`, so this
+  check is ours and stricter.
+- `make views` has not run on `eco_t4` or `g1`.
 - A clean build does not repeat an earlier one bit for bit: the partition of
   the b71b539 run read setup +3.07 ps against +3.11 ps at 627e5ab with the
   same flow (runs/clean_checkout_b71b539.rst).
@@ -119,11 +118,8 @@ simulated power.
 - Partition size: 43,956 cells against the plan's 28,000, at the smallest
   accepted tap count, with no function cut or padded. The die is
   615.67 x 207.12 um against the plan's 530 x 180.
-- Release 1.0 is not marked: the one clean-checkout `make signoff` ran at
-  b71b539, before the ECO stage, and its top failed `clocks`
-  (runs/clean_checkout_b71b539.rst). `make signoff` now runs the IR sum
-  beside the top's sign-off (its two loads side by side, the top's power
-  table from `make top-power`), which took the sum from 40 to 20.5 minutes
+- Release 1.0 is not marked (see above). `make signoff` runs the IR sum
+  beside the top's sign-off, which took the sum from 40 to 20.5 minutes
   with the same figures on the b71b539 data (cda396f).
 - A clean CI trial (`.ci/run` with an empty HOME, under `nice -n 15`
   beside the ECO route and the clean-checkout run) of 89185e7 passed in
@@ -170,7 +166,10 @@ SDC per mode, the top's GDS, netlist, SPEF and SDC, and the abstract check).
 Its steps run side by side where their inputs allow (three at a time: the
 partition's sign-off beside the top's flow, our scripts beside the top's
 sign-off), each logged in `build/signoff_full/steps/`. The top's sign-off and
-our scripts read the ECO's result (`make top-eco`, after the top's flow).
+our scripts read the ECO's result (`make top-eco`, after the top's flow,
+which copies a routed top that passes its checks and repairs and routes
+again one that does not); the top's flow itself makes the port registers'
+clock edits between its global and detailed route (`make top-port-clocks`).
 From a clean checkout of b71b539, before the ECO step was added, it ran end
 to end in 5 h 16 min on 15 cores (runs/clean_checkout_b71b539.rst);
 it lists every step that failed at the end.
