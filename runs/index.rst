@@ -389,12 +389,22 @@ the run did not reach global or detailed routing.
      - 138 routing, 100 DRC
      - 615.67 x 207.12 um
      - `top_eco.rst`
-   * - top, port registers' edits at global route (g1), ECO's checks
+   * - top, port registers' edits at global route (g1), sign-off
      - d27edcb
-     - routed, ECO's own checks
-     - +17.2
+     - routed, sign-off
+     - +17.2 (ECO's check)
      - 
      - -1.9
+     - 
+     - 0
+     - 615.67 x 207.12 um
+     - `top_eco.rst`
+   * - top, port registers' edits at global route, raised margins (g2), ECO's checks
+     - de70efc
+     - routed, ECO's own checks
+     - +13.8
+     - 
+     - +0.3
      - 
      - 0 (router)
      - 615.67 x 207.12 um

@@ -435,17 +435,31 @@ and the ECO's checks on the routed, extracted result read::
     ECO before_func func port registers -29.8 to +20.0 ps from the mean of 718.8 ps
 
 The port registers land within the ECO's 30 ps window (sign-off: 50 ps)
-without a post-route ECO. ``signoff run`` on ``g1`` (DRC still running at
-this record's commit) passes ``clocks`` on every port-skew item (its one
-failure is the pending row, which covers nothing there), ``routing``,
-``lvs``, ``electrical`` and ``ir``, and fails ``slack`` on that one hold
-path alone::
+without a post-route ECO. ``signoff run`` on ``g1`` passes ``clocks`` on
+every port-skew item (its one failure is the pending row, which covers
+nothing there), ``routing``, ``drc`` (sampled), ``lvs``, ``electrical``,
+``ir`` and ``levels``, and fails ``slack`` on that one hold path alone::
 
     fail hold/func/FF: -0.001857 ns (at least 0), u_config_decoder.word[29]$_SDFF_PN0_/QN to cfg_out_data[21]$_SDFF_PN0_/SI; 1 of 6121 endpoints miss
  Two misses are left: hold -1.9 ps at
 ``cfg_out_data[21]/SI`` and five more scan inputs under 5 ps, and ten output
 ports at 321 to 357 ps, a quarter or more over their global-route
 estimates. The step now repairs hold to the flow's own 15 ps margin and
-output ports to 65% of the limit (variant ``g2``, running at this record's
-commit). ``make top-eco`` still follows it and, where the routed top passes
-its checks, copies it unchanged.
+output ports to 65% of the limit. With that (variant ``g2``, the same steps
+run one by one: the flow's global route, ``make top-port-clocks``, the
+flow's route and finish, then ``make top-eco``), the routed top passes the
+ECO's checks in both modes, and ``make top-eco`` copied it without a repair
+or a route of its own::
+
+    ECO before_func func WC setup 13.8 ps, hold 33.7 ps
+    ECO before_func func BC setup 212.4 ps, hold 0.3 ps
+    ECO before_func func endpoints under the 5 ps hold margin: 2, under 0: 0
+    ECO before_func func max slew violations: 0, max capacitance violations: 0
+    ECO before_func func clock pins over 60 ps at TC: 0 of 2188, worst 54.2 ps
+    ECO before_func func port registers -31.5 to +20.4 ps from the mean of 720.1 ps
+    ECO before_shift shift endpoints under the 5 ps hold margin: 2, under 0: 0
+    top-eco: the input passes the ECO's checks in every mode, and its files are the result
+
+The detailed route finished with no violation. ``g2`` has had no sign-off
+and no flat timing: the session had to land. Its fast-corner hold of
++0.3 ps leaves little room for the sign-off's own extraction.

@@ -33,12 +33,14 @@ On that same top (a copy of the clean build, runs/top_eco.rst):
   on the global route's parasitics (`make top-port-clocks`, part of
   `make top-final`). Its first try (variant `g1`) routed clean in the flow
   and put the port registers at -29.8/+20.0 ps, inside the limit; its
-  sign-off passes `clocks`, `routing`, `lvs`, `electrical` and `ir` (DRC
-  unfinished at this commit) and fails `slack` on one scan-input hold path
-  (-1.9 ps, fast corner), and ten output ports read over our own 320 ps
-  check. The step now repairs to the flow's 15 ps hold margin and 65% of
-  the slew limit (variant `g2`, unfinished at this commit); `make top-eco`
-  then copies a top that passes its checks without a route of its own.
+  sign-off passes `clocks`, `routing`, `drc`, `lvs`, `electrical` and `ir`
+  and fails `slack` on one scan-input hold path alone (-1.9 ps, fast
+  corner), and ten output ports read over our own 320 ps check. With the
+  step's margins raised (15 ps hold, 65% of the slew limit; variant `g2`)
+  the routed top passes every ECO check in both modes (setup +13.8 ps,
+  hold +0.3 ps, port registers -31.5/+20.4 ps, no slew miss), and
+  `make top-eco` copied it without a route of its own. `g2` has no
+  sign-off yet.
 
 Release 1.0 is not marked: `make signoff` has not run from a clean checkout
 since b71b539.
@@ -81,18 +83,18 @@ modelled rather than simulated power.
 | Summed IR drop per instance at 1.25 times virus power | 3% per rail | 2.13% worst (VDD, `u_subcarrier3`) at 1.25 times the sign-off's load, 1.27% at 1.25 times the steady window (estimate: SRAMs at their specified power); largest bump 46.10 mA (VSS) against a mean of 27.98 mA; maps of both rails of the b71b539 build in `runs/pictures/ir_sum_*_b71b539.png`; first pass 5.94% | `make ir-sum` on `eco_t4`; b71b539 clean-checkout run (same 2.13%), `runs/ir_sum_instances_b71b539.rst` |
 | Idle standard-cell power | 14% of full load at most | 3.39% on `eco_t4`; 3.37% in the clean-checkout build of b71b539 | `make idle-power` |
 | Power at the workload | about 30 mW a partition, 250 mW in all | 25.6 mW of standard cells a partition at full load, 221.6 mW in all without SRAMs (301.6 mW with the specified SRAMs, estimate) | `runs/power.rst` |
-| Routing, DRC, LVS | clean | partition routes with 0 violations; b71b539 clean build and `g1`: the flow's route has 0 violations, and b71b539 passes `routing`, LVS and sampled DRC; `eco_t4` (ECO route): **`routing` 138 markers, `drc` 100** (corner spacing between rerouted and held nets), LVS passes | partition clean checkout; `runs/clean_checkout_b71b539.rst`; `runs/top_eco.rst` |
+| Routing, DRC, LVS | clean | partition routes with 0 violations; b71b539 clean build and `g1` pass `routing`, LVS and sampled DRC; `eco_t4` (ECO route): **`routing` 138 markers, `drc` 100** (corner spacing between rerouted and held nets), LVS passes | partition clean checkout; `runs/clean_checkout_b71b539.rst`; `runs/top_eco.rst` |
 | Clock skew and slew | port registers within 50 ps, clock pins 60 ps at TT | partition 32.0 ps skew, 53.5 ps slew, passes; top: b71b539 clean build **58.0 ps** (1 over, the reset synchroniser); `eco_t4` sign-off passes every port-skew item (ECO's check -26.9/+18.8 ps, slow corner); `g1` -29.8/+20.0 ps in the ECO's check; top clock pins 55.0 ps at TT on `eco_t4` | sign-off runs; `runs/top_eco.rst`; `runs/clean_checkout_b71b539.rst` |
 
 ## Open items
 
 - The top is not signed off. `make top-final` now makes the port
-  registers' clock edits on the global route (`make top-port-clocks`); on
-  the b71b539 top (variant `g1`) the port registers came within the limit
-  with a clean route, but one scan input missed hold by 1.9 ps and ten
-  output ports read over 320 ps in the ECO's own check. The step's margins
-  were raised for that (15 ps of hold, 65% of the slew limit); their run
-  (`g2`) had no result at this commit (runs/top_eco.rst).
+  registers' clock edits on the global route (`make top-port-clocks`). On
+  the b71b539 top, `g1` failed sign-off only on one hold path (-1.9 ps)
+  and the stale clocks row; `g2`, with the step's raised margins, passes
+  the ECO's checks with hold at +0.3 ps and has had no sign-off or flat
+  timing. `g2` ran the steps one by one; the `make top-final` recipe has
+  not run end to end (runs/top_eco.rst).
 - The ECO's own route is not sign-off clean: on `eco_t4` it left 138
   routing and 100 DRC markers (corner spacing and end-of-line between the
   nets it routed and the wires it held as one special net), which neither
@@ -121,6 +123,9 @@ modelled rather than simulated power.
 - Release 1.0 is not marked (see above). `make signoff` runs the IR sum
   beside the top's sign-off, which took the sum from 40 to 20.5 minutes
   with the same figures on the b71b539 data (cda396f).
+- A clean CI trial of de70efc (`.ci/run` with an empty HOME, under
+  `nice -n 15` beside a top route and two sign-off runs) passed in
+  46 min 29 s, all four steps.
 - A clean CI trial (`.ci/run` with an empty HOME, under `nice -n 15`
   beside the ECO route and the clean-checkout run) of 89185e7 passed in
   25 min 55 s against an aim of about 20; of 5c2d4a3, in 23 min 47 s.
