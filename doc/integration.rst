@@ -15,12 +15,15 @@ larger than the 530 x 180 um first planned, because the partitions came out
 larger (Ironstone-XPMC specification, sections Sizes and Top and die). The
 ports, registers and cycle timing are given in Ironstone-XPMC interface.
 
-The block is not signed off. The partition passes sign-off, and the top
-misses the port register skew limit at one register by 8 ps (see `Known
-misses and estimates`_). Each figure below names the run that measured it,
-and the run records are kept under ``runs/`` in the repository. Figures that
-rest on the SRAMs' typical-only timing view or on their specified power are
-marked as estimates.
+The block is not signed off. The partition passes sign-off. The top's last
+clean-checkout build (b71b539) missed the port register skew limit by 8 ps
+at the reset synchronizer. The top's flow now makes clock edits at the port
+registers after its global route, which brought every port register inside
+the limit on a copy of that build, but no top built that way has passed
+sign-off yet (see `Known misses and estimates`_). Each figure below names
+the run that measured it, and the run records are kept under ``runs/`` in
+the repository. Figures that rest on the SRAMs' typical-only timing view or
+on their specified power are marked as estimates.
 
 Ports and budgets
 -----------------
@@ -111,6 +114,12 @@ fast      417.2                      worst the reset synchronizer, +52.0 ps
 The fourth pass of the top read 693.1, 532.7 and 441.5 ps
 (``runs/top_eco.rst``), so the figures move by about 25 ps from one build to
 the next. The chip should take them from the views it receives.
+
+The b71b539 build had no clock edits at the port registers.
+``make top-final`` now makes them between the global and the detailed route
+(``make top-port-clocks``), and on a copy of that top built this way
+(variant ``g1``) the sign-off passed every port-skew item
+(``runs/top_eco.rst``).
 
 Inside a partition the registers are clocked 193.6 to 261.8 ps after its
 ``clk`` pin in the slow view, with a mean of 219.07 ps (views of the
@@ -466,9 +475,12 @@ is the one to trust at the partition pins (see `Checks of the views`_).
 
 The last views were written in the clean-checkout run of b71b539, from the
 flow's routed top (``build/xpmc_top/results/asap7/xpmc_top/base``), since
-the ECO stage did not exist at that commit. ``make views`` has not run on
-an ECO's database. Until the ECO stage gives a signed-off top, the views of
-the flow's routed top are written with
+the ECO stage did not exist at that commit. No ``make views`` on an ECO
+stage's result is recorded. When the flow's routed top passes the ECO's
+checks, as variant ``g2`` did, ``make top-eco`` copies it unchanged, and the
+views are those of the flow's route. When the ECO routes again, its route is
+not sign-off clean (see `Known misses and estimates`_), and the views of the
+flow's routed top are written with
 ``make views TOP_VIEW_ODB=build/xpmc_top/results/asap7/xpmc_top/base/6_final.odb``.
 
 Constraints
@@ -547,10 +559,10 @@ corner, 4 ps of hold at the slow corner and 3 ps of setup, wherever a tree
 leaf drives the partition's ``clk`` and once the two runs' reference
 registers are allowed for. The two references differ because the top's
 analysis sees only the top's registers and flat timing sees the partitions'
-too. The partition's outputs were not compared pin by pin. On the ECO's
-database flat timing read the hold of three top registers fed from
-``pwr_out_data`` of ``u_subcarrier2`` about 6.6 ps worse than the top's
-analysis on the model (``runs/top_eco.rst``).
+too. The partition's outputs were not compared pin by pin. On the fourth
+pass's second ECO, before its route was corrected, flat timing read the hold
+of three top registers fed from ``pwr_out_data`` of ``u_subcarrier2`` about
+6.6 ps worse than the top's analysis on the model (``runs/top_eco.rst``).
 
 Known misses and estimates
 --------------------------
@@ -559,23 +571,40 @@ The design is not signed off, and the README's open items and
 ``signoff/pending`` list what is missing. In the clean-checkout run of
 b71b539 the partition gave SIGNOFF PASS (setup +3.07 ps at the slow corner,
 hold +5.53 ps at the fast corner). The top routed clean and met setup
-(+2.1 ps) and hold (+1.8 ps), and missed one check. For the chip this means:
+(+2.1 ps) and hold (+1.8 ps), and missed one check. The variants built since
+on a copy of that top are recorded in ``runs/top_eco.rst``. For the chip
+this means:
 
-* The reset synchronizer of the top is clocked 58.0 ps after the mean of the
-  top's registers at the slow corner, against 50 ps for port registers
-  (54.3 ps typical, 52.0 ps fast). Its buffer hangs on a long wire from the
-  tree. This is the top's one sign-off miss in that run.
-* ``make top-eco`` fixes the same cause on the fourth pass's database with
-  listed clock edits, but those edits name the cells and nets of that build
-  and fail on any other. The sign-offs of its first two routes found 89 and
-  140 LVS shorts against wires that the route had not held, and the
-  corrected route stood at 10 M2 shorts when it was last recorded. No
-  sign-off has read it (``runs/top_eco.rst``).
+* In the b71b539 build the reset synchronizer of the top is clocked 58.0 ps
+  after the mean of the top's registers at the slow corner, against 50 ps
+  for port registers (54.3 ps typical, 52.0 ps fast). Its buffer hangs on a
+  long wire from the tree. This was the top's one sign-off miss in that run.
+* ``make top-final`` now makes the port registers' clock edits on the global
+  route, before the one detailed route (``make top-port-clocks``). Its first
+  try on the b71b539 top (variant ``g1``) routed clean with the port
+  registers at -29.8 to +20.0 ps from the mean in the ECO's check, and its
+  sign-off passed ``clocks``, ``routing``, ``drc`` (sampled), ``lvs``,
+  ``electrical`` and ``ir``. It failed ``slack`` on one hold path at the
+  fast corner, -1.9 ps at the scan input of the register
+  ``cfg_out_data[21]``.
+* The step now repairs hold to a 15 ps margin and the output ports to 65% of
+  the slew limit. Built that way (variant ``g2``), the routed top passes the
+  ECO's checks in both modes, with setup +13.8 ps, hold +0.3 ps and the port
+  registers at -31.5 to +20.4 ps. ``g2`` has had no sign-off and no flat
+  timing. Its steps were run one by one, so the ``make top-final`` recipe
+  has not yet run end to end.
+* ``make top-eco`` copies a routed top that passes its checks unchanged.
+  Otherwise it finds its own clock edits, repairs, and routes the changed
+  nets among the held wires of the others, and that route is not sign-off
+  clean. On the b71b539 top two such rounds (variant ``eco_t4``) passed
+  ``slack``, every port-skew item, ``electrical``, ``lvs`` and ``ir``, and
+  left 138 routing and 100 DRC markers (corner spacing and end-of-line
+  between rerouted nets and held wires).
 * Flat timing across the levels misses hold by 1.1 ps at two endpoints at
   the fast corner in both modes, and passes the slow corner with 12.6 ps of
-  setup (clean checkout of b71b539). On the ECO's database before its
-  route was corrected the miss was 6.0 ps at three top registers fed from a
-  partition.
+  setup (clean checkout of b71b539). On ``eco_t4`` it passes at both corners
+  in both modes, with setup +18.5 ps and hold +5.5 ps. No flat timing of
+  ``g1`` or ``g2`` is recorded.
 * Timing through the SRAMs rests on the kit's typical-only view, derated by
   10% at every corner, so every SRAM path and the partition's hold margin at
   the SRAM pins are estimates.

@@ -22,7 +22,8 @@ ECO_DELAY_CELL           ?= HB1xp67_ASAP7_75t_R
 # The route works on the ECO's nets alone, with the shapes of the nets
 # within this distance of their guides as obstructions (flow/scripts/eco_route.py)
 ECO_ROUTE_MARGIN_UM      ?= 4
-# ECO_START=repair starts again from the checks of the input,
+# ECO_START=repair starts again from the checks of the input, ECO_START=swap
+# from those checks with the swaps below,
 # ECO_START=route from the repair session's database, and ECO_START=check
 # only checks the final database again
 ECO_START                ?= before
@@ -53,6 +54,12 @@ ECO_PORT_BUFFER          ?= BUFx2_ASAP7_75t_R
 # Early cell derate of the macros of master ECO_MACRO_MASTER in the repair session
 ECO_MACRO_MASTER         ?=
 ECO_MACRO_EARLY_DERATE   ?= 0.95
+# The checks fail on hold under this floor. An input that fails them on hold
+# alone first gets threshold-voltage swaps up to ECO_SWAP_TARGET_PS (no
+# route; flow/scripts/eco.tcl), and the rounds follow only if that fails.
+ECO_HOLD_FLOOR_PS        ?= 0
+ECO_SWAP                 ?= 1
+ECO_SWAP_TARGET_PS       ?= $(ECO_HOLD_MARGIN_PS)
 ECO_REPAIR_MODE = $(firstword $(ECO_MODES))
 ECO_OTHER_MODES = $(wordlist 2,$(words $(ECO_MODES)),$(ECO_MODES))
 
@@ -67,7 +74,8 @@ ECO_SETTINGS = RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) FLOW_VARIANT=$(ECO_VAR
   XPMC_ECO_MACRO_SETUP_PS=$(ECO_MACRO_SETUP_PS) \
   XPMC_ECO_MACRO_MASTER=$(ECO_MACRO_MASTER) XPMC_ECO_MACRO_EARLY_DERATE=$(ECO_MACRO_EARLY_DERATE) \
   XPMC_ECO_PORT_WINDOW_PS=$(ECO_PORT_WINDOW_PS) XPMC_ECO_PORT_LIMIT_PS=$(ECO_PORT_LIMIT_PS) \
-  XPMC_ECO_PORT_RADIUS_UM=$(ECO_PORT_RADIUS_UM) XPMC_ECO_PORT_BUFFER=$(ECO_PORT_BUFFER)
+  XPMC_ECO_PORT_RADIUS_UM=$(ECO_PORT_RADIUS_UM) XPMC_ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) \
+  XPMC_ECO_HOLD_FLOOR_PS=$(ECO_HOLD_FLOOR_PS) XPMC_ECO_SWAP_TARGET_PS=$(ECO_SWAP_TARGET_PS)
 
 # A check of the routed input in every mode (an input that passes it is the
 # result), one repair session in the first mode that also takes the other
@@ -119,7 +127,7 @@ define eco_stage
 	      || { echo "$(4): no repaired database to route"; exit 1; }; \
 	  else \
 	    rm -f $$eco/eco_nets.txt $$eco/eco_cells.txt $$eco/eco_blocked_nets.txt; \
-	    if [ "$$start" = repair ]; then \
+	    if [ "$$start" = repair ] || [ "$$start" = swap ]; then \
 	      for mode in $(ECO_MODES); do test -f $$eco/eco_before_$$mode.hold && test -s $$eco/eco_before.spef \
 	        || { echo "$(4): no checks of the input to repair from"; exit 1; }; done; \
 	    else \
@@ -131,6 +139,28 @@ define eco_stage
 	          cp $$base/$$file $$eco/$$file; done; \
 	        break; \
 	      fi; \
+	    fi; \
+	    if [ "$(ECO_SWAP)" = 1 ] && [ "$$start" != repair ] && grep -h "^ECO FAIL before_" $$logs/eco_before_*.log > $$eco/eco_before.fails \
+	         && ! grep -v "endpoints under .* ps of hold" $$eco/eco_before.fails; then \
+	        echo "$(4): the input fails on hold alone: threshold-voltage swaps, with no route"; \
+	        swapped=$$input; \
+	        for mode in $(ECO_MODES); do \
+	          step swap_$$mode swap $$mode $$swapped $$eco/5_eco_swap_$$mode.odb before 0 0 || exit 1; \
+	          swapped=$$eco/5_eco_swap_$$mode.odb; \
+	        done; \
+	        cp $$swapped $$eco/6_1_fill.odb; \
+	        cp $$base/6_1_fill.sdc $$eco/6_1_fill.sdc; \
+	        cp $$base/6_final.sdc $$eco/6_final.sdc; \
+	        $(1) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS) do-6_report do-gds; \
+	        status=0; checks after $$eco/6_final.odb 1 || status=$$?; \
+	        if [ $$status = 0 ]; then break; fi; \
+	        if [ $$status = 1 ]; then echo "$(4): a check after the swaps did not finish"; exit 1; fi; \
+	        echo "$(4): the check fails after the swaps; the rounds go on from the swapped database"; \
+	        for log in $$logs/eco_*.log; do case $$log in *.round_*) ;; *) cp $$log $${log%.log}.round_0.log;; esac; done; \
+	        mv $$eco/6_final.odb $$eco/round_0.odb; rm -f $$eco/6_final.gds; \
+	        mv $$eco/eco_after.spef $$eco/eco_before.spef; \
+	        for mode in $(ECO_MODES); do mv $$eco/eco_after_$$mode.hold $$eco/eco_before_$$mode.hold; done; \
+	        input=$$eco/round_0.odb; start=repair; continue; \
 	    fi; \
 	    step repair repair $(ECO_REPAIR_MODE) $$input $$eco/5_eco_repaired.odb before 0 0 || exit 1; \
 	  fi; \

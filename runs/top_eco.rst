@@ -350,6 +350,23 @@ Flat timing on the second round's result (``make flat-timing`` on
     FLAT shift fast hold wns_ps 5.5 tns_ps 0.0 failing 0
     FLAT verdict PASS
 
+The other own scripts on ``eco_t4`` (make check-slvt, make idle-power and
+make ir-sum with ``TOP_FINAL`` set to that variant, beside the flat timing)::
+
+    SLVT share 22.9% of 387125 cells, at most 35%
+    IDLE_POWER ratio_pct                       3.39  limit 14
+    ir_sum: signoff VDD u_subcarrier3  worst  2.13%  14.92 mV (partition  2.04 + top 12.88) pass
+    ir_sum: signoff VSS largest bump current 46.10 mA, bump r0c1 at (70.026, 28.560) over u_subcarrier7, 1.65 times the mean of 27.98 mA over 24 bumps
+    ir_sum: steady VSS largest bump current 31.38 mA, bump r3c10 at (520.026, 178.560) over u_subcarrier3, 1.40 times the mean of 22.41 mA over 24 bumps
+    ir-sum: PASS, both loads
+
+The steady load's worst point was among the top's own cells::
+
+    ir_sum: steady VSS top_cells      worst  1.27%   8.92 mV pass at clkbuf_leaf_4_core_clk (310.7700, 93.4200)
+
+The IR figures rest on the
+SRAMs' specified power and are estimates.
+
 An input that already passes the ECO's own checks in every mode is now the
 ECO's result as it stands, with no repair and no route: ``make top-eco``
 with ``ECO_BASE=eco_t4`` ran the two checks (10 minutes) and copied the
@@ -460,6 +477,105 @@ or a route of its own::
     ECO before_shift shift endpoints under the 5 ps hold margin: 2, under 0: 0
     top-eco: the input passes the ECO's checks in every mode, and its files are the result
 
-The detailed route finished with no violation. ``g2`` has had no sign-off
-and no flat timing: the session had to land. Its fast-corner hold of
-+0.3 ps leaves little room for the sign-off's own extraction.
+The detailed route finished with no violation.
+
+Sign-off and flat timing of ``g2``
+----------------------------------
+
+``signoff run`` on ``g2_eco`` (the copy of ``g2``) with its own ``--out``
+folder, in the scratch copy of the b71b539 build at 0a55fd3, 4 jobs,
+21:07 to 23:13 UTC on 24 December, beside the release run::
+
+    PASS  slack        30 of 30 items passed, 501 s
+    PASS  clocks       10 of 10 items passed, 1254 s
+    PASS  routing      6 of 6 items passed, 1227 s
+    PASS  lvs          7 of 7 items passed, 1046 s
+    PASS  electrical   13 of 13 items passed, 500 s
+    PASS  drc          3 of 3 items passed, 7539 s
+    PASS  mutants      2 of 2 items passed, 3713 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail xpmc_subcarrier: no run of its own has judged this GDS; see 'signoff help levels'
+    FAIL  record       18 of 19 items passed, 0 s
+            fail power_mw: 14.132, recorded as 375.9 (within 7.52)
+    SIGNOFF FAIL xpmc_top (not signed off): 27 passed; failed: levels, record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The two failures come from the run's own output folder: the sign-off finds
+the partition's own run beside the top's, and there was none beside
+``build/signoff_g2``, so ``levels`` found no run of the partition and the
+power check counted the partitions without their 45.23 mW each (hence the
+14.1 mW and the ``record`` miss; the ``ir`` pass of this run is therefore
+no judge either). Run again with ``--only power,ir,levels`` in the folder
+beside the partition's run, the power check counted each partition with
+the 45.23 mW of its own run::
+
+    PASS  power        3 of 3 items passed, 172 s
+            total 376 mW on the run test=workload, mode func, corner TT
+    PASS  ir           2 of 2 items passed, 989 s
+            drop/VDD 1.3901 % (at most 1.8), 9.73 mV at u_subcarrier3 (534.996, 156.045)
+            drop/VSS 1.3157 % (at most 1.8), 9.21 mV at u_subcarrier4 (534.996, 51.483)
+    PASS  levels       1 of 1 items passed, 0 s
+
+With these, every check of ``g2`` passes but ``record``, which compares with
+the figures that runs/signoff.csv holds from the fourth pass. The figures
+of the full run::
+
+    hold/func/FF: 0.000328 ns, cfg_out_data[10]$_SDFFCE_PP0P_/QN to u_aggregate.g_term[0].partial2[16]$_SDFF_PN0_/SI
+    setup/func/SS: 0.014315 ns, scan_in[39] to u_subcarrier4/scan_in[7]
+    port_skew/func/SS/clk: 0.026361 ns (at most 0.05), 0 of 71 port registers over
+    slew/func/TT: 54.205 ps (at most 60), 0 of 2188 pins over
+
+``make flat-timing`` on ``g2_eco`` passes both modes at both corners::
+
+    FLAT func slow setup wns_ps 15.3 tns_ps 0.0 failing 0
+    FLAT func fast hold wns_ps 0.3 tns_ps 0.0 failing 0
+    FLAT func fast boundary_in_hold wns_ps 2.6 clock_skew_ps -484.8 from err_in_data[17] to u_subcarrier1/u_lms/error[7]$_SDFF_PN0_/D
+    FLAT shift fast hold wns_ps 0.3 tns_ps 0.0 failing 0
+    FLAT verdict PASS
+
+So the port registers' edits at the global route pass every port-skew item
+and every slack item, and the route is clean; the fast corner's hold is
++0.3 ps in both analyses, at one scan hop between two of the top's
+registers.
+
+Hold by threshold-voltage swaps, with no route
+----------------------------------------------
+
+A top whose check after the flow's route fails on hold alone would go to
+the post-route round, whose route is not sign-off clean (above) and which
+takes about two hours. The kit draws each cell's SL, L and R flavors on one
+layout apart from the implant, so a cell swapped to a slower flavor keeps
+its pins, place and wires. ``make top-eco`` now first tries such swaps when
+every failure of the input's checks is a hold endpoint (``ECO_SWAP=1``, the
+default): for each endpoint under ``ECO_SWAP_TARGET_PS`` (the hold margin,
+5 ps) the cells of its worst hold path are slowed one flavor at a time,
+data-path cells first and the launching register last, and a swap stays
+only where the endpoint's hold improves, the slow corner's setup stays at
+its margin and no slew or capacitance miss is added. The swapped database
+then goes through the flow's final report and GDS and the usual checks;
+should these fail, the rounds go on from it. The checks' hold floor is now
+a setting (``ECO_HOLD_FLOOR_PS``, default 0).
+
+Trial on ``g2`` (variant ``g2_swap``, 4 threads), with the floor raised to
+3 ps so that g2's +0.3 ps fails the check (the check seen failing on that
+input) and the target at 6 ps::
+
+    ECO FAIL before_func: func has 1 endpoints under 3 ps of hold
+    ECO FAIL before_shift: shift has 1 endpoints under 3 ps of hold
+    top-eco: the input fails on hold alone: threshold-voltage swaps, with no route
+    ECO swap_func func endpoints under the 6 ps swap target: 3
+    ECO swap_func func swaps: 3, 0 endpoints under 0 ps of hold, WC setup 13.8 ps
+    ECO swap_shift shift endpoints under the 6 ps swap target: 0
+    ECO after_func func BC setup 212.4 ps, hold 6.1 ps
+    ECO after_func func endpoints under the 5 ps hold margin: 0, under 0: 0
+    ECO after_func func port registers -31.5 to +20.4 ps from the mean of 720.1 ps
+    ECO after_shift shift BC setup 6457.6 ps, hold 6.1 ps
+
+The three swaps (``eco_swap_func.swaps.rpt``)::
+
+    cfg_out_data[10]$_SDFFCE_PP0P_ SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_R: hold at u_aggregate.g_term[0].partial2[16]$_SDFF_PN0_/SI 0.33 -> 11.98 ps
+    input86 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_R: hold at u_subcarrier1/err_in_data[7] 3.41 -> 6.11 ps
+    cfg_out_data[13]$_SDFF_PN0_ SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_R: hold at u_aggregate.g_term[0].beyond[12]$_SDFF_PN0_/SI 5.42 -> 17.78 ps
+
+The first try crashed in OpenSTA (signal 11 in PathExpanded::expand): the
+paths had been found before the first swap, which changes the timing graph
+under them. Each endpoint's path is now found again at its turn.

@@ -273,6 +273,8 @@ if { $step eq "check" } {
   }
   set under [hold_endpoints_under $hold_margin]
   set negative [hold_endpoints_under 0]
+  set hold_floor $::env(XPMC_ECO_HOLD_FLOOR_PS)
+  set floor_count [hold_endpoints_under $hold_floor]
   set slew_count [sta::max_slew_violation_count]
   set cap_count [sta::max_capacitance_violation_count]
   puts "ECO $label $mode endpoints under the $hold_margin ps hold margin: $under, under 0: $negative"
@@ -323,8 +325,8 @@ if { $step eq "check" } {
         fail "$mode setup at $corner is [ps $setup] ps, under the $setup_margin ps margin"
       }
     }
-    if { $negative } {
-      fail "$mode has $negative endpoints under 0 ps of hold"
+    if { $floor_count } {
+      fail "$mode has $floor_count endpoints under $hold_floor ps of hold"
     }
     if { $slew_count + $cap_count } {
       fail "$mode has $slew_count slew and $cap_count capacitance violations"
@@ -343,6 +345,109 @@ if { $step eq "check" } {
   if { [llength $failures] } {
     error "ECO check $label failed: [join $failures {; }]"
   }
+  puts "ECO step done ($label)"
+  exit
+}
+
+# Hold by threshold-voltage swaps
+# The kit draws each cell's flavors (SL, L, R) on one layout apart from the
+# implant, so a cell swapped to a slower flavor keeps its pins, its place and
+# every wire: a hold miss of a few picoseconds on the routed database is
+# mended without a route, where the route of new delay cells among held
+# wires is not sign-off clean (runs/top_eco.rst). Each endpoint under the
+# target gets the cells of its worst hold path slowed one step at a time,
+# data-path cells first and the launching register last, and a swap stays
+# only where the endpoint's hold improves, the slow corner's setup stays at
+# its margin (or where it was, if already lower) and no slew or capacitance
+# miss is added.
+proc slower_flavor { master } {
+  foreach { from to } { _ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R } {
+    if { [string match *$from $master] } {
+      set name [string range $master 0 end-[string length $from]]$to
+      set lib_cell [lindex [get_lib_cells -quiet */$name] 0]
+      set old [[ord::get_db] findMaster $master]
+      set new [[ord::get_db] findMaster $name]
+      if { $lib_cell eq "" || $new eq "NULL" || [$new getWidth] != [$old getWidth]
+           || [$new getHeight] != [$old getHeight] } {
+        return ""
+      }
+      set pins_old [lsort [lmap mterm [$old getMTerms] { $mterm getName }]]
+      set pins_new [lsort [lmap mterm [$new getMTerms] { $mterm getName }]]
+      if { $pins_old ne $pins_new } {
+        return ""
+      }
+      return $lib_cell
+    }
+  }
+  return ""
+}
+
+if { $step eq "swap" } {
+  set target $::env(XPMC_ECO_SWAP_TARGET_PS)
+  set wc [sta::find_scene WC]
+  set setup_floor [expr { min([sta::worst_slack_scene $wc max], $setup_margin * 1e-12) }]
+  set slew_start [sta::max_slew_violation_count]
+  set cap_start [sta::max_capacitance_violation_count]
+  set report [open $stem.swaps.rpt w]
+  set swaps 0
+  set paths [find_timing_paths -path_delay min -group_path_count 1000000 \
+               -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $target]
+  puts "ECO $label $mode endpoints under the $target ps swap target: [llength $paths]"
+  # A swap changes the timing graph under any path found before it, so each
+  # endpoint's path is found again when its turn comes.
+  set end_names [lmap path $paths { get_full_name [get_property $path endpoint] }]
+  foreach end_name $end_names {
+    set endpoint [get_pins $end_name]
+    set path [lindex [find_timing_paths -path_delay min -to $endpoint -group_path_count 1 -endpoint_path_count 1] 0]
+    set end_inst [get_full_name [get_cells -of_objects $endpoint]]
+    set start [get_property $endpoint slack_min]
+    # The instances of the path in order; the first is the launching register
+    set insts {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      # a top-level port's name has no hierarchy separator
+      if { [string first / [get_full_name $pin]] < 0 } {
+        continue
+      }
+      set inst [get_full_name [get_cells -of_objects $pin]]
+      if { $inst ne $end_inst && $inst ni $insts } {
+        lappend insts $inst
+      }
+    }
+    set candidates [concat [lreverse [lrange $insts 1 end]] [lrange $insts 0 0]]
+    set slack $start
+    foreach inst_name $candidates {
+      if { $slack >= $target } {
+        break
+      }
+      set inst [get_cells $inst_name]
+      while { $slack < $target } {
+        set cell [get_lib_cells -of_objects $inst]
+        set slower [slower_flavor [get_name $cell]]
+        if { $slower eq "" } {
+          break
+        }
+        replace_cell $inst $slower
+        set new [get_property $endpoint slack_min]
+        set setup [sta::worst_slack_scene $wc max]
+        if { $new <= $slack || $setup < $setup_floor
+             || [sta::max_slew_violation_count] > $slew_start
+             || [sta::max_capacitance_violation_count] > $cap_start } {
+          replace_cell $inst $cell
+          break
+        }
+        puts $report [format "%s %s -> %s: hold at %s %.2f -> %.2f ps, WC setup %s ps" \
+                        $inst_name [get_name $cell] [get_name $slower] $end_name $slack $new [ps $setup]]
+        set slack $new
+        incr swaps
+      }
+    }
+    puts [format "ECO %s %s swap endpoint %s: hold %.2f -> %.2f ps" $label $mode $end_name $start $slack]
+  }
+  close $report
+  puts "ECO $label $mode swaps: $swaps, [hold_endpoints_under 0] endpoints under 0 ps of hold,\
+    WC setup [ps [sta::worst_slack_scene $wc max]] ps"
+  write_db $::env(XPMC_ECO_OUTPUT)
   puts "ECO step done ($label)"
   exit
 }
