@@ -579,3 +579,18 @@ The three swaps (``eco_swap_func.swaps.rpt``)::
 The first try crashed in OpenSTA (signal 11 in PathExpanded::expand): the
 paths had been found before the first swap, which changes the timing graph
 under them. Each endpoint's path is now found again at its turn.
+
+``signoff run --only slack,lvs,routing,electrical,clocks`` on ``g2_swap``
+(4 jobs, its own ``--out``)::
+
+    PASS  electrical   13 of 13 items passed, 541 s
+    PASS  slack        30 of 30 items passed, 541 s
+            hold/func/FF: 0.006135 ns (at least 0), scan_in[61] to u_subcarrier7/scan_in[5]
+            setup/func/SS: 0.014315 ns (at least 0), scan_in[39] to u_subcarrier4/scan_in[7]
+    PASS  lvs          7 of 7 items passed, 877 s
+    PASS  routing      6 of 6 items passed, 1000 s
+    PASS  clocks       10 of 10 items passed, 1037 s
+
+The sign-off reads the swapped top's fast hold at +6.1 ps, as the ECO's
+check did, and the swaps left routing and LVS clean. DRC and the other
+checks were not run on ``g2_swap``.
