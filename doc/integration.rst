@@ -15,15 +15,16 @@ larger than the 530 x 180 um first planned, because the partitions came out
 larger (Ironstone-XPMC specification, sections Sizes and Top and die). The
 ports, registers and cycle timing are given in Ironstone-XPMC interface.
 
-The block is not signed off. The partition passes sign-off. The top's last
-clean-checkout build (b71b539) missed the port register skew limit by 8 ps
-at the reset synchronizer. The top's flow now makes clock edits at the port
-registers after its global route, which brought every port register inside
-the limit on a copy of that build, but no top built that way has passed
-sign-off yet (see `Known misses and estimates`_). Each figure below names
-the run that measured it, and the run records are kept under ``runs/`` in
-the repository. Figures that rest on the SRAMs' typical-only timing view or
-on their specified power are marked as estimates.
+The block is not signed off. The partition passes sign-off in the release
+run, a clean-checkout ``make signoff`` (``runs/release_1_0.rst``). The top's
+last clean-checkout build (b71b539) missed the port register skew limit by
+8 ps at the reset synchronizer. The top's flow now makes clock edits at the
+port registers after its global route, which brought every port register
+inside the limit on a copy of that build, but no top built that way has
+passed sign-off yet (see `Known misses and estimates`_). Each figure below
+names the run that measured it, and the run records are kept under ``runs/``
+in the repository. Figures that rest on the SRAMs' typical-only timing view
+or on their specified power are marked as estimates.
 
 Ports and budgets
 -----------------
@@ -121,14 +122,25 @@ The b71b539 build had no clock edits at the port registers.
 (variant ``g1``) the sign-off passed every port-skew item
 (``runs/top_eco.rst``).
 
-Inside a partition the registers are clocked 193.6 to 261.8 ps after its
-``clk`` pin in the slow view, with a mean of 219.07 ps (views of the
-partition built from a clean checkout of 627e5ab,
-``runs/top_fourth_pass.rst``). The top's tree places its own registers at a
-partition pin's arrival plus that mean, so that the registers of both levels
-share one mean. Each view writes its own mean beside its Liberty file
-(``xpmc_subcarrier_CORNER.latency``). The typical and fast figures are not in
-a run record.
+In the partition views of the release run (``runs/release_1_0.rst``) the
+registers are clocked this long after the partition's ``clk`` pin. Each view
+writes its mean beside its Liberty file (``xpmc_subcarrier_CORNER.latency``),
+and the Liberty file holds the shortest and longest clock tree paths (rising
+edge). The top's tree places its own registers at a partition pin's arrival
+plus the slow view's mean, so that the registers of both levels share one
+mean.
+
+========  ======================  ====================
+Corner    Clock tree paths (ps)   Mean over the
+                                  registers (ps)
+========  ======================  ====================
+slow      194.4 to 259.5          219.15
+typical   147.8 to 209.4          170.02
+fast      121.3 to 182.2          142.41
+========  ======================  ====================
+
+The slow view of the partition built from a clean checkout of 627e5ab read
+193.6 to 261.8 ps with a mean of 219.07 ps (``runs/top_fourth_pass.rst``).
 
 Reset
 -----
@@ -236,8 +248,10 @@ open while shifting. Each chain goes from a ``scan_in`` bit to the
 ==============================  ====================  ================  ==================================
 Bits of the scan ports          Chains                Flops a chain     Record
 ==============================  ====================  ================  ==================================
-8i to 8i + 7                    8 of partition i      346, and 347 on   ``runs/checks.rst``, first full
-                                                      chains 3 and 7    pass
+8i to 8i + 7                    8 of partition i      346, and 347 on   release run
+                                                      chains 3 and 7    (``runs/release_1_0.rst``), as in
+                                                                        the first full pass
+                                                                        (``runs/checks.rst``)
 64 to 67                        4 of the top          547               ``runs/checks.rst``, third pass
 ==============================  ====================  ================  ==================================
 
@@ -396,11 +410,12 @@ VSS after, clean checkout of b71b539              ``ir_sum_VSS_b71b539.png``
 The first pass's VSS map was not kept.
 
 Each level alone, at the workload's power, was measured by the sign-off's
-``ir`` check. The partition built from a clean checkout of 627e5ab read
-0.23% on VDD and 0.27% on VSS against its 0.6%, and the top's fourth pass
-1.39% and 1.32% against its 1.8% (``runs/top_fourth_pass.rst``). Both checks
-passed again in the clean-checkout run of b71b539, which did not record
-their figures.
+``ir`` check. The partition of the release run read 0.23% on VDD and 0.27%
+on VSS against its 0.6%, both at its low symbol SRAM
+(``runs/release_1_0.rst``), as the partition built from a clean checkout of
+627e5ab did. The top's fourth pass read 1.39% and 1.32% against its 1.8%
+(``runs/top_fourth_pass.rst``). Both checks passed in the clean-checkout run
+of b71b539, which did not record their figures.
 
 Timing is closed at 0.63 V at the slow corner, and the block's grid may drop
 up to 21 mV (3% of 0.7 V) below its bumps. The supply at the bumps must
@@ -509,9 +524,10 @@ its own. The arcs start at the partition's pins, so the top supplies its own
 drivers, wires and loads:
 
 * The pin capacitances are the partition's own, with the SDC's 5 fF port
-  loads taken off before the parasitics are read (0.75 fF at
-  ``err_in_data[3]`` and about 10 fF at ``clk`` in the first-pass views,
-  ``runs/views.rst``).
+  loads taken off before the parasitics are read. In the release run's
+  views ``err_in_data[3]`` has 0.72, 0.75 and 0.79 fF and ``clk`` 8.8, 9.2
+  and 9.7 fF at the slow, typical and fast corners
+  (``runs/release_1_0.rst``).
 * Every setup and hold value is timed again with the partition's own OCV
   (5% on cells and nets, 10% on the SRAMs) and written over the model's,
   because the top's derates can't reach a check value. Clock-to-output arcs
@@ -568,9 +584,10 @@ Known misses and estimates
 --------------------------
 
 The design is not signed off, and the README's open items and
-``signoff/pending`` list what is missing. In the clean-checkout run of
-b71b539 the partition gave SIGNOFF PASS (setup +3.07 ps at the slow corner,
-hold +5.53 ps at the fast corner). The top routed clean and met setup
+``signoff/pending`` list what is missing. In the release run the partition
+gave SIGNOFF PASS on all 27 checks that apply, with setup +5.50 ps at the
+slow corner and hold +8.00 ps at the fast corner (``runs/release_1_0.rst``).
+In the clean-checkout run of b71b539 the top routed clean and met setup
 (+2.1 ps) and hold (+1.8 ps), and missed one check. The variants built since
 on a copy of that top are recorded in ``runs/top_eco.rst``. For the chip
 this means:
@@ -623,9 +640,11 @@ this means:
 * The reset check is a zero-delay simulation, so the synchronizer's
   metastability and the phase of ``rst_n`` are covered by the 4-cycle
   minimum alone, not by a run.
-* A clean build does not repeat an earlier one bit for bit. The partition
-  read setup +3.07 ps in the b71b539 run and +3.11 ps at 627e5ab with the
-  same flow, so the figures of a new build will differ slightly.
+* A clean build does not repeat an earlier one bit for bit. With the same
+  partition flow the release run's partition read setup +5.50 ps and hold
+  +8.00 ps, against +3.07 and +5.53 ps in the clean-checkout run of b71b539
+  and +3.11 and +5.84 ps at 627e5ab. The source of the difference was not
+  found, so the figures of a new build will differ slightly.
 * The top's floorplan has no M7 routing blockage over the partitions, where
   the dense M7 straps leave no track (design review R19). The routed builds
   so far put no failing M7 route there, but nothing checks it.

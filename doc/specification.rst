@@ -405,10 +405,12 @@ Scan
 
 Full scan uses the kit's SDFH flops. They have only QN, so the chains invert.
 Each partition has 8 chains and the top 4, and every chain reaches a top
-port, 68 in all. The partition has 2,770 flops in chains of 346 and 347
-(scan shift check on the first full pass, ``runs/checks.rst``). The top's
-third pass has 2,188 in four chains of 547 (the same record), so a load
-takes about 5.5 us at 100 MHz.
+port, 68 in all. The partition has 2,770 flops in chains of 346 and 347, as
+its flow stitched them in the release run, a clean-checkout
+``make signoff`` (``runs/release_1_0.rst``), and as the scan shift check
+found them on the first full pass (``runs/checks.rst``). The top's third
+pass has 2,188 in four chains of 547 (``runs/checks.rst``), so a load takes
+about 5.5 us at 100 MHz.
 ``scan_en`` is the test enable of every clock gate, so every gate is open
 while shifting.
 
@@ -712,8 +714,8 @@ Measured drop
      - 0.23%
      - 0.27%
      - 0.6%
-     - partition from a clean checkout of 627e5ab,
-       ``runs/top_fourth_pass.rst``
+     - partition sign-off, release run (``runs/release_1_0.rst``), the same
+       at 627e5ab (``runs/top_fourth_pass.rst``)
    * - Top alone, sign-off load at the workload's power
      - 1.39%
      - 1.32%
@@ -802,7 +804,8 @@ buffers and their loads no longer share a few microns of rail.
 Routed with this grid, the partition's sign-off read 0.33% on VDD and 0.25%
 on VSS in the second pass (``runs/subcarrier_second_pass.rst``), and 0.23%
 and 0.27% when built from a clean checkout of 627e5ab
-(``runs/top_fourth_pass.rst``), against 0.6%.
+(``runs/top_fourth_pass.rst``) and again in the release run
+(``runs/release_1_0.rst``), against 0.6%.
 
 Each SRAM strap lands on a stripe through a via whose M4 pad pdngen sizes to
 the stripe, 96 nm tall. The kit's rule M4.W.3 forbids an M4 width that is an
@@ -898,7 +901,7 @@ specified power.
      - the same
    * - Power density over a partition, at its sign-off 45.23 mW
      - 3.6 W/mm2
-     - partition sign-off, clean checkout of b71b539
+     - partition sign-off, release run (``runs/release_1_0.rst``)
    * - Power density over the die, at 375.9 mW
      - 2.9 W/mm2
      - top sign-off, clean checkout of b71b539
@@ -1071,12 +1074,13 @@ run records named here are kept under ``runs/``.
    * - Partition cells, flow synthesis, ``TAPS`` = 3
      - 28,000
      - 43,956
-     - partition sign-off, clean checkout of 627e5ab (``runs/signoff.csv``),
-       the same in the second pass (``runs/subcarrier_second_pass.rst``)
+     - partition sign-off, release run (``runs/release_1_0.rst``), the same
+       in the second pass (``runs/subcarrier_second_pass.rst``)
    * - Partition cells, placed
      -
      - 46,445
-     - second pass (``runs/subcarrier_second_pass.rst``)
+     - partition sign-off, release run (``runs/release_1_0.rst``), the same
+       in the second pass (``runs/subcarrier_second_pass.rst``)
    * - Partition logic cells, routed
      -
      - 46,177
@@ -1084,12 +1088,13 @@ run records named here are kept under ``runs/``.
    * - Partition standard-cell area
      -
      - 5,738.7 um2
-     - partition sign-off, clean checkout of b71b539
-       (``runs/clean_checkout_b71b539.rst``)
+     - partition sign-off, release run (``runs/release_1_0.rst``), the same
+       at b71b539 (``runs/clean_checkout_b71b539.rst``)
    * - Partition flip-flops
      - about 3,200
      - 2,770
-     - scan shift check, first full pass (``runs/checks.rst``)
+     - partition sign-off, release run (``runs/release_1_0.rst``), the same
+       in the scan shift check of the first full pass (``runs/checks.rst``)
    * - Top cells, flow synthesis
      - 15,000
      - 11,900
@@ -1117,8 +1122,10 @@ run records named here are kept under ``runs/``.
      - ``make check-slvt``, fourth pass (``runs/top_fourth_pass.rst``)
    * - Partition utilization
      - 53% at the start
-     - 53.0% at the start, 54.4% routed
-     - second pass (``runs/subcarrier_second_pass.rst``)
+     - 53.0% at the start, 54.3% routed
+     - start in the second pass (``runs/subcarrier_second_pass.rst``),
+       routed in the partition sign-off of the release run
+       (``runs/release_1_0.rst``)
    * - Partition outline (um)
      - 120 x 75
      - 141.48 x 88.56
@@ -1127,6 +1134,12 @@ run records named here are kept under ``runs/``.
      - 530 x 180
      - 615.67 x 207.12, 127,518 um2
      - `Top and die`_, top sign-off (``runs/signoff.csv``)
+
+A clean build does not repeat an earlier one exactly, even where its sizes
+agree. The release run built the partition with the same flow as the
+clean-checkout run of b71b539 and to the same cell area, but its sign-off
+read setup +5.50 ps and hold +8.00 ps against +3.07 and +5.53 ps there. The
+source of the difference was not found.
 
 The cell ceiling in the limits is 56,000 for a partition and 30,000 for the
 top, and both levels stay under it. The routed fourth pass holds 386,730
@@ -1191,9 +1204,10 @@ our setup and the sign-off's give the same figures.
 
 The sign-off's check also counts every SRAM twice, once with the power of
 the fakeregfile Liberty model (4.75 mW a macro at 1 GHz) and once more with
-the specified 3 or 4 mW. In the first full pass 24.29 of its 45.09 mW a
-partition were SRAM and 20.80 mW standard cells. The IR analyses' sign-off
-load is that figure. Every figure that contains SRAM power rests on the
+the specified 3 or 4 mW. In the release run 24.29 of its 45.23 mW a partition
+were SRAM and 20.95 mW standard cells (``runs/release_1_0.rst``), against
+24.29 and 20.80 mW in the first full pass. The IR analyses' sign-off load is
+the sign-off's figure. Every figure that contains SRAM power rests on the
 specified power or on the Liberty model, not on a simulated figure, and is
 an estimate.
 
@@ -1220,8 +1234,8 @@ an estimate.
      - 17.02
      - first full pass (``runs/power.rst``)
    * - Standard cells of a partition, the sign-off's run average
-     - 20.80
-     - first full pass (``runs/power.rst``)
+     - 20.95
+     - partition sign-off, release run (``runs/release_1_0.rst``)
    * - SRAMs of a partition at their specified power (estimate)
      - 10
      - specification value
@@ -1235,8 +1249,8 @@ an estimate.
      - 220.75 mW above plus 80 mW of SRAM
    * - The sign-off's power of a partition, SRAMs counted twice (estimate)
      - 45.23
-     - partition sign-off, clean checkout of b71b539
-       (``runs/clean_checkout_b71b539.rst``)
+     - partition sign-off, release run (``runs/release_1_0.rst``), the same
+       at b71b539 (``runs/clean_checkout_b71b539.rst``)
    * - The sign-off's power of the block, SRAMs counted twice (estimate)
      - 375.9
      - top sign-off, clean checkout of b71b539
