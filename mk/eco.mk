@@ -55,7 +55,8 @@ ECO_PORT_BUFFER          ?= BUFx2_ASAP7_75t_R
 ECO_MACRO_MASTER         ?=
 ECO_MACRO_EARLY_DERATE   ?= 0.95
 # The checks fail on hold under this floor. An input that fails them on hold
-# alone first gets threshold-voltage swaps up to ECO_SWAP_TARGET_PS (no
+# or slew alone (no capacitance miss) first gets threshold-voltage swaps up
+# to ECO_SWAP_TARGET_PS of hold and the slew limit at output ports (no
 # route; flow/scripts/eco.tcl), and the rounds follow only if that fails.
 ECO_HOLD_FLOOR_PS        ?= 0
 ECO_SWAP                 ?= 1
@@ -141,8 +142,8 @@ define eco_stage
 	      fi; \
 	    fi; \
 	    if [ "$(ECO_SWAP)" = 1 ] && [ "$$start" != repair ] && grep -h "^ECO FAIL before_" $$logs/eco_before_*.log > $$eco/eco_before.fails \
-	         && ! grep -v "endpoints under .* ps of hold" $$eco/eco_before.fails; then \
-	        echo "$(4): the input fails on hold alone: threshold-voltage swaps, with no route"; \
+	         && ! grep -v "endpoints under .* ps of hold\| slew and 0 capacitance violations" $$eco/eco_before.fails; then \
+	        echo "$(4): the input fails on hold or slew alone: threshold-voltage swaps, with no route"; \
 	        swapped=$$input; \
 	        for mode in $(ECO_MODES); do \
 	          step swap_$$mode swap $$mode $$swapped $$eco/5_eco_swap_$$mode.odb before 0 0 || exit 1; \

@@ -52,6 +52,12 @@ to runs/signoff.csv. The partition does not repeat the clean-checkout run
 of b71b539 (setup +3.07 ps, hold +5.53 ps) with the same partition flow;
 the source of the difference was not found.
 
+``signoff run signoff/xpmc_subcarrier.toml --release -j 3 --out
+build/signoff_release/xpmc_subcarrier`` in the same clone, on the same
+database, 23:52 to 00:57 UTC::
+
+    SIGNOFF PASS xpmc_subcarrier: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
 Partition views (``make subcarrier-views``): mean register clock latency
 219.15 ps (slow), 170.02 ps (typical), 142.41 ps (fast), each view written
 in a session of its own. Scan stitching::

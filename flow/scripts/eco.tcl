@@ -359,9 +359,18 @@ if { $step eq "check" } {
 # data-path cells first and the launching register last, and a swap stays
 # only where the endpoint's hold improves, the slow corner's setup stays at
 # its margin (or where it was, if already lower) and no slew or capacitance
-# miss is added.
+# miss is added. Output ports over the slew limit get their drivers one
+# flavor faster instead.
 proc slower_flavor { master } {
-  foreach { from to } { _ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R } {
+  return [other_flavor $master { _ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R }]
+}
+
+proc faster_flavor { master } {
+  return [other_flavor $master { _ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL }]
+}
+
+proc other_flavor { master steps } {
+  foreach { from to } $steps {
     if { [string match *$from $master] } {
       set name [string range $master 0 end-[string length $from]]$to
       set lib_cell [lindex [get_lib_cells -quiet */$name] 0]
@@ -443,6 +452,41 @@ if { $step eq "swap" } {
       }
     }
     puts [format "ECO %s %s swap endpoint %s: hold %.2f -> %.2f ps" $label $mode $end_name $start $slack]
+  }
+
+  # Output ports over the slew limit: their drivers go one flavor faster
+  # while the port's slew falls and no hold endpoint goes under 0.
+  foreach port [get_ports -quiet * -filter "direction == output"] {
+    set slew [expr { max([get_property $port slew_max_rise], [get_property $port slew_max_fall]) }]
+    if { $slew <= $max_slew } {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port]] -filter "direction==output"]
+    if { [llength $driver] != 1 } {
+      puts "ECO $label $mode output [get_full_name $port] at [format %.1f $slew] ps: no single driver"
+      continue
+    }
+    set inst [get_cells -of_objects $driver]
+    set start_slew $slew
+    set negative [hold_endpoints_under 0]
+    while { $slew > $max_slew } {
+      set cell [get_lib_cells -of_objects $inst]
+      set faster [faster_flavor [get_name $cell]]
+      if { $faster eq "" } {
+        break
+      }
+      replace_cell $inst $faster
+      set new [expr { max([get_property $port slew_max_rise], [get_property $port slew_max_fall]) }]
+      if { $new >= $slew || [hold_endpoints_under 0] > $negative } {
+        replace_cell $inst $cell
+        break
+      }
+      puts $report [format "%s %s -> %s: slew at %s %.1f -> %.1f ps" [get_full_name $inst] \
+                      [get_name $cell] [get_name $faster] [get_full_name $port] $slew $new]
+      set slew $new
+      incr swaps
+    }
+    puts [format "ECO %s %s swap output %s: slew %.1f -> %.1f ps" $label $mode [get_full_name $port] $start_slew $slew]
   }
   close $report
   puts "ECO $label $mode swaps: $swaps, [hold_endpoints_under 0] endpoints under 0 ps of hold,\
