@@ -10,7 +10,9 @@ whose default, 0 ps, keeps the old verdict), add its threshold-voltage swap
 branch, and change records; no step that had run or was running reads
 anything they change except ``make top-port-clocks`` inside ``make
 top-final``, which runs the ECO script's repair step, whose code did not
-change. The run is therefore the release run of 1acabe7. Beside it ran a
+change. At 01:26 the clone went on to 32936f8 for the ECO's swaps, and the
+steps after the ECO ran again at that commit (below); 32936f8 changes only
+the ECO stage's swap branch and records. Beside it ran a
 sign-off of variant ``g2`` and the swap trial (runs/top_eco.rst) and
 ``signoff run --release`` on the partition, up to 15 threads on 15 cores.
 
@@ -22,7 +24,17 @@ From the ``signoff:`` lines of the run (UTC)::
     subcarrier-final    21:05 - 22:51  exit 0   (106 min)
     subcarrier-views    22:51 - 22:57  exit 0
     subcarrier-signoff  22:51 - 23:15  exit 0   SIGNOFF PASS
-    top-final           22:57 -
+    top-final           22:57 - 01:12  exit 0   (135 min, port-register edits at the global route)
+    top-eco             01:12 - 01:19  exit 2   (check failed; the repair that followed stopped, below)
+    top-bumps           01:19 - 01:19  exit 0
+    checks              01:19 - 01:21  exit 0
+    top-signoff, idle-power, top-power, flat-timing, check-slvt,
+    clock-report, ir-sum, views         exit 2   (no ECO result to read; top-signoff stopped by hand at 01:25)
+    signoff: ended 2026-12-25 01:35 UTC  (exit 1)
+
+So ``make signoff`` itself did not reach a signed-off top. The steps after
+the ECO were run again by hand in the same clone on the ECO's swapped
+database, from 01:40 (below).
 
 Partition
 ---------
@@ -63,3 +75,56 @@ Partition views (``make subcarrier-views``): mean register clock latency
 in a session of its own. Scan stitching::
 
     [INFO FLW-0936] Stitched 2770 scan flops into 8 chains of 346 346 346 347 346 346 346 347, removed 15 unloaded buffers.
+
+Top: flow and ECO check
+-----------------------
+
+``make top-final`` ran end to end for the first time with the port
+registers' edits at the global route (``make top-port-clocks``)::
+
+    ECO grt port clocks: 8 buffers; port registers now -19.0 to +26.2 ps from the mean of 694.9 ps
+    ECO grt func after repair: 0 endpoints under 0 ps of hold, WC setup 20.5 ps, 0 clock pins over 60 ps at TC
+    [INFO DRT-0199]   Number of violations = 0.   (detailed route, 4th iteration)
+
+``make top-eco`` checked the routed top in both modes::
+
+    ECO before_func func WC setup 20.6 ps, hold 17.3 ps
+    ECO before_func func BC setup 209.3 ps, hold -5.6 ps
+    ECO before_func func endpoints under the 5 ps hold margin: 9, under 0: 4
+    ECO before_func func max slew violations: 1, max capacitance violations: 0
+    ECO before_func func port registers -34.9 to +22.2 ps from the mean of 667.8 ps
+    ECO FAIL before_func: func has 4 endpoints under 0 ps of hold
+    ECO FAIL before_func: func has 1 slew and 0 capacitance violations
+
+The four hold misses are scan hops between the top's own registers
+(worst ``u_aggregate.g_term[7].partial1[16]/SI``, -5.61 ps at the fast
+corner), and the slew miss is ``scan_out[34]`` at 338.5 ps against the
+ECO's own 320 ps on every port. With a slew miss besides hold, the commit
+under test sent the top to the post-route repair, which stopped in the
+port-clock balance (``invalid command name "NULL"``, eco.tcl); that round
+would have ended in the ECO route that is not sign-off clean
+(runs/top_eco.rst) and taken about two hours.
+
+The swaps were therefore extended to output ports over the slew limit
+(32936f8: the port's driver one flavor faster) and to inputs that fail on
+hold or slew alone, and the clone was fast-forwarded to 32936f8.
+``make top-eco ECO_START=swap`` (from the checks above, 8 threads,
+01:26 to 01:40) swapped 12 cells with no route::
+
+    ECO swap_func func endpoints under the 5 ps swap target: 9
+    ECO swap_func func swap endpoint u_aggregate.g_term[7].partial1[16]$_SDFF_PN0_/SI: hold -5.61 -> 2.10 ps
+    ECO swap_func func swap endpoint u_aggregate.g_term[0].partial3[13]$_SDFF_PN0_/SI: hold -3.56 -> 6.63 ps
+    ECO swap_func func swap endpoint u_aggregate.g_term[0].partial3[0]$_SDFF_PN0_/SI: hold -1.37 -> 6.81 ps
+    ECO swap_func func swap endpoint u_aggregate.g_term[0].partial3[14]$_SDFF_PN0_/SI: hold -0.71 -> 7.87 ps
+    ECO swap_func func swap output scan_out[34]: slew 338.5 -> 331.9 ps
+    ECO swap_func func swaps: 12, 0 endpoints under 0 ps of hold, WC setup 20.6 ps
+    ECO swap_shift shift swaps: 0, 0 endpoints under 0 ps of hold, WC setup 6180.6 ps
+
+Ten launching registers and buffers went from L to R, and the driver of
+``scan_out[34]`` (``wire5246``, BUFx24) from R to SL. The port stays over
+the ECO's own 320 ps, so the ECO's check after the swaps fails on that
+port, and a second round would follow: ``make top-eco`` was stopped once
+the swapped database had its final report and GDS, and its check was run
+again on its own (``ECO_START=check``). The sign-off's ``electrical``
+check is the judge of that port (it passed ports at 328 to 337 ps before,
+runs/top_eco.rst).
