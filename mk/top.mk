@@ -67,8 +67,18 @@ top-signoff:
 
 # The sign-off's power check alone, whose table the IR sum reads. The whole
 # sign-off takes over an hour longer on the top, most of it in DRC.
+# The power check counts each partition with the power of the partition's own
+# sign-off run, which it finds beside the top's output folder; without it the
+# partitions count nothing in its total (14.6 mW in the release run, against
+# 376.5 mW), so the run's log must say that it found it. The per-instance
+# table that the IR sum reads was the same either way there (the partitions'
+# rows are 0 in both; the sum takes them from the partition's own table).
 top-power:
-	$(SIGNOFF) run signoff/xpmc_top.toml -D top=$(TOP_FINAL) --only power -j 2 --out build/signoff_power/xpmc_top
+	mkdir -p build/signoff_power
+	ln -sfn ../signoff_full/xpmc_subcarrier build/signoff_power/xpmc_subcarrier
+	$(SIGNOFF) run signoff/xpmc_top.toml -D top=$(TOP_FINAL) --only power -j 2 --out build/signoff_power/xpmc_top \
+	  > build/signoff_power/xpmc_top.log 2>&1; rc=$$?; cat build/signoff_power/xpmc_top.log; exit $$rc
+	grep -q "each xpmc_subcarrier counts with the .* mW of its own run" build/signoff_power/xpmc_top.log
 
 # Any other ORFS target, for example: make top-orfs ORFS_TARGET=clean_floorplan
 top-orfs:
