@@ -128,3 +128,71 @@ the swapped database had its final report and GDS, and its check was run
 again on its own (``ECO_START=check``). The sign-off's ``electrical``
 check is the judge of that port (it passed ports at 328 to 337 ps before,
 runs/top_eco.rst).
+
+Top: the steps after the ECO, again on the swapped database
+-----------------------------------------------------------
+
+Run by hand in the same clone from 01:40, side by side as ``make signoff``
+runs them: ``make
+top-signoff SIGNOFF_FLAGS=--record``, ``make top-eco ECO_START=check``,
+``make flat-timing``, ``make check-slvt``, ``make clock-report``, ``make
+checks``, ``make top-power``, ``make idle-power``, ``make ir-sum``, then
+``make views``.
+
+The ECO's check of the swapped top (01:40 to 01:44)::
+
+    ECO after_func func WC setup 20.6 ps, hold 17.3 ps
+    ECO after_func func BC setup 209.3 ps, hold 2.1 ps
+    ECO after_func func endpoints under the 5 ps hold margin: 1, under 0: 0
+    ECO after_func func max slew violations: 1, max capacitance violations: 0
+    ECO after_func func port registers -34.9 to +22.2 ps from the mean of 667.8 ps
+    ECO FAIL after_shift: shift has 1 slew and 0 capacitance violations
+
+The slew miss is ``scan_out[34]`` at 331.9 ps against the ECO's own 320 ps.
+
+``make top-power`` first ran with its own output folder and no partition
+run beside it, and its power check counted the partitions as nothing::
+
+    note: the power of xpmc_subcarrier is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+    figures: power_mw=14.637
+
+Run again with the partition's run linked beside it (now part of
+``make top-power``, a4aff46)::
+
+    note: each xpmc_subcarrier counts with the 45.23 mW of its own run
+    figures: power_mw=376.5
+
+The per-instance table that ``make ir-sum`` reads (power/instances.tsv) is
+byte-identical between the two runs: the partitions' rows are 0 in both,
+and the sum takes the partitions' currents from the partition's own table.
+The new check in ``make top-power`` fails on the first run's log and passes
+on the second's.
+
+``make flat-timing`` (01:40 to about 02:10) fails::
+
+    FLAT func slow setup wns_ps -4.4 tns_ps -4.4 failing 1
+    FLAT func slow boundary_in_setup wns_ps -4.4 clock_skew_ps -564.4 from err_in_data[61] to u_subcarrier6/u_lms/error[1]$_SDFF_PN0_/D
+    FLAT func fast hold wns_ps -0.2 tns_ps -0.2 failing 1
+    FLAT func fast ... cfg_out_data[25]$_SDFF_PN0_ to scan_out[66] (output port)
+    FLAT shift slow verdict PASS
+
+The top's sign-off, timed on the partition's views, passes ``slack`` on the
+same database, so these are the difference between the views and flat
+timing: setup into a partition at an ``err_in`` port and hold at an output
+port. Neither was repaired in this session.
+
+The top's sign-off (``--record``, 8 jobs, from 01:40), as far as it had
+gone when this was written::
+
+    PASS  electrical   13 of 13 items passed, 149 s
+    PASS  slack        30 of 30 items passed, 150 s
+    PASS  power        3 of 3 items passed, 561 s
+    PASS  clocks       10 of 10 items passed, 598 s
+    PASS  routing      6 of 6 items passed, 921 s
+    PASS  ir           2 of 2 items passed, 1126 s
+    PASS  lvs          7 of 7 items passed, 1144 s
+    PASS  mutants      2 of 2 items passed, 1206 s
+
+and every function check (design, bench, coverage, gatesim, equiv, rtl,
+crossings, structure, sdc, constrained, exceptions) passed; DRC had not
+ended.
