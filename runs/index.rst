@@ -409,3 +409,43 @@ the run did not reach global or detailed routing.
      - 0 (router)
      - 615.67 x 207.12 um
      - `top_eco.rst`
+   * - top, g2, sign-off and flat timing
+     - 0a55fd3
+     - routed, sign-off (all but ``record`` pass), flat timing PASS
+     - +14.3
+     - 
+     - +0.3
+     - 
+     - 0
+     - 615.67 x 207.12 um
+     - `top_eco.rst`
+   * - top, g2 with threshold-voltage swaps (g2_swap), sign-off subset
+     - 1acabe7
+     - routed, slack, routing, LVS, electrical, clocks
+     - +14.3
+     - 
+     - +6.1
+     - 
+     - 0
+     - 615.67 x 207.12 um
+     - `top_eco.rst`
+   * - partition, release run (clean checkout)
+     - 0a55fd3
+     - routed, SIGNOFF PASS, also ``--release``
+     - +5.50
+     - 
+     - +8.00
+     - 
+     - 0
+     - 141.48 x 88.56 um
+     - `release_1_0.rst`
+   * - top, release run, ECO swaps (12 cells, no route)
+     - 32936f8
+     - routed, sign-off (DRC unfinished at writing), flat timing FAIL
+     - +20.6 (ECO's check)
+     - 
+     - +2.1 (ECO's check)
+     - 
+     - 0
+     - 615.67 x 207.12 um
+     - `release_1_0.rst`
