@@ -196,3 +196,12 @@ gone when this was written::
 and every function check (design, bench, coverage, gatesim, equiv, rtl,
 crossings, structure, sdc, constrained, exceptions) passed; DRC had not
 ended.
+
+Own scripts that had ended when this was written::
+
+    rest: flat-timing ended 02:11 with exit 2    (FLAT verdict FAIL, above; shift fast hold -0.2 ps too)
+    rest: check-slvt ended 02:11 with exit 0     SLVT share 22.8% of 389179 cells, at most 35%
+    rest: clock-report ended 02:14 with exit 0
+    rest: checks ended 02:17 with exit 0         check-reset PASS; check-scan PASS (partition 8 chains of 346 and 347, top 4 of 547); check-latency PASS (exchange 2 cycles, error port to tap 4)
+
+``make idle-power``, ``make ir-sum`` and ``make views`` were still running.

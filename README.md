@@ -35,10 +35,11 @@ after its ECO again at 32936f8), gives:
   that database. Its sign-off had passed every check it had finished
   (slack, clocks, routing, LVS, electrical, IR, power, mutants and the
   function checks) with DRC still running when this was written.
-- Own scripts on that database: flat timing **fails** by 4.4 ps of setup
-  at one `err_in_data[61]` path into `u_subcarrier6` and 0.2 ps of hold at
-  `scan_out[66]`, where the top's own analysis on the partition's views
-  passes both.
+- Own scripts on that database: `make checks` (reset, scan shift, latency),
+  `make check-slvt` (22.8%) and `make clock-report` pass; flat timing
+  **fails** by 4.4 ps of setup at one `err_in_data[61]` path into
+  `u_subcarrier6` and 0.2 ps of hold at `scan_out[66]` (both modes), where
+  the top's own analysis on the partition's views passes both.
 
 The RTL is frozen at commit 4f3578b.
 
@@ -64,11 +65,11 @@ or on their specified or modelled rather than simulated power.
 | Top setup and hold, extracted | 0 or better | swapped release top: sign-off `slack` PASS (ECO check: setup +20.6 ps, hold +2.1 ps); before the swaps **hold -5.6 ps** at 4 scan hops; `g2`: setup +14.3 ps, hold +0.3 ps | release run; `runs/top_eco.rst` |
 | Flat timing across the levels | 0 or better | swapped release top: **setup -4.4 ps** (`err_in_data[61]` into `u_subcarrier6`), **hold -0.2 ps** (`scan_out[66]`); `g2`: setup +15.3 ps, hold +0.3 ps, PASS | `make flat-timing`, release run; `runs/top_eco.rst` |
 | Partition utilization | 53% at the start | 53.0% at the start (second pass), 54.3% routed | release run |
-| SLVT share, all cells | 35% at most | 22.9% of 387,125 (`eco_t4`) | `make check-slvt`, `runs/top_eco.rst` |
-| Exchange latency beyond the fine delay | 5 cycles at most | 2 | `make check-latency` at 6f4f8e1 |
-| Error port to tap in use | 5 cycles at most | 4 | `make check-latency` at 6f4f8e1 |
-| Scan shift, every chain | passes | 8 partition and 4 top chains on the routed netlists | `make check-scan` at 6f4f8e1 |
-| Four-state reset | no unknown control output | passes | `make check-reset` at 6f4f8e1 |
+| SLVT share, all cells | 35% at most | 22.8% of 389,179 | `make check-slvt`, release run (swapped top) |
+| Exchange latency beyond the fine delay | 5 cycles at most | 2 | `make check-latency`, release run |
+| Error port to tap in use | 5 cycles at most | 4 | `make check-latency`, release run |
+| Scan shift, every chain | passes | 8 partition chains of 346 and 347 and 4 top chains of 547 on the routed netlists | `make check-scan`, release run (swapped top) |
+| Four-state reset | no unknown control output | passes | `make check-reset`, release run |
 | Partition IR drop at workload power | 0.6% per rail | 0.23% VDD, 0.27% VSS (estimate) | release run |
 | Top IR drop at workload power | 1.8% per rail | `g2`: 1.39% VDD, 1.32% VSS (estimate); release top `ir` PASS | `runs/top_eco.rst`; release run |
 | Summed IR drop per instance at 1.25 times virus power | 3% per rail | 2.13% worst (VDD, `u_subcarrier3`) at 1.25 times the sign-off's load, 1.27% at 1.25 times the steady window (estimate: SRAMs at their specified power); maps in `runs/pictures/ir_sum_*_b71b539.png`; first pass 5.94% | `make ir-sum` on `eco_t4` (`runs/top_eco.rst`) and the b71b539 clean-checkout run (`runs/ir_sum_instances_b71b539.rst`) |
