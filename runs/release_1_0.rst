@@ -205,3 +205,7 @@ Own scripts that had ended when this was written::
     rest: checks ended 02:17 with exit 0         check-reset PASS; check-scan PASS (partition 8 chains of 346 and 347, top 4 of 547); check-latency PASS (exchange 2 cycles, error port to tap 4)
 
 ``make idle-power``, ``make ir-sum`` and ``make views`` were still running.
+
+``runs/pictures/top_release.png`` is the flow's final report picture of the
+swapped top (``final_all.webp.png`` from ``make top-eco``'s report step),
+scaled to 900 pixels with ImageMagick (``convert -resize 900x -colors 128``).

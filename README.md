@@ -11,7 +11,7 @@ is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with OpenROAD-flow-scripts
 and our own Tcl hooks. Its sign-off is the machine's `signoff` command; only
 its SIGNOFF PASS counts as signed off.
 
-![Routed top: eight partitions in two rows of four around the spine](runs/pictures/top_routed.png)
+![Routed top of the release run after the ECO's swaps: eight partitions in two rows of four around the spine (the flow's final report picture, scaled by ImageMagick)](runs/pictures/top_release.png)
 
 ## Status
 
