@@ -209,3 +209,26 @@ Own scripts that had ended when this was written::
 ``runs/pictures/top_release.png`` is the flow's final report picture of the
 swapped top (``final_all.webp.png`` from ``make top-eco``'s report step),
 scaled to 900 pixels with ImageMagick (``convert -resize 900x -colors 128``).
+
+The top's sign-off ended at 02:45::
+
+    PASS  drc          3 of 3 items passed, 3873 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS xpmc_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    figures: ... cell_area_um2=2501 wire_length_um=3.8492e+05 power_mw=376.5 period_ns=1 setup_slack_ns=0.020675 hold_slack_ns=0.002103 timed_endpoints=14510 exceptions=8 excepted_endpoints=4 max_delays_ns=11
+    slack setup/func/SS 0.020675 ns, err_in_data[69] to u_subcarrier6/err_in_data[9]
+    slack hold/func/FF 0.002103 ns, partition_req_valid[5]$_SDFF_PN0_/QN to u_aggregate.g_term[7].partial1[16]$_SDFF_PN0_/SI
+    clocks port_skew/func/FF/clk 0.033839 ns (at most 0.05), 0 of 71 port registers over
+    clocks slew/func/TT 44.136 ps (at most 60), 0 of 2188 pins over
+    ir drop/VDD 1.3901 % (at most 1.8), 9.73 mV at u_subcarrier3 (534.996, 156.045)
+    ir drop/VSS 1.316 % (at most 1.8), 9.21 mV at u_subcarrier4 (534.996, 51.483)
+
+``record`` wrote both levels' figures to runs/signoff.csv (committed).
+``make idle-power`` passed (``IDLE_POWER ratio_pct 3.37 limit 14``).
+``make ir-sum`` (from 02:34) and ``make views`` had not ended at landing,
+and ``signoff run --release`` was not run on the top.
+
+Verdict of the release run: both levels give SIGNOFF PASS, the top on the
+ECO's swapped database; ``make signoff`` alone did not (its ECO step
+failed), and flat timing fails. Release 1.0 is not marked.

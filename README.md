@@ -15,31 +15,34 @@ its SIGNOFF PASS counts as signed off.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not marked. The
-release run, a clean-checkout `make signoff SIGNOFF_FLAGS=--record`
-(runs/release_1_0.rst, 21:05 UTC on 24 December at 0a55fd3, the top's steps
-after its ECO again at 32936f8), gives:
+Both levels give **SIGNOFF PASS** from the release run, a clean-checkout
+`make signoff SIGNOFF_FLAGS=--record` (runs/release_1_0.rst, started at
+0a55fd3, the top's steps after its ECO again at 32936f8). Release 1.0 is
+**not marked**: `make signoff` did not pass end to end at one commit (its
+ECO step failed, and the top's steps were run again by hand after the swap
+fix), and our own flat timing fails by a few picoseconds.
 
-- Partition `xpmc_subcarrier`: **SIGNOFF PASS** (27 checks), and
+- Partition `xpmc_subcarrier`: SIGNOFF PASS (27 checks), and
   `signoff run --release` passes too (28 checks). Setup +5.50 ps at the slow
   corner, hold +8.00 ps at the fast corner, IR 0.23% and 0.27% against
   0.6%, port skew 32.6 ps at worst (fast corner), clock slew 57.0 ps.
 - Top `xpmc_top`: `make top-final` ran end to end for the first time with
   the port registers' clock edits at the global route, and routed clean.
   Its ECO check failed on four scan hold hops (-5.6 ps worst) and one port
-  at 338.5 ps against the ECO's own 320 ps; the post-route repair that
-  `make signoff` then started stopped in the port-clock balance, so
-  `make signoff` itself ended with every top step failed. Twelve
+  at 338.5 ps against the ECO's own 320 ps, and the post-route repair that
+  `make signoff` then started stopped in the port-clock balance. Twelve
   threshold-voltage swaps with no route (`make top-eco ECO_START=swap`,
-  32936f8) took the fast hold to +2.1 ps; the top's steps then ran again on
-  that database. Its sign-off had passed every check it had finished
-  (slack, clocks, routing, LVS, electrical, IR, power, mutants and the
-  function checks) with DRC still running when this was written.
-- Own scripts on that database: `make checks` (reset, scan shift, latency),
-  `make check-slvt` (22.8%) and `make clock-report` pass; flat timing
-  **fails** by 4.4 ps of setup at one `err_in_data[61]` path into
-  `u_subcarrier6` and 0.2 ps of hold at `scan_out[66]` (both modes), where
-  the top's own analysis on the partition's views passes both.
+  32936f8) took the fast hold to +2.1 ps. On that database the top's
+  sign-off gives **SIGNOFF PASS** (28 checks, DRC included): setup
+  +20.7 ps, hold +2.1 ps, port skew 33.8 ps, clock pin slew 44.1 ps at TT,
+  IR 1.39% and 1.32% against 1.8%, 376.5 mW.
+- Own scripts on that database: `make checks` (reset, scan shift,
+  latency), `make check-slvt` (22.8%), `make clock-report` and
+  `make idle-power` (3.37%) pass; flat timing **fails** by 4.4 ps of setup
+  at one `err_in_data[61]` path into `u_subcarrier6` and 0.2 ps of hold at
+  `scan_out[66]` (both modes), where the top's analysis on the partition's
+  views passes both. `make ir-sum` and `make views` were still running at
+  landing.
 
 The RTL is frozen at commit 4f3578b.
 
@@ -61,8 +64,8 @@ or on their specified or modelled rather than simulated power.
 | Partition setup, slow corner, extracted | 0 or better | +5.50 ps | release run |
 | Partition hold, fast corner | 0 or better | +8.00 ps (estimate: SRAM pins on the typical view) | release run |
 | Partition cells | about 28,000 | 43,956 synthesized, 46,445 placed | release run |
-| Top sign-off | SIGNOFF PASS | not reached by `make signoff` (ECO check failed, its repair stopped); on the swapped database every finished check passed, DRC running at this writing | release run |
-| Top setup and hold, extracted | 0 or better | swapped release top: sign-off `slack` PASS (ECO check: setup +20.6 ps, hold +2.1 ps); before the swaps **hold -5.6 ps** at 4 scan hops; `g2`: setup +14.3 ps, hold +0.3 ps | release run; `runs/top_eco.rst` |
+| Top sign-off | SIGNOFF PASS | **PASS**, 28 checks, on the ECO's swapped database (not reached by `make signoff` alone: its ECO check failed and its repair stopped) | release run |
+| Top setup and hold, extracted | 0 or better | swapped release top: setup +20.7 ps, hold +2.1 ps; before the swaps **hold -5.6 ps** at 4 scan hops; `g2`: setup +14.3 ps, hold +0.3 ps | release run; `runs/top_eco.rst` |
 | Flat timing across the levels | 0 or better | swapped release top: **setup -4.4 ps** (`err_in_data[61]` into `u_subcarrier6`), **hold -0.2 ps** (`scan_out[66]`); `g2`: setup +15.3 ps, hold +0.3 ps, PASS | `make flat-timing`, release run; `runs/top_eco.rst` |
 | Partition utilization | 53% at the start | 53.0% at the start (second pass), 54.3% routed | release run |
 | SLVT share, all cells | 35% at most | 22.8% of 389,179 | `make check-slvt`, release run (swapped top) |
@@ -71,12 +74,12 @@ or on their specified or modelled rather than simulated power.
 | Scan shift, every chain | passes | 8 partition chains of 346 and 347 and 4 top chains of 547 on the routed netlists | `make check-scan`, release run (swapped top) |
 | Four-state reset | no unknown control output | passes | `make check-reset`, release run |
 | Partition IR drop at workload power | 0.6% per rail | 0.23% VDD, 0.27% VSS (estimate) | release run |
-| Top IR drop at workload power | 1.8% per rail | `g2`: 1.39% VDD, 1.32% VSS (estimate); release top `ir` PASS | `runs/top_eco.rst`; release run |
+| Top IR drop at workload power | 1.8% per rail | 1.39% VDD, 1.32% VSS (estimate) | release run |
 | Summed IR drop per instance at 1.25 times virus power | 3% per rail | 2.13% worst (VDD, `u_subcarrier3`) at 1.25 times the sign-off's load, 1.27% at 1.25 times the steady window (estimate: SRAMs at their specified power); maps in `runs/pictures/ir_sum_*_b71b539.png`; first pass 5.94% | `make ir-sum` on `eco_t4` (`runs/top_eco.rst`) and the b71b539 clean-checkout run (`runs/ir_sum_instances_b71b539.rst`) |
-| Idle standard-cell power | 14% of full load at most | 3.39% on `eco_t4`; 3.37% in the clean-checkout build of b71b539 | `make idle-power` |
+| Idle standard-cell power | 14% of full load at most | 3.37% | `make idle-power`, release run (swapped top) |
 | Power at the workload | about 30 mW a partition, 250 mW in all | 45.23 mW a partition in its sign-off, 24.29 mW of it SRAM (estimate); 376.5 mW the whole block | release run |
-| Routing, DRC, LVS | clean | partition clean; release top routes clean and passes `routing` and LVS after the swaps; `g2` passes DRC; the ECO's own post-route route is **not** clean (`eco_t4`: 138 routing and 100 DRC markers) | release run; `runs/top_eco.rst` |
-| Clock skew and slew | port registers within 50 ps, clock pins 60 ps at TT | partition 32.6 ps skew (fast corner), 57.0 ps slew; release top `clocks` PASS (ECO check -34.9/+22.2 ps); `g2` 26.4 ps, 54.2 ps | release run; `runs/top_eco.rst` |
+| Routing, DRC, LVS | clean | partition clean; release top passes `routing`, DRC and LVS after the swaps; the ECO's own post-route route is **not** clean (`eco_t4`: 138 routing and 100 DRC markers) | release run; `runs/top_eco.rst` |
+| Clock skew and slew | port registers within 50 ps, clock pins 60 ps at TT | partition 32.6 ps skew (fast corner), 57.0 ps slew; release top 33.8 ps port skew, 44.1 ps clock pin slew; `g2` 26.4 ps, 54.2 ps | release run; `runs/top_eco.rst` |
 
 ## Open items
 
@@ -98,10 +101,9 @@ or on their specified or modelled rather than simulated power.
   DRC markers between the nets it routed and the wires it held as one
   special net). The swaps avoid it for hold and port slew only.
 - `signoff run --release` has not run on the top; it needs the top's
-  recorded run first, and the session ended before.
-- The IR sum, idle power, SLVT share, clock report and views of the release
-  top were still running when this was written; the rows above give the
-  last recorded figures and their runs.
+  recorded run first, which ended at landing time.
+- `make ir-sum` and `make views` of the release top were still running at
+  landing; the IR sum row gives the last recorded figures and their runs.
 - A clean build does not repeat an earlier one bit for bit: the partition
   read setup +5.50 ps in the release run against +3.07 ps in the
   clean-checkout run of b71b539, with the same partition flow.
