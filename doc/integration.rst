@@ -15,13 +15,12 @@ larger than the 530 x 180 um first planned, because the partitions came out
 larger (Ironstone-XPMC specification, sections Sizes and Top and die). The
 ports, registers and cycle timing are given in Ironstone-XPMC interface.
 
-The block is not signed off. The partition passes sign-off in the release
-run, a clean-checkout ``make signoff`` (``runs/release_1_0.rst``). The top's
-last clean-checkout build (b71b539) missed the port register skew limit by
-8 ps at the reset synchronizer. The top's flow now makes clock edits at the
-port registers after its global route, which brought every port register
-inside the limit on a copy of that build, but no top built that way has
-passed sign-off yet (see `Known misses and estimates`_). Each figure below
+Both levels give SIGNOFF PASS in the release run, a clean-checkout
+``make signoff`` (``runs/release_1_0.rst``): the partition as built, and the
+top after the ECO's threshold-voltage swaps (setup +20.7 ps, hold +2.1 ps,
+port skew 33.8 ps). Release 1.0 is not marked: ``make signoff`` alone failed
+at its ECO step, and flat timing across the levels misses by 4.4 ps of
+setup and 0.2 ps of hold (see `Known misses and estimates`_). Each figure below
 names the run that measured it, and the run records are kept under ``runs/``
 in the repository. Figures that rest on the SRAMs' typical-only timing view
 or on their specified power are marked as estimates.
