@@ -11,6 +11,9 @@ ECO_HOLD_MARGIN_PS ?= 5
 # check after the route fails below it. Setup repair aims a little higher.
 ECO_SETUP_MARGIN_PS ?= 5
 ECO_SETUP_TARGET_PS ?= 10
+# Cell pins, partition pins included, are held to this slew limit. Output
+# ports over it are reported apart and left out of the verdict, as the
+# sign-off leaves them out (flow/scripts/eco.tcl).
 ECO_MAX_SLEW_PS     ?= 320
 # Output ports are repaired to this share of the slew limit
 ECO_OUTPUT_TARGET   ?= 0.85

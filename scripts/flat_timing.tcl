@@ -48,6 +48,58 @@ proc step {name} {
 
 if {[catch {
 
+# Port budget reference
+# The SDC counts every port budget from the register whose clock arrives
+# nearest the mean over the registers (at_mean_arrival). In the top's own
+# analysis, in its sign-off and in the constraints handed off, the partitions
+# are views with no registers, so that register is the one nearest the mean
+# over the top's registers (Ironstone-XPMC integration notes, Clock latency).
+# Flat, the same call would average over the partitions' registers too, about
+# 15 ps later in the release run, and time the ports against a budget that
+# the block does not hand off. The session therefore reads a run-time copy of
+# the SDC in which each at_mean_arrival call is top_mean_arrival (below): the
+# same choice over the top's registers alone.
+set sdc_text [read [set fh [open $::env(FLAT_SDC)]]][close $fh]
+set calls [regsub -all {\[at_mean_arrival } $sdc_text {[top_mean_arrival } sdc_text]
+if {$calls == 0} { error "no at_mean_arrival call in $::env(FLAT_SDC)" }
+set flat_sdc $out/[file tail $::env(FLAT_SDC)]
+set fh [open $flat_sdc w]
+puts -nonewline $fh $sdc_text
+close $fh
+figure reference_sdc at_mean_arrival_calls $calls
+
+# '-clock CLOCK -reference_pin PIN' for the top register of CLOCK (rising
+# edge) whose clock arrives nearest the mean over the top's registers, each
+# taken midway between its early and late arrival, as at_mean_arrival takes them.
+proc top_mean_arrival {clock} {
+  global mode corner
+  set name [get_name [get_clocks $clock]]
+  foreach each [all_clocks] { if {![get_property $each is_virtual]} { set_propagated_clock $each } }
+  # arrivals exist once the timer has run
+  worst_slack -max
+  set pins {}
+  set times {}
+  foreach pin [all_registers -rise_clock $name -edge_triggered -clock_pins] {
+    if {[regexp {^u_subcarrier\d+/} [get_full_name $pin]]} continue
+    set vertex [lindex [$pin vertices] 0]
+    set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
+    set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
+    if {$early eq "NULL" || $late eq "NULL"} continue
+    lappend pins $pin
+    lappend times [expr {([$early arrival] + [$late arrival]) / 2.0}]
+  }
+  if {![llength $pins]} { error "top_mean_arrival: no top register on $name" }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set best 0
+  for {set index 1} {$index < [llength $times]} {incr index} {
+    if {abs([lindex $times $index] - $mean) < abs([lindex $times $best] - $mean)} { set best $index }
+  }
+  set pin [lindex $pins $best]
+  puts "FLAT $mode $corner reference_top $name registers [llength $pins] mean_ps [ps [sta::time_sta_ui $mean]]\
+    pin [get_full_name $pin] pin_ps [ps [sta::time_sta_ui [lindex $times $best]]]"
+  return [list -clock $name -reference_pin [get_full_name $pin]]
+}
+
 # Libraries
 foreach lib $::env(FLAT_LIBERTY) { read_liberty $lib }
 set_cmd_units -time ps -capacitance fF -resistance kOhm -distance um
@@ -89,7 +141,7 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 # The SDC references its port budgets to the mean clock arrival only once the tree counts as built.
 set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
+read_sdc $flat_sdc
 foreach clock [all_clocks] {
   if {![get_property $clock is_propagated]} { error "clock [get_name $clock] is not propagated" }
 }

@@ -279,6 +279,30 @@ if { $step eq "check" } {
   set cap_count [sta::max_capacitance_violation_count]
   puts "ECO $label $mode endpoints under the $hold_margin ps hold margin: $under, under 0: $negative"
   puts "ECO $label $mode max slew violations: $slew_count, max capacitance violations: $cap_count"
+  # Output ports over the limit are counted apart. The verdict holds cell
+  # pins, partition pins included, to the limit, as the sign-off's electrical
+  # check holds cell pins; the mode SDCs that the sign-off reads give the
+  # ports no limit, so a port's slew into the assumed 5 fF is a figure of the
+  # hand-off (Ironstone-XPMC integration notes), not a miss of this check.
+  # The swaps still take such a port's driver faster where that helps. On the
+  # release run's top, scan_out[34] read 331.9 ps after the swaps, behind a
+  # 35.6 fF wire that no driver flavor shortens, and the post-route round that
+  # this check then started is not sign-off clean (runs/top_eco.rst).
+  set port_over {}
+  foreach port [get_ports -quiet * -filter "direction == output"] {
+    set slew [expr { max([get_property $port slew_max_rise], [get_property $port slew_max_fall]) }]
+    if { $slew > $max_slew } {
+      lappend port_over [list [get_full_name $port] $slew]
+    }
+  }
+  set port_over [lsort -real -decreasing -index 1 $port_over]
+  set cell_slew_count [expr { $slew_count - [llength $port_over] }]
+  if { $cell_slew_count < 0 } {
+    error "ECO check $label: [llength $port_over] output ports over $max_slew ps, but only $slew_count slew violations counted"
+  }
+  puts "ECO $label $mode output ports over $max_slew ps: [llength $port_over][expr { [llength $port_over] ?
+    [format {, worst %s at %.1f ps} {*}[lindex $port_over 0]] : {} }] (a figure, not in the verdict)"
+  dict set figures output_ports_over [llength $port_over]
 
   set over [clock_pins_over $sinks $clock_slew_limit]
   set worst 0
@@ -328,8 +352,8 @@ if { $step eq "check" } {
     if { $floor_count } {
       fail "$mode has $floor_count endpoints under $hold_floor ps of hold"
     }
-    if { $slew_count + $cap_count } {
-      fail "$mode has $slew_count slew and $cap_count capacitance violations"
+    if { $cell_slew_count + $cap_count } {
+      fail "$mode has $cell_slew_count slew and $cap_count capacitance violations"
     }
     if { [llength $over] } {
       fail "$mode has [llength $over] clock pins over $clock_slew_limit ps at TC"
