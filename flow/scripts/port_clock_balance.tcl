@@ -87,6 +87,11 @@ proc balance_gate_sinks { gate } {
   while { [llength $nets] } {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
+    # A buffer whose output drives nothing (a tree buffer that an earlier
+    # round left without loads) has no net there and no sinks
+    if { $net eq "NULL" } {
+      continue
+    }
     foreach iterm [$net getITerms] {
       if { [$iterm getIoType] ne "INPUT" } {
         continue
