@@ -449,3 +449,13 @@ the run did not reach global or detailed routing.
      - 0
      - 615.67 x 207.12 um
      - `release_1_0.rst`
+   * - top, release run's swapped top, flat timing with the top's reference register
+     - 4fada7e
+     - routed, flat timing PASS (4 sessions), ECO check PASS
+     - +11.2 (flat)
+     - 0
+     - +2.1 (flat)
+     - 
+     - 0
+     - 615.67 x 207.12 um
+     - `flat_reference.rst`

@@ -87,8 +87,8 @@ proc balance_gate_sinks { gate } {
   while { [llength $nets] } {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
-    # A buffer whose output drives nothing (a tree buffer that an earlier
-    # round left without loads) has no net there and no sinks
+    # An output with no net drives nothing and has no sinks (the swapped
+    # release top has one below a clock gate: runs/flat_reference.rst)
     if { $net eq "NULL" } {
       continue
     }
