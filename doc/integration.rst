@@ -572,9 +572,15 @@ The timing model was compared with flat timing on the first pass
 model then agreed with flat timing to within 2 ps of hold at the fast
 corner, 4 ps of hold at the slow corner and 3 ps of setup, wherever a tree
 leaf drives the partition's ``clk`` and once the two runs' reference
-registers are allowed for. The two references differ because the top's
-analysis sees only the top's registers and flat timing sees the partitions'
-too. The partition's outputs were not compared pin by pin. On the fourth
+registers are allowed for. The two references differed because the top's
+analysis sees only the top's registers and flat timing saw the partitions'
+too, about 15 ps later. Flat timing now takes the reference that the top's
+analysis, its sign-off and the handed-off constraints take: the top register
+nearest the mean over the top's registers (``runs/flat_reference.rst``). On
+the release run's swapped top it then picked the sign-off's register at both
+corners and passed in both modes, where it had failed by 4.4 ps of setup at
+an error port and 0.2 ps of hold at a scan output against the later
+reference. The partition's outputs were not compared pin by pin. On the fourth
 pass's second ECO, before its route was corrected, flat timing read the hold
 of three top registers fed from ``pwr_out_data`` of ``u_subcarrier2`` about
 6.6 ps worse than the top's analysis on the model (``runs/top_eco.rst``).

@@ -423,6 +423,96 @@ if { $step eq "swap" } {
   set cap_start [sta::max_capacitance_violation_count]
   set report [open $stem.swaps.rpt w]
   set swaps 0
+
+  # Port registers beyond the check's limit from the mean: the clock
+  # buffers above one such register, nearest first, go one flavor faster
+  # (late register) or slower (early one), and a swap stays only where the
+  # worst port register comes nearer the mean, no hold endpoint goes under
+  # 0, the slow corner's setup stays at its margin (or where it was) and no
+  # slew or capacitance miss is added. The post-route repair of such a
+  # register inserts buffers and routes among held wires, which is not
+  # sign-off clean (runs/top_eco.rst).
+  if { $::env(XPMC_ECO_PORT_WINDOW_PS) ne "" } {
+    source [file join [file dirname [info script]] port_clock_balance.tcl]
+    # 2 ps inside the check's limit, which reads the same wires
+    set port_limit [expr { $::env(XPMC_ECO_PORT_LIMIT_PS) - 2.0 }]
+    set port_pins [balance_port_pins]
+    set register_pins [balance_register_pins]
+    proc port_offsets {} {
+      global port_pins register_pins
+      set mean [balance_mean $register_pins]
+      return [lmap pin $port_pins { expr { [get_property $pin arrival_max_rise] - $mean } }]
+    }
+    proc port_worst { offsets } {
+      return [tcl::mathfunc::max {*}[lmap offset $offsets { expr { abs($offset) } }]]
+    }
+    # The buffers and inverters above a clock pin, nearest first
+    proc clock_drivers { pin } {
+      set drivers {}
+      for { set level 0 } { $level < 6 } { incr level } {
+        set net [get_nets -quiet -of_objects $pin]
+        if { $net eq "" } { break }
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if { [llength $driver] != 1 } { break }
+        set inst [get_cells -of_objects $driver]
+        if { ![regexp {^(BUF|INV|CKINV|CLKBUF)} [get_property $inst ref_name]] } { break }
+        lappend drivers $inst
+        set pin [lindex [get_pins -of_objects $inst -filter "direction==input"] 0]
+      }
+      return $drivers
+    }
+    set offsets [port_offsets]
+    set worst [port_worst $offsets]
+    puts [format "ECO %s %s swap port registers: worst %.1f ps from the mean, limit %s ps" $label $mode $worst $port_limit]
+    set tried {}
+    while { $worst > $port_limit } {
+      # the port register furthest from the mean that has not been tried
+      set index -1
+      set far 0
+      foreach pin $port_pins offset $offsets {
+        incr index
+        if { abs($offset) > $far && [get_full_name $pin] ni $tried } {
+          set far [expr { abs($offset) }]
+          set pick $index
+        }
+      }
+      if { $far <= $port_limit } { break }
+      set pin [lindex $port_pins $pick]
+      set late [expr { [lindex $offsets $pick] > 0 }]
+      lappend tried [get_full_name $pin]
+      set port_setup_floor [expr { min([sta::worst_slack_scene $wc max], $setup_margin * 1e-12) }]
+      set port_negative [hold_endpoints_under 0]
+      set port_slew [sta::max_slew_violation_count]
+      set port_cap [sta::max_capacitance_violation_count]
+      foreach inst [clock_drivers $pin] {
+        while { $far > $port_limit } {
+          set cell [get_lib_cells -of_objects $inst]
+          set other [expr { $late ? [faster_flavor [get_name $cell]] : [slower_flavor [get_name $cell]] }]
+          if { $other eq "" } { break }
+          replace_cell $inst $other
+          set new_offsets [port_offsets]
+          set new_worst [port_worst $new_offsets]
+          set far_now [expr { abs([lindex $new_offsets $pick]) }]
+          if { $far_now >= $far || $new_worst > max($worst, $port_limit)
+               || [hold_endpoints_under 0] > $port_negative
+               || [sta::worst_slack_scene $wc max] < $port_setup_floor
+               || [sta::max_slew_violation_count] > $port_slew
+               || [sta::max_capacitance_violation_count] > $port_cap } {
+            replace_cell $inst $cell
+            break
+          }
+          puts $report [format "%s %s -> %s: port register %s %+.1f -> %+.1f ps, worst %.1f -> %.1f ps" \
+                          [get_full_name $inst] [get_name $cell] [get_name $other] [get_full_name $pin] \
+                          [lindex $offsets $pick] [lindex $new_offsets $pick] $worst $new_worst]
+          set offsets $new_offsets
+          set worst $new_worst
+          set far $far_now
+          incr swaps
+        }
+      }
+    }
+    puts [format "ECO %s %s swap port registers: worst %.1f ps from the mean after %d swaps" $label $mode $worst $swaps]
+  }
   set paths [find_timing_paths -path_delay min -group_path_count 1000000 \
                -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $target]
   puts "ECO $label $mode endpoints under the $target ps swap target: [llength $paths]"
