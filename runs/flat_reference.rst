@@ -2,7 +2,8 @@ Flat timing's port reference, the ECO's port verdict and the port-clock balance
 ===============================================================================
 
 Three faults that the release run (``runs/release_1_0.rst``) left open, each
-fixed at its cause and tried again on that run's data: the database of the
+fixed at its cause and tried again on that run's data, and one more use of
+the ECO's swaps: the database of the
 top after the ECO's threshold-voltage swaps, in the release clone, with the
 partition's routed netlist and SPEF of the same run.
 
@@ -116,3 +117,41 @@ sinks and is skipped. The same session then ended::
 
 Its route was stopped by hand, since that round is not needed and its route
 is not sign-off clean.
+
+Port registers by swaps
+-----------------------
+
+The second release run's top came out of its global-route edits with two
+port registers at +44 ps from the mean (``ECO grt port clocks: 13 buffers;
+port registers now -19.6 to +44.0 ps``), next to the ECO check's 45 ps. A
+routed top beyond that limit would go to the post-route repair, whose route
+is not sign-off clean. The swap step therefore now also takes port
+registers: the clock buffers above a register beyond the limit less 2 ps go
+one flavor faster (late register) or slower (early one), nearest first, and
+a swap stays only where that register comes nearer the mean, the worst port
+register gets no worse, no hold endpoint goes under 0, the slow corner's
+setup stays at its margin and no slew or capacitance miss is added. The
+swap branch now runs for an input that fails on hold, cell slew or port
+registers alone.
+
+Tried on the first release run's swapped top with the limit at 30 ps
+(variant ``swaptest``, ``make top-eco ECO_BASE=eco ECO_PORT_LIMIT_PS=30``),
+where the worst port register stood at -34.9 ps::
+
+    ECO FAIL before_func: func has port registers more than 30 ps from the mean
+    top-eco: the input fails on hold, slew or port registers alone: threshold-voltage swaps, with no route
+    clkbuf_1_1__f_clonenet_1__11474_ BUFx24_ASAP7_75t_L -> BUFx24_ASAP7_75t_R: port register cfg_out_data[27]$_SDFF_PN0_/CLK -34.9 -> -27.9 ps, worst 34.9 -> 34.5 ps
+    clkbuf_0_clonenet_1__11474_ BUFx24_ASAP7_75t_L -> BUFx24_ASAP7_75t_R: port register cfg_out_data[27]$_SDFF_PN0_/CLK -27.9 -> -19.3 ps, worst 34.5 -> 30.7 ps
+    clkbuf_far_27225 BUFx24_ASAP7_75t_L -> BUFx24_ASAP7_75t_R: port register cfg_out_data[8]$_SDFFCE_PP0P_/CLK -30.7 -> -9.5 ps, worst 30.7 -> 26.1 ps
+    clkbuf_0_core_clk_regs BUFx24_ASAP7_75t_L -> BUFx24_ASAP7_75t_R: port register cfg_out_data[8]$_SDFFCE_PP0P_/CLK -9.5 -> +0.0 ps, worst 26.1 -> 26.3 ps
+    ECO after_func func WC setup 20.5 ps, hold 25.2 ps
+    ECO after_func func BC setup 209.3 ps, hold 4.5 ps
+    ECO after_func func port registers -26.3 to +21.9 ps from the mean of 668.1 ps
+    ECO step done (after_func)
+    ECO step done (after_shift)
+
+The fourth swap, on a root buffer of the register tree, went on after its
+register was already inside the limit. The step now stops on a register
+once it is inside (e5cb3bd), so on this input it would end after the third
+swap; that version has not run on this input. The swapped database of this
+trial has had no sign-off.
