@@ -15,12 +15,13 @@ larger than the 530 x 180 um first planned, because the partitions came out
 larger (Ironstone-XPMC specification, sections Sizes and Top and die). The
 ports, registers and cycle timing are given in Ironstone-XPMC interface.
 
-Both levels give SIGNOFF PASS in the release run, a clean-checkout
-``make signoff`` (``runs/release_1_0.rst``): the partition as built, and the
-top after the ECO's threshold-voltage swaps (setup +20.7 ps, hold +2.1 ps,
-port skew 33.8 ps). Release 1.0 is not marked: ``make signoff`` alone failed
-at its ECO step, and flat timing across the levels misses by 4.4 ps of
-setup and 0.2 ps of hold (see `Known misses and estimates`_). Each figure below
+Release 1.0 comes from the second release run, a clean-checkout
+``make signoff`` that ran end to end at e5cb3bd
+(``runs/release_1_0_second_run.rst``). Both levels give SIGNOFF PASS there
+(the top: setup +13.7 ps, hold +0.3 ps, port skew 26.3 ps), and so does the
+partition's release run. The design is not signed off, because our own flat
+timing across the levels misses by 7.2 ps of setup at one functional-mode
+path into a partition (see `Known misses and estimates`_). Each figure below
 names the run that measured it, and the run records are kept under ``runs/``
 in the repository. Figures that rest on the SRAMs' typical-only timing view
 or on their specified power are marked as estimates.
@@ -96,32 +97,29 @@ registers on the symbol, error and configuration streams should be clocked at
 about the same insertion delay, or the difference must come out of the
 budget.
 
-The top's sign-off in the clean-checkout run of b71b539 measured these
-arrivals from the ``clk`` pin, with the constraints' ``BUFx2_ASAP7_75t_R``
-driving it (``runs/clean_checkout_b71b539.rst``). Each register's arrival is
-taken midway between its early and late values.
+The top's sign-off in the release run measured these arrivals from the
+``clk`` pin, with the constraints' ``BUFx2_ASAP7_75t_R`` driving it
+(``runs/release_1_0_second_run.rst``). Each register's arrival is taken
+midway between its early and late values.
 
 ========  =========================  ==========================================
 Corner    Mean over the top's        Port registers (71)
           registers (ps)
 ========  =========================  ==========================================
-slow      668.8                      within 50 ps of the mean, except the reset
-                                     synchronizer at +58.0 ps
-typical   507.9                      worst the reset synchronizer, +54.3 ps
-fast      417.2                      worst the reset synchronizer, +52.0 ps
+slow      672.9                      all within 50 ps; worst ``cfg_out_data[7]``
+                                     at -26.3 ps
+typical   511.6                      worst ``cfg_out_data[7]``, -25.6 ps
+fast      420.5                      worst ``cfg_out_data[7]``, -24.3 ps
 ========  =========================  ==========================================
 
-The fourth pass of the top read 693.1, 532.7 and 441.5 ps
-(``runs/top_eco.rst``), so the figures move by about 25 ps from one build to
+The first release run's top read 623.0, 477.1 and 395.1 ps
+(``runs/release_1_0.rst``) and the clean-checkout run of b71b539 668.8,
+507.9 and 417.2 ps, so the figures move by up to 50 ps from one build to
 the next. The chip should take them from the views it receives.
+``make top-final`` makes the port registers' clock edits between the global
+and the detailed route (``make top-port-clocks``).
 
-The b71b539 build had no clock edits at the port registers.
-``make top-final`` now makes them between the global and the detailed route
-(``make top-port-clocks``), and on a copy of that top built this way
-(variant ``g1``) the sign-off passed every port-skew item
-(``runs/top_eco.rst``).
-
-In the partition views of the release run (``runs/release_1_0.rst``) the
+In the partition views of the release run the
 registers are clocked this long after the partition's ``clk`` pin. Each view
 writes its mean beside its Liberty file (``xpmc_subcarrier_CORNER.latency``),
 and the Liberty file holds the shortest and longest clock tree paths (rising
@@ -133,13 +131,13 @@ mean.
 Corner    Clock tree paths (ps)   Mean over the
                                   registers (ps)
 ========  ======================  ====================
-slow      194.4 to 259.5          219.15
-typical   147.8 to 209.4          170.02
-fast      121.3 to 182.2          142.41
+slow      193.5 to 258.5          219.06
+typical   146.9 to 208.5          169.88
+fast      120.4 to 181.3          142.24
 ========  ======================  ====================
 
-The slow view of the partition built from a clean checkout of 627e5ab read
-193.6 to 261.8 ps with a mean of 219.07 ps (``runs/top_fourth_pass.rst``).
+The slow view of the first release run read 194.4 to 259.5 ps with a mean
+of 219.15 ps (``runs/release_1_0.rst``).
 
 Reset
 -----
@@ -229,6 +227,7 @@ Run                            Idle against full load          Record
 fourth pass                    7.35 of 220.75 mW, 3.33%        ``runs/top_fourth_pass.rst``
 clean checkout of b71b539      3.37%                           ``runs/clean_checkout_b71b539.rst``
                                (the powers are not recorded)
+release run                    7.49 of 221.08 mW, 3.39%        ``runs/release_1_0_second_run.rst``
 =============================  ==============================  ====================================
 
 The SRAMs are left out of these figures, since the limit counts standard
@@ -251,12 +250,12 @@ Bits of the scan ports          Chains                Flops a chain     Record
                                                       chains 3 and 7    (``runs/release_1_0.rst``), as in
                                                                         the first full pass
                                                                         (``runs/checks.rst``)
-64 to 67                        4 of the top          547               ``runs/checks.rst``, third pass
+64 to 67                        4 of the top          547               release run
+                                                                        (``runs/release_1_0_second_run.rst``)
 ==============================  ====================  ================  ==================================
 
 The scan shift check (``make check-scan``) passed on the partition and the
-top in the clean-checkout run of b71b539, which did not record the chain
-lengths. The longest chain sets the load time, about 5.5 us at 100 MHz.
+top in the release run, on the routed netlists, with these chain lengths. The longest chain sets the load time, about 5.5 us at 100 MHz.
 
 The scan flops have only an inverted output and the chains hold no inverter,
 so each chain with an odd number of flops inverts its data. The order and
@@ -335,30 +334,27 @@ simulated figure, and so is every bump current.
 ==================================================  ==============  ==================================
 Figure                                              Value           Run
 ==================================================  ==============  ==================================
-Standard cells at the workload                      220.75 mW       ``make idle-power``, fourth pass
-                                                                    (``runs/top_fourth_pass.rst``)
+Standard cells at the workload                      221.08 mW       ``make idle-power``, release run
 SRAMs at their specified power                      80 mW           specification value
 Block at the workload                               about 301 mW,   the two rows above
                                                     430 mA
-Power that the IR analyses load                     375.9 mW,       the top's sign-off, clean
-                                                    537 mA          checkout of b71b539
-Mean bump current at 1.25 times that power          27.97 mA        ``make ir-sum``, clean checkout
-                                                                    of b71b539
-Largest bump current at 1.25 times, VSS             46.09 mA        the same
-Largest bump current at 1.25 times, VDD             43.27 mA        ``make ir-sum``, third pass
-                                                                    (``runs/top_third_pass.rst``)
+Power that the IR analyses load                     376.0 mW,       the top's sign-off, release run
+                                                    537 mA
+Mean bump current at 1.25 times that power          27.98 mA        ``make ir-sum``, release run
+Largest bump current at 1.25 times, VSS             46.10 mA        the same
+Largest bump current at 1.25 times, VDD             43.31 mA        the same
 ==================================================  ==============  ==================================
 
 The power that the IR analyses load is higher than the workload's, because
 the sign-off's power check counts each SRAM twice (its Liberty model's power
 and the specified power) and averages the cells over the whole testbench run
-including reset (run record ``runs/power.rst``). The clean-checkout run
-recorded the largest bump of the VSS rail only.
+including reset (run record ``runs/power.rst``). "Release run" here is the
+second release run (``runs/release_1_0_second_run.rst``).
 
 The mean hides the bumps next to the symbol SRAMs. Over each partition copy
 one bump of the outer row carried 1.5 to 1.6 times the mean in the second
-pass (``runs/ir_second_pass.rst``), and 1.65 times in the b71b539 run. The
-largest is
+pass (``runs/ir_second_pass.rst``), and 1.55 (VDD) and 1.65 times (VSS) in
+the release run. The largest is
 the VSS bump at x = 70.03 um, y = 28.56 um (j = 0, k = 1, over
 ``u_subcarrier7``). On VDD the largest is at x = 520.03 um, y = 28.56 um
 (j = 0, k = 10, over ``u_subcarrier4``). Bumps and package must be rated for
@@ -372,9 +368,10 @@ power-virus power, with the partition's and the top's drops added at every
 instance. ``make ir-sum`` adds them location by location. It runs two loads,
 the sign-off's power table (above) and the steady workload window with each
 SRAM at exactly its specified power, and passes only when both pass. In the
-clean-checkout run of b71b539 the sign-off load gave these worst drops at
-1.25 times (``runs/ir_sum_instances_b71b539.rst``), and the steady load
-1.24% at worst.
+release run the sign-off load gave these worst drops at 1.25 times
+(``runs/ir_sum_instances_release.rst``, with the place of each), and the
+steady load 1.28% at worst. The clean-checkout run of b71b539 gave the same
+figures to 0.01% (``runs/ir_sum_instances_b71b539.rst``).
 
 =====================  ==========  ==========
 Instance               VDD         VSS
@@ -382,7 +379,7 @@ Instance               VDD         VSS
 ``u_subcarrier0``      2.06%       1.91%
 ``u_subcarrier1``      2.09%       1.64%
 ``u_subcarrier2``      1.89%       2.00%
-``u_subcarrier3``      2.13%       1.56%
+``u_subcarrier3``      2.13%       1.57%
 ``u_subcarrier4``      1.79%       2.09%
 ``u_subcarrier5``      2.07%       1.67%
 ``u_subcarrier6``      1.82%       1.97%
@@ -404,17 +401,17 @@ VDD before the hot spots were cleared, first      ``ir_sum_VDD_before.png``
 full pass
 VDD after, clean checkout of b71b539              ``ir_sum_VDD_b71b539.png``
 VSS after, clean checkout of b71b539              ``ir_sum_VSS_b71b539.png``
+VDD after, release run                            ``ir_sum_VDD_release.png``
+VSS after, release run                            ``ir_sum_VSS_release.png``
 ================================================  ======================================
 
 The first pass's VSS map was not kept.
 
 Each level alone, at the workload's power, was measured by the sign-off's
-``ir`` check. The partition of the release run read 0.23% on VDD and 0.27%
-on VSS against its 0.6%, both at its low symbol SRAM
-(``runs/release_1_0.rst``), as the partition built from a clean checkout of
-627e5ab did. The top's fourth pass read 1.39% and 1.32% against its 1.8%
-(``runs/top_fourth_pass.rst``). Both checks passed in the clean-checkout run
-of b71b539, which did not record their figures.
+``ir`` check. In the release run the partition read 0.23% on VDD and 0.27%
+on VSS against its 0.6%, both at its low symbol SRAM, and the top 1.39% and
+1.32% against its 1.8%, at ``u_subcarrier3`` and ``u_subcarrier4``
+(``runs/release_1_0_second_run.rst``).
 
 Timing is closed at 0.63 V at the slow corner, and the block's grid may drop
 up to 21 mV (3% of 0.7 V) below its bumps. The supply at the bumps must
@@ -487,14 +484,14 @@ either with the partition's timing models or flat with the partition's
 netlist and SPEF for every copy, as ``make flat-timing`` does. Flat timing
 is the one to trust at the partition pins (see `Checks of the views`_).
 
-The last views were written in the clean-checkout run of b71b539, from the
-flow's routed top (``build/xpmc_top/results/asap7/xpmc_top/base``), since
-the ECO stage did not exist at that commit. No ``make views`` on an ECO
-stage's result is recorded. When the flow's routed top passes the ECO's
-checks, as variant ``g2`` did, ``make top-eco`` copies it unchanged, and the
-views are those of the flow's route. When the ECO routes again, its route is
-not sign-off clean (see `Known misses and estimates`_), and the views of the
-flow's routed top are written with
+The last views were written in the release run
+(``runs/release_1_0_second_run.rst``), by its ``make views`` step. The
+routed top passed the ECO's checks there, so ``make top-eco`` copied the
+flow's routed top unchanged and the top's views are those of the flow's
+route. When the ECO's swaps change the top, the views follow the swapped
+database, whose wires are the flow's. When the ECO routes again, its route
+is not sign-off clean (see `Known misses and estimates`_), and the views of
+the flow's routed top are written with
 ``make views TOP_VIEW_ODB=build/xpmc_top/results/asap7/xpmc_top/base/6_final.odb``.
 
 Constraints
@@ -589,44 +586,41 @@ Known misses and estimates
 --------------------------
 
 The design is not signed off, and the README's open items and
-``signoff/pending`` list what is missing. In the release run the partition
-gave SIGNOFF PASS on all 27 checks that apply, with setup +5.50 ps at the
-slow corner and hold +8.00 ps at the fast corner (``runs/release_1_0.rst``).
-In the clean-checkout run of b71b539 the top routed clean and met setup
-(+2.1 ps) and hold (+1.8 ps), and missed one check. The variants built since
-on a copy of that top are recorded in ``runs/top_eco.rst``. For the chip
-this means:
+``signoff/pending`` list what is missing. In the release run
+(``runs/release_1_0_second_run.rst``) the partition gave SIGNOFF PASS on
+all 27 checks that apply (setup +3.07 ps at the slow corner, hold +5.53 ps
+at the fast corner) and passed its release run, and the top gave SIGNOFF
+PASS on 28 (setup +13.7 ps, hold +0.3 ps). For the chip this means:
 
-* In the b71b539 build the reset synchronizer of the top is clocked 58.0 ps
-  after the mean of the top's registers at the slow corner, against 50 ps
-  for port registers (54.3 ps typical, 52.0 ps fast). Its buffer hangs on a
-  long wire from the tree. This was the top's one sign-off miss in that run.
-* ``make top-final`` now makes the port registers' clock edits on the global
-  route, before the one detailed route (``make top-port-clocks``). Its first
-  try on the b71b539 top (variant ``g1``) routed clean with the port
-  registers at -29.8 to +20.0 ps from the mean in the ECO's check, and its
-  sign-off passed ``clocks``, ``routing``, ``drc`` (sampled), ``lvs``,
-  ``electrical`` and ``ir``. It failed ``slack`` on one hold path at the
-  fast corner, -1.9 ps at the scan input of the register
-  ``cfg_out_data[21]``.
-* The step now repairs hold to a 15 ps margin and the output ports to 65% of
-  the slew limit. Built that way (variant ``g2``), the routed top passes the
-  ECO's checks in both modes, with setup +13.8 ps, hold +0.3 ps and the port
-  registers at -31.5 to +20.4 ps. ``g2`` has had no sign-off and no flat
-  timing. Its steps were run one by one, so the ``make top-final`` recipe
-  has not yet run end to end.
-* ``make top-eco`` copies a routed top that passes its checks unchanged.
-  Otherwise it finds its own clock edits, repairs, and routes the changed
-  nets among the held wires of the others, and that route is not sign-off
-  clean. On the b71b539 top two such rounds (variant ``eco_t4``) passed
-  ``slack``, every port-skew item, ``electrical``, ``lvs`` and ``ir``, and
-  left 138 routing and 100 DRC markers (corner spacing and end-of-line
-  between rerouted nets and held wires).
-* Flat timing across the levels misses hold by 1.1 ps at two endpoints at
-  the fast corner in both modes, and passes the slow corner with 12.6 ps of
-  setup (clean checkout of b71b539). On ``eco_t4`` it passes at both corners
-  in both modes, with setup +18.5 ps and hold +5.5 ps. No flat timing of
-  ``g1`` or ``g2`` is recorded.
+* Flat timing across the levels misses by 7.2 ps of setup in functional
+  mode at the slow corner, from ``scan_in[39]`` into the SI pin of a
+  register of ``u_subcarrier4``; the top's analysis on the partition's
+  timing model reads +13.7 ps on the same path. The model takes its arcs at
+  a fixed 16 ps input edge (`Partition timing model`_), and the top's long
+  wire into that pin gives it a 73.8 ps edge, which costs about 21 ps inside
+  the partition. A chip that times the block with the partition's models
+  should therefore keep about 25 ps of margin at partition inputs that a
+  long top wire drives, or time the block flat. In this mode ``scan_en``
+  is 0, so the path carries no functional data. A diagnostic flat session
+  showed that two faster flavors at the top (``wire9726`` and ``wire9727``)
+  take it to +16.5 ps; they were not applied.
+* The top's fast hold is +0.3 ps in both its own sign-off and flat timing,
+  at a scan hop of the top. It passes, with no margin.
+* In flat timing the registers of ``u_subcarrier0`` and ``u_subcarrier4``
+  are clocked 65.0 and 58.9 ps before the mean of the top's registers at
+  the slow corner (``make clock-report``). The sign-off's port-skew limit
+  holds the top's port registers, not a partition's, so nothing fails, but
+  the paths between those partitions and the top carry that skew.
+* ``make top-eco`` takes a routed top that passes its checks unchanged, as
+  in the release run. One that fails on hold, cell slew or port registers
+  alone gets same-footprint flavor swaps with no route. Otherwise it
+  repairs and routes the changed nets among the held wires of the others,
+  and that route is not sign-off clean (on the b71b539 top, ``eco_t4``: 138
+  routing and 100 DRC markers).
+* Output ports are held to no slew limit by the sign-off. The ECO's check
+  reports those over 320 ps into the assumed 5 fF; the release run's top
+  had none, and the first release run's top had ``scan_out[34]`` at
+  331.9 ps behind a 35.6 fF wire (``runs/flat_reference.rst``).
 * Timing through the SRAMs rests on the kit's typical-only view, derated by
   10% at every corner, so every SRAM path and the partition's hold margin at
   the SRAM pins are estimates.
@@ -635,21 +629,19 @@ this means:
   IR figure of the sign-off load carries each SRAM's current twice. Every
   figure here that contains SRAM power, and every current and IR figure, is
   an estimate.
-* DRC ran on sampled windows only (261 of the top's 1,302 and 36 of the
-  partition's 135). The kit's M4, M5, V3 and V4 rules ran on the whole
-  partition GDS after the M4 pad fix of its supply vias. LVS traced the
-  metal without device extraction.
-* The SLVT share was not measured in the clean-checkout run, because the
-  check failed to start there. The fourth pass read 22.9% of 386,730 cells
-  against 35%.
+* DRC ran on sampled windows only (36 of the partition's 135 and 261 of the
+  top's 1,302 in the release run). The kit's M4, M5, V3 and
+  V4 rules ran on the whole partition GDS after the M4 pad fix of its supply
+  vias. LVS traced the metal without device extraction.
 * The reset check is a zero-delay simulation, so the synchronizer's
   metastability and the phase of ``rst_n`` are covered by the 4-cycle
   minimum alone, not by a run.
 * A clean build does not repeat an earlier one bit for bit. With the same
-  partition flow the release run's partition read setup +5.50 ps and hold
-  +8.00 ps, against +3.07 and +5.53 ps in the clean-checkout run of b71b539
-  and +3.11 and +5.84 ps at 627e5ab. The source of the difference was not
-  found, so the figures of a new build will differ slightly.
+  partition flow the partition read setup +3.07 ps and hold +5.53 ps in the
+  release run and in the clean-checkout run of b71b539, and +5.50 and
+  +8.00 ps in the first release run; the two release runs matched up to the
+  global route and differ after the detailed route. The figures of a new
+  build will differ slightly.
 * The top's floorplan has no M7 routing blockage over the partitions, where
   the dense M7 straps leave no track (design review R19). The routed builds
   so far put no failing M7 route there, but nothing checks it.
