@@ -885,8 +885,8 @@ specified power.
      - about 5,300 um2
      -
    * - Power that the IR analyses load (sign-off load)
-     - 375.9 mW, 537 mA at 0.7 V
-     - top sign-off, clean checkout of b71b539
+     - 376.0 mW, 537 mA at 0.7 V
+     - top sign-off, second release run (``runs/release_1_0_second_run.rst``)
    * - Mean bump current at 1.25 times that power
      - 27.97 mA
      - ``make ir-sum``, clean checkout of b71b539
@@ -902,7 +902,7 @@ specified power.
    * - Power density over a partition, at its sign-off 45.23 mW
      - 3.6 W/mm2
      - partition sign-off, release run (``runs/release_1_0.rst``)
-   * - Power density over the die, at 375.9 mW
+   * - Power density over the die, at 376.0 mW
      - 2.9 W/mm2
      - top sign-off, clean checkout of b71b539
 
@@ -1139,13 +1139,15 @@ A clean build does not repeat an earlier one exactly, even where its sizes
 agree. The release run built the partition with the same flow as the
 clean-checkout run of b71b539 and to the same cell area, but its sign-off
 read setup +5.50 ps and hold +8.00 ps against +3.07 and +5.53 ps there. The
-source of the difference was not found.
+second release run (``runs/release_1_0_second_run.rst``), with the same
+flow, read +3.07 and +5.53 ps again; it matched the first release run up to
+the global route, and the two detailed routes differ. The partition's cell
+counts, area, IR drop and power above are the same in both release runs.
 
 The cell ceiling in the limits is 56,000 for a partition and 30,000 for the
-top, and both levels stay under it. The routed fourth pass holds 386,730
-logic cells in the top and its eight partition copies. The SLVT share was
-not measured in the clean-checkout run of b71b539, because the check failed
-to start there.
+top, and both levels stay under it. In the second release run the SLVT
+check counted 387,128 cells in the top and its eight partition copies,
+22.9% of them SLVT (``make check-slvt``).
 
 ``TAPS`` = 3 was chosen because it comes nearest the planned 28,000. The
 first syntheses of the RTL, before the flow's timing settings, gave 35,256,
@@ -1252,8 +1254,8 @@ an estimate.
      - partition sign-off, release run (``runs/release_1_0.rst``), the same
        at b71b539 (``runs/clean_checkout_b71b539.rst``)
    * - The sign-off's power of the block, SRAMs counted twice (estimate)
-     - 375.9
-     - top sign-off, clean checkout of b71b539
+     - 376.0
+     - top sign-off, second release run (``runs/release_1_0_second_run.rst``)
    * - Standard cells of the block, idle run
      - 7.35
      - ``make idle-power``, fourth pass (``runs/top_fourth_pass.rst``)

@@ -459,3 +459,23 @@ the run did not reach global or detailed routing.
      - 0
      - 615.67 x 207.12 um
      - `flat_reference.rst`
+   * - partition, second release run (clean checkout)
+     - e5cb3bd
+     - routed, SIGNOFF PASS, also ``--release``
+     - +3.07
+     - 
+     - +5.53
+     - 
+     - 0
+     - 141.48 x 88.56 um
+     - `release_1_0_second_run.rst`
+   * - top, second release run (clean checkout; ECO passed it unchanged)
+     - e5cb3bd
+     - routed, SIGNOFF PASS; flat timing FAIL (-7.2 ps setup, one endpoint)
+     - +13.7
+     - 0
+     - +0.3
+     - 
+     - 0
+     - 615.67 x 207.12 um
+     - `release_1_0_second_run.rst`
