@@ -1,6 +1,10 @@
 Release 1.0: make signoff from a clean checkout
 ===============================================
 
+Release 1.0 was marked from the second release run
+(``runs/release_1_0_second_run.rst``), at e5cb3bd, whose ``make signoff``
+ran end to end. This record is the first attempt.
+
 ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of the repository
 with build/ an empty folder (/var/cache/xpmc/rel2 on the build machine),
 started at 0a55fd3 at 21:05 UTC on 24 December 2026. At 23:51 UTC, while
