@@ -189,4 +189,18 @@ Release runs
 ``signoff run --release`` on the partition passed (28 checks, above). On
 the top it started at 07:46, once the recorded run had written
 ``runs/signoff.csv``, with the partition's release run beside it
-(``build/signoff_release``).
+(``build/signoff_release``), on 6 jobs::
+
+    signoff run signoff/xpmc_top.toml -D top=build/xpmc_top/results/asap7/xpmc_top/eco -j 6 --release --out build/signoff_release/xpmc_top  (07:46 - 08:56)
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS xpmc_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Both levels therefore pass the release bars. The lock check is not
+applicable in the clone, which has no locked limits beside it; CI runs it.
+
+Also run
+--------
+
+A clean CI trial of 9c2afb3 (``.ci/run`` with an empty HOME, under
+``nice -n 15`` beside the top's release run) passed in 19 min 49 s
+(``ci: 4 passed, 0 failed``).

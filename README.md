@@ -32,7 +32,7 @@ row names another.
   took it unchanged. SIGNOFF PASS (28 checks, DRC and `levels` included):
   setup +13.7 ps, hold +0.3 ps, port skew 26.3 ps, clock pin slew 54.2 ps
   at TT, IR 1.39% and 1.32% against 1.8%, 376.0 mW. `signoff run --release`
-  on the top: see runs/release_1_0_second_run.rst.
+  on the top passes too (29 checks, `record` included).
 - Own scripts: `checks` (reset, scan shift, latency), `check-slvt` (22.9%),
   `clock-report`, `idle-power` (3.39%), `ir-sum` (2.13% worst against 3%)
   and `views` (abstract check included) pass. `flat-timing` **fails** in
@@ -64,7 +64,7 @@ simulated power.
 | Partition setup, slow corner, extracted | 0 or better | +3.07 ps (first release run +5.50 ps) | release run |
 | Partition hold, fast corner | 0 or better | +5.53 ps (estimate: SRAM pins on the typical view) | release run |
 | Partition cells | about 28,000 | 43,956 synthesized, 46,445 placed | release run |
-| Top sign-off | SIGNOFF PASS | **PASS**, 28 checks, on the flow's routed top as `make top-eco` passed it | release run |
+| Top sign-off | SIGNOFF PASS | **PASS**, 28 checks, on the flow's routed top as `make top-eco` passed it; `--release` PASS, 29 checks | release run |
 | Top setup and hold, extracted | 0 or better | setup +13.7 ps, hold +0.3 ps | release run |
 | Flat timing across the levels | 0 or better | **setup -7.2 ps** (func, slow corner, `scan_in[39]` into `u_subcarrier4`); hold +0.3 ps; shift mode passes | `make flat-timing`, release run |
 | Partition utilization | 53% at the start | 53.0% at the start (second pass), 54.3% routed | release run |
@@ -116,8 +116,8 @@ simulated power.
   accepted tap count, with no function cut or padded. The die is
   615.67 x 207.12 um against the plan's 530 x 180.
 - Clean CI trials (`.ci/run` with an empty HOME, under `nice -n 15` beside
-  other runs): eb04502 passed in 26 min 39 s beside the release run; the
-  later commits change the ECO stage, which CI does not run, and records.
+  other runs): 9c2afb3 passed in 19 min 49 s and eb04502 in 26 min 39 s,
+  beside the release runs; the later commits change records only.
   Earlier trials took 19 to 46 minutes, against an aim of about 20. A CI
   function check that fails only on the sign-off command's "Text file busy"
   runs once more.
