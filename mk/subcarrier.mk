@@ -64,7 +64,9 @@ subcarrier-m4-pads:
 # an earlier stage with SUBCARRIER_VIEW_SPEF empty (placement parasitics). The
 # input edges (ps) come from the kit's tables: BUFx2_ASAP7_75t_R at its
 # smallest load for data pins, and the top's tree buffer BUFx24_ASAP7_75t_L
-# into the clk pin's own load of about 10 fF.
+# into the clk pin's own load of about 10 fF. The three corners run side by
+# side, each in its own session; each times its check values at five input
+# edges (flow/scripts/write_views.tcl), about seven minutes a corner.
 SUBCARRIER_VIEWS     := $(SUBCARRIER_BUILD)/views
 SUBCARRIER_VIEW_ODB  ?= $(SUBCARRIER_RESULTS)/6_final.odb
 SUBCARRIER_VIEW_SPEF ?= $(SUBCARRIER_VIEW_ODB:.odb=.spef)
@@ -74,14 +76,17 @@ SUBCARRIER_VIEW_CORNERS := slow:WC:16:16 typical:TC:10:12 fast:BC:7:10
 subcarrier-views:
 	@set -e; for entry in $(SUBCARRIER_VIEW_CORNERS); do \
 	  set -- $$(echo $$entry | tr : ' '); view=$$1; corner=$$2; input_slew=$$3; clock_slew=$$4; \
-	  log=$(SUBCARRIER_LOGS)/views_$$view.log; rm -f $$log; \
-	  $(SUBCARRIER_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/write_views.tcl) RUN_LOG_NAME_STEM=views_$$view \
+	  log=$(SUBCARRIER_LOGS)/views_$$view.log; rm -f $$log $(SUBCARRIER_VIEWS)/xpmc_subcarrier_$$view.lib; \
+	  { $(SUBCARRIER_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/write_views.tcl) RUN_LOG_NAME_STEM=views_$$view \
 	    NUM_CORES=$(SUBCARRIER_VIEW_THREADS) CORNERS=$$corner XPMC_VIEW=$$view \
 	    XPMC_VIEW_ODB=$(abspath $(SUBCARRIER_VIEW_ODB)) XPMC_VIEW_SPEF=$(abspath $(SUBCARRIER_VIEW_SPEF)) \
 	    XPMC_VIEW_INPUT_SLEW=$$input_slew XPMC_VIEW_CLOCK_SLEW=$$clock_slew \
 	    XPMC_VIEWS_DIR=$(abspath $(SUBCARRIER_VIEWS)) \
-	    XPMC_VIEWS_LEF=$(abspath $(SUBCARRIER_RESULTS))/xpmc_subcarrier.lef > /dev/null 2>&1 || true; \
-	  grep -h "FLW-095[234]" $$log || true; \
+	    XPMC_VIEWS_LEF=$(abspath $(SUBCARRIER_RESULTS))/xpmc_subcarrier.lef > /dev/null 2>&1 || true; } & \
+	done; wait; \
+	for entry in $(SUBCARRIER_VIEW_CORNERS); do \
+	  view=$${entry%%:*}; log=$(SUBCARRIER_LOGS)/views_$$view.log; \
+	  grep -h "FLW-095[234789]\|FLW-0960" $$log || true; \
 	  if ! grep -q "FLW-0951" $$log; then echo "subcarrier-views: $$view failed, see $$log"; exit 1; fi; \
 	  test -s $(SUBCARRIER_VIEWS)/xpmc_subcarrier_$$view.lib; \
 	done

@@ -92,28 +92,51 @@ proc check_value { port edge side } {
   return $worst
 }
 
-set checks {}
-foreach port [all_inputs -no_clocks] {
-  set name [get_full_name $port]
-  foreach {type side} {hold_rising min setup_rising max} {
-    foreach {edge group} {rise rise_constraint fall fall_constraint} {
-      set value [check_value $port $edge $side]
-      if { $value ne "" } {
-        dict set checks $name $type $group $value
-      }
-    }
-  }
-}
-
 # Input pin limits
 # Our first cells are rated for 320 ps edges (the kit's limit on every
 # standard cell input), which the top's repair and sign-off then hold at each
 # pin that reaches a register. Without it they saw no limit there. The clk
 # pin feeds our tree root like a register clock pin, so in the typical view
 # it gets the sign-off's 60 ps clock pin limit. A slower edge there delays
-# our whole tree, which the view's fixed check values can't follow.
+# our whole tree, which the view's check values don't follow.
 set input_limit 320
 set clock_limit [expr { $view eq "typical" ? 60 : $input_limit }]
+
+# Each value is timed at a row of edges at our pins, and the model gives it
+# as a table over the edge at the pin (constrained_pin_transition). A single
+# value at the view's edge let the top drive a pin with any edge at no cost:
+# in the second release run the top read +13.7 ps of setup at scan_in[7] of
+# u_subcarrier4, where a 73.8 ps edge from a long top wire put about 21 ps
+# more delay inside the partition, and flat timing read -7.2 ps. The row
+# runs from the view's edge to the 320 ps pin limit below; the top's tools
+# interpolate between its points.
+set check_slews [list $::env(XPMC_VIEW_INPUT_SLEW) 40 80 160 $input_limit]
+for { set i 1 } { $i < [llength $check_slews] } { incr i } {
+  if { [lindex $check_slews $i] <= [lindex $check_slews [expr { $i - 1 }]] } {
+    utl::error FLW 957 "view edges '$check_slews' do not rise"
+  }
+}
+set checks {}
+foreach slew $check_slews {
+  set_input_transition $slew [all_inputs -no_clocks]
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    foreach {type side} {hold_rising min setup_rising max} {
+      foreach {edge group} {rise rise_constraint fall fall_constraint} {
+        set value [check_value $port $edge $side]
+        if { $value ne "" } {
+          set row {}
+          if { [dict exists $checks $name $type $group] } {
+            set row [dict get $checks $name $type $group]
+          }
+          dict set checks $name $type $group [concat $row [list $value]]
+        }
+      }
+    }
+  }
+}
+set_input_transition $::env(XPMC_VIEW_INPUT_SLEW) [all_inputs -no_clocks]
+utl::info FLW 958 "check values timed at input edges of [join $check_slews {, }] ps"
 
 # Liberty with the timed values
 set stream [open $library]
@@ -130,17 +153,29 @@ foreach line $lines {
   } elseif { [regexp {^\s*bus\(} $line] } {
     set pin ""
   } elseif { [regexp {^\s*timing_type : (\w+);} $line -> type] } {
-  } elseif { [regexp {^\s*(rise_constraint|fall_constraint)\(scalar\)} $line -> group] } {
+  } elseif { [regexp {^(\s*)(rise_constraint|fall_constraint)\(scalar\)(.*)$} $line -> indent group rest] } {
+    set line "$indent$group\(xpmc_check_edge\)$rest"
   } elseif { $group ne "" && [regexp {^(\s*)values\("[-0-9.e]+"\);} $line -> indent] } {
     if { ![dict exists $checks $pin $type $group] } {
       utl::error FLW 952 "$pin has a $type $group in the model and no timed path"
     }
-    set line [format {%svalues("%.5f");} $indent [dict get $checks $pin $type $group]]
+    set values [dict get $checks $pin $type $group]
+    if { [llength $values] != [llength $check_slews] } {
+      utl::error FLW 959 "$pin $type $group was timed at [llength $values] of [llength $check_slews] edges"
+    }
+    set row {}
+    foreach value $values {
+      lappend row [format %.5f $value]
+    }
+    set line [format {%svalues("%s");} $indent [join $row {, }]]
     dict unset checks $pin $type $group
     set group ""
     incr replaced
   }
   lappend output $line
+  if { [regexp {^(\s*)lu_table_template\(template_1\)} $line -> template_indent] } {
+    set template_at [expr { [llength $output] - 1 }]
+  }
   if { [regexp {^(\s*)direction : input;} $line -> indent] } {
     if { $pin eq "clk" } {
       lappend output "${indent}max_transition : $clock_limit;"
@@ -149,6 +184,15 @@ foreach line $lines {
     }
   }
 }
+# The table's template goes in before the model's own
+if { ![info exists template_at] } {
+  utl::error FLW 960 "no template_1 in the model to place the check table's template beside"
+}
+set output [linsert $output $template_at \
+  "${template_indent}lu_table_template(xpmc_check_edge) \{" \
+  "${template_indent}  variable_1 : constrained_pin_transition;" \
+  "${template_indent}  index_1(\"[join $check_slews {, }]\");" \
+  "${template_indent}\}"]
 dict for {name types} $checks {
   dict for {type groups} $types {
     if { [dict size $groups] } {
