@@ -528,10 +528,19 @@ drivers, wires and loads:
   (5% on cells and nets, 10% on the SRAMs) and written over the model's,
   because the top's derates can't reach a check value. Clock-to-output arcs
   carry none, and the top's 5% applies to them as to any cell delay.
-* The arcs are taken at the fixed input edges in the table below. The data
-  pin edge is that of ``BUFx2_ASAP7_75t_R`` at the smallest load in the
-  kit's tables, and the clk edge that of the top's tree buffer
+* The clock-to-output arcs are taken at the fixed input edges in the table
+  below. The data pin edge is that of ``BUFx2_ASAP7_75t_R`` at the smallest
+  load in the kit's tables, and the clk edge that of the top's tree buffer
   ``BUFx24_ASAP7_75t_L`` into the clk pin, both without the driver's delay.
+* Each setup and hold value at a data pin is a table over the edge at that
+  pin (``constrained_pin_transition``, template ``xpmc_check_edge``), timed
+  at the table's data pin edge and at 40, 80, 160 and 320 ps; the top's
+  tools interpolate between the points. A single value at the fixed edge
+  let the top drive a pin with a slow edge at no cost: on the second release
+  run's top, the old model read +14.9 ps at ``u_subcarrier4/scan_in[7]``
+  behind a 73.8 ps edge and the table reads -4.7 ps, where flat timing read
+  -7.2 ps (``runs/flat_model_edge.rst``). In the slow model a 40 ps edge adds
+  2.4 to 9.1 ps to a setup value and an 80 ps edge 6.5 to 21.7 ps.
 * Every input pin that reaches a register has a ``max_transition`` of
   320 ps, the kit's limit on the cells behind it. ``clk`` has 60 ps in the
   typical model, the clock pin limit of the sign-off, and 320 ps in the

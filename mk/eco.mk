@@ -57,9 +57,10 @@ ECO_PORT_BUFFER          ?= BUFx2_ASAP7_75t_R
 # Early cell derate of the macros of master ECO_MACRO_MASTER in the repair session
 ECO_MACRO_MASTER         ?=
 ECO_MACRO_EARLY_DERATE   ?= 0.95
-# The checks fail on hold under this floor. An input that fails them on hold,
-# slew (no capacitance miss) or port registers alone first gets
-# threshold-voltage swaps: clock buffers above port registers beyond
+# The checks fail on hold under this floor. An input that fails them on
+# slow-corner setup, hold, slew (no capacitance miss) or port registers alone
+# first gets threshold-voltage swaps: data cells of setup paths up to
+# ECO_SETUP_TARGET_PS, clock buffers above port registers beyond
 # ECO_PORT_LIMIT_PS, then data cells up to ECO_SWAP_TARGET_PS of hold, then
 # drivers of output ports over the slew limit (no route;
 # flow/scripts/eco.tcl), and the rounds follow only if that fails.
@@ -147,8 +148,8 @@ define eco_stage
 	      fi; \
 	    fi; \
 	    if [ "$(ECO_SWAP)" = 1 ] && [ "$$start" != repair ] && grep -h "^ECO FAIL before_" $$logs/eco_before_*.log > $$eco/eco_before.fails \
-	         && ! grep -v "endpoints under .* ps of hold\| slew and 0 capacitance violations\|port registers more than" $$eco/eco_before.fails; then \
-	        echo "$(4): the input fails on hold, slew or port registers alone: threshold-voltage swaps, with no route"; \
+	         && ! grep -v "endpoints under .* ps of hold\| slew and 0 capacitance violations\|port registers more than\|setup at WC is" $$eco/eco_before.fails; then \
+	        echo "$(4): the input fails on slow-corner setup, hold, slew or port registers alone: threshold-voltage swaps, with no route"; \
 	        swapped=$$input; \
 	        for mode in $(ECO_MODES); do \
 	          step swap_$$mode swap $$mode $$swapped $$eco/5_eco_swap_$$mode.odb before 0 0 || exit 1; \

@@ -424,6 +424,74 @@ if { $step eq "swap" } {
   set report [open $stem.swaps.rpt w]
   set swaps 0
 
+  # Setup under the margin at the slow corner: the cells of each such
+  # endpoint's worst path go one flavor faster, from the endpoint back to the
+  # launching register, and a swap stays only where the endpoint's setup
+  # improves, no hold endpoint goes under the hold target that was not
+  # already there, the fast corner's hold does not fall below where it was
+  # (or the target) and no slew or capacitance miss is added. With the
+  # partition views' check tables the top reads the cost of a slow edge at a
+  # partition pin, and a routed top can then come out a few ps under the
+  # margin, which the post-route round can only mend with a route that is
+  # not sign-off clean (runs/top_eco.rst, runs/flat_model_edge.rst).
+  set bc [sta::find_scene BC]
+  set setup_target $::env(XPMC_ECO_SETUP_TARGET)
+  set setup_paths [find_timing_paths -path_delay max -group_path_count 1000000 \
+                     -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $setup_target]
+  puts "ECO $label $mode endpoints under the $setup_target ps setup target: [llength $setup_paths]"
+  set setup_ends [lmap path $setup_paths { get_full_name [get_property $path endpoint] }]
+  set hold_target_count [hold_endpoints_under $target]
+  set hold_start [sta::worst_slack_scene $bc min]
+  foreach end_name $setup_ends {
+    set endpoint [get_pins $end_name]
+    set path [lindex [find_timing_paths -path_delay max -to $endpoint -group_path_count 1 -endpoint_path_count 1] 0]
+    set end_inst [get_full_name [get_cells -of_objects $endpoint]]
+    set start [get_property $endpoint slack_max]
+    set insts {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if { [string first / [get_full_name $pin]] < 0 } {
+        continue
+      }
+      set inst [get_full_name [get_cells -of_objects $pin]]
+      if { $inst ne $end_inst && $inst ni $insts } {
+        lappend insts $inst
+      }
+    }
+    set slack $start
+    foreach inst_name [lreverse $insts] {
+      if { $slack >= $setup_target } {
+        break
+      }
+      # a partition or SRAM has no other flavor, so faster_flavor passes it by
+      set inst [get_cells $inst_name]
+      while { $slack < $setup_target } {
+        set cell [get_lib_cells -of_objects $inst]
+        set faster [faster_flavor [get_name $cell]]
+        if { $faster eq "" } {
+          break
+        }
+        replace_cell $inst $faster
+        set new [get_property $endpoint slack_max]
+        set hold [sta::worst_slack_scene $bc min]
+        if { $new <= $slack || [hold_endpoints_under $target] > $hold_target_count
+             || $hold < min($hold_start, $target * 1e-12)
+             || [sta::max_slew_violation_count] > $slew_start
+             || [sta::max_capacitance_violation_count] > $cap_start } {
+          replace_cell $inst $cell
+          break
+        }
+        puts $report [format "%s %s -> %s: setup at %s %.2f -> %.2f ps, BC hold %s ps" \
+                        $inst_name [get_name $cell] [get_name $faster] $end_name $slack $new [ps $hold]]
+        set slack $new
+        incr swaps
+      }
+    }
+    puts [format "ECO %s %s swap endpoint %s: setup %.2f -> %.2f ps" $label $mode $end_name $start $slack]
+  }
+  set setup_floor [expr { min([sta::worst_slack_scene $wc max], $setup_margin * 1e-12) }]
+  puts "ECO $label $mode after setup swaps: WC setup [ps [sta::worst_slack_scene $wc max]] ps, BC hold [ps [sta::worst_slack_scene $bc min]] ps"
+
   # Port registers beyond the check's limit from the mean: the clock
   # buffers above one such register, nearest first, go one flavor faster
   # (late register) or slower (early one), and a swap stays only where the

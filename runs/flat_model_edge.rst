@@ -1,0 +1,76 @@
+Flat timing: the partition model's check values over the input edge
+=====================================================================
+
+Issue 8, class 3 (flat timing across the levels). The miss left by the
+second release run (``runs/release_1_0_second_run.rst``)::
+
+    FLAT func slow setup wns_ps -7.2 tns_ps -7.2 failing 1
+    FLAT func slow boundary_in_setup wns_ps -7.2 clock_skew_ps -570.8 from scan_in[39] to u_subcarrier4/u_phase/aggregate[0][12]$_SDFF_PN0_/SI
+
+The top's sign-off read the same path to the partition pin
+``u_subcarrier4/scan_in[7]`` at +13.7 ps.
+
+Cause
+-----
+
+The partition's timing model gave each input pin one setup and one hold
+value for each edge, timed with the pin driven by a 16 ps edge at the slow
+corner (10 ps typical, 7 ps fast). The top's long wire into
+``u_subcarrier4/scan_in[7]`` gives the pin a 73.8 ps edge, and the first
+partition buffer behind it takes 71.2 ps where the next ones take 29. A
+scalar check value can't follow that, so the top's flow, its ECO and its
+sign-off all saw the path about 20 ps better than flat timing did, and none
+of them repaired it.
+
+Fix
+---
+
+``flow/scripts/write_views.tcl`` now times each check value of each input
+pin at five edges at the pin, the view's own edge and 40, 80, 160 and
+320 ps (the pins' ``max_transition``), and writes it as a table over the
+edge at the pin (Liberty ``constrained_pin_transition``, template
+``xpmc_check_edge``). The OCV retiming of each value is the same as before,
+once per edge. The top's tools interpolate between the points, so the
+top's repair, its ECO and its sign-off see the cost of a slow edge at a
+partition pin. ``mk/subcarrier.mk`` writes the three corners side by side,
+since each now takes about seven minutes instead of two.
+
+The script stops with FLW-0957 when the edges do not rise: with a 50 ps view
+edge it was seen to fail (``[ERROR FLW-0957] view edges '50 40 80 160 320'
+do not rise``). Its first run stopped with FLW-0952 (a pin with a check in
+the model and no timed value) on a fault of its own in how the values were
+collected, which was then corrected. FLW-0959 (a value timed at fewer edges
+than the table) and FLW-0960 (no model template to place the new one beside)
+have not been seen to fail.
+
+Check on the release top
+------------------------
+
+New views were written from the second release run's routed partition
+(same database and SPEF as its sign-off) into a scratch folder, and the
+release top (``eco/6_final.odb`` and its SPEF) was timed in one OpenSTA
+session in functional mode at the slow corner, once on the old view and
+once on the new (a quick session without the SRAM derates, which reads the
+old view 1.2 ps above the sign-off):
+
+=====================================  ==============  =============
+Path to ``u_subcarrier4/scan_in[7]``   old view        new view
+=====================================  ==============  =============
+edge at the pin                        73.8 ps         73.8 ps
+library setup value                    15.6 ps         35.2 ps
+slack                                  +14.9 ps        -4.7 ps
+worst setup of the top                 +14.9 ps        -4.7 ps
+flat timing (release run)              -7.2 ps         -7.2 ps
+=====================================  ==============  =============
+
+With the table the top's analysis reads the path within 2.5 ps of flat
+timing, where it had read 22 ps above it. No other endpoint changed by
+more than a few ps: the next worst is ``u_subcarrier3/scan_in[7]`` at
++22.2 ps. Over the 220 input pins with a setup arc in the slow view, a
+40 ps edge adds 2.4 to 9.1 ps to the setup value and an 80 ps edge 6.5 to
+21.7 ps.
+
+Runs
+----
+
+RESULTS_PENDING
