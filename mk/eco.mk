@@ -54,6 +54,10 @@ ECO_PORT_WINDOW_PS       ?=
 ECO_PORT_LIMIT_PS        ?= 45
 ECO_PORT_RADIUS_UM       ?= 80
 ECO_PORT_BUFFER          ?= BUFx2_ASAP7_75t_R
+# Inputs that reach the core through a synchroniser, as the sign-off's
+# crossings name them; the registers their first stage feeds are port
+# registers too (flow/scripts/port_clock_balance.tcl)
+ECO_SYNC_PORTS           ?= rst_n
 # Early cell derate of the macros of master ECO_MACRO_MASTER in the repair session
 ECO_MACRO_MASTER         ?=
 ECO_MACRO_EARLY_DERATE   ?= 0.95
@@ -82,7 +86,8 @@ ECO_SETTINGS = RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) FLOW_VARIANT=$(ECO_VAR
   XPMC_ECO_MACRO_MASTER=$(ECO_MACRO_MASTER) XPMC_ECO_MACRO_EARLY_DERATE=$(ECO_MACRO_EARLY_DERATE) \
   XPMC_ECO_PORT_WINDOW_PS=$(ECO_PORT_WINDOW_PS) XPMC_ECO_PORT_LIMIT_PS=$(ECO_PORT_LIMIT_PS) \
   XPMC_ECO_PORT_RADIUS_UM=$(ECO_PORT_RADIUS_UM) XPMC_ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) \
-  XPMC_ECO_HOLD_FLOOR_PS=$(ECO_HOLD_FLOOR_PS) XPMC_ECO_SWAP_TARGET_PS=$(ECO_SWAP_TARGET_PS)
+  XPMC_ECO_HOLD_FLOOR_PS=$(ECO_HOLD_FLOOR_PS) XPMC_ECO_SWAP_TARGET_PS=$(ECO_SWAP_TARGET_PS) \
+  XPMC_SYNC_PORTS='$(ECO_SYNC_PORTS)'
 
 # A check of the routed input in every mode (an input that passes it is the
 # result), one repair session in the first mode that also takes the other

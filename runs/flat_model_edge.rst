@@ -70,7 +70,67 @@ more than a few ps: the next worst is ``u_subcarrier3/scan_in[7]`` at
 40 ps edge adds 2.4 to 9.1 ps to the setup value and an 80 ps edge 6.5 to
 21.7 ps.
 
-Runs
-----
+Trial on the release partition (rel4t)
+--------------------------------------
 
-RESULTS_PENDING
+A scratch clone at be0bcf7 (/var/cache/xpmc/rel4t on the build machine)
+took the second release run's routed partition unchanged, with the new
+views, and ran ``make top-final TOP_THREADS=6`` (09:34 - 11:41), then the
+ECO, flat timing and the top's sign-off. At its global route the flow's
+repair started from 18 setup endpoints and ended at +10.05 ps, its margin.
+
+The routed top then failed the ECO's own checks::
+
+    ECO before_func func WC setup 2.2 ps, hold 36.9 ps
+    ECO before_func func BC setup 216.6 ps, hold -5.3 ps
+    ECO FAIL before_func: func setup at WC is 2.2 ps, under the 5 ps margin
+    ECO FAIL before_func: func has 5 endpoints under 0 ps of hold
+
+The setup endpoint is ``clone_1__21175_/ENA``, the enable of a top clock
+gate, not a partition pin: the partition pins' worst setup in that report
+is +22.5 ps (``u_subcarrier6/err_in_data[4]``), and ``u_subcarrier4/scan_in[7]``
+is not among the 20 worst. A miss of setup sent the ECO to its post-route
+round, which inserts cells and routes among held wires, a route that is
+not sign-off clean (``runs/top_eco.rst``). That round was stopped during its
+route.
+
+ECO swaps for setup
+~~~~~~~~~~~~~~~~~~~
+
+``flow/scripts/eco.tcl``'s swap step now first takes each endpoint under
+``ECO_SETUP_TARGET_PS`` (10 ps) at the slow corner and swaps the cells of
+its worst path one flavor faster, from the endpoint back, keeping a swap
+only where the endpoint's setup improves, no endpoint newly goes under the
+hold target, the fast corner's worst hold stays where it was (or at the
+target) and no slew or capacitance miss is added. ``mk/eco.mk`` sends a top
+that fails on setup at the slow corner, hold, slew or port registers alone
+to the swaps instead of the post-route round. On rel4t
+(``make top-eco ECO_START=swap``)::
+
+    ECO swap_func func endpoints under the 10 ps setup target: 1
+    ECO swap_func func swap endpoint clone_1__21175_/ENA: setup 2.15 -> 12.51 ps
+    ECO swap_func func after setup swaps: WC setup 12.5 ps, BC hold -5.3 ps
+    ECO swap_func func swap endpoint u_aggregate.g_term[0].partial3[14]$_SDFF_PN0_/SI: hold -5.27 -> 6.37 ps
+    ECO swap_func func swap endpoint u_subcarrier7/cfg_req_addr[3]: hold -5.17 -> 2.69 ps
+    ECO swap_func func swaps: 16, 0 endpoints under 0 ps of hold, WC setup 12.5 ps
+    ECO after_func func WC setup 12.5 ps, hold 36.9 ps
+    ECO after_func func BC setup 216.6 ps, hold 2.7 ps
+
+Flat timing of that ECO's result passed all four sessions
+(``build/flat/flat_timing.rpt``)::
+
+    FLAT func slow setup wns_ps 12.5 tns_ps 0.0 failing 0
+    FLAT func slow boundary_in_setup wns_ps 21.1 clock_skew_ps -587.9 from err_in_data[64] to u_subcarrier6/u_lms/error[4]$_SDFF_PN0_/D
+    FLAT func slow verdict PASS
+    FLAT func fast hold wns_ps 0.9 tns_ps 0.0 failing 0
+    FLAT func fast verdict PASS
+    FLAT shift slow verdict PASS
+    FLAT shift fast hold wns_ps 0.9 tns_ps 0.0 failing 0
+    FLAT shift fast verdict PASS
+    FLAT verdict PASS
+
+The fast hold of +0.9 ps is at ``req_addr[3]`` of the top into
+``u_subcarrier7``'s request address register, which the ECO read at
++2.69 ps after its swap: thin, and passing.
+
+TRIAL_SIGNOFF

@@ -25,13 +25,47 @@ proc balance_arrival { pins } {
 }
 
 # Registers with a timed path from an input or to an output, partitions and
-# clock gates left out
+# clock gates left out. The registers that a synchroniser's first stage
+# feeds (XPMC_SYNC_PORTS, the inputs that the sign-off takes as synchroniser
+# crossings) count too: the sign-off judges the reset synchroniser's second
+# stage as the port register. On a top of be0bcf7 it read that stage 81.5 ps
+# after the mean at the slow corner, where the first stage, the only one
+# counted here before, sat inside the window (runs/flat_model_edge.rst).
 proc balance_port_pins {} {
+  if { ![info exists ::env(XPMC_SYNC_PORTS)] } {
+    error "XPMC_SYNC_PORTS is not set"
+  }
   set cells {}
   foreach path [find_timing_paths -from [all_inputs -no_clocks] -group_path_count 100000 \
                   -endpoint_path_count 1 -unique_paths_to_endpoint] {
     set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
     if { $cell ne "" } { dict set cells [get_full_name $cell] 1 }
+  }
+  foreach name $::env(XPMC_SYNC_PORTS) {
+    set port [get_ports -quiet $name]
+    if { $port eq "" } {
+      error "synchroniser input $name is not a port"
+    }
+    set firsts {}
+    foreach path [find_timing_paths -from $port -group_path_count 1000 \
+                    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+      if { $cell ne "" } { lappend firsts $cell }
+    }
+    if { [llength $firsts] == 0 } {
+      error "synchroniser input $name reaches no register"
+    }
+    foreach first $firsts {
+      set clock [get_pins -quiet -of_objects $first -filter "is_clock"]
+      if { $clock eq "" } {
+        continue
+      }
+      foreach path [find_timing_paths -from $clock -group_path_count 1000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+        if { $cell ne "" } { dict set cells [get_full_name $cell] 1 }
+      }
+    }
   }
   foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 \
                   -endpoint_path_count 1 -unique_paths_to_endpoint] {
