@@ -52,6 +52,13 @@ ECO_MACRO_SETUP_PS       ?= 0
 # after the route fails beyond the limit. Empty leaves them alone.
 ECO_PORT_WINDOW_PS       ?=
 ECO_PORT_LIMIT_PS        ?= 45
+# The limit for a database changed by swaps alone, which change no wire: the
+# check then needs no room for a new route's extraction, only for the
+# difference between its own reading (late arrivals at the slow corner) and
+# the sign-off's (midway between early and late, at each corner, 50 ps). On
+# the trial top of be0bcf7 the two read the reset synchroniser at 81.2 and
+# 81.5 ps (runs/flat_model_edge.rst). The swaps aim 2 ps inside either limit.
+ECO_SWAP_PORT_LIMIT_PS   ?= 48
 ECO_PORT_RADIUS_UM       ?= 80
 ECO_PORT_BUFFER          ?= BUFx2_ASAP7_75t_R
 # Inputs that reach the core through a synchroniser, as the sign-off's
@@ -84,7 +91,7 @@ ECO_SETTINGS = RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) FLOW_VARIANT=$(ECO_VAR
   XPMC_ECO_MACRO_CLOCK_PINS='$(ECO_MACRO_CLOCK_PINS)' XPMC_ECO_MACRO_HOLD_PS=$(ECO_MACRO_HOLD_PS) \
   XPMC_ECO_MACRO_SETUP_PS=$(ECO_MACRO_SETUP_PS) \
   XPMC_ECO_MACRO_MASTER=$(ECO_MACRO_MASTER) XPMC_ECO_MACRO_EARLY_DERATE=$(ECO_MACRO_EARLY_DERATE) \
-  XPMC_ECO_PORT_WINDOW_PS=$(ECO_PORT_WINDOW_PS) XPMC_ECO_PORT_LIMIT_PS=$(ECO_PORT_LIMIT_PS) \
+  XPMC_ECO_PORT_WINDOW_PS=$(ECO_PORT_WINDOW_PS) \
   XPMC_ECO_PORT_RADIUS_UM=$(ECO_PORT_RADIUS_UM) XPMC_ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) \
   XPMC_ECO_HOLD_FLOOR_PS=$(ECO_HOLD_FLOOR_PS) XPMC_ECO_SWAP_TARGET_PS=$(ECO_SWAP_TARGET_PS) \
   XPMC_SYNC_PORTS='$(ECO_SYNC_PORTS)'
@@ -103,9 +110,11 @@ define eco_stage
 	eco=$(abspath $(2))/results/asap7/$(3)/$(ECO_VARIANT); \
 	logs=$(abspath $(2))/logs/asap7/$(3)/$(ECO_VARIANT); \
 	mkdir -p $$eco $$logs; \
+	port_limit=$(ECO_PORT_LIMIT_PS); \
 	step() { \
 	  log=$$logs/eco_$$1.log; rm -f $$log; \
-	  $(1) run $(ECO_SETTINGS) RUN_LOG_NAME_STEM=eco_$$1 XPMC_ECO_LABEL=$$1 XPMC_ECO_STEP=$$2 XPMC_ECO_MODE=$$3 \
+	  $(1) run $(ECO_SETTINGS) XPMC_ECO_PORT_LIMIT_PS=$$port_limit \
+	    RUN_LOG_NAME_STEM=eco_$$1 XPMC_ECO_LABEL=$$1 XPMC_ECO_STEP=$$2 XPMC_ECO_MODE=$$3 \
 	    XPMC_ECO_LIBERTY_DIR=$$eco/liberty XPMC_ECO_INPUT=$$4 XPMC_ECO_OUTPUT=$$5 \
 	    XPMC_ECO_SPEF=$$eco/eco_$$6.spef XPMC_ECO_EXTRACT=$$7 XPMC_ECO_VERDICT=$$8 \
 	    XPMC_ECO_FIGURES=$$eco/eco_$$1.figures XPMC_ECO_HOLD_LIST=$$eco/eco_$$1.hold \
@@ -155,7 +164,7 @@ define eco_stage
 	    if [ "$(ECO_SWAP)" = 1 ] && [ "$$start" != repair ] && grep -h "^ECO FAIL before_" $$logs/eco_before_*.log > $$eco/eco_before.fails \
 	         && ! grep -v "endpoints under .* ps of hold\| slew and 0 capacitance violations\|port registers more than\|setup at WC is" $$eco/eco_before.fails; then \
 	        echo "$(4): the input fails on slow-corner setup, hold, slew or port registers alone: threshold-voltage swaps, with no route"; \
-	        swapped=$$input; \
+	        swapped=$$input; port_limit=$(ECO_SWAP_PORT_LIMIT_PS); \
 	        for mode in $(ECO_MODES); do \
 	          step swap_$$mode swap $$mode $$swapped $$eco/5_eco_swap_$$mode.odb before 0 0 || exit 1; \
 	          swapped=$$eco/5_eco_swap_$$mode.odb; \
@@ -168,6 +177,7 @@ define eco_stage
 	        if [ $$status = 0 ]; then break; fi; \
 	        if [ $$status = 1 ]; then echo "$(4): a check after the swaps did not finish"; exit 1; fi; \
 	        echo "$(4): the check fails after the swaps; the rounds go on from the swapped database"; \
+	        port_limit=$(ECO_PORT_LIMIT_PS); \
 	        for log in $$logs/eco_*.log; do case $$log in *.round_*) ;; *) cp $$log $${log%.log}.round_0.log;; esac; done; \
 	        mv $$eco/6_final.odb $$eco/round_0.odb; rm -f $$eco/6_final.gds; \
 	        mv $$eco/eco_after.spef $$eco/eco_before.spef; \
@@ -254,7 +264,8 @@ top-port-clocks:
 	test -s $$r/5_1_grt_WC.spef || { echo "top-port-clocks: no global-route SPEF $$r/5_1_grt_WC.spef"; exit 1; }; \
 	mv $$r/5_1_grt.odb $$r/5_1_grt_flow.odb; \
 	$(TOP_ORFS) TC_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(abspath $(TOP_PARTITION_LIB_TYPICAL))' run \
-	  $(ECO_SETTINGS) FLOW_VARIANT=$(ECO_BASE) RUN_LOG_NAME_STEM=eco_grt XPMC_ECO_LABEL=grt XPMC_ECO_STEP=repair \
+	  $(ECO_SETTINGS) XPMC_ECO_PORT_LIMIT_PS=$(ECO_PORT_LIMIT_PS) \
+	  FLOW_VARIANT=$(ECO_BASE) RUN_LOG_NAME_STEM=eco_grt XPMC_ECO_LABEL=grt XPMC_ECO_STEP=repair \
 	  XPMC_ECO_MODE=$(ECO_REPAIR_MODE) XPMC_ECO_LIBERTY_DIR=$$r/liberty \
 	  XPMC_ECO_INPUT=$$r/5_1_grt_flow.odb XPMC_ECO_OUTPUT=$$r/5_1_grt_port_clocks.odb \
 	  XPMC_ECO_SPEF=$$r/5_1_grt_WC.spef XPMC_ECO_EXTRACT=0 XPMC_ECO_VERDICT=0 \

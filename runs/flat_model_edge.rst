@@ -133,4 +133,38 @@ The fast hold of +0.9 ps is at ``req_addr[3]`` of the top into
 ``u_subcarrier7``'s request address register, which the ECO read at
 +2.69 ps after its swap: thin, and passing.
 
-TRIAL_SIGNOFF
+The top's sign-off of that result (``make top-signoff TOP_SIGNOFF_JOBS=4``,
+beside the release run's partition sign-off) passed every check it reached
+(slack, electrical, corners, routing, LVS, IR, power and the others up to
+gate-level simulation), but failed ``clocks``::
+
+    FAIL  clocks       7 of 10 items passed, 1240 s
+            fail port_skew/func/SS/clk: 0.081541 ns (at most 0.05), u_reset_sync.stage2_n$_DFF_P_/CLK at 0.7346, mean 0.6531; 1 of 71 port registers over
+            fail port_skew/func/TT/clk: 0.069466 ns (at most 0.05), u_reset_sync.stage2_n$_DFF_P_/CLK at 0.5679, mean 0.4984; 1 of 71 port registers over
+            fail port_skew/func/FF/clk: 0.062336 ns (at most 0.05), u_reset_sync.stage2_n$_DFF_P_/CLK at 0.4732, mean 0.4109; 1 of 71 port registers over
+
+It was stopped before DRC and the mutants had finished, since the next fix
+had been found.
+
+Port registers of the reset synchroniser
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off counts the reset synchroniser's second stage as the port
+register of ``rst_n``. The ECO's port-register check
+(``flow/scripts/port_clock_balance.tcl``), and the port-clock step at the
+global route that shares it, counted only registers with a timed path from
+an input, which for ``rst_n`` is the first stage alone. An OpenSTA session
+on the trial's result showed both stages (slow corner, late arrivals)::
+
+    u_reset_sync.stage1_n$_DFF_P_/CLK late 669.6 early 590.4
+    u_reset_sync.stage2_n$_DFF_P_/CLK late 780.1 early 689.1
+    mean 698.9 (the ECO's mean, late arrivals of the top's 2188 registers)
+
+So the ECO read its port registers at -39.3 to +29.1 ps and passed, with
+the second stage 81.2 ps late and out of its view. The port-register set now
+also holds the registers that a synchroniser's first stage feeds, for the
+inputs in ``ECO_SYNC_PORTS`` (``rst_n``, the sign-off's one synchroniser
+crossing); a name that is not a port, or a port that reaches no register,
+stops the step.
+
+TRIAL_SWAP2
