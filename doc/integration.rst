@@ -19,9 +19,13 @@ Release 1.0 comes from the second release run, a clean-checkout
 ``make signoff`` that ran end to end at e5cb3bd
 (``runs/release_1_0_second_run.rst``). Both levels give SIGNOFF PASS there
 (the top: setup +13.7 ps, hold +0.3 ps, port skew 26.3 ps), and so does the
-partition's release run. The design is not signed off, because our own flat
-timing across the levels misses by 7.2 ps of setup at one functional-mode
-path into a partition (see `Known misses and estimates`_). Each figure below
+partition's release run; our own flat timing across the levels missed there
+by 7.2 ps of setup at one functional-mode path into a partition. The third
+clean-checkout run (``runs/third_clean_run.rst``), with the partition's
+check tables and the ECO's setup swaps, gave SIGNOFF PASS at both levels
+and passed flat timing, but its top ECO step was run again by hand, so the
+design is not yet signed off by one clean run (see `Known misses and
+estimates`_). Each figure below
 names the run that measured it, and the run records are kept under ``runs/``
 in the repository. Figures that rest on the SRAMs' typical-only timing view
 or on their specified power are marked as estimates.
@@ -594,35 +598,38 @@ of three top registers fed from ``pwr_out_data`` of ``u_subcarrier2`` about
 Known misses and estimates
 --------------------------
 
-The design is not signed off, and the README's open items and
-``signoff/pending`` list what is missing. In the release run
-(``runs/release_1_0_second_run.rst``) the partition gave SIGNOFF PASS on
-all 27 checks that apply (setup +3.07 ps at the slow corner, hold +5.53 ps
-at the fast corner) and passed its release run, and the top gave SIGNOFF
-PASS on 28 (setup +13.7 ps, hold +0.3 ps). For the chip this means:
+The README's open items list what is missing. In the third clean-checkout
+run (``runs/third_clean_run.rst``) the partition gave SIGNOFF PASS on all 27
+checks that apply (setup +3.07 ps at the slow corner, hold +5.53 ps at the
+fast corner) and passed its release run, the top gave SIGNOFF PASS on 28
+(setup +12.7 ps, hold +1.2 ps) and flat timing passed; that run's top ECO
+step was run again by hand, so the design is not yet signed off by one
+clean run. For the chip this means:
 
-* Flat timing across the levels misses by 7.2 ps of setup in functional
-  mode at the slow corner, from ``scan_in[39]`` into the SI pin of a
-  register of ``u_subcarrier4``; the top's analysis on the partition's
-  timing model reads +13.7 ps on the same path. The model takes its arcs at
-  a fixed 16 ps input edge (`Partition timing model`_), and the top's long
-  wire into that pin gives it a 73.8 ps edge, which costs about 21 ps inside
-  the partition. A chip that times the block with the partition's models
-  should therefore keep about 25 ps of margin at partition inputs that a
-  long top wire drives, or time the block flat. In this mode ``scan_en``
-  is 0, so the path carries no functional data. A diagnostic flat session
-  showed that two faster flavors at the top (``wire9726`` and ``wire9727``)
-  take it to +16.5 ps; they were not applied.
-* The top's fast hold is +0.3 ps in both its own sign-off and flat timing,
-  at a scan hop of the top. It passes, with no margin.
-* In flat timing the registers of ``u_subcarrier0`` and ``u_subcarrier4``
-  are clocked 65.0 and 58.9 ps before the mean of the top's registers at
-  the slow corner (``make clock-report``). The sign-off's port-skew limit
-  holds the top's port registers, not a partition's, so nothing fails, but
-  the paths between those partitions and the top carry that skew.
+* Flat timing across the levels passes in both modes at both corners
+  (setup +12.7 ps, hold +0.8 ps). In the release run it missed by 7.2 ps
+  of setup at ``scan_in[39]`` into ``u_subcarrier4``, where the model then
+  gave one setup value at a 16 ps edge and the top drove the pin with a
+  73.8 ps edge. The models now give each input's check values as a table
+  over the edge at the pin (`Partition timing model`_), and the top's flow
+  and sign-off read that cost; a chip that times the block with the models
+  should read them with the same edges at the pins.
+* The top's fast hold is +1.2 ps in its own sign-off and +0.8 ps in flat
+  timing, at the reset register of ``u_subcarrier7`` into that partition.
+  It passes, with little margin.
+* The top's port skew is 49.6 ps against 50 at the fast corner, at the
+  reset synchroniser's second stage, whose clock the ECO moved 36 ps
+  earlier by faster clock buffer flavors. It passes, with little margin.
+* In the clock report the partitions' clocks sit from 34.6 ps before
+  (``u_subcarrier0``) to 13.0 ps after (``u_subcarrier5``) the mean of the
+  top's registers at the slow corner (65.0 ps before in the release run).
+  The sign-off's port-skew limit holds the top's port registers, not a
+  partition's, so nothing fails, but the paths between the partitions and
+  the top carry that skew.
 * ``make top-eco`` takes a routed top that passes its checks unchanged, as
-  in the release run. One that fails on hold, cell slew or port registers
-  alone gets same-footprint flavor swaps with no route. Otherwise it
+  in the release run. One that fails on slow-corner setup, hold, cell slew
+  or port registers alone gets same-footprint flavor swaps with no route,
+  as in the third run (21 swaps). Otherwise it
   repairs and routes the changed nets among the held wires of the others,
   and that route is not sign-off clean (on the b71b539 top, ``eco_t4``: 138
   routing and 100 DRC markers).
@@ -645,12 +652,13 @@ PASS on 28 (setup +13.7 ps, hold +0.3 ps). For the chip this means:
 * The reset check is a zero-delay simulation, so the synchronizer's
   metastability and the phase of ``rst_n`` are covered by the 4-cycle
   minimum alone, not by a run.
-* A clean build does not repeat an earlier one bit for bit. With the same
-  partition flow the partition read setup +3.07 ps and hold +5.53 ps in the
-  release run and in the clean-checkout run of b71b539, and +5.50 and
-  +8.00 ps in the first release run; the two release runs matched up to the
-  global route and differ after the detailed route. The figures of a new
-  build will differ slightly.
+* Clean builds do not always repeat bit for bit. With the same partition
+  flow the partition read setup +3.07 ps and hold +5.53 ps in the second
+  release run, the third run and the clean-checkout run of b71b539, and
+  +5.50 and +8.00 ps in the first release run; the two release runs matched
+  up to the global route and differ after the detailed route, and the third
+  run's routed partition matched the second release run's to the byte. The
+  figures of a new build may differ slightly.
 * The top's floorplan has no M7 routing blockage over the partitions, where
   the dense M7 straps leave no track (design review R19). The routed builds
   so far put no failing M7 route there, but nothing checks it.

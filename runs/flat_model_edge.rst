@@ -167,4 +167,63 @@ inputs in ``ECO_SYNC_PORTS`` (``rst_n``, the sign-off's one synchroniser
 crossing); a name that is not a port, or a port that reaches no register,
 stops the step.
 
-TRIAL_SWAP2
+On rel4t, ``make top-eco ECO_START=swap`` at 65f2111 then read the second
+stage and swapped the clock buffers above it one flavor faster, nearest
+first (``eco_swap_func.swaps.rpt``)::
+
+    clkbuf_far_27251 BUFx24_ASAP7_75t_L -> BUFx24_ASAP7_75t_SL: port register u_reset_sync.stage2_n$_DFF_P_/CLK +81.2 -> +67.6 ps, worst 81.2 -> 67.6 ps
+    clkbuf_1_0_1_core_clk_regs BUFx24_ASAP7_75t_L -> BUFx24_ASAP7_75t_SL: port register u_reset_sync.stage2_n$_DFF_P_/CLK +67.6 -> +59.4 ps, worst 67.6 -> 59.4 ps
+    clkbuf_1_0_0_core_clk_regs BUFx24_ASAP7_75t_L -> BUFx24_ASAP7_75t_SL: port register u_reset_sync.stage2_n$_DFF_P_/CLK +59.4 -> +54.3 ps, worst 59.4 -> 54.3 ps
+    clkbuf_0_core_clk_regs BUFx24_ASAP7_75t_L -> BUFx24_ASAP7_75t_SL: port register u_reset_sync.stage2_n$_DFF_P_/CLK +54.3 -> +50.2 ps, worst 54.3 -> 50.2 ps
+    clkbuf_regs_0_clk BUFx24_ASAP7_75t_L -> BUFx24_ASAP7_75t_SL: port register u_reset_sync.stage2_n$_DFF_P_/CLK +50.2 -> +44.8 ps, worst 50.2 -> 46.5 ps
+
+The last swaps are on the trunk, which moves the mean and other port
+registers with it, and the worst port register ended at 46.5 ps, over the
+ECO's 45 ps limit. The check after the swaps would then fail and start a
+post-route round, whose route is not sign-off clean. The 45 ps limit leaves
+5 ps under the sign-off's 50 for the extraction of a new route; swaps change
+no wire, and the ECO's reading differed from the sign-off's by 0.3 ps here.
+A database changed by swaps alone is therefore checked against 48 ps
+(``ECO_SWAP_PORT_LIMIT_PS``), and the swaps aim at 46; the rounds keep 45.
+
+The port-clock step at the global route shares the port-register set. It
+was run again at 65f2111 on the trial's global route (rel4t, variant
+``grttest``, ``make top-port-clocks ECO_BASE=grttest ECO_THREADS=4``; the
+flow's own run used 8 threads), with no detailed route after it::
+
+    before: ECO grt port clocks: mean 755.3 ps over 2188 registers, 6 of 71 port registers late and 32 early by over 30 ps
+    before: ECO grt port clocks: 1 registers from clknet_far_27246 to delaynet_28_clk, 61 um away, behind 4 buffers: +75.2 to -5.5 ps
+    after:  ECO grt port clocks: mean 755.3 ps over 2188 registers, 7 of 72 port registers late and 32 early by over 30 ps
+    after:  ECO grt port clocks: 2 registers from clknet_far_27246 to clknet_far_107254, 75 um away, behind 1 buffers: +75.2 to +40.7 ps
+
+Before, only the first stage left the late net; now both stages move to an
+earlier one, on the global route's estimate. How the second stage then reads
+after a detailed route has not been run.
+
+On the third clean run's top the same swaps ended at -46.5 to +44.8 ps
+and the check after them passed at 48 ps; the sign-off then read the second
+stage at 47.5 ps at the slow corner and 49.6 ps at the fast corner, which
+the ECO's check does not read (``runs/third_clean_run.rst``).
+
+Result in the third clean run
+-----------------------------
+
+In the third clean-checkout run (``runs/third_clean_run.rst``) flat timing
+passed all four sessions (setup +12.7 ps, hold +0.8 ps) and both levels gave
+SIGNOFF PASS. Before and after, with the flat path that failed:
+
+==========================================  ==================  ==========================================
+                                            Second release run  Third run
+==========================================  ==================  ==========================================
+flat, func, slow: setup                     -7.2 ps             +12.7 ps
+flat, ``scan_in[39]`` to ``u_subcarrier4``  -7.2 ps (func)      +6130.4 ps (shift; not among func's worst)
+flat, fast: hold                            +0.3 ps             +0.8 ps
+top sign-off: setup / hold                  +13.7 / +0.3 ps     +12.7 / +1.2 ps
+top sign-off: port skew                     26.3 ps             49.6 ps (fast corner)
+top cell area                               2352.2 um2          2468.5 um2
+==========================================  ==================  ==========================================
+
+The top's cell area grew by 5%. The flow's repair now sees the cost of a
+slow edge at partition pins, the likely cause; the two tops' cells were not
+compared by type. The port skew comes from the reset synchroniser's second
+stage (above).

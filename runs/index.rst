@@ -479,3 +479,43 @@ the run did not reach global or detailed routing.
      - 0
      - 615.67 x 207.12 um
      - `release_1_0_second_run.rst`
+   * - top, release top with the partition's check tables (OpenSTA session, no rebuild)
+     - be0bcf7
+     - routed, model against flat: -4.7 ps at ``u_subcarrier4/scan_in[7]`` where flat read -7.2
+     - -4.7
+     - 
+     - 
+     - 
+     - 
+     - 615.67 x 207.12 um
+     - `flat_model_edge.rst`
+   * - top, trial on the release partition with the new views (rel4t), ECO swaps
+     - 65f2111
+     - routed, flat timing PASS; sign-off failed clocks (reset synchroniser 81.5 ps, before the sync-port fix)
+     - +12.5 (flat)
+     - 0
+     - +0.9 (flat)
+     - 
+     - 0
+     - 615.67 x 207.12 um
+     - `flat_model_edge.rst`
+   * - partition, third clean-checkout run
+     - be0bcf7
+     - routed, SIGNOFF PASS, also ``--release``
+     - +3.07
+     - 
+     - +5.53
+     - 
+     - 0
+     - 141.48 x 88.56 um
+     - `third_clean_run.rst`
+   * - top, third clean-checkout run (ECO swaps, resumed at the ECO step)
+     - 2251e4e
+     - routed, SIGNOFF PASS; flat timing PASS
+     - +12.7
+     - 0
+     - +1.2
+     - 
+     - 0
+     - 615.67 x 207.12 um
+     - `third_clean_run.rst`
