@@ -24,7 +24,7 @@ SUBCARRIER_ORFS = mkdir -p $(SUBCARRIER_BUILD) && \
 
 .PHONY: subcarrier-synth subcarrier-floorplan subcarrier-place subcarrier-reports subcarrier-check-floorplan \
         subcarrier-checks subcarrier-own-checks subcarrier-early ci-subcarrier subcarrier-orfs \
-        subcarrier-cts subcarrier-route subcarrier-final subcarrier-m4-pads subcarrier-views subcarrier-signoff
+        subcarrier-cts subcarrier-route subcarrier-final subcarrier-m4-pads subcarrier-views subcarrier-views-guards subcarrier-signoff
 
 subcarrier-synth:
 	$(SUBCARRIER_ORFS) synth
@@ -91,6 +91,33 @@ subcarrier-views:
 	  test -s $(SUBCARRIER_VIEWS)/xpmc_subcarrier_$$view.lib; \
 	done
 	test -s $(SUBCARRIER_RESULTS)/xpmc_subcarrier.lef
+
+# The view writer's guards FLW-0959 (a check row shorter than the row of
+# edges) and FLW-0960 (no model template to place the table beside), each seen
+# to stop the script on a spoiled input (flow/scripts/tests/views_guards.tcl),
+# at the slow corner of the routed partition. Scratch output only.
+SUBCARRIER_GUARDS := $(SUBCARRIER_BUILD)/views_guards
+SUBCARRIER_GUARD_SCRIPT ?= flow/scripts/write_views.tcl
+
+subcarrier-views-guards:
+	@set -e; test -s $(SUBCARRIER_VIEW_ODB) || { echo "subcarrier-views-guards: no $(SUBCARRIER_VIEW_ODB)"; exit 1; }; \
+	for entry in short_row:FLW-0959 no_template:FLW-0960; do \
+	  case=$${entry%%:*}; log=$(SUBCARRIER_LOGS)/views_guard_$$case.log; rm -rf $$log $(SUBCARRIER_GUARDS)/$$case; \
+	  { $(SUBCARRIER_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/tests/views_guards.tcl) RUN_LOG_NAME_STEM=views_guard_$$case \
+	    NUM_CORES=$(SUBCARRIER_VIEW_THREADS) CORNERS=WC XPMC_VIEW=slow XPMC_GUARD_CASE=$$case \
+	    XPMC_GUARD_SCRIPT=$(abspath $(SUBCARRIER_GUARD_SCRIPT)) \
+	    XPMC_VIEW_ODB=$(abspath $(SUBCARRIER_VIEW_ODB)) XPMC_VIEW_SPEF=$(abspath $(SUBCARRIER_VIEW_SPEF)) \
+	    XPMC_VIEW_INPUT_SLEW=16 XPMC_VIEW_CLOCK_SLEW=16 \
+	    XPMC_VIEWS_DIR=$(abspath $(SUBCARRIER_GUARDS))/$$case \
+	    XPMC_VIEWS_LEF=$(abspath $(SUBCARRIER_GUARDS))/$$case/xpmc_subcarrier.lef > /dev/null 2>&1 || true; } & \
+	done; wait; \
+	for entry in short_row:FLW-0959 no_template:FLW-0960; do \
+	  case=$${entry%%:*}; code=$${entry##*:}; log=$(SUBCARRIER_LOGS)/views_guard_$$case.log; \
+	  grep -q "XPMC GUARD CASE $$case" $$log || { echo "subcarrier-views-guards: $$case did not start, see $$log"; exit 1; }; \
+	  if grep -q "FLW-0951" $$log; then echo "subcarrier-views-guards: $$case wrote its view, see $$log"; exit 1; fi; \
+	  grep -h "ERROR $$code" $$log || { echo "subcarrier-views-guards: $$case did not stop with $$code, see $$log"; exit 1; }; \
+	  echo "subcarrier-views-guards: $$case stopped with $$code"; \
+	done
 
 subcarrier-signoff:
 	$(SIGNOFF) run signoff/xpmc_subcarrier.toml -j $(SUBCARRIER_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff_full/xpmc_subcarrier

@@ -39,9 +39,25 @@ The script stops with FLW-0957 when the edges do not rise: with a 50 ps view
 edge it was seen to fail (``[ERROR FLW-0957] view edges '50 40 80 160 320'
 do not rise``). Its first run stopped with FLW-0952 (a pin with a check in
 the model and no timed value) on a fault of its own in how the values were
-collected, which was then corrected. FLW-0959 (a value timed at fewer edges
-than the table) and FLW-0960 (no model template to place the new one beside)
-have not been seen to fail.
+collected, which was then corrected.
+
+FLW-0959 (a value timed at fewer edges than the table) and FLW-0960 (no model
+template to place the new one beside) were later seen to fail by
+``make subcarrier-views-guards``, which runs the unchanged script at the slow
+corner with one input spoiled (``flow/scripts/tests/views_guards.tcl``): path
+searches from the inputs come back empty at the 160 ps edge, or the written
+model's ``template_1`` is renamed. On the routed partition of the build folder
+(23 December) both stopped as they should, in about seven minutes::
+
+    [ERROR FLW-0959] agg_in_valid hold_rising rise_constraint was timed at 4 of 5 edges
+    subcarrier-views-guards: short_row stopped with FLW-0959
+    [ERROR FLW-0960] no template_1 in the model to place the check table's template beside
+    subcarrier-views-guards: no_template stopped with FLW-0960
+
+The target itself was seen to fail once on a copy of the script whose FLW-0959
+was turned into a warning (``SUBCARRIER_GUARD_SCRIPT=...``)::
+
+    subcarrier-views-guards: short_row wrote its view, see .../views_guard_short_row.log
 
 Check on the release top
 ------------------------
