@@ -519,3 +519,33 @@ the run did not reach global or detailed routing.
      - 0
      - 615.67 x 207.12 um
      - `third_clean_run.rst`
+   * - views guard test (FLW-0959, FLW-0960 seen failing on spoiled inputs)
+     - c8628a5
+     - routed partition of the build folder, slow view
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `flat_model_edge.rst`
+   * - partition, release 1.1 run (fourth clean checkout, no hand step)
+     - 79a8d1a
+     - routed, SIGNOFF PASS, also ``--release``
+     - +3.07
+     - 
+     - +5.53
+     - 
+     - 0
+     - 141.48 x 88.56 um
+     - `release_1_1.rst`
+   * - top, release 1.1 run (ECO swaps, no route)
+     - 79a8d1a
+     - routed, SIGNOFF PASS; flat timing PASS (+18.5, +0.7)
+     - +22.9
+     - 0
+     - +2.5
+     - 
+     - 0
+     - 615.67 x 207.12 um
+     - `release_1_1.rst`

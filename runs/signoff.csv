@@ -19,16 +19,16 @@ xpmc_top,bench_cycles,3000
 xpmc_top,bench_steady_end_ns,3000.5
 xpmc_top,bench_steady_start_ns,600.5
 xpmc_top,bench_symbols_per_cycle,32
-xpmc_top,cell_area_um2,2468.47
+xpmc_top,cell_area_um2,2464.38
 xpmc_top,core_area_um2,125745
 xpmc_top,die_area_um2,127518
 xpmc_top,excepted_endpoints,4
 xpmc_top,exceptions,8
-xpmc_top,hold_slack_ns,0.001247
+xpmc_top,hold_slack_ns,0.002531
 xpmc_top,max_delays_ns,11
 xpmc_top,period_ns,1
-xpmc_top,power_mw,376.326
-xpmc_top,setup_slack_ns,0.012653
+xpmc_top,power_mw,376.288
+xpmc_top,setup_slack_ns,0.022932
 xpmc_top,synth_cells,11900
 xpmc_top,timed_endpoints,14510
-xpmc_top,wire_length_um,382203
+xpmc_top,wire_length_um,382197
