@@ -15,17 +15,15 @@ larger than the 530 x 180 um first planned, because the partitions came out
 larger (Ironstone-XPMC specification, sections Sizes and Top and die). The
 ports, registers and cycle timing are given in Ironstone-XPMC interface.
 
-Release 1.0 comes from the second release run, a clean-checkout
-``make signoff`` that ran end to end at e5cb3bd
-(``runs/release_1_0_second_run.rst``). Both levels give SIGNOFF PASS there
-(the top: setup +13.7 ps, hold +0.3 ps, port skew 26.3 ps), and so does the
-partition's release run; our own flat timing across the levels missed there
-by 7.2 ps of setup at one functional-mode path into a partition. The third
-clean-checkout run (``runs/third_clean_run.rst``), with the partition's
-check tables and the ECO's setup swaps, gave SIGNOFF PASS at both levels
-and passed flat timing, but its top ECO step was run again by hand, so the
-design is not yet signed off by one clean run (see `Known misses and
-estimates`_). Each figure below
+Release 1.1 is signed off: one clean-checkout ``make signoff`` at 79a8d1a,
+with no hand step, gave SIGNOFF PASS at both levels and passed every own
+script, flat timing across the levels included (``runs/release_1_1.rst``).
+There the top read setup +22.9 ps, hold +2.5 ps and port skew 39.6 ps, and
+flat timing +18.5 ps and +0.7 ps; ``signoff run --release`` passed on the
+partition and on the top. Release 1.0 came from the second release run
+at e5cb3bd (``runs/release_1_0_second_run.rst``), where flat timing missed
+by 7.2 ps of setup at one functional-mode path into a partition; the
+partition's check tables fixed that (`Partition timing model`_). Each figure below
 names the run that measured it, and the run records are kept under ``runs/``
 in the repository. Figures that rest on the SRAMs' typical-only timing view
 or on their specified power are marked as estimates.
@@ -598,30 +596,30 @@ of three top registers fed from ``pwr_out_data`` of ``u_subcarrier2`` about
 Known misses and estimates
 --------------------------
 
-The README's open items list what is missing. In the third clean-checkout
-run (``runs/third_clean_run.rst``) the partition gave SIGNOFF PASS on all 27
+The README's open items list what is weak. In the release 1.1 run
+(``runs/release_1_1.rst``) the partition gave SIGNOFF PASS on all 27
 checks that apply (setup +3.07 ps at the slow corner, hold +5.53 ps at the
 fast corner) and passed its release run, the top gave SIGNOFF PASS on 28
-(setup +12.7 ps, hold +1.2 ps) and flat timing passed; that run's top ECO
-step was run again by hand, so the design is not yet signed off by one
-clean run. For the chip this means:
+(setup +22.9 ps, hold +2.5 ps) and flat timing passed. For the chip this
+means:
 
 * Flat timing across the levels passes in both modes at both corners
-  (setup +12.7 ps, hold +0.8 ps). In the release run it missed by 7.2 ps
+  (setup +18.5 ps, hold +0.7 ps). In the release run it missed by 7.2 ps
   of setup at ``scan_in[39]`` into ``u_subcarrier4``, where the model then
   gave one setup value at a 16 ps edge and the top drove the pin with a
   73.8 ps edge. The models now give each input's check values as a table
   over the edge at the pin (`Partition timing model`_), and the top's flow
   and sign-off read that cost; a chip that times the block with the models
   should read them with the same edges at the pins.
-* The top's fast hold is +1.2 ps in its own sign-off and +0.8 ps in flat
-  timing, at the reset register of ``u_subcarrier7`` into that partition.
+* The top's fast hold is +2.5 ps in its own sign-off and +0.7 ps in flat
+  timing, from the top's ``req_addr[3]`` register into ``u_subcarrier7``.
   It passes, with little margin.
-* The top's port skew is 49.6 ps against 50 at the fast corner, at the
-  reset synchroniser's second stage, whose clock the ECO moved 36 ps
-  earlier by faster clock buffer flavors. It passes, with little margin.
-* In the clock report the partitions' clocks sit from 34.6 ps before
-  (``u_subcarrier0``) to 13.0 ps after (``u_subcarrier5``) the mean of the
+* The top's port skew is 39.6 ps against 50 at the slow corner, at the
+  reset synchroniser's second stage (33.6 and 33.2 ps at the typical and
+  fast corners). In the third run it was 49.6 ps at the fast corner; the
+  ECO's port-register check reads the slow corner only.
+* In the clock report the partitions' clocks sit from 34.8 ps before
+  (``u_subcarrier0``) to 12.6 ps after (``u_subcarrier5``) the mean of the
   top's registers at the slow corner (65.0 ps before in the release run).
   The sign-off's port-skew limit holds the top's port registers, not a
   partition's, so nothing fails, but the paths between the partitions and
@@ -629,7 +627,7 @@ clean run. For the chip this means:
 * ``make top-eco`` takes a routed top that passes its checks unchanged, as
   in the release run. One that fails on slow-corner setup, hold, cell slew
   or port registers alone gets same-footprint flavor swaps with no route,
-  as in the third run (21 swaps). Otherwise it
+  as in the third run (21 swaps) and the release 1.1 run (18). Otherwise it
   repairs and routes the changed nets among the held wires of the others,
   and that route is not sign-off clean (on the b71b539 top, ``eco_t4``: 138
   routing and 100 DRC markers).
@@ -654,10 +652,12 @@ clean run. For the chip this means:
   minimum alone, not by a run.
 * Clean builds do not always repeat bit for bit. With the same partition
   flow the partition read setup +3.07 ps and hold +5.53 ps in the second
-  release run, the third run and the clean-checkout run of b71b539, and
+  release run, the third run, the release 1.1 run and the clean-checkout
+  run of b71b539, and
   +5.50 and +8.00 ps in the first release run; the two release runs matched
-  up to the global route and differ after the detailed route, and the third
-  run's routed partition matched the second release run's to the byte. The
+  up to the global route and differ after the detailed route, and the
+  third and release 1.1 runs' routed partitions matched the second release
+  run's to the byte. The
   figures of a new build may differ slightly.
 * The top's floorplan has no M7 routing blockage over the partitions, where
   the dense M7 straps leave no track (design review R19). The routed builds

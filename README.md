@@ -11,51 +11,48 @@ is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with OpenROAD-flow-scripts
 and our own Tcl hooks. Its sign-off is the machine's `signoff` command; only
 its SIGNOFF PASS counts as signed off.
 
-![Routed top of the third clean-checkout run: eight partitions in two rows of four around the spine (the flow's final report picture of the ECO's result, scaled by ImageMagick)](runs/pictures/top_third_run.png)
+![Routed top of the release 1.1 run: eight partitions in two rows of four around the spine (the flow's final report picture of the ECO's result, scaled by ImageMagick)](runs/pictures/top_release_1_1.png)
 
 ## Status
 
-**Both levels give SIGNOFF PASS and every own script passes, flat timing
-included**, in the third clean-checkout
-`make signoff SIGNOFF_FLAGS=--record` (runs/third_clean_run.rst). That run
-is **not** one without a hand step: it started at be0bcf7, was fast-forwarded
-twice before the steps that read the changes, and its top ECO step was
-stopped at 13:11 and the run resumed from that step at 2251e4e with the
-`signoff` target's own step recipe. So issue 8's bar, one `make signoff`
-from a clean checkout with no hand step, is not yet met, and no release is
-marked from this run. Release 1.0 stays at e5cb3bd
-(runs/release_1_0_second_run.rst), "released, not signed off". Every figure
-below comes from the third clean run unless its row names another.
+**Signed off: release 1.1 at 79a8d1a.** One clean-checkout
+`make signoff SIGNOFF_FLAGS=--record` of 79a8d1a, with no hand step, gave
+SIGNOFF PASS at both levels, and every own script passed, flat timing
+included (runs/release_1_1.rst: 15:15 to 19:20 UTC on 25 December 2026,
+all 15 steps passed). `signoff run --release` passes on the partition
+and on the top (28 and 29 checks). Every figure below comes from that run unless its row
+names another. The commits after 79a8d1a add records and a test target
+in mk/subcarrier.mk that no step of `make signoff` uses.
 
 - Partition `xpmc_subcarrier`: SIGNOFF PASS (27 checks), and
   `signoff run --release` passes (28 checks). The routed partition is the
-  release run's to the byte: setup +3.07 ps, hold +5.53 ps, IR 0.23% and
-  0.27% against 0.6%.
+  second release run's to the byte: setup +3.07 ps, hold +5.53 ps, IR
+  0.23% and 0.27% against 0.6%.
 - Top `xpmc_top`: SIGNOFF PASS (28 checks, DRC and `levels` included):
-  setup +12.7 ps, hold +1.2 ps, port skew 49.6 ps at the fast corner
-  against 50 (the reset synchroniser's second stage), clock pin slew
-  45.0 ps at TT, IR 1.39% and 1.32% against 1.8%, 376.3 mW. The ECO mended
-  the routed top by threshold-voltage swaps alone (21 swaps, no route).
-  `signoff run --release` has not run on this top.
-- Flat timing passes in both modes at both corners: setup +12.7 ps, hold
-  +0.8 ps. The miss of the release run (-7.2 ps into `u_subcarrier4`) had
-  its cause in the partition's timing model, which gave each input pin one
-  setup value at a 16 ps edge; the views now give it as a table over the
-  edge at the pin, so the top's flow and sign-off see the cost of a slow
-  edge (runs/flat_model_edge.rst).
+  setup +22.9 ps, hold +2.5 ps, port skew 39.6 ps at the slow corner
+  against 50 (the reset synchroniser's second stage; 33.6 and 33.2 ps at
+  the typical and fast corners), clock pin slew 42.7 ps at TT, IR 1.39%
+  and 1.32% against 1.8%, 376.3 mW. The ECO mended the routed top's fast
+  hold by 18 threshold-voltage swaps, with no route.
+- Flat timing passes in both modes at both corners: setup +18.5 ps, hold
+  +0.7 ps.
 - Own scripts: `checks`, `check-slvt` (22.8%), `clock-report`,
-  `idle-power` (3.33%), `flat-timing` and `ir-sum` (2.13% worst against 3%,
-  1.31% at the steady load) and `views` (abstract check included) pass.
-  All 15 steps passed.
+  `idle-power` (3.32%), `flat-timing` and `ir-sum` (2.13% worst against 3%,
+  1.32% at the steady load) and `views` (abstract check included) pass.
+
+Release 1.0 (e5cb3bd, runs/release_1_0_second_run.rst) was "released, not
+signed off": flat timing missed there by 7.2 ps. The third clean-checkout
+run (runs/third_clean_run.rst) passed every step but had hand steps.
 
 The RTL is frozen at commit 4f3578b.
 
 ## Targets and results
 
-Each row names the run that gave its figure. "Third run" is the third
-clean-checkout run, runs/third_clean_run.rst (started at be0bcf7, resumed
-from the top's ECO at 2251e4e); "release run" is the second release run,
-runs/release_1_0_second_run.rst; the first release run is
+Each row names the run that gave its figure. "Release 1.1 run" is the
+fourth clean-checkout run, runs/release_1_1.rst (79a8d1a, no hand step);
+"third run" is runs/third_clean_run.rst (started at be0bcf7, resumed from
+the top's ECO at 2251e4e); "release run" is the second release run,
+runs/release_1_0_second_run.rst (release 1.0); the first release run is
 runs/release_1_0.rst. "Estimate" marks a figure that rests on the SRAMs'
 typical-only timing view or on their specified or modelled rather than
 simulated power.
@@ -66,61 +63,61 @@ simulated power.
 | Testbench, RTL and gate level | passes | partition and top `bench` and `gatesim` pass | release run |
 | Coverage | 90% of lines and branches | partition 100% and 100%; top 99.9% and 99.8% | both sign-off runs, release run; partition also in CI |
 | Mutants | 85% of 30, 70% of 20 in control logic | partition 93.3% and 90%; top 93.3% and 90% (one set aside by the command's rule; survivors discussed in `tests/cases/README.rst`) | release run |
-| Partition sign-off | SIGNOFF PASS | **PASS**, 27 checks; `--release` PASS, 28 checks | third run; the same in the release run |
-| Partition setup, slow corner, extracted | 0 or better | +3.07 ps (first release run +5.50 ps) | third run, release run |
-| Partition hold, fast corner | 0 or better | +5.53 ps (estimate: SRAM pins on the typical view) | third run, release run |
+| Partition sign-off | SIGNOFF PASS | **PASS**, 27 checks; `--release` PASS, 28 checks | release 1.1 run; the same in the third and release runs |
+| Partition setup, slow corner, extracted | 0 or better | +3.07 ps (first release run +5.50 ps) | release 1.1 run, third run, release run |
+| Partition hold, fast corner | 0 or better | +5.53 ps (estimate: SRAM pins on the typical view) | release 1.1 run, third run, release run |
 | Partition cells | about 28,000 | 43,956 synthesized, 46,445 placed | release run |
-| Top sign-off | SIGNOFF PASS | **PASS**, 28 checks, on the ECO's swapped top; `--release` not run on it (release run's top: PASS, 29 checks) | third run |
-| Top setup and hold, extracted | 0 or better | setup +12.7 ps, hold +1.2 ps | third run |
-| Flat timing across the levels | 0 or better | **PASS**: setup +12.7 ps, hold +0.8 ps, both modes, both corners (release run: setup -7.2 ps) | `make flat-timing`, third run |
+| Top sign-off | SIGNOFF PASS | **PASS**, 28 checks, on the ECO's swapped top; `--release` PASS, 29 checks (record included) | release 1.1 run |
+| Top setup and hold, extracted | 0 or better | setup +22.9 ps, hold +2.5 ps (third run +12.7 and +1.2 ps) | release 1.1 run |
+| Flat timing across the levels | 0 or better | **PASS**: setup +18.5 ps, hold +0.7 ps, both modes, both corners (release run: setup -7.2 ps) | `make flat-timing`, release 1.1 run |
 | Partition utilization | 53% at the start | 53.0% at the start (second pass), 54.3% routed | release run |
-| SLVT share, all cells | 35% at most | 22.8% of 388,789 | `make check-slvt`, third run |
+| SLVT share, all cells | 35% at most | 22.8% of 388,739 | `make check-slvt`, release 1.1 run |
 | Exchange latency beyond the fine delay | 5 cycles at most | 2 | `make check-latency`, release run |
 | Error port to tap in use | 5 cycles at most | 4 | `make check-latency`, release run |
 | Scan shift, every chain | passes | 8 partition chains of 346 and 347 and 4 top chains of 547 on the routed netlists | `make check-scan`, release run |
 | Four-state reset | no unknown control output | passes | `make check-reset`, release run |
 | Partition IR drop at workload power | 0.6% per rail | 0.23% VDD, 0.27% VSS (estimate) | release run |
-| Top IR drop at workload power | 1.8% per rail | 1.39% VDD, 1.32% VSS (estimate) | third run, release run |
-| Summed IR drop per instance at 1.25 times virus power | 3% per rail | 2.13% worst (VDD, `u_subcarrier3`) at 1.25 times the sign-off's load, 1.31% at 1.25 times the steady window (estimate: SRAMs at their specified power); table in `runs/ir_sum_instances_release.rst` and maps in `runs/pictures/ir_sum_VDD_release.png` and `ir_sum_VSS_release.png` from the release run, whose worst drops differ from the third run's by 0.13 mV at most; first pass 5.94% | `make ir-sum`, third run |
-| Idle standard-cell power | 14% of full load at most | 3.33% (7.38 of 221.48 mW) | `make idle-power`, third run |
-| Power at the workload | about 30 mW a partition, 250 mW in all | 45.23 mW a partition in its sign-off, 24.29 mW of it SRAM (estimate); 376.3 mW the whole block (release run 376.0) | third run |
-| Routing, DRC, LVS | clean | both levels clean in their sign-off; the ECO's own post-route route is **not** clean (`eco_t4`: 138 routing and 100 DRC markers), and did not run here | third run; `runs/top_eco.rst` |
-| Clock skew and slew | port registers within 50 ps, clock pins 60 ps at TT | partition 31.9 ps skew (fast corner), 57.1 ps slew (release run); top **49.6 ps** port skew at the fast corner (the reset synchroniser's second stage; 47.5 ps slow, 47.0 ps typical), 45.0 ps clock pin slew | third run |
+| Top IR drop at workload power | 1.8% per rail | 1.39% VDD, 1.32% VSS (estimate) | release 1.1 run, third run, release run |
+| Summed IR drop per instance at 1.25 times virus power | 3% per rail | 2.13% worst (VDD, `u_subcarrier3`) at 1.25 times the sign-off's load, 1.32% at 1.25 times the steady window (estimate: SRAMs at their specified power); table in `runs/ir_sum_instances_release_1_1.rst`; maps in `runs/pictures/ir_sum_VDD_release.png` and `ir_sum_VSS_release.png` from the release run, whose per-instance worst drops differ from the release 1.1 run's by 0.02 points at most; first pass 5.94% | `make ir-sum`, release 1.1 run |
+| Idle standard-cell power | 14% of full load at most | 3.32% (7.34 of 221.44 mW) | `make idle-power`, release 1.1 run |
+| Power at the workload | about 30 mW a partition, 250 mW in all | 45.23 mW a partition in its sign-off, 24.29 mW of it SRAM (estimate); 376.3 mW the whole block (release run 376.0) | release 1.1 run |
+| Routing, DRC, LVS | clean | both levels clean in their sign-off; the ECO's own post-route route is **not** clean (`eco_t4`: 138 routing and 100 DRC markers), and did not run here | release 1.1 run; `runs/top_eco.rst` |
+| Clock skew and slew | port registers within 50 ps, clock pins 60 ps at TT | partition 31.9 ps skew (fast corner), 57.1 ps slew (release run); top 39.6 ps port skew at the slow corner (the reset synchroniser's second stage; 33.6 ps typical, 33.2 ps fast; third run 49.6 ps), 42.7 ps clock pin slew | release 1.1 run |
 
 ## Open items
 
-- Issue 8's bar is one `make signoff` from a clean checkout with no hand
-  step. The third run passes every step, but its top ECO step was stopped
-  and resumed at 2251e4e, and its global-route port-clock step ran with the
-  older port-register set (runs/third_clean_run.rst). The next clean run of
-  the current commit has not run.
-- The top's port skew reads 49.6 ps against 50 at the fast corner, at the
-  reset synchroniser's second stage. The ECO's port-register check reads
-  the slow corner alone (44.8 ps there after its swaps), and the sign-off's
-  fast corner read 4.8 ps more. From 2251e4e the global-route step counts
-  that stage and moves both stages to an earlier net, which no routed build
-  has shown yet.
-- The top's fast hold is +1.2 ps in its sign-off and +0.8 ps in flat
-  timing; thin, and passing.
-- `signoff run --release` has not run on the third run's top; it needs
-  about 70 minutes after the recorded run.
+Nothing that the sign-off or the own scripts judge is open. These are
+weaknesses and figures worth knowing:
+
+- The ECO's port-register check reads the slow corner alone. In the third
+  run the sign-off's fast corner read 49.6 ps where the ECO had read
+  44.8 ps at the slow one; in the release 1.1 run the worst was the slow
+  corner's 39.6 ps, and the fast corner read 33.2 ps. A check over every
+  corner has not been written.
+- The top's fast hold is +2.5 ps in its sign-off and +0.7 ps in flat
+  timing (the same path, `req_addr[3]` into `u_subcarrier7`): thin, and
+  passing.
+- The top's cell area grew 5% (2352 to 2464 um2) from the second release
+  run, in hold buffers (2,558 to 4,171 in the third run; those driving
+  partition `sym_in_data` pins 243 to 917). The views' check tables are
+  not their direct cause, and the cause has not been traced
+  (runs/release_1_1.rst).
 - The partitions' clocks sit against the top's registers in the clock
-  report: `u_subcarrier0` 34.6 ps early and `u_subcarrier5` 13.0 ps late at
-  the slow corner (third run; 65.0 ps early in the release run), within the
-  sign-off's limits, which do not judge a partition's registers.
+  report: `u_subcarrier0` 34.8 ps early and `u_subcarrier5` 12.6 ps late at
+  the slow corner (release 1.1 run; 65.0 ps early in the release run),
+  within the sign-off's limits, which do not judge a partition's registers.
 - The ECO's own post-route route is not sign-off clean (`eco_t4`: 138
   routing and 100 DRC markers between the nets it routed and the wires it
   held as one special net). The ECO now reaches it only for a top that its
   swaps (setup, port registers, hold, output ports) can't mend; it did not run in
-  the release run or the third run. Output ports over 320 ps are a figure of the ECO's
+  the release runs or the third run. Output ports over 320 ps are a figure of the ECO's
   check, not part of its verdict, as the sign-off gives ports no limit
   (runs/flat_reference.rst).
 - Clean builds do not always repeat bit for bit: the partition read setup
-  +3.07 ps in the second release run, the third run and the clean-checkout
-  run of b71b539, and +5.50 ps in the first release run, with the same
-  partition flow. The third run's routed partition matched the second
-  release run's to the byte, and its top's ECO checks read the same as a
-  trial top built on 6 threads instead of 8.
+  +3.07 ps in the second release run, the third run, the release 1.1 run
+  and the clean-checkout run of b71b539, and +5.50 ps in the first release
+  run, with the same partition flow. The last three release-run partitions
+  match to the byte.
 - The sign-off's power check adds the specified SRAM power to the SRAM
   Liberty model's own, so each SRAM counts 7.8 to 8.8 mW in its `power` and
   `ir` figures, and it averages the whole bench run (design review R18).
@@ -130,9 +127,10 @@ simulated power.
   accepted tap count, with no function cut or padded. The die is
   615.67 x 207.12 um against the plan's 530 x 180.
 - Clean CI trials (`.ci/run` with an empty HOME, under `nice -n 15` beside
-  other runs): 2251e4e passed in 43 min 41 s beside the third run's top
-  steps; 9c2afb3 passed in 19 min 49 s and eb04502 in 26 min 39 s beside
-  the release runs. The commits after 2251e4e change records only.
+  other runs): c8628a5 passed in 19 min 21 s beside the release 1.1
+  run's partition flow; 2251e4e passed in 43 min 41 s beside the third
+  run's top steps; 9c2afb3 passed in 19 min 49 s and eb04502 in 26 min 39 s
+  beside the release runs. The commits after c8628a5 change records only.
   Earlier trials took 19 to 46 minutes, against an aim of about 20. A CI
   function check that fails only on the sign-off command's "Text file busy"
   runs once more.
@@ -176,9 +174,9 @@ our scripts read the ECO's result (`make top-eco`, after the top's flow,
 which copies a routed top that passes its checks and repairs and routes
 again one that does not); the top's flow itself makes the port registers'
 clock edits between its global and detailed route (`make top-port-clocks`).
-In the second release run it ran end to end in 4 h 48 min on 15 cores
-(runs/release_1_0_second_run.rst); the third run, with its ECO step run
-again, took 5 h 21 min (runs/third_clean_run.rst). It lists every
+In the release 1.1 run it ran end to end in 4 h 05 min on 15 cores
+(runs/release_1_1.rst); the second release run took 4 h 48 min and the
+third run, with its ECO step run again, 5 h 21 min. It lists every
 step that failed at the end.
 `make signoff SIGNOFF_FLAGS=--record` also writes the sign-off figures to
 `runs/signoff.csv`. Every flow runs on 8 threads, as every recorded build
