@@ -549,3 +549,23 @@ the run did not reach global or detailed routing.
      - 0
      - 615.67 x 207.12 um
      - `release_1_1.rst`
+   * - partition, clean checkout of 56092a1 on another machine
+     - 56092a1
+     - routed, SIGNOFF PASS
+     - +5.50
+     - 
+     - +8.00
+     - 
+     - 
+     - 141.48 x 88.56 um
+     - `clean_checkout_56092a1.rst`
+   * - top, clean checkout of 56092a1 on another machine (failed: ECO setup-swap crash)
+     - 56092a1
+     - routed; ECO check failed, ``make signoff`` failed
+     - -6.12
+     - 
+     - +7.5
+     - 
+     - 
+     - 615.67 x 207.12 um
+     - `clean_checkout_56092a1.rst`

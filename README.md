@@ -15,7 +15,19 @@ its SIGNOFF PASS counts as signed off.
 
 ## Status
 
-**Signed off: release 1.1 at 79a8d1a.** One clean-checkout
+**Release 1.1's `make signoff` did not repeat.** A clean checkout of
+56092a1 (79a8d1a plus records and a test target that `make signoff` does
+not use), run as a new user would on another 15-core machine with an empty
+HOME, failed at `top-eco`: the routed top read -6.12 ps of setup at the slow
+corner (`u_config_decoder.word[26]` to `partition_req_valid[3]`), the ECO's
+check failed on it, and its setup-swap session stopped on signal 11; every
+step that reads the ECO's result then failed (runs/clean_checkout_56092a1.rst).
+Its partition passed, at the first release run's +5.50/+8.00 ps rather than
++3.07/+5.53 ps. Release 1.1 stands only on the one run below until release
+1.2, from two clean-checkout runs that both pass, replaces it. The work
+towards that is open; what has landed for it is listed under Open items.
+
+**Signed off once: release 1.1 at 79a8d1a.** One clean-checkout
 `make signoff SIGNOFF_FLAGS=--record` of 79a8d1a, with no hand step, gave
 SIGNOFF PASS at both levels, and every own script passed, flat timing
 included (runs/release_1_1.rst: 15:15 to 19:20 UTC on 25 December 2026,
