@@ -59,6 +59,13 @@ ECO_PORT_LIMIT_PS        ?= 45
 # the trial top of be0bcf7 the two read the reset synchroniser at 81.2 and
 # 81.5 ps (runs/flat_model_edge.rst). The swaps aim 2 ps inside either limit.
 ECO_SWAP_PORT_LIMIT_PS   ?= 48
+# The check of the three-corner session reads the port registers' late
+# arrivals, the slow corner's; each of these corners gets a session of its
+# own for them, side by side after the modes' checks (flow/scripts/eco.tcl,
+# step ports). The third clean-checkout run read 49.6 ps at the fast corner
+# where the slow one read 44.8.
+ECO_PORT_CORNERS         ?= BC TC
+ECO_PORT_THREADS         ?= 2
 ECO_PORT_RADIUS_UM       ?= 80
 ECO_PORT_BUFFER          ?= BUFx2_ASAP7_75t_R
 # Inputs that reach the core through a synchroniser, as the sign-off's
@@ -114,6 +121,7 @@ define eco_stage
 	step() { \
 	  log=$$logs/eco_$$1.log; rm -f $$log; \
 	  $(1) run $(ECO_SETTINGS) XPMC_ECO_PORT_LIMIT_PS=$$port_limit \
+	    XPMC_ECO_CORNERS="$${eco_corners:-}" NUM_CORES=$${eco_threads:-$(ECO_THREADS)} \
 	    RUN_LOG_NAME_STEM=eco_$$1 XPMC_ECO_LABEL=$$1 XPMC_ECO_STEP=$$2 XPMC_ECO_MODE=$$3 \
 	    XPMC_ECO_LIBERTY_DIR=$$eco/liberty XPMC_ECO_INPUT=$$4 XPMC_ECO_OUTPUT=$$5 \
 	    XPMC_ECO_SPEF=$$eco/eco_$$6.spef XPMC_ECO_EXTRACT=$$7 XPMC_ECO_VERDICT=$$8 \
@@ -133,6 +141,14 @@ define eco_stage
 	    step $$1_$$mode check $$mode $$2 "" $$1 $$extract $$3 || { code=$$?; if [ $$code -gt $$status ]; then status=$$code; fi; }; \
 	    extract=0; \
 	  done; \
+	  if [ -n "$(ECO_PORT_WINDOW_PS)" ]; then \
+	    pids=""; \
+	    for mode in $(ECO_MODES); do for corner in $(ECO_PORT_CORNERS); do \
+	      ( eco_corners=$$corner; eco_threads=$(ECO_PORT_THREADS); step $$1_$${mode}_$$corner ports $$mode $$2 "" $$1 0 $$3 ) & \
+	      pids="$$pids $$!"; \
+	    done; done; \
+	    for pid in $$pids; do wait $$pid || { code=$$?; if [ $$code -gt $$status ]; then status=$$code; fi; }; done; \
+	  fi; \
 	  return $$status; \
 	}; \
 	if [ "$(ECO_START)" = check ]; then \
@@ -252,6 +268,18 @@ top-eco:
 # estimates. The session therefore holds the flow's own hold margin
 # (HOLD_SLACK_MARGIN, 15 ps) and takes the output ports to 65% of the limit.
 top-port-clocks: ECO_HOLD_MARGIN_PS = 15
+# The port registers' clock edit must leave every port register within the
+# routed check's limit on the global route's parasitics, or the step fails.
+ECO_GRT_PORT_LIMIT_PS ?= $(ECO_PORT_LIMIT_PS)
+# The slow corner's setup on the global route's parasitics, after this step,
+# must reach this or the step fails. The routed top has read from 11.7 ps
+# below to 13.0 ps above this step's figure (doc/specification.rst, Stage
+# targets), and the ECO's check wants 5 ps: 5 + 11.7, rounded up.
+ECO_GRT_SETUP_TARGET_PS ?= 17
+# The step's own repair works to it: setup repair below it, towards 3 ps
+# more, and hold repair takes setup no lower.
+top-port-clocks: ECO_SETUP_MARGIN_PS = $(ECO_GRT_SETUP_TARGET_PS)
+top-port-clocks: ECO_SETUP_TARGET_PS = $(shell echo $$(($(ECO_GRT_SETUP_TARGET_PS) + 3)))
 top-port-clocks: ECO_OUTPUT_TARGET = 0.65
 TOP_GRT_RESULTS = $(abspath $(TOP_BUILD))/results/asap7/xpmc_top/$(ECO_BASE)
 TOP_GRT_LOGS    = $(abspath $(TOP_BUILD))/logs/asap7/xpmc_top/$(ECO_BASE)
@@ -264,7 +292,8 @@ top-port-clocks:
 	test -s $$r/5_1_grt_WC.spef || { echo "top-port-clocks: no global-route SPEF $$r/5_1_grt_WC.spef"; exit 1; }; \
 	mv $$r/5_1_grt.odb $$r/5_1_grt_flow.odb; \
 	$(TOP_ORFS) TC_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(abspath $(TOP_PARTITION_LIB_TYPICAL))' run \
-	  $(ECO_SETTINGS) XPMC_ECO_PORT_LIMIT_PS=$(ECO_PORT_LIMIT_PS) \
+	  $(ECO_SETTINGS) XPMC_ECO_PORT_LIMIT_PS=$(ECO_PORT_LIMIT_PS) XPMC_ECO_PORT_EDIT_LIMIT_PS=$(ECO_GRT_PORT_LIMIT_PS) \
+	  XPMC_ECO_STAGE_SETUP_TARGET_PS=$(ECO_GRT_SETUP_TARGET_PS) \
 	  FLOW_VARIANT=$(ECO_BASE) RUN_LOG_NAME_STEM=eco_grt XPMC_ECO_LABEL=grt XPMC_ECO_STEP=repair \
 	  XPMC_ECO_MODE=$(ECO_REPAIR_MODE) XPMC_ECO_LIBERTY_DIR=$$r/liberty \
 	  XPMC_ECO_INPUT=$$r/5_1_grt_flow.odb XPMC_ECO_OUTPUT=$$r/5_1_grt_port_clocks.odb \

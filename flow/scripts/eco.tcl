@@ -40,7 +40,12 @@ proc read_lines { path } {
 # The kit's clock gates pass no rising edge once case analysis holds SE at 1,
 # so the registers behind them go unclocked in shift mode. Every mode reads
 # run-time copies of the sequential libraries without that arc condition.
+# A session times the three corners, except the port-register step below,
+# which times one (XPMC_ECO_CORNERS)
 set corners {WC BC TC}
+if { [info exists ::env(XPMC_ECO_CORNERS)] && $::env(XPMC_ECO_CORNERS) ne "" } {
+  set corners $::env(XPMC_ECO_CORNERS)
+}
 define_corners {*}$corners
 set liberty_dir $::env(XPMC_ECO_LIBERTY_DIR)
 file mkdir $liberty_dir
@@ -216,6 +221,35 @@ set_propagated_clock [all_clocks]
 # partitions are held to the kit's 320 ps here.
 set_max_transition $max_slew [current_design]
 
+# Port registers at one corner, in a session that has only that corner
+# loaded. The sign-off holds them within 50 ps of the mean at every corner;
+# the check of the three-corner session reads late arrivals, which are the
+# slow corner's. In the third clean-checkout run the fast corner read
+# 49.6 ps where that check had read 44.8 at the slow one. The limit is the
+# same as the slow corner's (XPMC_ECO_PORT_LIMIT_PS).
+if { $step eq "ports" } {
+  if { [llength $corners] != 1 } {
+    error "ECO ports step $label wants one corner, has: $corners"
+  }
+  if { $::env(XPMC_ECO_PORT_WINDOW_PS) eq "" } {
+    error "ECO ports step $label: no port window is set, so there are no port registers to read"
+  }
+  source [file join [file dirname [info script]] port_clock_balance.tcl]
+  lassign [balance_range] target low high
+  set corner [lindex $corners 0]
+  if { ![string is double -strict $low] || ![string is double -strict $high] || $low > $high } {
+    error "ECO ports step $label: no port register arrival at $corner"
+  }
+  puts [format "ECO %s %s %s port registers %+.1f to %+.1f ps from the mean of %.1f ps" \
+          $label $mode $corner $low $high $target]
+  if { $::env(XPMC_ECO_VERDICT) && max(-$low, $high) > $::env(XPMC_ECO_PORT_LIMIT_PS) } {
+    fail "$mode has port registers more than $::env(XPMC_ECO_PORT_LIMIT_PS) ps from the mean at $corner"
+    error "ECO check $label failed: [join $failures {; }]"
+  }
+  puts "ECO step done ($label)"
+  exit
+}
+
 # Clock pins of registers and clock gates. The SRAM clock pins hang on the
 # register tree but are no register pins, so they are reported on their own.
 proc clock_sinks { macros } {
@@ -258,6 +292,34 @@ proc clock_pins_over { sinks limit_ps } {
 proc hold_endpoints_under { margin_ps } {
   return [llength [find_timing_paths -path_delay min -group_path_count 1000000 \
                      -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $margin_ps]]
+}
+
+# The instances of an endpoint's worst path in order, the launching register
+# first and the endpoint's own instance left out, read at once from the path
+# that find_timing_paths returns. OpenSTA's path objects belong to its search:
+# a slack query between the search and the reading of the path's points
+# updated the timing after a swap and left the path dangling, and OpenROAD
+# stopped on signal 11 in sta::Properties::getProperty (the clean-checkout
+# run of 56092a1, and its repeat on the release 1.1 top in runs/top_eco.rst).
+proc path_instances { endpoint min_max } {
+  set end_inst [get_full_name [get_cells -of_objects $endpoint]]
+  set paths [find_timing_paths -path_delay $min_max -to $endpoint -group_path_count 1 -endpoint_path_count 1]
+  if { ![llength $paths] } {
+    error "ECO: no $min_max path to [get_full_name $endpoint]"
+  }
+  set insts {}
+  foreach point [get_property [lindex $paths 0] points] {
+    set pin [get_property $point pin]
+    # a top-level port's name has no hierarchy separator
+    if { [string first / [get_full_name $pin]] < 0 } {
+      continue
+    }
+    set inst [get_full_name [get_cells -of_objects $pin]]
+    if { $inst ne $end_inst && $inst ni $insts } {
+      lappend insts $inst
+    }
+  }
+  return $insts
 }
 
 # Check
@@ -444,20 +506,8 @@ if { $step eq "swap" } {
   set hold_start [sta::worst_slack_scene $bc min]
   foreach end_name $setup_ends {
     set endpoint [get_pins $end_name]
-    set path [lindex [find_timing_paths -path_delay max -to $endpoint -group_path_count 1 -endpoint_path_count 1] 0]
-    set end_inst [get_full_name [get_cells -of_objects $endpoint]]
     set start [get_property $endpoint slack_max]
-    set insts {}
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if { [string first / [get_full_name $pin]] < 0 } {
-        continue
-      }
-      set inst [get_full_name [get_cells -of_objects $pin]]
-      if { $inst ne $end_inst && $inst ni $insts } {
-        lappend insts $inst
-      }
-    }
+    set insts [path_instances $endpoint max]
     set slack $start
     foreach inst_name [lreverse $insts] {
       if { $slack >= $setup_target } {
@@ -589,22 +639,9 @@ if { $step eq "swap" } {
   set end_names [lmap path $paths { get_full_name [get_property $path endpoint] }]
   foreach end_name $end_names {
     set endpoint [get_pins $end_name]
-    set path [lindex [find_timing_paths -path_delay min -to $endpoint -group_path_count 1 -endpoint_path_count 1] 0]
-    set end_inst [get_full_name [get_cells -of_objects $endpoint]]
     set start [get_property $endpoint slack_min]
     # The instances of the path in order; the first is the launching register
-    set insts {}
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      # a top-level port's name has no hierarchy separator
-      if { [string first / [get_full_name $pin]] < 0 } {
-        continue
-      }
-      set inst [get_full_name [get_cells -of_objects $pin]]
-      if { $inst ne $end_inst && $inst ni $insts } {
-        lappend insts $inst
-      }
-    }
+    set insts [path_instances $endpoint min]
     set candidates [concat [lreverse [lrange $insts 1 end]] [lrange $insts 0 0]]
     set slack $start
     foreach inst_name $candidates {
@@ -799,6 +836,17 @@ if { $::env(XPMC_ECO_PORT_WINDOW_PS) ne "" } {
                            $::env(XPMC_ECO_PORT_BUFFER) $label] {
     dict set edited_nets $name $net
   }
+  # The edit brings every port register within this limit by itself, or the
+  # step fails (XPMC_ECO_PORT_EDIT_LIMIT_PS, set at the global route). On
+  # the clean-checkout run of 56092a1 it left one at +91.2 ps and went on.
+  if { [info exists ::env(XPMC_ECO_PORT_EDIT_LIMIT_PS)] && $::env(XPMC_ECO_PORT_EDIT_LIMIT_PS) ne "" } {
+    lassign [balance_range] edit_mean edit_low edit_high
+    if { max(-$edit_low, $edit_high) > $::env(XPMC_ECO_PORT_EDIT_LIMIT_PS) } {
+      fail [format "port registers %+.1f to %+.1f ps from the mean after the clock edits, beyond %s ps" \
+              $edit_low $edit_high $::env(XPMC_ECO_PORT_EDIT_LIMIT_PS)]
+      error "ECO $label failed: [join $failures {; }]"
+    }
+  }
 }
 
 # Hold in the other modes
@@ -894,6 +942,17 @@ log_cmd repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margi
 puts "ECO $label $mode after repair: [hold_endpoints_under 0] endpoints under 0 ps of hold,\
   WC setup [ps [sta::worst_slack_scene [sta::find_scene WC] max]] ps,\
   [llength [clock_pins_over [clock_sinks 0] $clock_slew_limit]] clock pins over $clock_slew_limit ps at TC"
+
+# The stage's own setup target (XPMC_ECO_STAGE_SETUP_TARGET_PS, set at the
+# global route): the slow corner's setup here must leave room for what the
+# detailed route and extraction have taken since, or the step fails.
+if { [info exists ::env(XPMC_ECO_STAGE_SETUP_TARGET_PS)] && $::env(XPMC_ECO_STAGE_SETUP_TARGET_PS) ne "" } {
+  set stage_setup [sta::worst_slack_scene [sta::find_scene WC] max]
+  if { $stage_setup < $::env(XPMC_ECO_STAGE_SETUP_TARGET_PS) * 1e-12 } {
+    fail "$mode setup at WC is [ps $stage_setup] ps after the repair, under the stage's target of $::env(XPMC_ECO_STAGE_SETUP_TARGET_PS) ps"
+    error "ECO $label failed: [join $failures {; }]"
+  }
+}
 
 # Placement of the new and resized cells only
 set changed {}

@@ -160,18 +160,96 @@ proc balance_delay { pins master label } {
   insert_buffer -buffer_cell $master -load_pins $pins \
     -location [list [expr { $x / $units }] [expr { $y / $units }]] \
     -buffer_name eco_port_clock_${label}_$balance_count -net_name eco_port_clock_net_${label}_$balance_count
+  # insert_buffer may add to the name, so the new buffer is found as the
+  # driver of the pins, for balance_undo
+  set driver [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput]
+  lappend ::balance_inserted [[$driver getInst] getName]
+  balance_estimate
 }
 
-proc balance_port_clocks { window_ps radius_um master_name label } {
+# On placement parasitics (the clock tree step) each edit of the netlist is
+# estimated again before the next arrival is read: without it the estimator
+# stopped with EST-0104 (inconsistent parasitics state). The routed and
+# global-route sessions read their SPEF and set no ::balance_estimate.
+proc balance_estimate {} {
+  if { [info exists ::balance_estimate] && $::balance_estimate ne "" } {
+    {*}$::balance_estimate
+  }
+}
+
+# Move late pins onto net best behind buffers of their own, until they are
+# no longer more than a third of the window early. Returns the number of
+# buffers and the pins' offset from the target after the move.
+proc balance_move { pins old best target window_ps master label } {
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect $best
+  }
+  balance_estimate
+  balance_delay $pins $master $label
+  set after [expr { [balance_arrival $pins] - $target }]
+  set buffers 1
+  while { $after < -$window_ps / 3.0 && $buffers < 24 } {
+    balance_delay $pins $master $label
+    incr buffers
+    set after [expr { [balance_arrival $pins] - $target }]
+  }
+  return [list $buffers $after]
+}
+
+# Undo a move: the pins go back on their old net, and the buffers that
+# balance_delay inserted after number first go with their nets.
+proc balance_undo { pins old label first } {
+  global balance_count
+  set block [ord::get_db_block]
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect $old
+  }
+  for { set index $balance_count } { $index > $first } { incr index -1 } {
+    set name [lindex $::balance_inserted [expr { $index - 1 }]]
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" } {
+      error "clock balance: no buffer $name to undo"
+    }
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] ne "NULL" && [$iterm getIoType] eq "OUTPUT" } {
+        lappend nets [$iterm getNet]
+      }
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $inst
+    foreach net $nets {
+      if { [llength [$net getITerms]] == 0 } {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  set balance_count $first
+  set ::balance_inserted [lrange $::balance_inserted 0 [expr { $first - 1 }]]
+  balance_estimate
+}
+
+# The registers edited are the port registers, or the clock pins given in
+# given_pins (the clock tree step gives every top register).
+proc balance_port_clocks { window_ps radius_um master_name label {given_pins {}} } {
   global balance_count
   set balance_count 0
+  set ::balance_inserted {}
   set block [ord::get_db_block]
   set units [[ord::get_db_tech] getDbUnitsPerMicron]
   set master [lindex [get_lib_cells */$master_name] 0]
   set edited {}
   set registers [balance_register_pins]
   set target [balance_arrival $registers]
-  set port_pins [balance_port_pins]
+  if { [llength $given_pins] } {
+    set port_pins $given_pins
+  } else {
+    set port_pins [balance_port_pins]
+  }
 
   # Late and early port registers, grouped by clock net
   set late {}
@@ -204,6 +282,18 @@ proc balance_port_clocks { window_ps radius_um master_name label } {
     if { $driver_pin eq "NULL" || $driver_pin eq "" || ![sta::is_clock $driver_pin] } {
       continue
     }
+    # A net that clocks a partition stays the partition's: a register moved
+    # onto it would load the edge that the partition's view assumes
+    set feeds_macro 0
+    foreach iterm [$net getITerms] {
+      if { [[[$iterm getInst] getMaster] isBlock] } {
+        set feeds_macro 1
+        break
+      }
+    }
+    if { $feeds_macro } {
+      continue
+    }
     dict lappend nets_by_domain [balance_domain $net] \
       [list $net {*}[lrange [$driver getAvgXY] 1 2] [get_property $driver_pin arrival_max_rise]]
   }
@@ -216,9 +306,7 @@ proc balance_port_clocks { window_ps radius_um master_name label } {
     set domain [balance_domain $old]
     lassign [balance_centre $pins] cx cy
     set before [expr { [balance_arrival $pins] - $target }]
-    set best ""
-    set best_cost 1e30
-    set best_distance 0
+    set candidates {}
     foreach entry [dict get $nets_by_domain $domain] {
       lassign $entry net x y arrival
       set distance [expr { (abs($x - $cx) + abs($y - $cy)) / double($units) }]
@@ -226,33 +314,49 @@ proc balance_port_clocks { window_ps radius_um master_name label } {
         continue
       }
       # Buffers of about 25 ps to make up, and a buffer's worth for each 40 um of wire
-      set cost [expr { ($target - $arrival) / 25.0 + $distance / 40.0 }]
-      if { $cost < $best_cost } {
-        set best $net
-        set best_cost $cost
-        set best_distance $distance
-      }
+      lappend candidates [list [expr { ($target - $arrival) / 25.0 + $distance / 40.0 }] $net $distance]
     }
-    if { $best eq "" } {
+    if { ![llength $candidates] } {
       puts [format "ECO %s port clocks: %d late registers on %s (%+.1f ps) have no net of their domain within %.0f um" \
         $label [llength $pins] $net_name $before $radius_um]
       continue
     }
-    foreach pin $pins {
-      set iterm [sta::sta_to_db_pin $pin]
-      $iterm disconnect
-      $iterm connect $best
+    # The cheapest nets first. A move that leaves the group no nearer the
+    # mean is undone: on the clean-checkout run of 56092a1 three groups moved
+    # 49 to 75 um to an upper tree net came out 15 to 35 ps later than before
+    # (+34.7 to +69.6 ps), and the edit kept them.
+    # Up to three nets are tried, each undone after; the first that brings
+    # the group within the window stays, or else the one that brought it
+    # nearest, if nearer than before, is made again.
+    set tried {}
+    set kept ""
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 2] {
+      lassign [balance_move $pins $old [lindex $candidate 1] $target $window_ps $master $label] buffers after
+      lappend tried [list [expr { abs($after) }] $candidate $buffers $after]
+      if { abs($after) <= $window_ps } {
+        set kept [list $candidate $buffers $after]
+        break
+      }
+      balance_undo $pins $old $label [expr { $balance_count - $buffers }]
+      puts [format "ECO %s port clocks: %d registers from %s to %s, %.0f um away, behind %d buffers: %+.1f to %+.1f ps, undone" \
+        $label [llength $pins] $net_name [[lindex $candidate 1] getName] [lindex $candidate 2] $buffers $before $after]
     }
+    if { $kept eq "" } {
+      lassign [lindex [lsort -real -index 0 $tried] 0] distance candidate
+      if { $distance < abs($before) } {
+        lassign [balance_move $pins $old [lindex $candidate 1] $target $window_ps $master $label] buffers after
+        set kept [list $candidate $buffers $after]
+      }
+    }
+    if { $kept eq "" } {
+      puts [format "ECO %s port clocks: %d late registers on %s (%+.1f ps): no net tried brought them nearer the mean" \
+        $label [llength $pins] $net_name $before]
+      continue
+    }
+    lassign $kept candidate buffers after
+    lassign $candidate cost best best_distance
     dict set edited $net_name $old
     dict set edited [$best getName] $best
-    balance_delay $pins $master $label
-    set after [expr { [balance_arrival $pins] - $target }]
-    set buffers 1
-    while { $after < -$window_ps / 3.0 && $buffers < 24 } {
-      balance_delay $pins $master $label
-      incr buffers
-      set after [expr { [balance_arrival $pins] - $target }]
-    }
     puts [format "ECO %s port clocks: %d registers from %s to %s, %.0f um away, behind %d buffers: %+.1f to %+.1f ps" \
       $label [llength $pins] $net_name [$best getName] $best_distance $buffers $before $after]
   }
@@ -320,18 +424,21 @@ proc balance_port_clocks { window_ps radius_um master_name label } {
   }
 
   # The result, on routed parasitics elsewhere and placement estimates here
-  lassign [balance_range] target low high
+  lassign [balance_range $given_pins] target low high
   puts [format "ECO %s port clocks: %d buffers; port registers now %+.1f to %+.1f ps from the mean of %.1f ps" \
     $label $balance_count $low $high $target]
   return $edited
 }
 
 # Mean of the registers and the port registers' lowest and highest offsets from it, in ps
-proc balance_range {} {
+proc balance_range { {pins {}} } {
   set target [balance_arrival [balance_register_pins]]
   set low 1e9
   set high -1e9
-  foreach pin [balance_port_pins] {
+  if { ![llength $pins] } {
+    set pins [balance_port_pins]
+  }
+  foreach pin $pins {
     set offset [expr { [get_property $pin arrival_max_rise] - $target }]
     set low [expr { min($low, $offset) }]
     set high [expr { max($high, $offset) }]

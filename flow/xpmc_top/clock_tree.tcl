@@ -143,6 +143,36 @@ if {[llength $clone] == 1} {
 source [file join [file dirname [info script]] balance_tree.tcl]
 source [file join [file dirname [info script]] port_registers.tcl]
 
+# Register groups near the mean
+# The tree builder balances each clock gate's branch and each far group on
+# its own. On the release 1.1 top the top registers' clock arrivals spread
+# from 618 to 830 ps at the slow corner, routed: read data behind its clock
+# gate 80 ps before the mean, the decoder's ungated leaves 56 ps after it and
+# the far groups 90 to 130 ps after it, and hold repair made up the
+# difference with buffers on the paths between them (runs/top_clock.rst).
+# Every top register, not only those at ports, gets the port registers'
+# clock edit (flow/scripts/port_clock_balance.tcl) here, on placement
+# parasitics: a late group moves to an earlier net of its domain nearby,
+# behind buffers of its own, and an early one gets buffers in front of its
+# clock pins or its clock gate, until it lies within XPMC_REGISTER_WINDOW_PS
+# of the mean.
+if { [info exists ::env(XPMC_REGISTER_WINDOW_PS)] && $::env(XPMC_REGISTER_WINDOW_PS) ne "" } {
+  source [file join [file dirname [info script]] .. scripts port_clock_balance.tcl]
+  set ::balance_estimate {estimate_parasitics -placement}
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set register_pins [balance_register_pins]
+  lassign [balance_range $register_pins] mean low high
+  utl::info FLW 993 [format "top registers %+.1f to %+.1f ps from their mean of %.1f ps before the register edit" \
+    $low $high $mean]
+  balance_port_clocks $::env(XPMC_REGISTER_WINDOW_PS) $::env(XPMC_REGISTER_RADIUS_UM) \
+    $::env(XPMC_REGISTER_BUFFER) cts $register_pins
+  estimate_parasitics -placement
+  lassign [balance_range $register_pins] mean low high
+  utl::info FLW 994 [format "top registers %+.1f to %+.1f ps from their mean of %.1f ps after the register edit" \
+    $low $high $mean]
+}
+
 # Clock select nets
 # Held at 0 by case analysis, scan_mode got no port buffer, and repair_design
 # leaves its net and the inverter behind it alone. The clone of the clock mux

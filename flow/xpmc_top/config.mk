@@ -86,6 +86,13 @@ export XPMC_CTS_DETACH_MASTERS =
 export XPMC_CTS_DETACH_PINS    =
 export XPMC_TREE_BALANCE_TCL   = $(XPMC_HOOKS)/clock_tree.tcl
 export XPMC_PARTITION_CLOCK_BUFFER = BUFx24_ASAP7_75t_$(PRIMARY_VT_TAG)
+# Every top register's group within this window of the mean after the tree,
+# on placement parasitics (flow/xpmc_top/clock_tree.tcl): late groups move to
+# an earlier net within the radius, behind buffers of their own, and early
+# ones get buffers. The buffer is the global route's port-register edit's.
+export XPMC_REGISTER_WINDOW_PS = 25
+export XPMC_REGISTER_RADIUS_UM = 80
+export XPMC_REGISTER_BUFFER    = BUFx2_ASAP7_75t_R
 
 # Repair
 # The second pass's sign-off read -0.72 ps of hold on a top scan path after
