@@ -1055,6 +1055,55 @@ differs from timing by levels mainly in clock latency, and hold inside a
 partition reads a few picoseconds worse flat than alone, so the partition
 keeps some hold margin. Our own flat timing script checks both.
 
+Stage targets
+~~~~~~~~~~~~~
+
+A stage's target is what the stage must reach so that the routed top meets
+the ECO's check (5 ps of setup at the slow corner) from whatever the stages
+after it take, without the ECO. The detailed route is not the same on every
+machine (``runs/build_differences.rst``), and the partition it gives moves
+the top's inputs, so the targets rest on the spread that the runs have
+shown between the global-route step (``make top-port-clocks``, after its
+repair) and the routed top's check before any ECO, both at the slow corner:
+
+=============================================  ==========  ======  ==========
+Run                                            Global      Routed  Routed
+                                               route (ps)  (ps)    less global
+=============================================  ==========  ======  ==========
+First release run                              20.5        20.6    +0.1
+Variant g1 of the b71b539 top                  8.7         17.2    +8.5
+Third clean-checkout run                       10.0        2.2     -7.8
+Release 1.1 run                                10.0        23.0    +13.0
+Clean checkout of 56092a1, other machine       5.6         -6.1    -11.7
+=============================================  ==========  ======  ==========
+
+(Records: ``runs/release_1_0.rst``, ``runs/top_eco.rst``,
+``runs/third_clean_run.rst``, ``runs/release_1_1.rst``,
+``runs/clean_checkout_56092a1.rst``.) The routed top has read from 11.7 ps
+below to 13.0 ps above the global route's figure. The global-route step
+therefore has a setup target of 5 + 11.7 = 16.7 ps, taken as 17 ps
+(``ECO_GRT_SETUP_TARGET_PS``): its own setup repair works towards 20 ps
+when the slow corner reads under 17, its hold repair takes setup no lower
+than 17, and the step fails if the slow corner still reads under 17 after
+it. A run that fails there stops about an hour before the ECO would have
+failed it. Five runs are a small sample: a drop larger than 11.7 ps would
+still reach the ECO's setup swaps.
+
+Hold is repaired at the tree and the global route to 15 ps
+(``HOLD_SLACK_MARGIN``), with 18 ps more uncertainty at the partition clock
+pins in the global-route step. The routed top's fast hold before the ECO
+read -5.3 ps in the third run and in release 1.1 and +7.5 ps in the run
+of 56092a1; the ECO's threshold-voltage swaps, which change no wire, took
+it to +2.5 ps or more in every run that reached them. Hold has no stage
+target beyond these margins; the swaps remain the step that mends the last
+few picoseconds of hold.
+
+The port registers' clock edit at the global route must leave every port
+register within 45 ps of the mean (``ECO_GRT_PORT_LIMIT_PS``, the routed
+check's limit) on the global route's parasitics, or it fails. The sign-off
+allows 50 ps at each corner, and the ECO's check reads each corner in a
+session of its own.
+
 Sizes
 -----
 

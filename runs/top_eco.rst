@@ -594,3 +594,134 @@ under them. Each endpoint's path is now found again at its turn.
 The sign-off reads the swapped top's fast hold at +6.1 ps, as the ECO's
 check did, and the swaps left routing and LVS clean. DRC and the other
 checks were not run on ``g2_swap``.
+
+Setup swaps: the signal 11 of the 56092a1 run
+---------------------------------------------
+
+The setup-swap branch (cells of a setup path one flavor faster) first ran in
+a full run in the clean checkout of 56092a1 on another machine, on one
+endpoint, and OpenROAD stopped on signal 11 in
+``sta::Properties::getProperty(sta::Path*)`` (``runs/clean_checkout_56092a1.rst``).
+It was repeated here on a copy of release 1.1's routed top
+(/var/cache/xpmc/ecot; ``make top-eco ECO_START=swap``, 4 threads), whose
+slowest endpoint reads +23.0 ps, so no endpoint is under the 10 ps target.
+Two scratch changes of the trial copy of ``flow/scripts/eco.tcl`` gave the
+branch work: the target raised to 30 ps, and, in a second trial, one
+endpoint picked by name (``XPMC_REPRO``, not committed), the one that failed
+in the 56092a1 run, with the target 3 ps above its slack.
+
+At 56092a1's code, target 30 ps::
+
+    ECO swap_func func endpoints under the 30 ps setup target: 37
+    ECO swap_func func swap endpoint u_subcarrier1/err_in_data[3]: setup 22.98 -> 31.49 ps
+    ECO swap_func func after setup swaps: WC setup 30.0 ps, BC hold -5.3 ps
+    ECO swap_func func swaps: 55, 0 endpoints under 0 ps of hold, WC setup 30.0 ps
+    ECO after_func func WC setup 30.0 ps, hold 36.9 ps
+    ECO after_func func BC setup 217.0 ps, hold 2.5 ps
+
+At 56092a1's code, ``partition_req_valid[3]$_SDFF_PN0_/D`` alone::
+
+    ECO swap_func func endpoints under the 54.883942 ps setup target: 1
+    ECO swap_func func swap endpoint partition_req_valid[3]$_SDFF_PN0_/D: setup 51.88 -> 58.12 ps
+    ECO swap_func func swap endpoint u_subcarrier7/cfg_req_addr[4]: hold -0.84 -> 7.07 ps
+    Signal 11 received
+     2# sta::PathExpanded::expand(sta::Path const*, bool) in /usr/local/bin/openroad.bin
+     4# sta::Properties::getProperty(sta::PathEnd*, std::basic_string_view<char, std::char_traits<char> >) in /usr/local/bin/openroad.bin
+
+Cause. Each endpoint's worst path was found, then the endpoint's slack was
+read with ``get_property $endpoint slack_max`` (or ``slack_min``), and only
+then were the path's points read. After a swap, that slack query updates
+the timing, and the path object that ``find_timing_paths`` returned belongs
+to the search it replaced: its points dangle. The crash came at the fourth
+hold endpoint here (after one setup and three hold endpoints' swaps), and at
+the first setup endpoint's points in the 56092a1 run. The earlier crash of
+the same branch (``Hold by threshold-voltage swaps``, above) was mended by
+finding each path again, which left the slack query in between.
+
+Fix (6129564): the slack is read first, and ``path_instances`` finds the
+path and reads its instances at once, for the setup and the hold loops
+alike. Same trial, 6129564's code::
+
+    ECO swap_func func endpoints under the 54.883942 ps setup target: 1
+    ECO swap_func func swap endpoint partition_req_valid[3]$_SDFF_PN0_/D: setup 51.88 -> 58.12 ps
+    ECO swap_func func after setup swaps: WC setup 23.0 ps, BC hold -5.3 ps
+    ECO swap_func func endpoints under the 5 ps swap target: 15
+    ECO swap_func func swap endpoint u_subcarrier7/cfg_req_addr[3]: hold -5.31 -> 2.54 ps
+    ECO swap_func func swaps: 19, 0 endpoints under 0 ps of hold, WC setup 23.0 ps
+
+Port registers at every corner
+------------------------------
+
+The check's three-corner session reads the port registers' late arrivals,
+which are the slow corner's. Each of the fast and typical corners now gets
+a session of its own for them (``ECO_PORT_CORNERS = BC TC``, step
+``ports`` of ``flow/scripts/eco.tcl``, 2 threads each, side by side after
+the modes' checks), against the same limit. On the swapped copy of release
+1.1's top::
+
+    ECO after_func func port registers -39.5 to +37.0 ps from the mean of 698.4 ps
+    ECO after_func_BC func BC port registers -37.2 to +20.2 ps from the mean of 439.2 ps
+    ECO after_func_TC func TC port registers -37.9 to +27.0 ps from the mean of 532.9 ps
+
+The sign-off read that top's port skew at 39.6, 33.6 and 33.2 ps (slow,
+typical, fast), midway between early and late arrivals.
+
+Checks seen failing
+-------------------
+
+Each new check was run once on an input that it must fail:
+
+* The per-corner port-register sessions, on the swapped copy of release
+  1.1's top with the limit lowered to 37.5 ps (``make top-eco
+  ECO_START=check ECO_PORT_LIMIT_PS=37.5``)::
+
+      ECO FAIL after_func_TC: func has port registers more than 37.5 ps from the mean at TC
+      ECO after_func_BC func BC port registers -37.2 to +20.2 ps from the mean of 439.2 ps
+
+  The typical corner's session failed on its own reading (37.9 ps); the
+  fast one passed at 37.2 ps; the target exited 2.
+
+* The global-route edit's port-register limit, on trial exp1 (``runs/top_clock.rst``)
+  before moves were tried on more than one net::
+
+      ECO grt port clocks: 1 registers from eco_port_clock_net_cts_237281 to clknet_1_0_1_core_clk_regs, 29 um away, behind 1 buffers: +50.5 to +47.1 ps
+      ECO FAIL grt: port registers -28.2 to +47.1 ps from the mean after the clock edits, beyond 45 ps
+      top-port-clocks: failed, see .../eco_grt.log
+
+  With up to three nets tried, the same input passed::
+
+      ECO grt port clocks: 1 registers from eco_port_clock_net_cts_237281 to clknet_1_0_1_core_clk_regs, 29 um away, behind 1 buffers: +50.5 to +47.1 ps, undone
+      ECO grt port clocks: 1 registers from eco_port_clock_net_cts_237281 to eco_port_clock_net_cts_337291, 8 um away, behind 3 buffers: +50.5 to -5.1 ps
+      ECO grt port clocks: 6 buffers; port registers now -28.3 to +12.7 ps from the mean of 753.0 ps
+      ECO grt func after repair: 0 endpoints under 0 ps of hold, WC setup 18.4 ps, 0 clock pins over 60 ps at TC
+
+* The global-route step's setup target, on exp1's edited global route
+  with the target at 40 ps and the step's own setup repair held at 10
+  (``ECO_GRT_SETUP_TARGET_PS=40 ECO_SETUP_TARGET_PS=10``)::
+
+      ECO grt func after repair: 0 endpoints under 0 ps of hold, WC setup 28.1 ps, 0 clock pins over 60 ps at TC
+      ECO FAIL grt: func setup at WC is 28.1 ps after the repair, under the stage's target of 40 ps
+      top-port-clocks: failed, see .../eco_grt.log
+
+  With the target at 25 ps and the repair towards 28, the step passed at
+  28.1 ps.
+
+ECO branches and where each has worked
+--------------------------------------
+
+==============================  ===================================================================
+Branch                          Real routed tops it has worked on
+==============================  ===================================================================
+checks                          every run since the fourth pass
+hold swaps                      g2_swap trial (3); first release run (12); third run (21);
+                                release 1.1 (18); the trials above (55, 19)
+setup swaps                     the trials above only (37 endpoints with the target raised to
+                                30 ps; one named endpoint); crashed in the 56092a1 run, fixed
+port-register swaps             third run (6 swaps, 81.2 to 46.5 ps)
+output-port swaps               first release run (``scan_out[34]``, 338.5 to 331.9 ps)
+post-route round (repair)       fourth pass and the b71b539 build (above)
+post-route round's route        fourth pass and the b71b539 build; never sign-off clean
+                                (``eco_t4``: 138 routing and 100 DRC markers)
+==============================  ===================================================================
+
+So ``make signoff`` fails whenever the ECO needs the post-route round.
