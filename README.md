@@ -98,38 +98,74 @@ simulated power.
 
 ## Open items
 
-Nothing that the sign-off or the own scripts judge is open. These are
-weaknesses and figures worth knowing:
+Release 1.2 (the tracker's issue 21) is open. What has landed for it, and
+what stands:
 
-- The ECO's port-register check reads the slow corner alone. In the third
-  run the sign-off's fast corner read 49.6 ps where the ECO had read
-  44.8 ps at the slow one; in the release 1.1 run the worst was the slow
-  corner's 39.6 ps, and the fast corner read 33.2 ps. A check over every
-  corner has not been written.
+- The ECO's setup-swap branch crashed (signal 11) on its first use in a
+  full run. The cause was a slack query between finding a path and reading
+  it; 6129564 reads each path at once, and the branch has worked on
+  release 1.1's routed top with endpoints under a raised target
+  (runs/top_eco.rst, "Setup swaps"). It has still not run on a routed top
+  that fails on setup by itself.
+- Each ECO branch and the routed tops it has worked on are listed in
+  runs/top_eco.rst. The post-route round's route has never been sign-off
+  clean (`eco_t4`: 138 routing and 100 DRC markers), so **`make signoff`
+  fails whenever the ECO needs the post-route round**.
+- The ECO's port-register check now reads every corner, the fast and
+  typical ones in sessions of their own (6129564); seen failing at the
+  typical corner on a lowered limit.
+- Builds repeat on this machine whatever the folder, HOME or load, and
+  differed on another machine: the run of 56092a1 placed and routed the partition globally to the same guides as
+  release 1.1, and its routed netlist differs; on this machine the
+  partition's detailed route repeated to the byte in another folder, with
+  an empty HOME, under load (runs/build_differences.rst). Which stage after
+  the global route first differs on the other machine was not found (its
+  databases were not handed over). The flow must close from either
+  partition; locale, time zone, Python's user site and KLayout's settings
+  are now pinned in the Makefile.
+- Stage targets from the measured spread (doc/specification.rst, "Stage
+  targets"): the top's global-route step fails under 17 ps of slow-corner
+  setup, and its port-register edit fails if it leaves a port register
+  beyond 45 ps (the 56092a1 run left +91.2 ps). Both seen failing.
+- Clock structure: the top's registers spread over 212 ps in release 1.1
+  (clock gates' branches early, far groups late), which is where the hold
+  buffers came from (runs/top_clock.rst). Every top register group is now
+  brought near the mean after the tree; on release 1.1's placement this
+  took the tree step's hold repair from TNS -17.5 to -6.6 ns, the top's
+  hold buffers at the tree from 4,049 to 2,692, and the global route's
+  setup from 10.0 to 20.3 ps (trial exp2, run up to the global route, not
+  signed off). The trunk to the partitions (about 450 ps) and the register
+  tree's delay chain were not changed, so the insertion delay stays about
+  720 ps.
+- Two clean-checkout `make signoff` runs of one commit that both pass have
+  not been made yet; release 1.2 is not marked.
+
+Weaknesses and figures worth knowing:
+
 - The top's fast hold is +2.5 ps in its sign-off and +0.7 ps in flat
   timing (the same path, `req_addr[3]` into `u_subcarrier7`): thin, and
   passing.
 - The top's cell area grew 5% (2352 to 2464 um2) from the second release
   run, in hold buffers (2,558 to 4,171 in the third run; those driving
   partition `sym_in_data` pins 243 to 917). The views' check tables are
-  not their direct cause, and the cause has not been traced
-  (runs/release_1_1.rst).
+  not their direct cause (runs/release_1_1.rst); the top registers' clock
+  spread is (runs/top_clock.rst).
 - The partitions' clocks sit against the top's registers in the clock
   report: `u_subcarrier0` 34.8 ps early and `u_subcarrier5` 12.6 ps late at
   the slow corner (release 1.1 run; 65.0 ps early in the release run),
   within the sign-off's limits, which do not judge a partition's registers.
 - The ECO's own post-route route is not sign-off clean (`eco_t4`: 138
   routing and 100 DRC markers between the nets it routed and the wires it
-  held as one special net). The ECO now reaches it only for a top that its
+  held as one special net). The ECO reaches it only for a top that its
   swaps (setup, port registers, hold, output ports) can't mend; it did not run in
   the release runs or the third run. Output ports over 320 ps are a figure of the ECO's
   check, not part of its verdict, as the sign-off gives ports no limit
   (runs/flat_reference.rst).
-- Clean builds do not always repeat bit for bit: the partition read setup
-  +3.07 ps in the second release run, the third run, the release 1.1 run
-  and the clean-checkout run of b71b539, and +5.50 ps in the first release
-  run, with the same partition flow. The last three release-run partitions
-  match to the byte.
+- Clean builds do not always repeat: the partition read setup +3.07 ps in
+  the second release run, the third run, the release 1.1 run and the
+  clean-checkout run of b71b539, and +5.50 ps in the first release run and
+  in the run of 56092a1 on another machine, with the same partition flow
+  (runs/build_differences.rst).
 - The sign-off's power check adds the specified SRAM power to the SRAM
   Liberty model's own, so each SRAM counts 7.8 to 8.8 mW in its `power` and
   `ir` figures, and it averages the whole bench run (design review R18).
