@@ -15,7 +15,7 @@ SIGNOFF ?= signoff
 # goes on the command line. DFFHQx4 has no scan twin.
 SUBCARRIER_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-SUBCARRIER_ORFS = mkdir -p $(SUBCARRIER_BUILD) && \
+SUBCARRIER_ORFS = mkdir -p $(SUBCARRIER_BUILD) && $(XPMC_FLOW_ENV) \
   $(MAKE) --no-print-directory -C $(SUBCARRIER_BUILD) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/xpmc_subcarrier/config.mk) \
   WORK_HOME=$(SUBCARRIER_WORK) \
@@ -140,10 +140,10 @@ subcarrier-checks:
 	  mode=$${entry%%:*}; \
 	  log=$(SUBCARRIER_LOGS)/check_$$mode.log; \
 	  rm -f $$log; \
-	  export XPMC_CHECK_SDC=$(abspath constraints/xpmc_subcarrier.$$mode.sdc); \
 	  flags=$${entry#*:}; \
-	  export XPMC_CHECK_SETUP=$${flags%:*} XPMC_CHECK_LAYOUT=$${flags#*:}; \
 	  $(SUBCARRIER_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/check_flow.tcl) \
+	    XPMC_CHECK_SDC=$(abspath constraints/xpmc_subcarrier.$$mode.sdc) \
+	    XPMC_CHECK_SETUP=$${flags%:*} XPMC_CHECK_LAYOUT=$${flags#*:} \
 	    RUN_LOG_NAME_STEM=check_$$mode NUM_CORES=$(SUBCARRIER_CHECK_THREADS) > /dev/null 2>&1 || true; \
 	  grep -h "CHECK" $$log || true; \
 	  if awk '/^CHECK constraints \//{inside=1} /^CHECK constraints read/{inside=0} \

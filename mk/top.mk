@@ -27,8 +27,9 @@ export TOP_EDGE_UM    := 5
 # goes on the command line. DFFHQx4 has no scan twin.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-TOP_ORFS = mkdir -p $(TOP_BUILD) && \
+TOP_ORFS = mkdir -p $(TOP_BUILD) && $(XPMC_FLOW_ENV) \
   $(MAKE) --no-print-directory -C $(TOP_BUILD) -f $(FLOW_HOME)/Makefile \
+  TOP_CHANNEL_UM=$(TOP_CHANNEL_UM) TOP_SPINE_UM=$(TOP_SPINE_UM) TOP_EDGE_UM=$(TOP_EDGE_UM) \
   DESIGN_CONFIG=$(abspath flow/xpmc_top/config.mk) \
   WORK_HOME=$(TOP_WORK) \
   NUM_CORES=$(TOP_THREADS) \

@@ -1,7 +1,7 @@
 Why builds of one commit differ
 ===============================
 
-One commit has given two routed partitions: setup +5.50 ps and hold
+One commit has given three routed partitions (the third below): setup +5.50 ps and hold
 +8.00 ps (views' slow mean latency 219.15 ps) in the first release run
 (``runs/release_1_0.rst``) and in the clean-checkout run of 56092a1 on
 another machine (``runs/clean_checkout_56092a1.rst``), and +3.07 and
@@ -50,9 +50,12 @@ The databases' md5 sums do not show where the design starts to differ:
   later one. ``6_final.v`` differs, so the routed netlist (fill and tie
   cells included) is not the same.
 
-So the first differing stage of the run of 56092a1 is the partition's
-detailed route or a stage after it. Its stage databases were not handed
-over, so which of these it is was not found.
+So the run of 56092a1 placed and routed the partition globally to the same
+guides as release 1.1 and ended with another routed netlist. Its stage
+databases were not handed over, so its first differing stage was not
+found; r12a (below) shows that matching guides can come with a global-route
+database that differs, so it may be the global route or the detailed
+route.
 
 Two builds of one commit on this machine
 ----------------------------------------
@@ -72,6 +75,47 @@ the byte, the clean-checkout run of b71b539 gives release 1.1's DEF at the
 global and detailed route (its synthesis netlist differs only in the source
 paths of attributes), and so does this repeat.
 
+A third partition from the same machine
+---------------------------------------
+
+The first clean-checkout run towards release 1.2 (6129564, in
+/var/cache/xpmc/r12a, with an empty HOME, started 23:48 UTC on
+25 December 2026; its record follows when it ends) gave a third partition on
+this machine: setup +4.41 ps, hold +6.50 ps, views' slow mean latency
+219.24 ps, SIGNOFF PASS. Its ``route.guide`` is release 1.1's again, but
+its stage databases are not:
+
+* Its tree database (``4_cts.odb``) gives release 1.1's DEF to the byte
+  (md5 4cb19e54...), and its bytes differ.
+* Its global-route database differs in the DEF: in the power nets, the
+  order of a few end-cap cells' connections (three lines of VDD and VSS).
+* Its detailed route and routed netlist differ from release 1.1's.
+
+The global-route step run again from r12a's tree database in a third
+folder (/var/cache/xpmc/det_b) with this session's own environment
+(HOME=/root, as release 1.1 ran) gave r12a's global route to the DEF, not
+release 1.1's. So the difference is carried in the tree database, in what
+its DEF does not show.
+
+Where that comes from: the partition's first floorplan step
+(``do-2_1_floorplan``, 30 s) from one synthesis netlist, run again in one
+folder with only the environment changed::
+
+    HOME=/root, /abcd, /aa or /nonexistent (3 to 12 characters)   20ebb34a  (release 1.1's)
+    HOME=/tmp/tmp.XXXXXXXXXX or longer, or HOME unset             3ba2fdde  (r12a's)
+    TMPDIR=/tmp/averylongtmpdirname_for_test                      38ff040b
+    USER and LOGNAME of 27 characters                             445a8176
+    SHELL=/bin/averylongshellname                                 75233543
+    DISPLAY=:0                                                    d593adb7
+    TERM, LC_ALL=C or OLDPWD changed                              3ba2fdde
+    LANG=en_US.UTF-8, a longer PATH, or a variable FOO of 200 characters   20ebb34a
+
+The 48 bytes that differ between 20ebb34a and 3ba2fdde lie in 18 places of
+the 23 MB database; the DEF of the two is the same. OpenROAD therefore
+writes into its databases bytes that follow its memory layout, which the
+environment's strings move, and a later step reads them: the global route
+above. Nothing found shows which field they are.
+
 What differs, then
 ------------------
 
@@ -81,25 +125,33 @@ What differs, then
   ``set_thread_count``; every OpenROAD session of the own scripts is given
   ``-threads``. Nothing reads the machine's core count.
 * Folder, HOME and machine load did not change this machine's detailed
-  route (above).
-* The other machine ran the partition's flow in 47 minutes against 76 here;
-  the run of 56092a1 gives no more about that machine. Both outcomes came
-  from one commit, and only machines differed between the runs that gave
-  +5.50 and those that gave +3.07 ps, where it is known: the first release
-  run's build folder was not kept, and whether it ran on the same hardware
-  as the later runs is not known.
+  route from one global-route database (above); the environment did change
+  the databases before it, and through them the global route.
+* The other machine ran the partition's flow in 47 minutes against 76 here
+  and gave +5.50 ps, as did the first release run here; r12a gave +4.41 ps
+  with an empty HOME here. Which environment the first release run had is
+  not recorded, and whether the other machine's difference is its
+  environment, its folder or the machine itself was not found.
 
 This build machine: 15 cores of an AMD EPYC (one socket, 8 MiB L3), Linux
-6.18.44, OpenROAD 26Q2 with the system's libm and libgomp. The detailed
-router's result therefore depends on the machine that runs it, with the
-same binary, inputs and thread count. That can't be pinned from the
-project: the flow has to close from either partition (the README says so,
-and ``doc/specification.rst``, section "Stage targets", sets the margins).
+6.18.44, OpenROAD 26Q2 with the system's libm and libgomp.
 
 Pinned
 ------
 
-The Makefile now exports ``LC_ALL=C``, ``TZ=UTC``, ``PYTHONNOUSERSITE=1``
-and ``KLAYOUT_HOME`` under build/, so that no step reads the user's locale,
-time zone, Python packages or KLayout settings. None of these was found to
-change a result; they are pinned because they could.
+Every ORFS step and every session that runs through ORFS (views, checks,
+ECO) now starts from a fixed environment (``XPMC_FLOW_ENV`` in the
+Makefile: ``env -i`` with a fixed PATH, HOME, USER, LOGNAME, SHELL, TMPDIR,
+locale and time zone, and FLOW_HOME, PDK_ROOT and PYTHON_EXE passed on);
+what a step needs goes on its command line. The floorplan step above then
+gave the same database (3ba2fdde) from three outer environments (HOME=/root;
+HOME, SHELL, TERM and USER changed; DISPLAY and TMPDIR changed).
+
+Not pinned: the path of the clone. The same step in a copy of the clone
+with a 37-character longer folder name gave 445a8176, and in a copy at
+/tmp/x/d gave 20ebb34a. The folder's path is on the steps' command lines
+and in their environment, and no fixed path serves every checkout. So two
+builds of one commit repeat to the byte only from folders whose paths make
+the same bytes (runs in /var/cache/xpmc/rel1, rel4 and rel5, paths of one
+length, did); other folders can give another partition, and the flow has
+to close from each (``doc/specification.rst``, "Stage targets").

@@ -114,15 +114,16 @@ what stands:
 - The ECO's port-register check now reads every corner, the fast and
   typical ones in sessions of their own (6129564); seen failing at the
   typical corner on a lowered limit.
-- Builds repeat on this machine whatever the folder, HOME or load, and
-  differed on another machine: the run of 56092a1 placed and routed the partition globally to the same guides as
-  release 1.1, and its routed netlist differs; on this machine the
-  partition's detailed route repeated to the byte in another folder, with
-  an empty HOME, under load (runs/build_differences.rst). Which stage after
-  the global route first differs on the other machine was not found (its
-  databases were not handed over). The flow must close from either
-  partition; locale, time zone, Python's user site and KLayout's settings
-  are now pinned in the Makefile.
+- Builds of one commit differ. OpenROAD writes bytes into its databases
+  that follow its memory layout, which the environment's strings move (the
+  length of HOME, USER, TMPDIR or SHELL, and the clone's path), and the
+  global route reads them: the first run towards release 1.2 (r12a, empty
+  HOME) gave a third partition on this machine, +4.41/+6.50 ps, SIGNOFF
+  PASS (runs/build_differences.rst). Every flow step now starts from a
+  fixed environment (`XPMC_FLOW_ENV`), which gave one floorplan database
+  from three outer environments; the clone's path can't be fixed, so
+  builds repeat to the byte only from folders whose paths give the same
+  bytes, and the flow has to close from each partition.
 - Stage targets from the measured spread (doc/specification.rst, "Stage
   targets"): the top's global-route step fails under 17 ps of slow-corner
   setup, and its port-register edit fails if it leaves a port register
@@ -163,9 +164,9 @@ Weaknesses and figures worth knowing:
   (runs/flat_reference.rst).
 - Clean builds do not always repeat: the partition read setup +3.07 ps in
   the second release run, the third run, the release 1.1 run and the
-  clean-checkout run of b71b539, and +5.50 ps in the first release run and
-  in the run of 56092a1 on another machine, with the same partition flow
-  (runs/build_differences.rst).
+  clean-checkout run of b71b539, +5.50 ps in the first release run and in
+  the run of 56092a1 on another machine, and +4.41 ps in r12a, with the
+  same partition flow (runs/build_differences.rst).
 - The sign-off's power check adds the specified SRAM power to the SRAM
   Liberty model's own, so each SRAM counts 7.8 to 8.8 mW in its `power` and
   `ir` figures, and it averages the whole bench run (design review R18).
