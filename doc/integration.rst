@@ -15,9 +15,14 @@ larger than the 530 x 180 um first planned, because the partitions came out
 larger (Ironstone-XPMC specification, sections Sizes and Top and die). The
 ports, registers and cycle timing are given in Ironstone-XPMC interface.
 
-Release 1.1 is signed off: one clean-checkout ``make signoff`` at 79a8d1a,
-with no hand step, gave SIGNOFF PASS at both levels and passed every own
+Release 1.1 rests on one clean-checkout ``make signoff`` at 79a8d1a,
+with no hand step, that gave SIGNOFF PASS at both levels and passed every own
 script, flat timing across the levels included (``runs/release_1_1.rst``).
+The same sign-off did not repeat from a clean checkout on another machine:
+its routed top missed setup by 6.1 ps and the ECO stopped
+(``runs/clean_checkout_56092a1.rst``). Release 1.2, from two runs of one
+commit that both pass, is to replace it; until then the figures below are
+release 1.1's.
 There the top read setup +22.9 ps, hold +2.5 ps and port skew 39.6 ps, and
 flat timing +18.5 ps and +0.7 ps; ``signoff run --release`` passed on the
 partition and on the top. Release 1.0 came from the second release run
