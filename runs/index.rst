@@ -569,3 +569,33 @@ the run did not reach global or detailed routing.
      - 
      - 615.67 x 207.12 um
      - `clean_checkout_56092a1.rst`
+   * - partition, clean checkout of 6129564 (r12a)
+     - 6129564
+     - routed, SIGNOFF PASS
+     - +4.41
+     - 
+     - +6.50
+     - 
+     - 
+     - 141.48 x 88.56 um
+     - `clean_checkout_6129564.rst`
+   * - top, r12a, on that partition (ECO in its post-route round at the record)
+     - 6129564
+     - global route; routed before the ECO
+     - +20.0; +18.7
+     - 
+     - -14.1 (fast, before swaps)
+     - 
+     - 
+     - 615.67 x 207.12 um
+     - `clean_checkout_6129564.rst`
+   * - top trial exp2, release 1.1's partition, register edit at the tree
+     - 6129564
+     - global route; routed, passes the ECO's checks unchanged
+     - +20.3; +34.9
+     - 
+     - +0.6 (fast)
+     - 
+     - 
+     - 615.67 x 207.12 um
+     - `top_clock.rst`, `clean_checkout_6129564.rst`

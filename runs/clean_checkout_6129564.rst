@@ -1,0 +1,117 @@
+Clean-checkout make signoff of 6129564 (r12a), and a top trial on release 1.1's partition
+=========================================================================================
+
+The first clean-checkout run towards release 1.2. ``make signoff
+SIGNOFF_FLAGS=--record`` in a fresh clone of 6129564 with build/ an empty
+folder inside it (/var/cache/xpmc/r12a on the build machine) and an empty
+HOME, started 23:48 UTC on 25 December 2026 on 15 cores. Beside it ran, at
+lower priority, the trials of ``runs/top_clock.rst`` and
+``runs/top_eco.rst``, two CI trials and the sign-off of trial exp2 (below).
+No step was stopped or run again by hand; from about 03:00 its processes ran at
+nice 19 so that exp2's sign-off could finish before this session's records
+were written. It had not ended when they were: the top's ECO was in its
+post-route round.
+
+6129564 is not the commit to release: 6926d2d since runs every flow step in
+a fixed environment, which changes the databases' bytes
+(``runs/build_differences.rst``).
+
+Steps
+-----
+
+From the ``signoff:`` lines of the run (UTC)::
+
+    subcarrier-final    23:48 - 01:00  exit 0
+    subcarrier-views    01:00 - 01:05  exit 0
+    subcarrier-signoff  01:00 - 01:18  exit 0   SIGNOFF PASS
+    top-final           01:05 - 02:43  exit 0
+    top-eco             02:43 -        still running at 03:05, in the post-route round
+
+Partition: a third outcome
+--------------------------
+
+::
+
+    figures: ... cell_area_um2=5738.7 wire_length_um=1.9194e+05 power_mw=45.237 period_ns=1 setup_slack_ns=0.004413 hold_slack_ns=0.006499 ...
+    SIGNOFF PASS xpmc_subcarrier: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Views' mean register latency 219.24 ps (slow), 170.08 (typical), 142.45
+(fast). Release 1.1 had +3.07/+5.53 ps and 219.06 ps; the run of 56092a1
++5.50/+8.00 ps and 219.15 ps. Where this one comes from is in
+``runs/build_differences.rst``.
+
+Top on that partition
+---------------------
+
+Tree step (the register edit of ``runs/top_clock.rst``)::
+
+    [INFO FLW-0993] top registers -45.2 to +121.7 ps from their mean of 725.5 ps before the register edit
+    [INFO FLW-0994] top registers -19.3 to +39.2 ps from their mean of 727.2 ps after the register edit
+    [INFO RSZ-0032] Inserted 2746 hold buffers.
+
+Global-route step, which passed its new target and limit::
+
+    ECO grt port clocks: 0 buffers; port registers now -29.9 to +14.0 ps from the mean of 761.3 ps
+    ECO grt func after repair: 0 endpoints under 0 ps of hold, WC setup 20.0 ps, 0 clock pins over 60 ps at TC
+
+ECO's check of the routed top::
+
+    ECO before_func func WC setup 18.7 ps, hold 20.0 ps
+    ECO before_func func BC setup 212.7 ps, hold -14.1 ps
+    ECO before_func func endpoints under the 5 ps hold margin: 25, under 0: 9
+    ECO before_func func port registers -45.3 to +17.1 ps from the mean of 728.0 ps
+    ECO FAIL before_func: func has 9 endpoints under 0 ps of hold
+    ECO FAIL before_func: func has port registers more than 45 ps from the mean
+    ECO before_func_BC func BC port registers -50.3 to +18.0 ps from the mean of 459.4 ps
+    ECO FAIL before_func_BC: func has port registers more than 45 ps from the mean at BC
+    ECO before_func_TC func TC port registers -46.2 to +17.8 ps from the mean of 556.3 ps
+
+Setup held: 20.0 ps at the global route, 18.7 ps routed. Fast hold and one
+early port register did not. The worst hold path is a scan hop between two
+top registers, ``cfg_out_data[0]`` to ``u_aggregate.g_term[0].partial3[9]``
+(SI), whose clocks read 364.8 and 473.9 ps at the fast corner in the
+check's three-corner session, 109 ps apart; the early port register at the
+fast corner (-50.3 ps) would have failed the sign-off's 50 ps, and only the
+new per-corner session saw it. The swaps then ran::
+
+    ECO swap_func func swaps: 26, 1 endpoints under 0 ps of hold, WC setup 18.7 ps
+    ECO after_func func BC setup 212.7 ps, hold -2.1 ps
+    ECO after_func_BC func BC port registers -50.3 to +18.0 ps from the mean of 459.4 ps
+
+The port-register swaps read the slow corner's late arrivals (worst
+45.3 ps, under their 46 ps aim), so they did nothing for the fast corner,
+and the check after the swaps failed; the post-route round's repair
+followed (``ECO repair nets to reroute: 385``) and its route, which has
+never been sign-off clean, was running when this record was written.
+
+Trial exp2: the new flow's top on release 1.1's partition
+---------------------------------------------------------
+
+/var/cache/xpmc/exp2: a clone of 6129564 with release 1.1's partition,
+views and placed top copied in, from the tree step on (8 threads, at nice
+5 to 10 beside r12a). Global route: WC setup 20.3 ps, port registers -29.1
+to +9.6 ps (``runs/top_clock.rst``). Detailed route clean, then
+``make top-eco``::
+
+    ECO before_func func WC setup 34.9 ps, hold 15.1 ps
+    ECO before_func func BC setup 226.4 ps, hold 0.6 ps
+    ECO before_func func endpoints under the 5 ps hold margin: 3, under 0: 0
+    ECO before_func func port registers -33.8 to +11.5 ps from the mean of 693.7 ps
+    ECO before_func_BC func BC port registers -30.6 to +8.6 ps from the mean of 434.7 ps
+    ECO before_func_TC func TC port registers -30.3 to +7.8 ps from the mean of 528.3 ps
+    top-eco: the input passes the ECO's checks in every mode, and its files are the result
+
+Hold instances (``hold*``) in the routed top: 2,962, against 4,244 in
+release 1.1's (465 at partition ``sym_in_data`` pins, against 932).
+
+What it shows
+-------------
+
+* The ECO's new steps ran in a full run: the per-corner port-register
+  sessions, the swaps (26 hold swaps), and the global-route step's target
+  and limit, which passed.
+* Setup now holds from the global route to the routed top on both
+  partitions tried (20.0 to 18.7 ps; 20.3 to 34.9 ps).
+* Fast hold and port-register skew at the fast corner still move by tens of
+  picoseconds between two builds of one flow, and the ECO's swaps work from
+  the slow corner's port-register arrivals only. Both are open.

@@ -138,6 +138,17 @@ what stands:
   signed off). The trunk to the partitions (about 450 ps) and the register
   tree's delay chain were not changed, so the insertion delay stays about
   720 ps.
+- The first clean-checkout run towards release 1.2 (r12a, 6129564,
+  runs/clean_checkout_6129564.rst) passed the partition (a third outcome,
+  +4.41/+6.50 ps) and the top's new global-route target (20.0 ps; routed
+  18.7 ps), but its routed top read -14.1 ps of fast hold on a scan hop
+  between two top registers and a port register 50.3 ps early at the fast
+  corner; the swaps took hold to -2.1 ps and can't move the fast corner's
+  port registers, so the ECO went on to its post-route round, whose route
+  has never been sign-off clean. It had not ended at this landing. On
+  release 1.1's partition the same flow's routed top passed the ECO's
+  checks unchanged (trial exp2: setup 34.9 ps, fast hold 0.6 ps). Fast
+  hold and fast-corner port skew after the route are open.
 - Two clean-checkout `make signoff` runs of one commit that both pass have
   not been made yet; release 1.2 is not marked.
 
