@@ -104,6 +104,29 @@ to +9.6 ps (``runs/top_clock.rst``). Detailed route clean, then
 Hold instances (``hold*``) in the routed top: 2,962, against 4,244 in
 release 1.1's (465 at partition ``sym_in_data`` pins, against 932).
 
+A narrower window at the global route, tried and not taken
+----------------------------------------------------------
+
+The early port register of r12a sat at -29.9 ps at the global route,
+inside the edit's 30 ps window, and came out at -45.3 ps (slow) and
+-50.3 ps (fast) routed. The global-route step was run again on a copy of
+r12a's global route (/var/cache/xpmc/exp3, ``make top-port-clocks
+ECO_PORT_WINDOW_PS=20``)::
+
+    ECO grt port clocks: mean 761.3 ps over 2188 registers, 0 of 72 port registers late and 26 early by over 20 ps
+    ECO grt port clocks: 12 registers of _21175_ behind 1 buffers: -25.2 to +6.7 ps
+    ECO grt port clocks: 11 registers of clone_1__21175_ behind 1 buffers: -22.3 to +57.7 ps
+    ECO FAIL grt: port registers -19.9 to +57.3 ps from the mean after the clock edits, beyond 45 ps
+
+One buffer in front of a clock gate overshot by 80 ps, and the new limit
+stopped the step. A scratch version that took such a buffer out again left
+those registers at -80.6 ps, where they had read -22.3 ps: in these
+sessions an edited net, and the net that pins return to, are probably timed
+without their extracted wire, since the session reads the global route's
+SPEF and estimates nothing after an edit. Neither change was committed; the
+window stays at 30 ps. The readings of edited nets in the ECO's sessions are
+therefore approximate, and the routed check is what judges them.
+
 What it shows
 -------------
 
