@@ -104,6 +104,31 @@ to +9.6 ps (``runs/top_clock.rst``). Detailed route clean, then
 Hold instances (``hold*``) in the routed top: 2,962, against 4,244 in
 release 1.1's (465 at partition ``sym_in_data`` pins, against 932).
 
+``make top-bumps`` and ``make top-signoff TOP_SIGNOFF_JOBS=4`` on exp2,
+with release 1.1's partition sign-off copied beside it, 01:45 to 03:17 UTC::
+
+    PASS  slack        30 of 30 items passed, 405 s
+    PASS  clocks       10 of 10 items passed, 854 s
+    PASS  routing      6 of 6 items passed, 1025 s
+    PASS  drc          3 of 3 items passed, 5396 s
+    FAIL  record       18 of 19 items passed, 0 s
+            fail cell_area_um2: 2371.5, recorded as 2464.4 (within 49.3)
+    SIGNOFF FAIL xpmc_top (not signed off): 28 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+    setup/func/SS: 0.034254 ns (at least 0), err_in_data[54] to u_subcarrier5/err_in_data[4]
+    hold/func/FF: 9.8e-05 ns (at least 0), err_in_data[36] to u_subcarrier3/err_in_data[6]
+    port_skew/func/SS/clk: 0.029292 ns (at most 0.05), cfg_out_data[28]$_SDFF_PN0_/CLK at 0.6187, mean 0.648; 0 of 71 port registers over
+    port_skew/func/TT/clk: 0.026344 ns; port_skew/func/FF/clk: 0.025868 ns
+    slew/func/TT: 39.375 ps (at most 60)
+    figures: ... cell_area_um2=2371.5 wire_length_um=3.8143e+05 power_mw=376.02 ...
+
+Every check of the design passed. ``record`` failed because the top's cell
+area fell by 93 um2 (3.8%) from release 1.1's recorded figure, outside the
+record's 2% tolerance: the figures are recorded again by the release run
+(``SIGNOFF_FLAGS=--record``), and this trial was not one. Fast hold is
++0.1 ps, at an input port's path into a partition (its port budget), not
+between registers: passing, and as thin as release 1.1's.
+
 A narrower window at the global route, tried and not taken
 ----------------------------------------------------------
 

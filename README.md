@@ -147,8 +147,10 @@ what stands:
   port registers, so the ECO went on to its post-route round, whose route
   has never been sign-off clean. It had not ended at this landing. On
   release 1.1's partition the same flow's routed top passed the ECO's
-  checks unchanged (trial exp2: setup 34.9 ps, fast hold 0.6 ps). Fast
-  hold and fast-corner port skew after the route are open.
+  checks unchanged, and every design check of its sign-off (trial exp2:
+  setup +34.3 ps, hold +0.1 ps, port skew 29.3 ps, cell area 2371.5 um2
+  against 2464.4; only `record` failed, on that area). Fast hold and
+  fast-corner port skew after the route are open.
 - Two clean-checkout `make signoff` runs of one commit that both pass have
   not been made yet; release 1.2 is not marked.
 
