@@ -152,6 +152,22 @@ SPEF and estimates nothing after an edit. Neither change was committed; the
 window stays at 30 ps. The readings of edited nets in the ECO's sessions are
 therefore approximate, and the routed check is what judges them.
 
+``make flat-timing`` on exp2, func mode (03:18 to 03:25 UTC)::
+
+    FLAT func slow setup wns_ps 18.5 tns_ps 0.0 failing 0
+    FLAT func slow hold wns_ps 15.1 tns_ps 0.0 failing 0
+    FLAT func slow verdict PASS
+    FLAT func fast hold wns_ps -0.0 tns_ps -0.0 failing 1
+    FLAT func fast boundary_in_hold wns_ps -0.0 clock_skew_ps -467.8 from err_in_data[36] to u_subcarrier3/u_lms/error[6]$_SDFF_PN0_/D
+    FLAT func fast verdict FAIL
+
+    u_subcarrier3/u_lms/error[6]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L)  473.22  473.18   -0.04 (VIOLATED)
+
+Flat timing misses fast hold by 0.04 ps at the same port path that the
+top's sign-off reads at +0.1 ps: the error port's hold into partition 3,
+whose budget counts from the top registers' mean clock arrival. The shift
+mode's flat sessions had not ended when this record was written.
+
 What it shows
 -------------
 
@@ -163,3 +179,7 @@ What it shows
 * Fast hold and port-register skew at the fast corner still move by tens of
   picoseconds between two builds of one flow, and the ECO's swaps work from
   the slow corner's port-register arrivals only. Both are open.
+* On release 1.1's partition, fast hold at the error ports into the
+  partitions is at zero: +0.1 ps in the top's sign-off, -0.04 ps in flat
+  timing. That path needs margin of its own (the ECO's swap target reads
+  the top's analysis, not flat timing).

@@ -149,8 +149,10 @@ what stands:
   release 1.1's partition the same flow's routed top passed the ECO's
   checks unchanged, and every design check of its sign-off (trial exp2:
   setup +34.3 ps, hold +0.1 ps, port skew 29.3 ps, cell area 2371.5 um2
-  against 2464.4; only `record` failed, on that area). Fast hold and
-  fast-corner port skew after the route are open.
+  against 2464.4; only `record` failed, on that area), but flat timing
+  missed fast hold there by 0.04 ps (`err_in_data[36]` into
+  `u_subcarrier3`). Fast hold at the error ports, and fast-corner port
+  skew after the route, are open.
 - Two clean-checkout `make signoff` runs of one commit that both pass have
   not been made yet; release 1.2 is not marked.
 
