@@ -1094,9 +1094,13 @@ Hold is repaired at the tree and the global route to 15 ps
 pins in the global-route step. The routed top's fast hold before the ECO
 read -5.3 ps in the third run and in release 1.1 and +7.5 ps in the run
 of 56092a1; the ECO's threshold-voltage swaps, which change no wire, took
-it to +2.5 ps or more in every run that reached them. Hold has no stage
-target beyond these margins; the swaps remain the step that mends the last
-few picoseconds of hold.
+it to +2.5 ps or more in every run that reached them. The swaps remain the
+step that mends the last few picoseconds of hold, and the routed top's
+check now fails under 3 ps of fast hold (``ECO_HOLD_FLOOR_PS`` for
+``top-eco``), so that they take such endpoints towards 5 ps: trial exp2
+passed a floor of 0 at +0.6 ps, and its sign-off then read +0.1 ps and flat
+timing -0.04 ps on that path (``runs/clean_checkout_6129564.rst``), 0.64 ps
+below the check.
 
 The port registers' clock edit at the global route must leave every port
 register within 45 ps of the mean (``ECO_GRT_PORT_LIMIT_PS``, the routed

@@ -251,6 +251,11 @@ top-eco top-port-clocks: ECO_MACRO_HOLD_PS = 18
 top-eco top-port-clocks: ECO_MACRO_SETUP_PS = 30
 top-eco top-port-clocks: ECO_MACRO_MASTER = xpmc_subcarrier
 top-eco top-port-clocks: ECO_MACRO_EARLY_DERATE = 0.92
+# The routed top's check fails under 3 ps of hold, so that the swaps take
+# such endpoints to the 5 ps target. Trial exp2 passed the check at +0.6 ps
+# (fast corner); its sign-off then read +0.1 ps and flat timing -0.04 ps on
+# the same port path into a partition (runs/clean_checkout_6129564.rst).
+top-eco: ECO_HOLD_FLOOR_PS = 3
 top-eco:
 	$(call eco_stage,$(TOP_ORFS) TC_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(abspath $(TOP_PARTITION_LIB_TYPICAL))',$(TOP_BUILD),xpmc_top,top-eco)
 

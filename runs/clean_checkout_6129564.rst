@@ -168,6 +168,25 @@ top's sign-off reads at +0.1 ps: the error port's hold into partition 3,
 whose budget counts from the top registers' mean clock arrival. The shift
 mode's flat sessions had not ended when this record was written.
 
+With the top ECO's hold floor at 3 ps (``ECO_HOLD_FLOOR_PS = 3`` for
+``top-eco``, mk/eco.mk), ``make top-eco`` on exp2 again (6 threads, 03:30
+to 03:45)::
+
+    ECO FAIL before_func: func has 1 endpoints under 3 ps of hold
+    top-eco: the input fails on slow-corner setup, hold, slew or port registers alone: threshold-voltage swaps, with no route
+    ECO swap_func func swap endpoint u_subcarrier3/err_in_data[6]: hold 0.60 -> 3.94 ps
+    ECO swap_func func swaps: 3, 0 endpoints under 0 ps of hold, WC setup 34.9 ps
+    ECO after_func func BC setup 226.4 ps, hold 3.9 ps
+
+and ``make flat-timing`` on that result (the first flat run's shift-mode
+sessions were stopped for it)::
+
+    FLAT func slow verdict PASS
+    FLAT func fast hold wns_ps 3.3 tns_ps 0.0 failing 0
+    FLAT func fast verdict PASS
+
+The top's sign-off was not run again on the swapped top.
+
 What it shows
 -------------
 
@@ -180,6 +199,6 @@ What it shows
   picoseconds between two builds of one flow, and the ECO's swaps work from
   the slow corner's port-register arrivals only. Both are open.
 * On release 1.1's partition, fast hold at the error ports into the
-  partitions is at zero: +0.1 ps in the top's sign-off, -0.04 ps in flat
-  timing. That path needs margin of its own (the ECO's swap target reads
-  the top's analysis, not flat timing).
+  partitions was at zero: +0.1 ps in the top's sign-off, -0.04 ps in flat
+  timing. The top ECO's check now fails under 3 ps of hold, and on exp2
+  its swaps then took flat timing's fast hold to +3.3 ps.

@@ -151,8 +151,9 @@ what stands:
   setup +34.3 ps, hold +0.1 ps, port skew 29.3 ps, cell area 2371.5 um2
   against 2464.4; only `record` failed, on that area), but flat timing
   missed fast hold there by 0.04 ps (`err_in_data[36]` into
-  `u_subcarrier3`). Fast hold at the error ports, and fast-corner port
-  skew after the route, are open.
+  `u_subcarrier3`). The top ECO's check now fails under 3 ps of hold, and
+  its swaps then took flat timing's fast hold to +3.3 ps on exp2 (sign-off
+  not run again). Fast-corner port skew after the route is open.
 - Two clean-checkout `make signoff` runs of one commit that both pass have
   not been made yet; release 1.2 is not marked.
 
