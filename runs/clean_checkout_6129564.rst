@@ -6,7 +6,7 @@ SIGNOFF_FLAGS=--record`` in a fresh clone of 6129564 with build/ an empty
 folder inside it (/var/cache/xpmc/r12a on the build machine) and an empty
 HOME, started 23:48 UTC on 25 December 2026 on 15 cores. Beside it ran, at
 lower priority, the trials of ``runs/top_clock.rst`` and
-``runs/top_eco.rst``, two CI trials and the sign-off of trial exp2 (below).
+``runs/top_eco.rst``, two CI trials and the sign-off and flat timing of trial exp2 (below).
 No step was stopped or run again by hand; from about 03:00 its processes ran at
 nice 19 so that exp2's sign-off could finish before this session's records
 were written. It had not ended when they were: the top's ECO was in its
@@ -82,7 +82,15 @@ The port-register swaps read the slow corner's late arrivals (worst
 45.3 ps, under their 46 ps aim), so they did nothing for the fast corner,
 and the check after the swaps failed; the post-route round's repair
 followed (``ECO repair nets to reroute: 385``) and its route, which has
-never been sign-off clean, was running when this record was written.
+never been sign-off clean, ran. By 04:00 UTC it had ended::
+
+    ECO ROUTE guides restored: 168493 on 20200 held nets
+    ECO ROUTE violations: 0, unrouted ECO nets: 0
+    ECO ROUTE DONE
+
+The fill, the final report, the checks after the round and every sign-off
+step after the ECO had not run when this record was written, so whether the
+sign-off finds that route clean is not known.
 
 Trial exp2: the new flow's top on release 1.1's partition
 ---------------------------------------------------------
@@ -184,7 +192,9 @@ sessions were stopped for it)::
     FLAT func slow verdict PASS
     FLAT func fast hold wns_ps 3.3 tns_ps 0.0 failing 0
     FLAT func fast verdict PASS
+    FLAT shift slow verdict PASS
 
+The shift mode's fast corner had not ended when this record was written.
 The top's sign-off was not run again on the swapped top.
 
 What it shows
