@@ -193,8 +193,9 @@ sessions were stopped for it)::
     FLAT func fast hold wns_ps 3.3 tns_ps 0.0 failing 0
     FLAT func fast verdict PASS
     FLAT shift slow verdict PASS
+    FLAT shift fast verdict PASS
+    FLAT verdict PASS
 
-The shift mode's fast corner had not ended when this record was written.
 The top's sign-off was not run again on the swapped top.
 
 What it shows

@@ -152,8 +152,9 @@ what stands:
   against 2464.4; only `record` failed, on that area), but flat timing
   missed fast hold there by 0.04 ps (`err_in_data[36]` into
   `u_subcarrier3`). The top ECO's check now fails under 3 ps of hold, and
-  its swaps then took flat timing's fast hold to +3.3 ps on exp2 (sign-off
-  not run again). Fast-corner port skew after the route is open.
+  its swaps then took flat timing's fast hold to +3.3 ps on exp2, where
+  flat timing then passed in both modes at both corners (sign-off not run
+  again on the swapped top). Fast-corner port skew after the route is open.
 - Two clean-checkout `make signoff` runs of one commit that both pass have
   not been made yet; release 1.2 is not marked.
 
@@ -191,14 +192,15 @@ Weaknesses and figures worth knowing:
 - Partition size: 43,956 cells against the plan's 28,000, at the smallest
   accepted tap count, with no function cut or padded. The die is
   615.67 x 207.12 um against the plan's 530 x 180.
-- Clean CI trials (`.ci/run` with an empty HOME): 6926d2d (the flow's
-  fixed environment) passed in 23 min 9 s and a47721e in 39 min 21 s, both
-  under `nice -n 15` beside r12a and two top trials; 8ad9520 passed in
+- Clean CI trials (`.ci/run` with an empty HOME): 832a6f8 passed in
+  16 min 18 s beside r12a's ECO (at nice 19); 6926d2d (the flow's fixed
+  environment) passed in 23 min 9 s and a47721e in 39 min 21 s, both under
+  `nice -n 15` beside r12a and two top trials; 8ad9520 passed in
   18 min 10 s with nothing beside it; under `nice -n 15` beside other runs,
   c8628a5 passed in 19 min 21 s beside the release 1.1 run's partition
   flow, 2251e4e in 43 min 41 s beside the third run's top steps, and
   9c2afb3 in 19 min 49 s and eb04502 in 26 min 39 s beside the release
-  runs. The commits after 6926d2d change records only.
+  runs. The commits after 832a6f8 change records only.
   Earlier trials took 19 to 46 minutes, against an aim of about 20. A CI
   function check that fails only on the sign-off command's "Text file busy"
   runs once more.
