@@ -6,15 +6,15 @@ SIGNOFF_FLAGS=--record`` in a fresh clone of 6129564 with build/ an empty
 folder inside it (/var/cache/xpmc/r12a on the build machine) and an empty
 HOME, started 23:48 UTC on 25 December 2026 on 15 cores. Beside it ran, at
 lower priority, the trials of ``runs/top_clock.rst`` and
-``runs/top_eco.rst``, two CI trials and the sign-off and flat timing of trial exp2 (below).
-No step was stopped or run again by hand; from about 03:00 its processes ran at
-nice 19 so that exp2's sign-off could finish before this session's records
-were written. It had not ended when they were: the top's ECO was in its
-post-route round.
+``runs/top_eco.rst``, three CI trials and the sign-off and flat timing of trial exp2 (below).
+No step was stopped or run again by hand; from about 03:00 to 04:10 its
+processes ran at nice 19 so that exp2's sign-off could finish before this
+session's records were written. It had not ended when they were.
 
 6129564 is not the commit to release: 6926d2d since runs every flow step in
 a fixed environment, which changes the databases' bytes
-(``runs/build_differences.rst``).
+(``runs/build_differences.rst``), and 832a6f8 raises the top ECO's hold
+floor to 3 ps.
 
 Steps
 -----
@@ -25,7 +25,10 @@ From the ``signoff:`` lines of the run (UTC)::
     subcarrier-views    01:00 - 01:05  exit 0
     subcarrier-signoff  01:00 - 01:18  exit 0   SIGNOFF PASS
     top-final           01:05 - 02:43  exit 0
-    top-eco             02:43 -        still running at 03:05, in the post-route round
+    top-eco             02:43 - 04:07  exit 0   (swaps, then one post-route round)
+    top-bumps           04:07 - 04:07  exit 0
+    top-power           04:07 - 04:09  exit 0
+    top-signoff, flat-timing, idle-power, checks and the rest: started 04:07 to 04:09, not ended at this record
 
 Partition: a third outcome
 --------------------------
@@ -88,9 +91,19 @@ never been sign-off clean, ran. By 04:00 UTC it had ended::
     ECO ROUTE violations: 0, unrouted ECO nets: 0
     ECO ROUTE DONE
 
-The fill, the final report, the checks after the round and every sign-off
-step after the ECO had not run when this record was written, so whether the
-sign-off finds that route clean is not known.
+The checks after the round passed in every mode and at every corner, and
+``top-eco`` ended with exit 0 at 04:07 UTC::
+
+    ECO after_func func WC setup 13.3 ps, hold 10.3 ps
+    ECO after_func func BC setup 210.5 ps, hold 4.0 ps
+    ECO after_func func endpoints under the 5 ps hold margin: 5, under 0: 0
+    ECO after_func func port registers -15.3 to +18.6 ps from the mean of 730.4 ps
+    ECO after_func_BC func BC port registers -27.3 to +16.9 ps from the mean of 461.8 ps
+    ECO after_func_TC func TC port registers -21.5 to +16.4 ps from the mean of 558.9 ps
+
+The round took setup from 18.7 to 13.3 ps. The top's sign-off, which judges
+whether that route is clean (``routing``, ``drc``), started at 04:07 and had
+not ended when this record was written.
 
 Trial exp2: the new flow's top on release 1.1's partition
 ---------------------------------------------------------

@@ -144,8 +144,11 @@ what stands:
   18.7 ps), but its routed top read -14.1 ps of fast hold on a scan hop
   between two top registers and a port register 50.3 ps early at the fast
   corner; the swaps took hold to -2.1 ps and can't move the fast corner's
-  port registers, so the ECO went on to its post-route round, whose route
-  has never been sign-off clean. It had not ended at this landing. On
+  port registers, so the ECO went on to its post-route round. That round
+  routed with 0 violations and passed the ECO's checks (setup 13.3 ps, fast
+  hold 4.0 ps, port registers within 27.3 ps at every corner); whether the
+  sign-off finds its route clean was not known at this landing, since the
+  top's sign-off had not ended. On
   release 1.1's partition the same flow's routed top passed the ECO's
   checks unchanged, and every design check of its sign-off (trial exp2:
   setup +34.3 ps, hold +0.1 ps, port skew 29.3 ps, cell area 2371.5 um2
