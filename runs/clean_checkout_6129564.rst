@@ -28,7 +28,8 @@ From the ``signoff:`` lines of the run (UTC)::
     top-eco             02:43 - 04:07  exit 0   (swaps, then one post-route round)
     top-bumps           04:07 - 04:07  exit 0
     top-power           04:07 - 04:09  exit 0
-    top-signoff, flat-timing, idle-power, checks and the rest: started 04:07 to 04:09, not ended at this record
+    checks, check-slvt, clock-report, flat-timing: exit 0 (below)
+    top-signoff, idle-power, ir-sum, views: not ended at this record
 
 Partition: a third outcome
 --------------------------
@@ -103,7 +104,24 @@ The checks after the round passed in every mode and at every corner, and
 
 The round took setup from 18.7 to 13.3 ps. The top's sign-off, which judges
 whether that route is clean (``routing``, ``drc``), started at 04:07 and had
-not ended when this record was written.
+not ended when this record was written. The own scripts that had ended by
+04:26 all passed::
+
+    checks              04:09 - 04:11  exit 0
+    check-slvt          04:11 - 04:11  exit 0   SLVT share 22.8% of 387623 cells, at most 35%
+    clock-report        04:11 - 04:13  exit 0
+    flat-timing         04:07 - 04:26  exit 0
+    FLAT func slow setup wns_ps 12.1 tns_ps 0.0 failing 0
+    FLAT func slow hold wns_ps 10.3 tns_ps 0.0 failing 0
+    FLAT func fast hold wns_ps 4.0 tns_ps 0.0 failing 0
+    FLAT shift fast hold wns_ps 4.0 tns_ps 0.0 failing 0
+    FLAT verdict PASS
+
+Clock report at the slow corner: top registers' insertion up to 757.0 ps
+against a mean of 729.5 ps (release 1.1: 830.5 and 697.6), and the
+partitions now 6.0 to 51.4 ps before the register mean (release 1.1: 34.8
+before to 12.6 after): bringing the early groups later moved the mean
+later against the partitions.
 
 Trial exp2: the new flow's top on release 1.1's partition
 ---------------------------------------------------------

@@ -148,7 +148,10 @@ what stands:
   routed with 0 violations and passed the ECO's checks (setup 13.3 ps, fast
   hold 4.0 ps, port registers within 27.3 ps at every corner); whether the
   sign-off finds its route clean was not known at this landing, since the
-  top's sign-off had not ended. On
+  top's sign-off had not ended. Flat timing of that top passed in both
+  modes (setup +12.1 ps, hold +4.0 ps), as did `checks`, `check-slvt` and
+  `clock-report`. The partitions' clocks now sit up to 51.4 ps before the
+  top registers' mean (release 1.1: 34.8 ps). On
   release 1.1's partition the same flow's routed top passed the ECO's
   checks unchanged, and every design check of its sign-off (trial exp2:
   setup +34.3 ps, hold +0.1 ps, port skew 29.3 ps, cell area 2371.5 um2
