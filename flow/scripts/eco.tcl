@@ -542,14 +542,19 @@ if { $step eq "swap" } {
   set setup_floor [expr { min([sta::worst_slack_scene $wc max], $setup_margin * 1e-12) }]
   puts "ECO $label $mode after setup swaps: WC setup [ps [sta::worst_slack_scene $wc max]] ps, BC hold [ps [sta::worst_slack_scene $bc min]] ps"
 
-  # Port registers beyond the check's limit from the mean: the clock
-  # buffers above one such register, nearest first, go one flavor faster
-  # (late register) or slower (early one), and a swap stays only where the
-  # worst port register comes nearer the mean, no hold endpoint goes under
+  # Port registers beyond the check's limit from the mean at any corner of
+  # the session: the clock buffers above one such register, nearest first,
+  # go one flavor faster (late register) or slower (early one), and a swap
+  # stays only where that register's furthest offset over the corners comes
+  # nearer the mean, the worst over every corner and register comes no
+  # further out, no hold endpoint goes under
   # 0, the slow corner's setup stays at its margin (or where it was) and no
-  # slew or capacitance miss is added. The post-route repair of such a
-  # register inserts buffers and routes among held wires, which is not
-  # sign-off clean (runs/top_eco.rst).
+  # slew or capacitance miss is added. Each corner is read on its own
+  # (balance_scene_arrival): with the slow corner's late arrivals alone the
+  # swaps of the clean-checkout run of 6129564 read -45.3 ps where the fast
+  # corner's check read -50.3, and the ECO went on to the post-route round.
+  # The post-route repair of such a register inserts buffers and routes
+  # among held wires, which is not sign-off clean (runs/top_eco.rst).
   if { $::env(XPMC_ECO_PORT_WINDOW_PS) ne "" } {
     source [file join [file dirname [info script]] port_clock_balance.tcl]
     # 2 ps inside the check's limit, which reads the same wires
@@ -557,12 +562,30 @@ if { $step eq "swap" } {
     set port_pins [balance_port_pins]
     set register_pins [balance_register_pins]
     proc port_offsets {} {
-      global port_pins register_pins
-      set mean [balance_mean $register_pins]
-      return [lmap pin $port_pins { expr { [get_property $pin arrival_max_rise] - $mean } }]
+      global port_pins register_pins corners
+      return [balance_scene_offsets $port_pins $register_pins $corners]
     }
+    # The worst offset over every corner, and for each port register its
+    # furthest offset, signed, with the corner where it lies
     proc port_worst { offsets } {
-      return [tcl::mathfunc::max {*}[lmap offset $offsets { expr { abs($offset) } }]]
+      set worst 0.0
+      dict for { corner values } $offsets {
+        foreach offset $values {
+          set worst [expr { max($worst, abs($offset)) }]
+        }
+      }
+      return $worst
+    }
+    proc port_furthest { offsets index } {
+      set far -1.0
+      dict for { corner values } $offsets {
+        set offset [lindex $values $index]
+        if { abs($offset) > $far } {
+          set far [expr { abs($offset) }]
+          set result [list $far $offset $corner]
+        }
+      }
+      return $result
     }
     # The buffers and inverters above a clock pin, nearest first
     proc clock_drivers { pin } {
@@ -581,22 +604,29 @@ if { $step eq "swap" } {
     }
     set offsets [port_offsets]
     set worst [port_worst $offsets]
-    puts [format "ECO %s %s swap port registers: worst %.1f ps from the mean, limit %s ps" $label $mode $worst $port_limit]
+    foreach corner $corners {
+      set values [dict get $offsets $corner]
+      puts [format "ECO %s %s swap port registers at %s: %+.1f to %+.1f ps from the mean" $label $mode $corner \
+              [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+    puts [format "ECO %s %s swap port registers: worst %.1f ps from the mean over %s, limit %s ps" \
+            $label $mode $worst $corners $port_limit]
     set tried {}
     while { $worst > $port_limit } {
-      # the port register furthest from the mean that has not been tried
-      set index -1
+      # the port register furthest from the mean at any corner that has not been tried
+      set pick -1
       set far 0
-      foreach pin $port_pins offset $offsets {
-        incr index
-        if { abs($offset) > $far && [get_full_name $pin] ni $tried } {
-          set far [expr { abs($offset) }]
+      for { set index 0 } { $index < [llength $port_pins] } { incr index } {
+        lassign [port_furthest $offsets $index] this
+        if { $this > $far && [get_full_name [lindex $port_pins $index]] ni $tried } {
+          set far $this
           set pick $index
         }
       }
       if { $far <= $port_limit } { break }
       set pin [lindex $port_pins $pick]
-      set late [expr { [lindex $offsets $pick] > 0 }]
+      lassign [port_furthest $offsets $pick] far offset far_corner
+      set late [expr { $offset > 0 }]
       lappend tried [get_full_name $pin]
       set port_setup_floor [expr { min([sta::worst_slack_scene $wc max], $setup_margin * 1e-12) }]
       set port_negative [hold_endpoints_under 0]
@@ -610,7 +640,7 @@ if { $step eq "swap" } {
           replace_cell $inst $other
           set new_offsets [port_offsets]
           set new_worst [port_worst $new_offsets]
-          set far_now [expr { abs([lindex $new_offsets $pick]) }]
+          lassign [port_furthest $new_offsets $pick] far_now offset_now corner_now
           if { $far_now >= $far || $new_worst > max($worst, $port_limit)
                || [hold_endpoints_under 0] > $port_negative
                || [sta::worst_slack_scene $wc max] < $port_setup_floor
@@ -619,18 +649,26 @@ if { $step eq "swap" } {
             replace_cell $inst $cell
             break
           }
-          puts $report [format "%s %s -> %s: port register %s %+.1f -> %+.1f ps, worst %.1f -> %.1f ps" \
+          puts $report [format "%s %s -> %s: port register %s %+.1f at %s -> %+.1f at %s ps, worst %.1f -> %.1f ps" \
                           [get_full_name $inst] [get_name $cell] [get_name $other] [get_full_name $pin] \
-                          [lindex $offsets $pick] [lindex $new_offsets $pick] $worst $new_worst]
+                          $offset $far_corner $offset_now $corner_now $worst $new_worst]
           set offsets $new_offsets
           set worst $new_worst
           set far $far_now
+          set offset $offset_now
+          set far_corner $corner_now
           incr swaps
         }
       }
     }
+    foreach corner $corners {
+      set values [dict get $offsets $corner]
+      puts [format "ECO %s %s swap port registers at %s after the swaps: %+.1f to %+.1f ps from the mean" \
+              $label $mode $corner [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
     puts [format "ECO %s %s swap port registers: worst %.1f ps from the mean after %d swaps" $label $mode $worst $swaps]
   }
+
   set paths [find_timing_paths -path_delay min -group_path_count 1000000 \
                -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $target]
   puts "ECO $label $mode endpoints under the $target ps swap target: [llength $paths]"

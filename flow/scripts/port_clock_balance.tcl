@@ -430,6 +430,40 @@ proc balance_port_clocks { window_ps radius_um master_name label {given_pins {}}
   return $edited
 }
 
+# A clock pin's late rising arrival at one corner of a session that has
+# several loaded. The pin's arrival property is the latest over every corner,
+# the slow one's, so a session that reads it cannot see a port register that
+# is early at the fast corner alone: on the clean-checkout run of 6129564 the
+# ECO's swaps read one at -45.3 ps while the fast corner's own session read
+# -50.3 (runs/clean_checkout_6129564.rst). report_arrival gives each corner's
+# early:late pair under the clock edge; a pin with no such line stops the
+# script rather than count as zero.
+proc balance_scene_arrival { pin scene } {
+  sta::redirect_string_begin
+  report_arrival -scene $scene -digits 4 $pin
+  set text [sta::redirect_string_end]
+  set lines [regexp -all -inline -line {^\s*\(\S+ \^\) r (\S+):(\S+)} $text]
+  if { [llength $lines] != 3 || ![string is double -strict [lindex $lines 2]] } {
+    error "clock balance: no single rising arrival at [get_full_name $pin] at $scene: [string trim $text]"
+  }
+  return [lindex $lines 2]
+}
+
+# Each port register's offset from the mean of the registers at each corner
+# given: a dict from corner to the offsets, in the order of port_pins, in ps
+proc balance_scene_offsets { port_pins register_pins scenes } {
+  set result {}
+  foreach scene $scenes {
+    set total 0.0
+    foreach pin $register_pins {
+      set total [expr { $total + [balance_scene_arrival $pin $scene] }]
+    }
+    set mean [expr { $total / [llength $register_pins] }]
+    dict set result $scene [lmap pin $port_pins { expr { [balance_scene_arrival $pin $scene] - $mean } }]
+  }
+  return $result
+}
+
 # Mean of the registers and the port registers' lowest and highest offsets from it, in ps
 proc balance_range { {pins {}} } {
   set target [balance_arrival [balance_register_pins]]
