@@ -29,7 +29,11 @@ From the ``signoff:`` lines of the run (UTC)::
     top-bumps           04:07 - 04:07  exit 0
     top-power           04:07 - 04:09  exit 0
     checks, check-slvt, clock-report, flat-timing: exit 0 (below)
-    top-signoff, idle-power, ir-sum, views: not ended at this record
+    top-signoff, idle-power, ir-sum, views: not ended; the session's stop ended them
+
+The session stopped at about 04:30 and took the run with it. The top's
+sign-off was started again by hand in the next session on the same
+database (below).
 
 Partition: a third outcome
 --------------------------
@@ -104,7 +108,33 @@ The checks after the round passed in every mode and at every corner, and
 
 The round took setup from 18.7 to 13.3 ps. The top's sign-off, which judges
 whether that route is clean (``routing``, ``drc``), started at 04:07 and had
-not ended when this record was written. The own scripts that had ended by
+not ended when the session stopped.
+
+Top sign-off of the post-route round, run again in the next session
+(``make top-signoff TOP_SIGNOFF_JOBS=6`` in /var/cache/xpmc/r12a, 04:56 to
+05:21 UTC on 26 December, beside the next clean-checkout run)::
+
+    PASS  slack        30 of 30 items passed, 384 s
+    PASS  lvs          7 of 7 items passed, 771 s
+    PASS  ir           2 of 2 items passed, 1013 s
+    FAIL  routing      5 of 13 items passed, 1229 s
+            fail rules/Corner_Spacing/M2: 22 ...
+            fail rules/Corner_Spacing/M3: 37 ...
+            fail rules/Corner_Spacing/M4: 4 ...
+            fail rules/Lef58EolKeepOut/M3: 3 ...
+            fail rules/Lef58EolKeepOut/M4: 3 ...
+            fail rules/Lef58SpacingEndOfLine/M3: 1 ...
+            fail rules/Lef58SpacingEndOfLine/M4: 1 ...
+            fail rules/Short/M6: 1 in build/signoff_full/xpmc_top/routing/violations.txt: inst:u_subcarrier5 and net7585 at 312.877 12.816 um
+
+Every other check that had ended passed (22 of them, placement to ir). The
+``drc`` check was stopped before it ended, once ``routing`` had failed, to
+free its five cores. So r12a's ``make signoff`` would have failed at the
+top's sign-off: the post-route round's route, whose own router reported 0
+violations, broke 72 of the sign-off's routing rules, most of them corner
+spacing on M2 to M4 in the band at y = 95 to 112 um where its nets run,
+and one short on M6 against ``u_subcarrier5``. It is the third route of
+that round that the sign-off has failed (``runs/top_eco.rst``). The own scripts that had ended by
 04:26 all passed::
 
     checks              04:09 - 04:11  exit 0

@@ -589,6 +589,16 @@ the run did not reach global or detailed routing.
      - 
      - 615.67 x 207.12 um
      - `clean_checkout_6129564.rst`
+   * - top, r12a, after the ECO's post-route round (failed: sign-off routing)
+     - 6129564
+     - routed; ECO checks pass; sign-off ``routing`` FAIL (72), ``drc`` stopped
+     - +13.3
+     - 
+     - +4.0 (fast)
+     - 
+     - 72 (sign-off routing)
+     - 615.67 x 207.12 um
+     - `clean_checkout_6129564.rst`
    * - top trial exp2, release 1.1's partition, register edit at the tree
      - 6129564
      - global route; routed, passes the ECO's checks unchanged

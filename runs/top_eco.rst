@@ -666,6 +666,45 @@ the modes' checks), against the same limit. On the swapped copy of release
 The sign-off read that top's port skew at 39.6, 33.6 and 33.2 ps (slow,
 typical, fast), midway between early and late arrivals.
 
+Port-register swaps at every corner
+-----------------------------------
+
+The swaps that mend port registers read the pins' arrival property, which
+in a session with three corners loaded is the latest over the corners, the
+slow one's. On r12a (the clean checkout of 6129564,
+``runs/clean_checkout_6129564.rst``) they read a worst of 45.3 ps, under
+their 46 ps aim, and made no swap, while the fast corner's own session read
+-50.3 ps, and the ECO went on to the post-route round. OpenSTA's
+``set_cmd_scene`` does not change what that property reads (tried: all three
+corners gave the same -45.3 to +17.1 ps). ``report_arrival -scene`` does give
+each corner's early and late arrival, so the swaps now read every corner
+that way (``balance_scene_arrival`` in ``flow/scripts/port_clock_balance.tcl``;
+2,188 registers at three corners in 0.4 s) and take the register whose
+furthest offset over the corners is worst (7af6bcb).
+
+Repeat of r12a's ``swap_func`` step at 7af6bcb's code on its routed top
+(scratch copy of the step's environment, 2 threads, limit 48 ps as in the
+swap branch)::
+
+    ECO ptest func swap port registers at WC: -45.3 to +17.1 ps from the mean
+    ECO ptest func swap port registers at BC: -50.3 to +18.0 ps from the mean
+    ECO ptest func swap port registers at TC: -46.2 to +17.8 ps from the mean
+    ECO ptest func swap port registers: worst 50.3 ps from the mean over WC BC TC, limit 46.0 ps
+    ECO ptest func swap port registers at WC after the swaps: -45.6 to +16.9 ps from the mean
+    ECO ptest func swap port registers at BC after the swaps: -44.5 to +17.9 ps from the mean
+    ECO ptest func swap port registers at TC after the swaps: -45.6 to +17.6 ps from the mean
+    ECO ptest func swap port registers: worst 45.6 ps from the mean after 2 swaps
+
+The fast corner's reading (-50.3 ps) is the one that the fast corner's own
+session gave. The hold swaps that follow gave the same result as in r12a
+(``u_aggregate.g_term[0].partial3[9]`` SI, -14.14 to -2.14 ps), so that top
+would still have gone to the post-route round, for hold.
+
+The reading stops the script where a pin has no single rising arrival at
+a corner. Seen failing on a tie cell's output (fast corner alone)::
+
+    PTEST bad: error: clock balance: no single rising arrival at _21182__12/L at BC:
+
 Checks seen failing
 -------------------
 
@@ -717,11 +756,13 @@ hold swaps                      g2_swap trial (3); first release run (12); third
                                 release 1.1 (18); the trials above (55, 19)
 setup swaps                     the trials above only (37 endpoints with the target raised to
                                 30 ps; one named endpoint); crashed in the 56092a1 run, fixed
-port-register swaps             third run (6 swaps, 81.2 to 46.5 ps)
+port-register swaps             third run (6 swaps, 81.2 to 46.5 ps); at every corner, the repeat
+                                of r12a's swap step above (2 swaps, fast corner -50.3 to -44.5 ps)
 output-port swaps               first release run (``scan_out[34]``, 338.5 to 331.9 ps)
 post-route round (repair)       fourth pass and the b71b539 build (above)
-post-route round's route        fourth pass and the b71b539 build; never sign-off clean
-                                (``eco_t4``: 138 routing and 100 DRC markers)
+post-route round's route        fourth pass, the b71b539 build and r12a; never sign-off clean
+                                (``eco_t4``: 138 routing and 100 DRC markers; r12a: the router
+                                reported 0 violations, the sign-off's routing check 72)
 ==============================  ===================================================================
 
 So ``make signoff`` fails whenever the ECO needs the post-route round.
