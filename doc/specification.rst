@@ -1091,7 +1091,36 @@ still reach the ECO's setup swaps.
 
 Hold is repaired at the tree and the global route to 15 ps
 (``HOLD_SLACK_MARGIN``), with 18 ps more uncertainty at the partition clock
-pins in the global-route step. The routed top's fast hold before the ECO
+pins in the global-route step. Scan hops between clock-gate branches get
+20 ps more at the global route (``ECO_SCAN_CROSS_HOLD_PS``): the fast
+hold of every endpoint under 40 ps was read at the flow's global route
+(its own parasitics) and on the routed top before the ECO (the ECO check's
+extraction) in the clean checkout of 6129564 and in trial exp2, both at the
+fast corner in a session of its own (scratch scripts, not committed). Routed
+less global, over the endpoints that read 15 ps or more at the global route:
+
+=====================  ==========  ==========  ============  ===========
+Endpoints              6129564     6129564     exp2          exp2
+                       5th pct     worst       5th pct       worst
+=====================  ==========  ==========  ============  ===========
+scan inputs (SI)       -5.3        -31.0       -4.0          -13.6
+data inputs (D)        -5.1        -14.1       -4.2          -12.0
+partition pins         -21.3       -33.2       -23.0         -28.2
+=====================  ==========  ==========  ============  ===========
+
+(6129564: 2,050 SI, 843 D and 595 partition endpoints; exp2: 2,078, 814
+and 698.) The worst scan inputs were hops from a register behind one clock
+gate to one behind another, which share only the trunk: on
+``cfg_out_data[0]`` to ``u_aggregate.g_term[0].partial3[9]`` the launch
+clock came out 29.1 ps earlier than the global route's estimate and the
+capture clock 13.8 ps earlier, and the data 13.9 ps faster. The ECO's
+check wants 3 ps, so such hops go to 3 + 31.0, taken as 15 + 20 = 35 ps;
+on that top the step found 215 of them under 35 ps and put 317 delay cells
+in front of them, with slow-corner setup unchanged at 20.0 ps (trial grtA,
+``runs/top_clock.rst``). The partition pins' 18 ps of uncertainty and 0.92
+derate cover their spread. A data input's worst, 14.1 ps, leaves 0.9 ps from
+15 ps, under the floor; the ECO's threshold-voltage swaps take such an
+endpoint past it. The routed top's fast hold before the ECO
 read -5.3 ps in the third run and in release 1.1 and +7.5 ps in the run
 of 56092a1; the ECO's threshold-voltage swaps, which change no wire, took
 it to +2.5 ps or more in every run that reached them. The swaps remain the

@@ -83,6 +83,9 @@ ECO_MACRO_EARLY_DERATE   ?= 0.95
 # drivers of output ports over the slew limit (no route;
 # flow/scripts/eco.tcl), and the rounds follow only if that fails.
 ECO_HOLD_FLOOR_PS        ?= 0
+# Hold beyond the repair's margin for scan inputs whose launching register
+# hangs from another clock-gate branch (flow/scripts/eco.tcl); empty for none
+ECO_SCAN_CROSS_HOLD_PS   ?=
 ECO_SWAP                 ?= 1
 ECO_SWAP_TARGET_PS       ?= $(ECO_HOLD_MARGIN_PS)
 ECO_REPAIR_MODE = $(firstword $(ECO_MODES))
@@ -101,7 +104,7 @@ ECO_SETTINGS = RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) FLOW_VARIANT=$(ECO_VAR
   XPMC_ECO_PORT_WINDOW_PS=$(ECO_PORT_WINDOW_PS) \
   XPMC_ECO_PORT_RADIUS_UM=$(ECO_PORT_RADIUS_UM) XPMC_ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) \
   XPMC_ECO_HOLD_FLOOR_PS=$(ECO_HOLD_FLOOR_PS) XPMC_ECO_SWAP_TARGET_PS=$(ECO_SWAP_TARGET_PS) \
-  XPMC_SYNC_PORTS='$(ECO_SYNC_PORTS)'
+  XPMC_SYNC_PORTS='$(ECO_SYNC_PORTS)' XPMC_ECO_SCAN_CROSS_HOLD_PS=$(ECO_SCAN_CROSS_HOLD_PS)
 
 # A check of the routed input in every mode (an input that passes it is the
 # result), one repair session in the first mode that also takes the other
@@ -273,6 +276,11 @@ top-eco:
 # estimates. The session therefore holds the flow's own hold margin
 # (HOLD_SLACK_MARGIN, 15 ps) and takes the output ports to 65% of the limit.
 top-port-clocks: ECO_HOLD_MARGIN_PS = 15
+# Scan hops between clock-gate branches go to 15 + 20 ps: on the clean
+# checkout of 6129564 one such hop lost 31.0 ps of fast hold from this
+# step's parasitics to the routed top's, and the ECO's check wants 3
+# (doc/specification.rst, Stage targets).
+top-port-clocks: ECO_SCAN_CROSS_HOLD_PS = 20
 # The port registers' clock edit must leave every port register within the
 # routed check's limit on the global route's parasitics, or the step fails.
 ECO_GRT_PORT_LIMIT_PS ?= $(ECO_PORT_LIMIT_PS)

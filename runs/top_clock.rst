@@ -110,3 +110,67 @@ latency that the integration notes ask the chip to match; it was not tried.
 Two gated groups of 10 and 12 registers stay about 39 ps late, since no
 earlier net of their clock gate's branch lies within 80 um. Single
 registers moved to a far net sit behind up to 11 buffers of their own.
+
+Fast hold from the global route to the routed top
+-------------------------------------------------
+
+The clean checkout of 6129564 (r12a, ``runs/clean_checkout_6129564.rst``)
+met the global-route step's hold margin and then read -14.1 ps of fast hold
+on the routed top, on the scan hop ``cfg_out_data[0]`` to
+``u_aggregate.g_term[0].partial3[9]`` (SI). The same path read in two
+fast-corner sessions of a scratch script (not committed): on the flow's
+global route with its own parasitics (``5_1_grt_flow.odb``,
+``5_1_grt_BC.spef``), and on the routed top before the ECO with the ECO
+check's extraction::
+
+                                        global route   routed
+    launch clock at cfg_out_data[0]     393.9          364.8   ps
+    data arrival at the SI pin          503.7          460.8
+    capture clock at partial3[9]        487.7          473.9
+    clock reconvergence pessimism       -16.3          -14.3
+    slack                               +16.9          -14.1
+
+The two clocks share the trunk up to ``clkbuf_0_core_clk``, where the
+estimate erred by about the same on both (17.2 ps early, 19.2 ps late).
+Below it the launch branch (the delay chain, ``clkbuf_leaf_1_core_clk``
+and clock gate ``_21175_``) came out 10 ps earlier than estimated, and
+the capture branch 5.5 ps later, most of it on one long net
+(``delaybuf_24_clk`` to ``clkbuf_leaf_3_core_clk``: 39.6 fF estimated,
+48.6 fF extracted, +14 ps). The data path's nets were smaller than
+estimated (the register's output net 15.8 to 11.9 fF), 13.9 ps in all.
+Every hop launched from that branch lost 28 to 29 ps of launch clock.
+
+Over all endpoints under 40 ps (endpoints that read 15 ps or more at the
+global route), routed less global: scan inputs 5th percentile -5.3 ps,
+worst -31.0; data inputs -5.1 and -14.1; partition pins -21.3 and -33.2.
+The same reading on trial exp2: -4.0 and -13.6, -4.2 and -12.0, -23.0 and
+-28.2. The doc/specification.rst section "Stage targets" derives the step's
+new target for scan hops between clock-gate branches from these figures.
+
+Trial grtA: the global-route step at this commit's code (``make
+top-port-clocks``, 4 threads) on r12a's global route, in a scratch clone::
+
+    ECO grt scan hop u_aggregate.g_term[0].partial3[9]$_SDFF_PN0_/SI from cfg_out_data[0]$_SDFF_PN0_/QN (_21175_ to u_exchange_gate.u_icg): hold 16.9 -> 39.3 ps, 2 delay cells
+    ECO grt scan hop u_aggregate.g_term[1].near[9]$_SDFF_PN0_/SI from u_config_decoder.read_data[30]$_SDFF_PN0_/QN (_21174_ to u_exchange_gate.u_icg): hold 15.4 -> 39.4 ps, 2 delay cells
+    ECO grt scan hop cfg_out_data[16]$_SDFF_PN0_/SI from u_reset_sync.stage1_n$_DFF_P_/QN (u_clock_mux.u_mux to clone_1__21175_): hold 17.3 -> 40.5 ps, 2 delay cells
+    ECO grt scan hops under 35 ps of hold: 2019, between clock branches: 215, delay cells: 317, left under the target: 0
+    ECO grt func after repair: 0 endpoints under 0 ps of hold, WC setup 20.0 ps, 0 clock pins over 60 ps at TC
+    ECO grt changed cells: 453
+
+The six scan inputs that read -3.3 to -14.1 ps routed in r12a are all
+among the 215. This trial was not routed; with the same loss from the
+global route it would leave ``partial3[9]`` at about +8 ps.
+
+The first try counted no hop as crossing branches: a path's startpoint is
+the launching register's output pin, not its clock pin, so every hop was
+taken for one from an input port. The step now takes the clock pin of the
+startpoint's cell, and stops if that cell has none.
+
+The step's guards, seen failing in a scratch session on r12a's global
+route that calls ``scan_hop_domains`` with a good hop, a hop from an
+input port and two spoiled ones::
+
+    DIAG4 good: _21175_ u_exchange_gate.u_icg
+    DIAG4 port: ""
+    DIAG4 bad launch: error: scan hop to u_aggregate.g_term[0].partial3[9]$_SDFF_PN0_/SI from hold9770/Y: the launching cell has no single clock pin
+    DIAG4 bad capture: error: scan hop to hold9770/A: its register has no single clock pin

@@ -977,6 +977,99 @@ if { [sta::worst_slack_scene [sta::find_scene WC] max] < $setup_margin * 1e-12 }
   log_cmd repair_timing -setup -setup_margin $::env(XPMC_ECO_SETUP_TARGET) -skip_pin_swap -skip_buffer_removal -verbose
 }
 log_cmd repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+
+# Scan hops between clock-gate branches (XPMC_ECO_SCAN_CROSS_HOLD_PS, set for
+# the global-route step alone): a scan input whose launching register hangs
+# from another clock gate or root than its own register gets delay cells in
+# front of it until its hold reaches the margin plus this much. The two
+# registers' clocks share only the trunk, and the global route's estimate of
+# each branch errs on its own: on the clean-checkout run of 6129564 the hop
+# from cfg_out_data[0] to u_aggregate.g_term[0].partial3[9] read +16.9 ps of
+# fast hold at the global route and -14.1 ps routed, its launch clock 29.1 ps
+# earlier and its capture clock 13.8 ps earlier than estimated
+# (runs/top_clock.rst). A scan input's setup has most of the cycle to spare,
+# so the delay costs no setup; the cells go in only while the endpoint's
+# setup at the slow corner stays at the margin.
+if { [info exists ::env(XPMC_ECO_SCAN_CROSS_HOLD_PS)] && $::env(XPMC_ECO_SCAN_CROSS_HOLD_PS) ne "" } {
+  source [file join [file dirname [info script]] port_clock_balance.tcl]
+  set cross_target [expr { $hold_margin + $::env(XPMC_ECO_SCAN_CROSS_HOLD_PS) }]
+  set delay_cell [lindex [get_lib_cells */$::env(XPMC_ECO_DELAY_CELL)] 0]
+  # clock domain of a register's clock pin: the first driver up its buffer chain
+  proc pin_domain { pin } {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL" } {
+      return ""
+    }
+    return [balance_domain [$iterm getNet]]
+  }
+  # The clock domains of a hop's launching and capturing registers, or
+  # nothing for a hop from an input port. The path starts at the launching
+  # register's output pin. Stops where either register has no single clock
+  # pin or its clock net no domain.
+  proc scan_hop_domains { end_name start_name } {
+    set capture [get_pins -quiet -of_objects [get_cells -of_objects [get_pins $end_name]] -filter "is_clock"]
+    if { [llength $capture] != 1 } {
+      error "scan hop to $end_name: its register has no single clock pin"
+    }
+    set launch_cell [get_cells -quiet -of_objects [get_pins -quiet $start_name]]
+    if { [llength $launch_cell] != 1 } {
+      return {}
+    }
+    set launch [get_pins -quiet -of_objects $launch_cell -filter "is_clock"]
+    if { [llength $launch] != 1 } {
+      error "scan hop to $end_name from $start_name: the launching cell has no single clock pin"
+    }
+    set capture_domain [pin_domain $capture]
+    set launch_domain [pin_domain $launch]
+    if { $capture_domain eq "" || $launch_domain eq "" } {
+      error "scan hop to $end_name from $start_name: no clock domain at either end"
+    }
+    return [list $launch_domain $capture_domain]
+  }
+  set hops {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $cross_target] {
+    set end_name [get_full_name [get_property $path endpoint]]
+    if { [string match */SI $end_name] } {
+      lappend hops [list $end_name [get_full_name [get_property $path startpoint]]]
+    }
+  }
+  set cross 0
+  set cross_cells 0
+  set cross_short {}
+  foreach hop $hops {
+    lassign $hop end_name start_name
+    set domains [scan_hop_domains $end_name $start_name]
+    # a hop from a top input port has no launching register
+    if { ![llength $domains] } {
+      continue
+    }
+    lassign $domains launch_domain capture_domain
+    set endpoint [get_pins $end_name]
+    if { $capture_domain eq $launch_domain } {
+      continue
+    }
+    incr cross
+    set start [get_property $endpoint slack_min]
+    set slack $start
+    for { set count 0 } { $count < 4 && $slack < $cross_target } { incr count } {
+      if { [get_property $endpoint slack_max] < $setup_margin } {
+        break
+      }
+      insert_buffer -buffer_cell $delay_cell -load_pins $endpoint \
+        -buffer_name eco_scan_hold_$cross_cells -net_name eco_scan_hold_net_$cross_cells
+      incr cross_cells
+      set slack [get_property $endpoint slack_min]
+    }
+    if { $slack < $cross_target } {
+      lappend cross_short [list $end_name $slack]
+    }
+    puts [format "ECO %s scan hop %s from %s (%s to %s): hold %.1f -> %.1f ps, %d delay cells" \
+            $label $end_name $start_name $launch_domain $capture_domain $start $slack $count]
+  }
+  puts "ECO $label scan hops under $cross_target ps of hold: [llength $hops], between clock branches: $cross,\
+    delay cells: $cross_cells, left under the target: [llength $cross_short]"
+}
 puts "ECO $label $mode after repair: [hold_endpoints_under 0] endpoints under 0 ps of hold,\
   WC setup [ps [sta::worst_slack_scene [sta::find_scene WC] max]] ps,\
   [llength [clock_pins_over [clock_sinks 0] $clock_slew_limit]] clock pins over $clock_slew_limit ps at TC"
