@@ -161,6 +161,23 @@ what stands:
   its swaps then took flat timing's fast hold to +3.3 ps on exp2, where
   flat timing then passed in both modes at both corners (sign-off not run
   again on the swapped top). Fast-corner port skew after the route is open.
+  Run again in the next session, the top's sign-off of r12a's post-route
+  round failed `routing`: 72 rule violations (corner spacing and end of
+  line on M2 to M4, one short on M6 against `u_subcarrier5`) that the
+  round's own router had not reported. So r12a's `make signoff` would have
+  failed, and the post-route round's route is still not sign-off clean.
+- The ECO's port-register swaps read every corner's arrivals (7af6bcb):
+  on r12a's routed top they saw the fast corner's -50.3 ps, which the slow
+  corner's reading had hidden, and took it to -44.5 ps by two clock-buffer
+  swaps (runs/top_eco.rst, "Port-register swaps at every corner").
+- Hold from the global route to the routed top (runs/top_clock.rst, "Fast
+  hold from the global route to the routed top"): r12a's worst hop lost
+  31.0 ps, as the two registers' clock branches and its data nets all came
+  out faster than the global route's estimate, each by its own amount.
+  The global-route step now takes scan hops between clock-gate branches to
+  35 ps of fast hold with delay cells (1520ab6; the target is derived in
+  doc/specification.rst, "Stage targets"): on r12a's global route 215 hops
+  took 317 cells, with setup unchanged at 20.0 ps. Not yet routed.
 - Two clean-checkout `make signoff` runs of one commit that both pass have
   not been made yet; release 1.2 is not marked.
 
