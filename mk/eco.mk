@@ -22,8 +22,15 @@ ECO_OUTPUT_TARGET   ?= 0.85
 ECO_CLOCK_SLEW_PS        ?= 60
 ECO_CLOCK_SLEW_TARGET_PS ?= 57
 ECO_DELAY_CELL           ?= HB1xp67_ASAP7_75t_R
-# The route works on the ECO's nets alone, with the shapes of the nets
-# within this distance of their guides as obstructions (flow/scripts/eco_route.py)
+# The post-route round's route. full: every signal wire comes off and the
+# flow's own detailed route (ORFS do-5_2_route) routes the repaired database
+# from its guides, the repaired nets' new ones and every other net's from
+# the flow's global route; the round fails unless it leaves 0 violations.
+# nets: the ECO's nets alone, with the shapes of the nets within
+# ECO_ROUTE_MARGIN_UM of their guides as obstructions
+# (flow/scripts/eco_route.py), whose routes the sign-off failed three times
+# (runs/top_eco.rst; r12a: 72 routing violations where the router reported 0).
+ECO_ROUTE                ?= full
 ECO_ROUTE_MARGIN_UM      ?= 4
 # ECO_START=repair starts again from the checks of the input, ECO_START=swap
 # from those checks with the swaps below,
@@ -81,7 +88,11 @@ ECO_MACRO_EARLY_DERATE   ?= 0.95
 # ECO_SETUP_TARGET_PS, clock buffers above port registers beyond
 # ECO_PORT_LIMIT_PS, then data cells up to ECO_SWAP_TARGET_PS of hold, then
 # drivers of output ports over the slew limit (no route;
-# flow/scripts/eco.tcl), and the rounds follow only if that fails.
+# flow/scripts/eco.tcl), and the rounds follow only if that fails. A round
+# whose routed result fails its check on those alone gets the same swaps on
+# that result before the next round: on r12a's repaired top the flow's own
+# detailed route (ECO_ROUTE = full) read -2.2 ps of fast hold where the
+# ECO's own route of the same repair had read +4.0 (runs/top_eco.rst).
 ECO_HOLD_FLOOR_PS        ?= 0
 # Hold beyond the repair's margin for scan inputs whose launching register
 # hangs from another clock-gate branch (flow/scripts/eco.tcl); empty for none
@@ -205,21 +216,58 @@ define eco_stage
 	    fi; \
 	    step repair repair $(ECO_REPAIR_MODE) $$input $$eco/5_eco_repaired.odb before 0 0 || exit 1; \
 	  fi; \
-	  log=$$logs/eco_route.log; rm -f $$log; \
-	  XPMC_ECO_INPUT=$$eco/5_eco_repaired.odb XPMC_ECO_OUTPUT=$$eco/5_eco_routed.odb XPMC_ECO_NETS=$$eco/eco_nets.txt \
-	    XPMC_ECO_CELLS=$$eco/eco_cells.txt \
-	    XPMC_ECO_DRC=$$eco/eco_route.drc.rpt XPMC_ECO_THREADS=$(ECO_THREADS) XPMC_ECO_MARGIN_UM=$(ECO_ROUTE_MARGIN_UM) \
-	    XPMC_ECO_GUIDES=$(ECO_GUIDES) \
-	    openroad -python -no_splash -exit $(abspath flow/scripts/eco_route.py) > $$log 2>&1 || true; \
-	  grep -h "^ECO ROUTE" $$log || true; \
-	  grep -q "^ECO ROUTE DONE" $$log || { echo "$(4): route failed, see $$log"; exit 1; }; \
-	  step fill fill $(ECO_REPAIR_MODE) $$eco/5_eco_routed.odb $$eco/6_1_fill.odb before 0 0 || exit 1; \
+	  if [ "$(ECO_ROUTE)" = full ]; then \
+	    drc=$(abspath $(2))/reports/asap7/$(3)/$(ECO_VARIANT)/5_route_drc.rpt; \
+	    rm -f $$eco/5_1_grt.odb $$eco/5_2_route.odb $$drc; \
+	    step strip strip $(ECO_REPAIR_MODE) $$eco/5_eco_repaired.odb $$eco/5_1_grt.odb before 0 0 || exit 1; \
+	    cp $$base/5_1_grt.sdc $$eco/5_1_grt.sdc; \
+	    $(1) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS) do-5_2_route > $$logs/eco_full_route.log 2>&1 \
+	      || { echo "$(4): the detailed route failed, see $$logs/eco_full_route.log"; exit 1; }; \
+	    test -f $$drc || { echo "$(4): the detailed route wrote no $$drc"; exit 1; }; \
+	    violations=$$(grep -c "violation type:" $$drc || true); \
+	    echo "ECO ROUTE full: $$violations violations in $$drc"; \
+	    [ "$$violations" = 0 ] || { echo "$(4): the detailed route left $$violations violations"; exit 1; }; \
+	    routed=$$eco/5_2_route.odb; \
+	  else \
+	    log=$$logs/eco_route.log; rm -f $$log; \
+	    XPMC_ECO_INPUT=$$eco/5_eco_repaired.odb XPMC_ECO_OUTPUT=$$eco/5_eco_routed.odb XPMC_ECO_NETS=$$eco/eco_nets.txt \
+	      XPMC_ECO_CELLS=$$eco/eco_cells.txt \
+	      XPMC_ECO_DRC=$$eco/eco_route.drc.rpt XPMC_ECO_THREADS=$(ECO_THREADS) XPMC_ECO_MARGIN_UM=$(ECO_ROUTE_MARGIN_UM) \
+	      XPMC_ECO_GUIDES=$(ECO_GUIDES) \
+	      openroad -python -no_splash -exit $(abspath flow/scripts/eco_route.py) > $$log 2>&1 || true; \
+	    grep -h "^ECO ROUTE" $$log || true; \
+	    grep -q "^ECO ROUTE DONE" $$log || { echo "$(4): route failed, see $$log"; exit 1; }; \
+	    routed=$$eco/5_eco_routed.odb; \
+	  fi; \
+	  step fill fill $(ECO_REPAIR_MODE) $$routed $$eco/6_1_fill.odb before 0 0 || exit 1; \
 	  cp $$base/6_1_fill.sdc $$eco/6_1_fill.sdc; \
 	  cp $$base/6_final.sdc $$eco/6_final.sdc; \
 	  $(1) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS) do-6_report do-gds; \
 	  status=0; checks after $$eco/6_final.odb 1 || status=$$?; \
 	  if [ $$status = 0 ]; then break; fi; \
 	  if [ $$status = 1 ]; then echo "$(4): a check of round $$round did not finish"; exit 1; fi; \
+	  if [ "$(ECO_SWAP)" = 1 ] && grep -h "^ECO FAIL after_" $$logs/eco_after_*.log > $$eco/eco_after.fails \
+	       && ! grep -v "endpoints under .* ps of hold\| slew and 0 capacitance violations\|port registers more than\|setup at WC is" $$eco/eco_after.fails; then \
+	    echo "$(4): round $$round fails on slow-corner setup, hold, slew or port registers alone: threshold-voltage swaps on its result, with no route"; \
+	    for log in $$logs/eco_*.log; do case $$log in *.round_*) ;; *) cp $$log $${log%.log}.round_$$round.log;; esac; done; \
+	    mv $$eco/6_final.odb $$eco/round_$$round.odb; rm -f $$eco/6_final.gds; \
+	    mv $$eco/eco_after.spef $$eco/eco_before.spef; \
+	    for mode in $(ECO_MODES); do mv $$eco/eco_after_$$mode.hold $$eco/eco_before_$$mode.hold; done; \
+	    swapped=$$eco/round_$$round.odb; port_limit=$(ECO_SWAP_PORT_LIMIT_PS); \
+	    for mode in $(ECO_MODES); do \
+	      step swap_$$mode swap $$mode $$swapped $$eco/5_eco_swap_$$mode.odb before 0 0 || exit 1; \
+	      swapped=$$eco/5_eco_swap_$$mode.odb; \
+	    done; \
+	    cp $$swapped $$eco/6_1_fill.odb; \
+	    cp $$base/6_1_fill.sdc $$eco/6_1_fill.sdc; \
+	    cp $$base/6_final.sdc $$eco/6_final.sdc; \
+	    $(1) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS) do-6_report do-gds; \
+	    status=0; checks after $$eco/6_final.odb 1 || status=$$?; \
+	    port_limit=$(ECO_PORT_LIMIT_PS); \
+	    if [ $$status = 0 ]; then break; fi; \
+	    if [ $$status = 1 ]; then echo "$(4): a check after the swaps of round $$round did not finish"; exit 1; fi; \
+	    echo "$(4): the check fails after the swaps of round $$round"; \
+	  fi; \
 	  if [ $$round -ge $(ECO_ROUNDS) ]; then echo "$(4): the check fails after round $$round"; exit 1; fi; \
 	  for log in $$logs/eco_*.log; do case $$log in *.round_*) ;; *) cp $$log $${log%.log}.round_$$round.log;; esac; done; \
 	  mv $$eco/6_final.odb $$eco/round_$$round.odb; rm -f $$eco/6_final.gds; \

@@ -58,10 +58,19 @@ top-route:
 
 # The flow to its global route, the port registers' clock edits on it
 # (make top-port-clocks, mk/eco.mk), then the detailed route and the rest
+# The flow goes on to the final report and GDS whatever its detailed route
+# left, and the top's sign-off then fails on it an hour or more later (the
+# clean checkout of 6129564 left one M6 short, runs/clean_checkout_6129564.rst):
+# the step fails here on any violation in the route's report (TOP_ROUTE_DRC,
+# below), or on no report.
 top-final:
 	$(TOP_ORFS) grt
 	$(MAKE) --no-print-directory top-port-clocks
 	$(TOP_ORFS) finish
+	@test -f $(TOP_ROUTE_DRC) || { echo "top-final: no detailed-route report $(TOP_ROUTE_DRC)"; exit 1; }; \
+	count=$$(grep -c "^violation type:" $(TOP_ROUTE_DRC) || true); \
+	echo "top-final: the detailed route left $$count violations ($(TOP_ROUTE_DRC))"; \
+	if [ "$$count" != 0 ]; then grep -A2 "^violation type:" $(TOP_ROUTE_DRC) | head -n 12; exit 1; fi
 
 top-signoff:
 	$(SIGNOFF) run signoff/xpmc_top.toml -D top=$(TOP_FINAL) -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff_full/xpmc_top

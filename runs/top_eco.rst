@@ -705,6 +705,52 @@ a corner. Seen failing on a tie cell's output (fast corner alone)::
 
     PTEST bad: error: clock balance: no single rising arrival at _21182__12/L at BC:
 
+Post-route round: the flow's own detailed route
+-----------------------------------------------
+
+The round's route of the changed nets alone (``flow/scripts/eco_route.py``)
+has now failed the sign-off three times: ``eco_t4`` (138 routing and 100
+DRC markers) and r12a (72 routing violations, its router having reported
+0; ``runs/clean_checkout_6129564.rst``). Of r12a's 72, 71 lie where the
+round's nets ran among the wires it held; the 72nd, an M6 short of
+``net7585`` with ``u_subcarrier5``, was already in the flow's own route of
+that top (its ``5_route_drc.rpt``), which ``top-final`` passed on.
+
+Trial frt: every signal wire taken off r12a's repaired database
+(``5_eco_repaired.odb``: 20,454 nets, each with guides, the repaired ones
+from the round's incremental global route and the rest from the flow's),
+then the flow's own detailed route (``make top-orfs ORFS_TARGET="FLOW_VARIANT=frt
+NUM_CORES=6 do-5_2_route"``, 68 minutes at 6 threads beside other runs),
+the ECO's fill step, the final report and the ECO's checks (``make top-eco
+ECO_VARIANT=frt ECO_START=check``). The route ended where the flow's had,
+on one violation, the same M6 short of ``net7585`` (the router iterated 64
+times on it); the 71 others did not come back. Its checks, against the
+ECO's own route of the same repair::
+
+                               ECO's own route   flow's detailed route
+    WC setup                   13.3 ps           14.5 ps
+    BC hold                    +4.0 ps           -2.2 ps (2 endpoints under 0)
+    port registers, BC         -27.3 to +16.9    -30.0 to +18.3 ps
+
+``u_aggregate.g_term[7].partial3[14]`` (SI) went from +4.04 to -0.31 ps.
+The swap step on that result (repeat of the ECO's ``swap`` step in a
+scratch copy of its environment, func mode)::
+
+    ECO ptest func swap endpoint u_aggregate.g_term[7].partial3[11]$_SDFF_PN0_/SI: hold -2.20 -> 10.85 ps
+    ECO ptest func swap endpoint u_aggregate.g_term[7].partial3[14]$_SDFF_PN0_/SI: hold -0.31 -> 8.79 ps
+    ECO ptest func swaps: 22, 0 endpoints under 0 ps of hold, WC setup 14.5 ps
+
+So the round now routes with the flow's detailed route (``ECO_ROUTE =
+full``): a ``strip`` step of ``flow/scripts/eco.tcl`` takes every signal
+wire off and stops if a net has no guides, ORFS's ``do-5_2_route`` routes
+the database in the ECO's variant, and the round fails unless its report
+holds 0 violations. A round whose result then fails its check on setup,
+hold, slew or port registers alone gets the swaps on that result before
+another round. The full route costs about what the old one did (r12a:
+53 minutes for the old route at 8 threads; the flow's route of that top
+46 minutes). Neither the new branch as a whole nor a sign-off of its
+result has run; frt's result would fail the sign-off on the M6 short.
+
 Checks seen failing
 -------------------
 
@@ -762,7 +808,11 @@ output-port swaps               first release run (``scan_out[34]``, 338.5 to 33
 post-route round (repair)       fourth pass and the b71b539 build (above)
 post-route round's route        fourth pass, the b71b539 build and r12a; never sign-off clean
                                 (``eco_t4``: 138 routing and 100 DRC markers; r12a: the router
-                                reported 0 violations, the sign-off's routing check 72)
+                                reported 0 violations, the sign-off's routing check 72). Now
+                                the flow's own detailed route: trial frt above (route and
+                                checks only; not signed off)
+swaps after a routed round      the swap step on frt's result above (22 swaps, none left under 0 ps)
 ==============================  ===================================================================
 
-So ``make signoff`` fails whenever the ECO needs the post-route round.
+Until a post-route round's result passes the sign-off, ``make signoff``
+must be taken to fail whenever the ECO needs that round.

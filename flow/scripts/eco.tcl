@@ -102,7 +102,35 @@ proc keep_guides { nets } {
   nets_without_guides [dict values $nets]
 }
 
-# Fill and supplies after the route of flow/scripts/eco_route.py
+# Every signal wire off, for the flow's own detailed route of the repaired
+# database (ECO_ROUTE = full in mk/eco.mk). The repair session routed its
+# nets globally, and every other net keeps its guides from the flow's global
+# route, so the detailed route takes the whole design from guides as the
+# flow's route does. The script stops if a net to route has no guides.
+if { $step eq "strip" } {
+  set nets {}
+  set count 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    lappend nets $net
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  nets_without_guides $nets
+  log_cmd remove_fillers
+  puts "ECO $label wires taken off $count of [llength $nets] signal nets, each with its guides"
+  write_db $::env(XPMC_ECO_OUTPUT)
+  puts "ECO step done ($label)"
+  exit
+}
+
+# Fill and supplies after the route of flow/scripts/eco_route.py or the
+# flow's own detailed route
 if { $step eq "fill" } {
   log_cmd filler_placement $::env(FILL_CELLS)
   check_placement
