@@ -756,6 +756,16 @@ Checks seen failing
 
 Each new check was run once on an input that it must fail:
 
+* ``top-final``'s count of the flow's route violations (the recipe's lines
+  in a scratch makefile, pointed at three reports): r12a's report failed
+  it, release 1.1's empty report passed, and a missing report failed::
+
+      top-final: the detailed route left 1 violations (/var/cache/xpmc/r12a/build/xpmc_top/reports/asap7/xpmc_top/base/5_route_drc.rpt)
+      violation type: Short
+      	srcs: inst:u_subcarrier5 net:net7585
+      top-final: the detailed route left 0 violations (/var/cache/xpmc/rel5/build/xpmc_top/reports/asap7/xpmc_top/base/5_route_drc.rpt)
+      top-final: no detailed-route report /nonexistent/5_route_drc.rpt
+
 * The per-corner port-register sessions, on the swapped copy of release
   1.1's top with the limit lowered to 37.5 ps (``make top-eco
   ECO_START=check ECO_PORT_LIMIT_PS=37.5``)::
