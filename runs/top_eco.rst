@@ -751,6 +751,33 @@ another round. The full route costs about what the old one did (r12a:
 46 minutes). Neither the new branch as a whole nor a sign-off of its
 result has run; frt's result would fail the sign-off on the M6 short.
 
+The M6 short at ``u_subcarrier5``
+----------------------------------
+
+r12a's flow route and frt's both ended on the same short: ``net7585`` runs
+from hold buffer ``hold7590`` in the edge strip below the bottom row
+(316.06, 3.65 um) to ``u_subcarrier5/sym_in_data[54]``, an M4 pin on the
+partition's west edge (x = 312.816 um) at 12.92 um. Its route (read from
+r12a's routed database): M6 west along y = 3.98 um, an M7 wire north at
+x = 312.896 to 312.928 um, just inside the partition's edge, then a via
+down to M6 at 12.8 um, whose M6 enclosure lies inside the edge, where the
+partition's abstract blocks M1 to M6 over its whole outline. M7 is free
+over the partitions. The fourth pass's short (``net935``, 312.877,
+11.216 um) was at the same edge. The router kept it for 64 iterations in
+both routes.
+
+Trial frt2: frt's stripped database with M7 routing obstructions in a band
+0.5 um wide just inside each of the eight partitions' four edges, routed
+the same way (4 threads): violations by iteration 5,302, 542, 203, 3, 0,
+against frt's 5,317, 551, 213, 11, 2 and then 1 to the end. So the top now
+blocks M7 in that band from its floorplan on (``flow/xpmc_top/post_pdn.tcl``,
+``XPMC_PARTITION_M7_BAND_UM = 0.5``), which stops if it finds other than
+eight partitions (seen failing on the partition's own floorplan: "0
+partitions placed, 8 expected"). Trial frt3 is the whole post-route round
+(``make top-eco ECO_VARIANT=frt3 ECO_START=route``) on r12a's repaired
+database with the same bands added, run with this commit's ECO scripts
+copied into r12a's clone.
+
 Checks seen failing
 -------------------
 

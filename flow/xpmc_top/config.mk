@@ -57,7 +57,10 @@ export MACRO_PLACE_HALO    = 1.08 1.08
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
 export PDN_TCL             = $(XPMC_HOOKS)/pdn.tcl
-export POST_PDN_TCL        = $(XPMC_SCRIPTS)/post_pdn.tcl
+# The shared supply-via fix, then M7 blocked in a band just inside each
+# partition's edges (flow/xpmc_top/post_pdn.tcl)
+export POST_PDN_TCL        = $(XPMC_HOOKS)/post_pdn.tcl
+export XPMC_PARTITION_M7_BAND_UM = 0.5
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 export IO_PLACER_H         = M4
