@@ -108,9 +108,25 @@ what stands:
   (runs/top_eco.rst, "Setup swaps"). It has still not run on a routed top
   that fails on setup by itself.
 - Each ECO branch and the routed tops it has worked on are listed in
-  runs/top_eco.rst. The post-route round's route has never been sign-off
-  clean (`eco_t4`: 138 routing and 100 DRC markers), so **`make signoff`
-  fails whenever the ECO needs the post-route round**.
+  runs/top_eco.rst. The post-route round's own route of the changed nets
+  has never been sign-off clean (`eco_t4`: 138 routing and 100 DRC
+  markers; r12a: 72 routing violations). Since 01b862d the round routes
+  with the flow's own detailed route instead (`ECO_ROUTE = full`: every
+  wire off, the whole top routed from its guides, 0 violations required),
+  and a round whose result fails on setup, hold, slew or port registers
+  alone gets the swaps on that result. On r12a's repaired top (trial frt)
+  that route left only the flow's own M6 short, and its -2.2 ps of fast
+  hold went to no endpoint under 0 by 22 swaps; the whole branch has not
+  yet run to a sign-off, so **`make signoff` must still be taken to fail
+  whenever the ECO needs the post-route round**.
+- The top's own detailed route left one M6 short at `u_subcarrier5`'s
+  west edge in r12a and on the fourth pass (an M7 wire just inside the
+  partition's outline, dropping into its M6 blockage), and `top-final`
+  went on. `top-final` now fails on any violation the route leaves
+  (01b862d), and the top blocks M7 in a 0.5 um band inside each
+  partition's edges from the floorplan on (f94c71a): r12a's database then
+  routed to 0 violations in four iterations where it had kept the short
+  for 64 (runs/top_eco.rst, "The M6 short at u_subcarrier5").
 - The ECO's port-register check now reads every corner, the fast and
   typical ones in sessions of their own (6129564); seen failing at the
   typical corner on a lowered limit.
@@ -179,7 +195,12 @@ what stands:
   doc/specification.rst, "Stage targets"): on r12a's global route 215 hops
   took 317 cells, with setup unchanged at 20.0 ps. Not yet routed.
 - Two clean-checkout `make signoff` runs of one commit that both pass have
-  not been made yet; release 1.2 is not marked.
+  not been made yet; release 1.2 is not marked. A clean-checkout run of
+  1520ab6 (r13b) made the partition that r12a made, to the byte (its
+  `6_final.def`), from a clone path of the same length, and was stopped in
+  the top's placement to start one of f94c71a, which carries the fixes
+  above (r13c, started 06:58 UTC on 26 December); its result comes after
+  this landing.
 
 Weaknesses and figures worth knowing:
 
