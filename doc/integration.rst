@@ -622,7 +622,8 @@ means:
 * The top's port skew is 39.6 ps against 50 at the slow corner, at the
   reset synchroniser's second stage (33.6 and 33.2 ps at the typical and
   fast corners). In the third run it was 49.6 ps at the fast corner; the
-  ECO's port-register check reads the slow corner only.
+  ECO's port-register check then read the slow corner only; it and the
+  swaps now read every corner.
 * In the clock report the partitions' clocks sit from 34.8 ps before
   (``u_subcarrier0``) to 12.6 ps after (``u_subcarrier5``) the mean of the
   top's registers at the slow corner (65.0 ps before in the release run).
@@ -633,9 +634,14 @@ means:
   in the release run. One that fails on slow-corner setup, hold, cell slew
   or port registers alone gets same-footprint flavor swaps with no route,
   as in the third run (21 swaps) and the release 1.1 run (18). Otherwise it
-  repairs and routes the changed nets among the held wires of the others,
-  and that route is not sign-off clean (on the b71b539 top, ``eco_t4``: 138
-  routing and 100 DRC markers).
+  repairs, and the whole top is routed again by the flow's own detailed
+  route from its guides (since 01b862d; before, the changed nets alone
+  were routed among the held wires of the others, which was never
+  sign-off clean: 138 routing and 100 DRC markers on the b71b539 top, 72
+  routing violations on r12a). A round's result that then fails on setup,
+  hold, slew or port registers alone gets the swaps. This branch has been
+  tried on r12a's repaired top (``runs/top_eco.rst``) but has not yet run
+  to a passing sign-off.
 * Output ports are held to no slew limit by the sign-off. The ECO's check
   reports those over 320 ps into the assumed 5 fF; the release run's top
   had none, and the first release run's top had ``scan_out[34]`` at
