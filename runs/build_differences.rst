@@ -155,3 +155,15 @@ builds of one commit repeat to the byte only from folders whose paths make
 the same bytes (runs in /var/cache/xpmc/rel1, rel4 and rel5, paths of one
 length, did); other folders can give another partition, and the flow has
 to close from each (``doc/specification.rst``, "Stage targets").
+
+After the pin
+-------------
+
+The clean-checkout run of 1520ab6 (r13b, /var/cache/xpmc/r13b, empty HOME,
+26 December 05:18 to 06:38 UTC for the partition) made the partition of
+r12a (6129564, /var/cache/xpmc/r12a, before the pin) to the byte: the two
+``6_final.def`` files have the same SHA-1 (d63ef2825413...). The two paths
+have the same length. Between them lie the pinned environment (6926d2d) and
+changes to the top's flow and the ECO only. So this partition is the one
+that a clone at a path of this length gives here; the run was stopped in
+the top's placement to start a run of a later commit (README).
