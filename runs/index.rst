@@ -599,6 +599,26 @@ the run did not reach global or detailed routing.
      - 72 (sign-off routing)
      - 615.67 x 207.12 um
      - `clean_checkout_6129564.rst`
+   * - top trial frt, r12a's repaired top routed again by the flow's detailed route
+     - 01b862d (ECO scripts)
+     - routed; ECO checks fail on hold (2 endpoints), 22 swaps mend them
+     - +14.5
+     - 
+     - -2.2 (fast)
+     - 
+     - 1 (M6 short, router's report)
+     - 615.67 x 207.12 um
+     - `top_eco.rst`
+   * - top trial frt2, frt with M7 bands inside the partitions' edges
+     - f94c71a (bands)
+     - detailed route only
+     - 
+     - 
+     - 
+     - 
+     - 0 (router's report, 4th iteration)
+     - 615.67 x 207.12 um
+     - `top_eco.rst`
    * - top trial exp2, release 1.1's partition, register edit at the tree
      - 6129564
      - global route; routed, passes the ECO's checks unchanged
