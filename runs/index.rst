@@ -616,7 +616,7 @@ the run did not reach global or detailed routing.
      - 
      - 
      - 
-     - 0 (router's report, 4th iteration)
+     - 0 (router's report, 4th optimization iteration)
      - 615.67 x 207.12 um
      - `top_eco.rst`
    * - top trial exp2, release 1.1's partition, register edit at the tree

@@ -125,7 +125,7 @@ what stands:
   went on. `top-final` now fails on any violation the route leaves
   (01b862d), and the top blocks M7 in a 0.5 um band inside each
   partition's edges from the floorplan on (f94c71a): r12a's database then
-  routed to 0 violations in four iterations where it had kept the short
+  routed to 0 violations by the router's 4th optimization iteration where it had kept the short
   for 64 (runs/top_eco.rst, "The M6 short at u_subcarrier5").
 - The ECO's port-register check now reads every corner, the fast and
   typical ones in sessions of their own (6129564); seen failing at the
