@@ -619,6 +619,16 @@ the run did not reach global or detailed routing.
      - 0 (router's report, 4th optimization iteration)
      - 615.67 x 207.12 um
      - `top_eco.rst`
+   * - top trial frt3, the whole post-route round at f94c71a's ECO scripts on r12a's repaired top
+     - f94c71a (ECO scripts)
+     - routed; swaps after the round; sign-off: every design check PASS, ``record`` FAIL (area)
+     - +14.8
+     - 
+     - +5.0
+     - 
+     - 0
+     - 615.67 x 207.12 um
+     - `top_eco.rst`
    * - top trial exp2, release 1.1's partition, register edit at the tree
      - 6129564
      - global route; routed, passes the ECO's checks unchanged

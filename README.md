@@ -116,9 +116,14 @@ what stands:
   and a round whose result fails on setup, hold, slew or port registers
   alone gets the swaps on that result. On r12a's repaired top (trial frt)
   that route left only the flow's own M6 short, and its -2.2 ps of fast
-  hold went to no endpoint under 0 by 22 swaps; the whole branch has not
-  yet run to a sign-off, so **`make signoff` must still be taken to fail
-  whenever the ECO needs the post-route round**.
+  hold went to no endpoint under 0 by 22 swaps. Trial frt3 ran the whole
+  round at f94c71a's scripts on r12a's repaired top with the M7 bands
+  below: 0 route violations, then 23 swaps, and the top's sign-off of the
+  result passed every design check, routing and DRC included (setup
+  +14.8 ps, hold +5.0 ps, port skew 25.3 ps; only `record` failed, on
+  2.9% less cell area than recorded). This is the first sign-off-clean
+  result of the round. It has not yet run inside a clean-checkout
+  `make signoff`.
 - The top's own detailed route left one M6 short at `u_subcarrier5`'s
   west edge in r12a and on the fourth pass (an M7 wire just inside the
   partition's outline, dropping into its M6 blockage), and `top-final`
