@@ -496,9 +496,10 @@ The last views were written in the release run
 routed top passed the ECO's checks there, so ``make top-eco`` copied the
 flow's routed top unchanged and the top's views are those of the flow's
 route. When the ECO's swaps change the top, the views follow the swapped
-database, whose wires are the flow's. When the ECO routes again, its route
-is not sign-off clean (see `Known misses and estimates`_), and the views of
-the flow's routed top are written with
+database, whose wires are the flow's. When the ECO routes again, the whole
+top is routed again by the flow's detailed route and the views follow that
+result (see `Known misses and estimates`_); the views of the flow's own
+routed top can still be written with
 ``make views TOP_VIEW_ODB=build/xpmc_top/results/asap7/xpmc_top/base/6_final.odb``.
 
 Constraints
@@ -639,9 +640,9 @@ means:
   were routed among the held wires of the others, which was never
   sign-off clean: 138 routing and 100 DRC markers on the b71b539 top, 72
   routing violations on r12a). A round's result that then fails on setup,
-  hold, slew or port registers alone gets the swaps. This branch has been
-  tried on r12a's repaired top (``runs/top_eco.rst``) but has not yet run
-  to a passing sign-off.
+  hold, slew or port registers alone gets the swaps. On r12a's repaired top
+  (trial frt3, ``runs/top_eco.rst``) the result passed every design check
+  of the top's sign-off; no clean-checkout run has taken this branch yet.
 * Output ports are held to no slew limit by the sign-off. The ECO's check
   reports those over 320 ps into the assumed 5 fF; the release run's top
   had none, and the first release run's top had ``scan_out[34]`` at

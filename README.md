@@ -186,7 +186,8 @@ what stands:
   round failed `routing`: 72 rule violations (corner spacing and end of
   line on M2 to M4, one short on M6 against `u_subcarrier5`) that the
   round's own router had not reported. So r12a's `make signoff` would have
-  failed, and the post-route round's route is still not sign-off clean.
+  failed. The short was the flow's own (below); the other 71 were the
+  round's route of the changed nets alone, which is no longer used.
 - The ECO's port-register swaps read every corner's arrivals (7af6bcb):
   on r12a's routed top they saw the fast corner's -50.3 ps, which the slow
   corner's reading had hidden, and took it to -44.5 ps by two clock-buffer
@@ -221,11 +222,13 @@ Weaknesses and figures worth knowing:
   report: `u_subcarrier0` 34.8 ps early and `u_subcarrier5` 12.6 ps late at
   the slow corner (release 1.1 run; 65.0 ps early in the release run),
   within the sign-off's limits, which do not judge a partition's registers.
-- The ECO's own post-route route is not sign-off clean (`eco_t4`: 138
-  routing and 100 DRC markers between the nets it routed and the wires it
-  held as one special net). The ECO reaches it only for a top that its
-  swaps (setup, port registers, hold, output ports) can't mend; it did not run in
-  the release runs or the third run. Output ports over 320 ps are a figure of the ECO's
+- The ECO's post-route round routed the changed nets alone until
+  01b862d, and that route was never sign-off clean (`eco_t4`: 138 routing
+  and 100 DRC markers; r12a: 72 routing violations). It now routes the
+  whole top with the flow's detailed route, whose result passed the
+  sign-off's design checks once (trial frt3); the ECO reaches that round
+  only for a top that its swaps (setup, port registers, hold, output
+  ports) can't mend, and no clean-checkout run has taken it yet. Output ports over 320 ps are a figure of the ECO's
   check, not part of its verdict, as the sign-off gives ports no limit
   (runs/flat_reference.rst).
 - Clean builds do not always repeat: the partition read setup +3.07 ps in
