@@ -1075,12 +1075,20 @@ Variant g1 of the b71b539 top                  8.7         17.2    +8.5
 Third clean-checkout run                       10.0        2.2     -7.8
 Release 1.1 run                                10.0        23.0    +13.0
 Clean checkout of 56092a1, other machine       5.6         -6.1    -11.7
+Clean checkout of 6129564 (r12a)               20.0        18.7    -1.3
+Clean checkout of f94c71a (r13c)               20.0        -11.9   -31.9
 =============================================  ==========  ======  ==========
 
 (Records: ``runs/release_1_0.rst``, ``runs/top_eco.rst``,
 ``runs/third_clean_run.rst``, ``runs/release_1_1.rst``,
-``runs/clean_checkout_56092a1.rst``.) The routed top has read from 11.7 ps
-below to 13.0 ps above the global route's figure. The global-route step
+``runs/clean_checkout_56092a1.rst``, ``runs/clean_checkout_6129564.rst``,
+``runs/clean_checkout_f94c71a.rst``.) The target below was derived from the
+first five rows, in which the routed top read from 11.7 ps below to 13.0 ps
+above the global route's figure. The run of f94c71a then lost 31.9 ps on
+one endpoint (``u_subcarrier4/scan_in[7]``; the next read +24.1 ps), which
+the ECO's setup swaps mended (+10.7 ps). A target that covered that loss
+(37 ps) has not been set or tried; the target stays as derived, and this
+row is an open item. The global-route step
 therefore has a setup target of 5 + 11.7 = 16.7 ps, taken as 17 ps
 (``ECO_GRT_SETUP_TARGET_PS``): its own setup repair works towards 20 ps
 when the slow corner reads under 17, its hold repair takes setup no lower
