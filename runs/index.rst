@@ -599,6 +599,26 @@ the run did not reach global or detailed routing.
      - 72 (sign-off routing)
      - 615.67 x 207.12 um
      - `clean_checkout_6129564.rst`
+   * - partition, clean checkout of f94c71a (r13c)
+     - f94c71a
+     - routed, SIGNOFF PASS (r12a's partition)
+     - +4.41
+     - 
+     - +6.50
+     - 
+     - 
+     - 141.48 x 88.56 um
+     - `clean_checkout_f94c71a.rst`
+   * - top, r13c, on that partition (ECO swaps running at the record)
+     - f94c71a
+     - global route; routed before the ECO; after setup swaps
+     - +20.0; -11.9; +10.7
+     - 
+     - -1.8 (fast, before swaps)
+     - 
+     - 0 (router's report)
+     - 615.67 x 207.12 um
+     - `clean_checkout_f94c71a.rst`
    * - top trial frt, r12a's repaired top routed again by the flow's detailed route
      - 01b862d (ECO scripts)
      - routed; ECO checks fail on hold (2 endpoints), 22 swaps mend them

@@ -205,8 +205,16 @@ what stands:
   1520ab6 (r13b) made the partition that r12a made, to the byte (its
   `6_final.def`), from a clone path of the same length, and was stopped in
   the top's placement to start one of f94c71a, which carries the fixes
-  above (r13c, started 06:58 UTC on 26 December); its result comes after
-  this landing.
+  above (r13c, started 06:58 UTC on 26 December,
+  runs/clean_checkout_f94c71a.rst). At this landing r13c had passed the
+  partition's sign-off (r12a's partition again) and routed the top with 0
+  violations; its routed top read -11.9 ps of setup on one endpoint
+  (`u_subcarrier4/scan_in[7]`, 31.9 ps under the global route's figure,
+  beyond the spread that the stage targets rest on), which the ECO's
+  setup swaps took to +10.7 ps, the first use of that branch on a top that
+  failed on setup in a full run. The ECO's check after the swaps, the
+  top's sign-off and the own scripts had not ended; they are to be
+  recorded from /var/cache/xpmc/r13c.
 
 Weaknesses and figures worth knowing:
 
