@@ -105,8 +105,8 @@ what stands:
   full run. The cause was a slack query between finding a path and reading
   it; 6129564 reads each path at once, and the branch has worked on
   release 1.1's routed top with endpoints under a raised target
-  (runs/top_eco.rst, "Setup swaps"). It has still not run on a routed top
-  that fails on setup by itself.
+  (runs/top_eco.rst, "Setup swaps"). In r13c it ran on a routed top that
+  failed on setup (-11.9 to +10.7 ps at `u_subcarrier4/scan_in[7]`).
 - Each ECO branch and the routed tops it has worked on are listed in
   runs/top_eco.rst. The post-route round's own route of the changed nets
   has never been sign-off clean (`eco_t4`: 138 routing and 100 DRC
