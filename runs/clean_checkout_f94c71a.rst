@@ -21,7 +21,10 @@ Steps so far (UTC)::
     subcarrier-views    08:10 - 08:15  exit 0
     subcarrier-signoff  08:10 - 08:28  exit 0   SIGNOFF PASS
     top-final           08:15 - 09:40  exit 0
-    top-eco             09:40 -        (running at this record)
+    top-eco             09:40 - 10:03  exit 0   (swaps, no route)
+    top-bumps           10:03 - 10:03  exit 0
+    top-power           10:03 - 10:06  exit 0
+    top-signoff, flat-timing, idle-power and the rest: started 10:03 or later
 
 Partition
 ---------
@@ -78,3 +81,15 @@ top that failed on setup by itself for the first time in a full run::
     ECO swap_func func swap output scan_out[67]: slew 324.1 -> 316.1 ps
     ECO swap_func func swaps: 31, 0 endpoints under 0 ps of hold, WC setup 10.7 ps
     ECO swap_shift shift swaps: 0, 0 endpoints under 0 ps of hold, WC setup 6110.9 ps
+
+The ECO's check after the swaps passed in both modes and at every corner,
+and ``top-eco`` exited 0 at 10:03 without a route::
+
+    ECO after_func func WC setup 10.7 ps, hold 31.9 ps
+    ECO after_func func BC setup 206.9 ps, hold 4.9 ps
+    ECO after_func func endpoints under the 5 ps hold margin: 2, under 0: 0
+    ECO after_func func port registers -34.6 to +15.5 ps from the mean of 705.2 ps
+    ECO after_func_BC func BC port registers -36.0 to +11.0 ps from the mean of 443.5 ps
+    ECO after_func_TC func TC port registers -36.1 to +10.9 ps from the mean of 538.0 ps
+
+The top's sign-off started at 10:03 and had not ended at this record.
