@@ -212,9 +212,11 @@ what stands:
   (`u_subcarrier4/scan_in[7]`, 31.9 ps under the global route's figure,
   beyond the spread that the stage targets rest on), which the ECO's
   setup swaps took to +10.7 ps, the first use of that branch on a top that
-  failed on setup in a full run. The ECO's check after the swaps, the
-  top's sign-off and the own scripts had not ended; they are to be
-  recorded from /var/cache/xpmc/r13c.
+  failed on setup in a full run. The ECO's check after the swaps passed
+  (setup 10.7 ps, fast hold 4.9 ps, port registers within 36.1 ps at every
+  corner) and `top-eco` exited 0 with no route. The top's sign-off and
+  most own scripts had not ended at this landing; they are to be recorded
+  from /var/cache/xpmc/r13c.
 
 Weaknesses and figures worth knowing:
 
