@@ -92,4 +92,22 @@ and ``top-eco`` exited 0 at 10:03 without a route::
     ECO after_func_BC func BC port registers -36.0 to +11.0 ps from the mean of 443.5 ps
     ECO after_func_TC func TC port registers -36.1 to +10.9 ps from the mean of 538.0 ps
 
-The top's sign-off started at 10:03 and had not ended at this record.
+The top's sign-off started at 10:03 and had not ended at this record. Own
+scripts that had ended::
+
+    checks              10:06 - 10:09  exit 0   checks: all passed
+    check-slvt          10:09 - 10:09  exit 0   SLVT share 22.8% of 387954 cells, at most 35%
+    clock-report        10:09 - 10:13  exit 0
+
+Flat timing had passed three of its four sessions at 10:29 (the fast
+corner's shift session was running)::
+
+    FLAT func slow setup wns_ps 11.0 tns_ps 0.0 failing 0
+    FLAT func slow boundary_in_setup wns_ps 11.0 clock_skew_ps -605.3 from scan_in[39] to u_subcarrier4/u_phase/aggregate[0][12]$_SDFF_PN0_/SI
+    FLAT func slow verdict PASS
+    FLAT func fast hold wns_ps 3.8 tns_ps 0.0 failing 0
+    FLAT shift slow verdict PASS
+
+The top's sign-off had passed, by 10:29, every check that had ended,
+``routing``, ``lvs`` and ``ir`` among them; ``drc`` and the rest were
+running.

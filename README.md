@@ -214,9 +214,13 @@ what stands:
   setup swaps took to +10.7 ps, the first use of that branch on a top that
   failed on setup in a full run. The ECO's check after the swaps passed
   (setup 10.7 ps, fast hold 4.9 ps, port registers within 36.1 ps at every
-  corner) and `top-eco` exited 0 with no route. The top's sign-off and
-  most own scripts had not ended at this landing; they are to be recorded
-  from /var/cache/xpmc/r13c.
+  corner) and `top-eco` exited 0 with no route. By 10:29 `checks`,
+  `check-slvt` (22.8%) and `clock-report` had passed, flat timing had
+  passed three of its four sessions (setup +11.0 ps, fast hold +3.8 ps),
+  and the top's sign-off had passed every check that had ended, `routing`
+  among them; its `drc`, flat timing's last session, the idle power, the
+  IR sum and the views had not ended at this landing. They are to be
+  recorded from /var/cache/xpmc/r13c.
 
 Weaknesses and figures worth knowing:
 
