@@ -13,8 +13,10 @@ CLOCK_RUN = openroad -no_init -no_splash -exit -threads 2 scripts/clock_report.t
 clock-report: clock-report-slow clock-report-fast
 	cat $(foreach corner,slow fast,$(CLOCK_OUT)/subcarrier_$(corner).txt $(CLOCK_OUT)/top_$(corner).txt) | grep "^CLOCK"
 
-# The top's partition pins get the middle of the view's min and max clock tree
-# paths, the latency that the top's tree was balanced against
+# The top's partition pins get the partition's mean register latency at the
+# same corner, as the view writer puts it beside the view and as the top's
+# tree (flow/xpmc_top/balance_tree.tcl) was balanced against. A missing or
+# unreadable figure stops the report.
 clock-report-slow clock-report-fast: clock-report-%:
 	rm -f $(CLOCK_OUT)/subcarrier_$*.txt $(CLOCK_OUT)/top_$*.txt
 	mkdir -p $(CLOCK_OUT)
@@ -23,12 +25,13 @@ clock-report-slow clock-report-fast: clock-report-%:
 	CLOCK_MACRO_PINS="*/u_macro/rclk" CLOCK_REPORT=$(CLOCK_OUT)/subcarrier_$*.txt \
 	  $(CLOCK_RUN) > $(CLOCK_OUT)/subcarrier_$*.log 2>&1
 	grep -q "^CLOCK done" $(CLOCK_OUT)/subcarrier_$*.log
+	internal=$$(sed -n 's/^mean_register_clock_latency_ps \([0-9][0-9.]*\)$$/\1/p' \
+	  $(SUBCARRIER_VIEWS)/xpmc_subcarrier_$*.latency); \
+	if [ -z "$$internal" ]; then \
+	  echo "CLOCK FAIL: no mean register latency in $(SUBCARRIER_VIEWS)/xpmc_subcarrier_$*.latency"; exit 1; fi; \
 	CLOCK_DB=$(TOP_FINAL)/6_final.odb CLOCK_SPEF=$(TOP_FINAL)/6_final.spef \
 	CLOCK_SDC=constraints/xpmc_top.func.sdc \
 	CLOCK_LIBS="$(CLOCK_LIBS_$*) $(SUBCARRIER_VIEWS)/xpmc_subcarrier_$*.lib" \
 	CLOCK_MACRO_PINS="u_subcarrier*/clk" CLOCK_REPORT=$(CLOCK_OUT)/top_$*.txt \
-	CLOCK_MACRO_INTERNAL=$$(awk '/_clock_tree_path;/ {take = 1} take && /values/ {gsub(/[^0-9.]/, ""); \
-	  sum += $$0; count++; take = 0} END {if (count == 2) print sum / 2}' \
-	  $(SUBCARRIER_VIEWS)/xpmc_subcarrier_$*.lib) \
-	  $(CLOCK_RUN) > $(CLOCK_OUT)/top_$*.log 2>&1
+	CLOCK_MACRO_INTERNAL=$$internal $(CLOCK_RUN) > $(CLOCK_OUT)/top_$*.log 2>&1
 	grep -q "^CLOCK done" $(CLOCK_OUT)/top_$*.log

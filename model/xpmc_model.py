@@ -130,7 +130,7 @@ class Subcarrier:
         self.symbol_memory = [0] * 64
         self.tap_overridden = 0
         self._reset_ungated()
-        self._reset_gated()
+        self._reset_datapath()
 
     # Reset values
 
@@ -151,7 +151,8 @@ class Subcarrier:
         self.rsp_valid = 0
         self.rsp_rdata = 0
 
-    def _reset_gated(self):
+    def _reset_datapath(self):
+        """Gated branches and the filter branch, all reset by rst_n."""
         taps = self.taps
         self.in_valid = 0
         self.in_data = 0
@@ -215,11 +216,14 @@ class Subcarrier:
         gate = reset or self.enable_q or self.drain != 0
         lms_valid, lms_product, lms_index = self.lms_stage2
 
-        if gate:
-            if reset:
-                self._reset_gated()
-            else:
-                self._advance_gated(sym_valid, sym_data, err_valid, err_data, lower, upper, aggregate)
+        if reset:
+            self._reset_datapath()
+        else:
+            # The gated branches first: the rotation reads the phase of the
+            # previous edge, which the filter branch then replaces.
+            if gate:
+                self._advance_gated(sym_valid, sym_data)
+            self._advance_filter(err_valid, err_data, lower, upper, aggregate)
 
         if reset:
             self._reset_ungated()
@@ -276,8 +280,8 @@ class Subcarrier:
             return address - 0x18 + taps
         return -1
 
-    def _advance_gated(self, sym_valid, sym_data, err_valid, err_data, lower, upper, aggregate):
-        taps = self.taps
+    def _advance_gated(self, sym_valid, sym_data):
+        """West and rotation branches, behind the root clock gates."""
 
         # Rotation, three stages and the output register
         out_valid, out_data = self.delay_out
@@ -305,6 +309,23 @@ class Subcarrier:
         self.symbol_memory[self.write_pointer] = self.in_data
         self.write_pointer = (self.write_pointer + 1) & 63
 
+        # Power unit
+        if self.in_valid:
+            power = (1, vector_power(self.in_data))
+        else:
+            power = (0, 0)
+        self.power_pipe = [power] + self.power_pipe[:3]
+
+        # Input register
+        self.in_valid = sym_valid & self.enable_q
+        self.in_data = sym_data
+
+    def _advance_filter(self, err_valid, err_data, lower, upper, aggregate):
+        """Filter branch on the ungated clock: filters, phase unit, power
+        history and LMS pipeline, which follow the neighbors' power while
+        this subcarrier is idle."""
+        taps = self.taps
+
         # Filters and phase sum, carried to the sine and cosine register
         lower_line = self.lower_line
         upper_line = self.upper_line
@@ -314,13 +335,6 @@ class Subcarrier:
         for c in range(taps):
             phase += lower_taps[c] * lower_line[c] + upper_taps[c] * upper_line[c]
         self.phase_pipe = [sine_cosine((phase >> 16) & 0xFFF)] + self.phase_pipe[:5]
-
-        # Power unit
-        if self.in_valid:
-            power = (1, vector_power(self.in_data))
-        else:
-            power = (0, 0)
-        self.power_pipe = [power] + self.power_pipe[:3]
 
         # LMS: product, pipeline register, error register with its regressor
         stage_valid, stage_error, stage_index, stage_regressor = self.lms_stage1
@@ -347,10 +361,6 @@ class Subcarrier:
         self.lower_line = [lower[1] if lower[0] else 0] + lower_line[:-1]
         self.upper_line = [upper[1] if upper[0] else 0] + upper_line[:-1]
         self.aggregate = aggregate[1] if aggregate[0] else 0
-
-        # Input register
-        self.in_valid = sym_valid & self.enable_q
-        self.in_data = sym_data
 
 
 class Top:

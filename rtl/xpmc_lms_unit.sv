@@ -2,14 +2,14 @@
 // lower taps and then the upper taps. The error register and a pipeline stage
 // run beside the power history read, the error times the regressor is
 // registered, and the step shift and saturating add write the tap one cycle
-// later. The taps sit on the ungated clock, so an update is only taken while
-// the enable register is set, and a configuration write to the same tap wins.
+// later. The unit runs on the ungated clock. An error is only taken while the
+// enable register is set, an update only while it is still set, and a
+// configuration write to the same tap wins.
 
 module xpmc_lms_unit #(
   parameter int TAPS = 4
 ) (
   input  logic                 clk,
-  input  logic                 gated_clk,
   input  logic                 rst_n,
   input  logic [9:0]           err_in_data,
   input  logic                 err_in_valid,
@@ -53,7 +53,7 @@ module xpmc_lms_unit #(
   // Rotation index
   assign next_index = (index == INDEX_BITS'(INDEXES - 1)) ? '0 : index + 1'b1;
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       index <= '0;
     end else begin
@@ -67,7 +67,7 @@ module xpmc_lms_unit #(
   assign history_offset = loop_delay + 7'(next_tap) - 7'd1;
 
   // Error port register and pipeline stage
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       error <= '0;
       error_valid <= 1'b0;
@@ -87,7 +87,7 @@ module xpmc_lms_unit #(
   // A configuration write at this edge is bypassed into the selected tap. An
   // LMS update at this edge never hits it, because consecutive valid products
   // always name different taps.
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       product <= '0;
       product_valid <= 1'b0;
@@ -120,8 +120,8 @@ module xpmc_lms_unit #(
   assign result_sign = low_sum[15] ? (high_sum == 8'hfe) : (high_sum == 8'hff);
   assign updated_tap = in_range ? {result_sign, low_sum[14:0]} : {step[21], {15{!step[21]}}};
 
-  // The product registers stop with the datapath clock, so the enable register
-  // qualifies every update to keep a frozen product out of the taps.
+  // An update is taken only while the enable register is set, so an error
+  // taken just before the enable register falls changes no tap.
   assign update = product_valid & lms_enable & enable_q;
 
   always_ff @(posedge clk) begin

@@ -39,7 +39,6 @@ module xpmc_subcarrier #(
   logic                enable_q;
   logic                gate_enable;
   logic                west_clk;
-  logic                filter_clk;
   logic                rotation_clk;
   logic [5:0]          depth;
   logic [15:0]         mu_select;
@@ -90,19 +89,16 @@ module xpmc_subcarrier #(
     .upper_taps(upper_taps)
   );
 
-  // Root clock gates
+  // Root clock gates of this subcarrier's own symbols: the west branch (input
+  // register, power unit, symbol delay) and the rotation. The filter branch
+  // (neighbor filters, phase unit, power history and LMS pipeline) holds the
+  // neighbors' power over time, and the neighbors run on while this
+  // subcarrier is idle, so it stays on the ungated clock.
   xpmc_clock_gate u_west_gate (
     .clk(clk),
     .enable(gate_enable),
     .test_enable(scan_en),
     .gated_clk(west_clk)
-  );
-
-  xpmc_clock_gate u_filter_gate (
-    .clk(clk),
-    .enable(gate_enable),
-    .test_enable(scan_en),
-    .gated_clk(filter_clk)
   );
 
   xpmc_clock_gate u_rotation_gate (
@@ -145,7 +141,7 @@ module xpmc_subcarrier #(
   xpmc_neighbor_filter #(
     .TAPS(TAPS)
   ) u_lower_filter (
-    .clk(filter_clk),
+    .clk(clk),
     .rst_n(rst_n),
     .power_data(pwr_lower_data),
     .power_valid(pwr_lower_valid),
@@ -157,7 +153,7 @@ module xpmc_subcarrier #(
   xpmc_neighbor_filter #(
     .TAPS(TAPS)
   ) u_upper_filter (
-    .clk(filter_clk),
+    .clk(clk),
     .rst_n(rst_n),
     .power_data(pwr_upper_data),
     .power_valid(pwr_upper_valid),
@@ -167,7 +163,7 @@ module xpmc_subcarrier #(
   );
 
   xpmc_phase_unit u_phase (
-    .clk(filter_clk),
+    .clk(clk),
     .rst_n(rst_n),
     .agg_in_data(agg_in_data),
     .agg_in_valid(agg_in_valid),
@@ -189,7 +185,7 @@ module xpmc_subcarrier #(
   );
 
   xpmc_power_history u_history (
-    .clk(filter_clk),
+    .clk(clk),
     .rst_n(rst_n),
     .lower_sample(lower_sample),
     .upper_sample(upper_sample),
@@ -202,7 +198,6 @@ module xpmc_subcarrier #(
     .TAPS(TAPS)
   ) u_lms (
     .clk(clk),
-    .gated_clk(filter_clk),
     .rst_n(rst_n),
     .err_in_data(err_in_data),
     .err_in_valid(err_in_valid),

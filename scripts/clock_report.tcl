@@ -49,9 +49,17 @@ line [format "CLOCK registers %d" [llength $arrivals]]
 line [format "CLOCK insertion min %.1f mean %.1f max %.1f ps" [lindex $sorted 0] $mean [lindex $sorted end]]
 line [format "CLOCK register skew %.1f ps" [expr { [lindex $sorted end] - [lindex $sorted 0] }]]
 
-# Macro clock pins. A partition's own mean insertion delay, from its clock
-# report at the same corner, is added to its pin.
-set internal [expr { [info exists ::env(CLOCK_MACRO_INTERNAL)] ? $::env(CLOCK_MACRO_INTERNAL) : 0.0 }]
+# Macro clock pins. CLOCK_MACRO_INTERNAL, when given, is added to each pin: at
+# the top it is the partition's mean register latency at the same corner,
+# written beside its view. The SRAMs' clock pins get nothing.
+set internal 0.0
+if { [info exists ::env(CLOCK_MACRO_INTERNAL)] } {
+  set internal $::env(CLOCK_MACRO_INTERNAL)
+  if { ![string is double -strict $internal] || $internal <= 0 } {
+    utl::error FLW 995 "unreadable macro internal latency '$internal'"
+  }
+  line [format "CLOCK macro internal latency %.2f ps" $internal]
+}
 foreach pattern $::env(CLOCK_MACRO_PINS) {
   set pins [get_pins -quiet $pattern]
   if { ![llength $pins] } {
