@@ -58,7 +58,8 @@
       "+test=provision",
       "+test=band_edges",
       "+test=depth",
-      "+test=scan_mode"
+      "+test=scan_mode",
+      "+test=idle_filter"
     ]
   },
   "spec": "doc/interface.rst",

@@ -59,8 +59,8 @@ records, not here.
      - In the case of R2 the taps, on the ungated branch, keep adding the
        LMS product frozen on the gated branch, and one tap climbs to +32,767.
      - serious
-     - Every write from a gated register into an ungated one is qualified by
-       the enable register on the ungated branch.
+     - The LMS pipeline runs on the ungated branch with the taps, and a tap
+       update is taken only while the enable register on that branch is 1.
      - bench run provision, with every tap read back
      - in place
    * - R4

@@ -164,10 +164,15 @@ the first synchronizer flop to one cycle of the mode's clock (1,000 ps in
 func, 10,000 ps in shift) and have no hold check on it, so the chip may drive
 it from any clock or from none.
 
-While the block is in reset every valid output is low, ``cfg_in_ready`` is
-low, and symbols and errors are dropped. A configuration packet cut by reset
-gets no response, and any of its words that arrive after reset are dropped,
-so the host should restart its transaction from a new header. After release
+``cfg_in_ready`` is low from the cycle in which the synchronized reset
+asserts, and symbols and errors are dropped while a partition is in reset.
+Each valid output goes low at the edge at which its level's reset acts, the
+third for ``cfg_out_valid`` and the fourth for the partitions' outputs, so a
+response word or a vector can still leave in the cycle before that edge. A
+reset cuts a response under way: words accepted up to the third edge stand,
+and the rest are lost. A configuration packet cut by reset gets no response,
+and any of its words that arrive after reset are dropped, so the host should
+restart its transaction from a new header. After release
 ``cfg_in_ready`` rises by itself three cycles after the first edge of ``clk``
 that samples ``rst_n`` high, once every level is out of reset. Every
 subcarrier comes out of reset unprovisioned, with the register values listed
@@ -209,33 +214,33 @@ Idle control
 ------------
 
 Each subcarrier is switched on and off by its bit in PROVISION (top register
-0x01). A write reaches the partition two cycles after the edge that takes it
-(Ironstone-XPMC interface, section Enable). While a subcarrier is
-unprovisioned its symbols and errors are dropped, its ``sym_out_valid`` is
-low, and its power counts as zero in the links and the aggregate, as at a
-band edge.
+0x01). A write of PROVISION reaches the partition's enable register in cycle
+A+4, where A is the edge that accepts the write's last payload word
+(Ironstone-XPMC interface, sections Request timing and Enable). While a
+subcarrier is unprovisioned its symbols and errors are dropped, its
+``sym_out_valid`` is low, and its power counts as zero in the links and the
+aggregate, as at a band edge.
 
 When its bit is cleared the partition drains for 80 cycles with valid low and
-then closes the clock gates at the roots of its datapath. Bit 1 of its STATUS
-reads 0 once they are closed. The top's exchange and aggregate gate closes
-32 cycles after the last subcarrier is unprovisioned, and then only the
-configuration path runs. When the bit is set again the gates open at the next
-edge, and ``sym_out_valid`` stays low until the first new vector has passed
-the symbol delay.
+then closes the root clock gates of its west branch (input register, power
+unit and symbol delay) and its rotation. Bit 1 of its STATUS reads 0 once they
+are closed. Its filter branch (neighbor filters, phase unit, power history and
+LMS unit) stays on the ungated clock and follows the neighbors' power
+meanwhile. The top's exchange and aggregate gate closes 32 cycles after the
+last subcarrier is unprovisioned, and then only the configuration path and
+the partitions' filter branches, which take zero inputs, are clocked. When the
+bit is set again the gates open at the next edge, and ``sym_out_valid`` stays
+low until the first new vector has passed the symbol delay.
+
+Errors that arrive while a subcarrier is unprovisioned are dropped. An error
+that arrives after it is provisioned again is taken, also the error of a
+vector that left before. With LMS_ENABLE set and LOOP_DELAY at L + 11 it
+updates its tap with the power that formed that vector's phase.
 
 The idle check (``make idle-power``) simulates the testbench's idle run and
 its workload on the routed netlists with their parasitics at the typical
 corner, and compares the standard-cell power of the two. The limit is 14% of
-the full load.
-
-=============================  ==============================  ====================================
-Run                            Idle against full load          Record
-=============================  ==============================  ====================================
-fourth pass                    7.35 of 220.75 mW, 3.33%        ``runs/top_fourth_pass.rst``
-clean checkout of b71b539      3.37%                           ``runs/clean_checkout_b71b539.rst``
-                               (the powers are not recorded)
-release run                    7.49 of 221.08 mW, 3.39%        ``runs/release_1_0_second_run.rst``
-=============================  ==============================  ====================================
+the full load. The README gives the latest figure and the run that made it.
 
 The SRAMs are left out of these figures, since the limit counts standard
 cells only. Their idle power was not measured.

@@ -70,7 +70,8 @@ Top ports
    * - ``err_in_data``
      - 8 x 10
      - in
-     - phase error from carrier recovery, signed, bits 10i+9 to 10i
+     - phase error from carrier recovery, signed (see `LMS unit`_), bits
+       10i+9 to 10i
    * - ``err_in_valid``
      - 8
      - in
@@ -172,8 +173,9 @@ Configuration packets
 
 The host writes request packets on ``cfg_in`` and reads response packets on
 ``cfg_out``. Both streams use valid and ready. A word moves at a rising edge
-when valid and ready are both high in the cycle before it. Bit 31 tells the
-two kinds of word apart: it is 1 in every header and 0 in every payload word.
+when valid and ready are both high in the cycle before it. A request word may
+be changed or withdrawn before it is accepted. Bit 31 tells the two kinds of
+word apart: it is 1 in every header and 0 in every payload word.
 
 Request header
 ~~~~~~~~~~~~~~
@@ -222,11 +224,13 @@ A write carries its 32-bit data in two payload words. Bit 31 is 0, bits 30 to
 Response
 ~~~~~~~~
 
-Every request packet gets exactly one response packet, unless a reset cuts it.
+Every request packet gets exactly one response packet, unless a reset cuts it
+(see `Reset`_).
 The response header has the layout of a request header with the opcode field
 replaced by a status. Tag, target and address are copied from the request
-header. The length is 2 for a successful read, followed by two payload words
-with the read data in the format above, and 0 otherwise.
+header, and the reserved bits are 0. The length is 2 for a successful read,
+followed by two payload words with the read data in the format above, and 0
+otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -303,12 +307,18 @@ the last word of the TRUNCATED response.
    * - response header on ``cfg_out`` with ``cfg_out_valid`` high
      - from cycle A+5, for every request and error
 
+A partition takes a request in every cycle, each with the timing above.
+
 Each response word stays on ``cfg_out_data`` until it is accepted. The next
 word of the same response appears in the cycle right after the edge that
 accepted the previous one. If the last word is accepted at edge X,
 ``cfg_out_valid`` is low from cycle X and ``cfg_in_ready`` is high again from
-cycle X+1. When no packet is in progress, ``cfg_in_ready`` is high in every
-cycle except the one after an accepted word.
+cycle X+1. The exception is a TRUNCATED response with a kept header. The kept
+header is examined in cycle X+1 with ``cfg_in_ready`` low, as a word accepted
+at edge X+1. Ready then rises in cycle X+2 if the header opens a write, and
+stays low until the response if it completes a request. When no packet is
+in progress, ``cfg_in_ready`` is high in every cycle except the one after an
+accepted word.
 
 Example: a read of partition 2 register 0x10 with tag 5 is the single header
 ``0xD1052010`` (bit 27 is 0 because the other bits already hold an even
@@ -373,12 +383,14 @@ returns 0 and a write to one is ignored. Unused bits read 0.
      - LOOP_DELAY
      - read, write
      - 16
-     - [6:0] D; a write outside 2 to 128 - TAPS stores the nearest end of that range
+     - [6:0] D; bits above 6 of a write are ignored, and a D outside 2 to
+       128 - TAPS stores the nearest end of that range (200 stores 72, 0x100
+       stores 2)
    * - 0x02
      - STATUS
      - read
-     - 
-     - [0] enable as registered; [1] datapath clock gates open; [15:8] TAPS
+     - 0x00000300 at ``TAPS`` = 3
+     - [0] enable_q; [1] root clock gates open; [15:8] TAPS
    * - 0x10 + c
      - LOWER_TAP c
      - read, write
@@ -393,9 +405,10 @@ returns 0 and a write to one is ignored. Unused bits read 0.
 Partition timing
 ----------------
 
-All times below are partition port cycles. The datapath registers of a
-partition sit behind root clock gates. A gated register changes at edge t+1
-only if the gate enable is high in cycle t (see `Idle`_).
+All times below are partition port cycles. The west branch and the rotation
+sit behind root clock gates, and the rest of the partition is on the ungated
+clock (see `Idle`_). A gated register changes at edge t+1 only if the gate
+enable is high in cycle t.
 
 Input
 ~~~~~
@@ -432,9 +445,11 @@ effect at once, so around it some vectors leave twice and some not at all.
 Neighbor filters and phase
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The power inputs are registered with their data forced to zero while their
-valid is low: ``x_l(t+1) = pwr_lower_valid(t) ? pwr_lower_data(t) : 0``, and
-likewise ``x_u`` and ``g`` for the upper input and the aggregate. The filter
+The filters and the phase unit are on the ungated clock, so they follow the
+neighbors' power and the aggregate term at every edge outside reset, also
+while the subcarrier is idle. The power inputs are registered with their data forced to zero while
+their valid is low: ``x_l(t+1) = pwr_lower_valid(t) ? pwr_lower_data(t) : 0``,
+and likewise ``x_u`` and ``g`` for the upper input and the aggregate. The filter
 outputs in cycle t+3 are
 
 ``y_l(t+3) = sum over c of lower_tap[c](t) * x_l(t - c)``
@@ -483,20 +498,21 @@ LMS unit
 ~~~~~~~~
 
 A rotation index k runs from 0 to 2 TAPS - 1. It is 0 after reset and
-advances by one, wrapping, at every gated edge. Index k < TAPS names lower tap
-k and the regressor ``x_l``. Index k >= TAPS names upper tap k - TAPS and the
-regressor ``x_u``. Write c for the tap number within its filter.
+advances by one, wrapping, at every edge outside reset. Index k < TAPS names
+lower tap k and the regressor ``x_l``. Index k >= TAPS names upper tap
+k - TAPS and the regressor ``x_u``. Write c for the tap number within its
+filter.
 
 The error register takes ``e_valid(p) = err_in_valid(p-1) & enable_q(p-1)`` and
 the error data. For the error in the register in cycle p, the rotation index
 is k(p), and the regressor is ``x(p - D - c)`` read from the power history,
-with D the LOOP_DELAY in cycle p-1. With the gates open throughout, that is
-the sample that formed the phase of the vector that left ``sym_out`` in cycle
-p - 1 - L when D = L + 11, where L is the carrier recovery's delay from
-``sym_out`` to ``err_in``.
+with D the LOOP_DELAY in cycle p-1. That is the sample that formed the phase
+of the vector that left ``sym_out`` in cycle p - 1 - L when D = L + 11, where
+L is the carrier recovery's delay from ``sym_out`` to ``err_in``. This holds
+whether or not the gates closed in between.
 
-The power history is one 128x64 SRAM. At every gated edge outside reset it
-stores the pair ``x_l``, ``x_u`` of the cycle before and its pointer advances.
+The power history is one 128x64 SRAM. At every edge outside reset it stores
+the pair ``x_l``, ``x_u`` of the cycle before and its pointer advances.
 A fill count, cleared by reset, counts these writes up to 127. The regressor
 is the pair written ``a = D + c - 1`` writes before edge p, or zero if the fill
 count in cycle p-1 is below a. The legal range of D keeps a between 1 and 126,
@@ -509,22 +525,43 @@ p+2. A configuration write to the same tap at the same edge wins and the
 update is dropped. The new tap is used by the filters from cycle p+3, four
 cycles after the error was on ``err_in``.
 
+The phase error on ``err_in`` is ``e = arg(d * conj(z))``, where z is the
+vector's symbol on ``sym_out`` and d the decision on it, in units of
+2 pi / 4096, the unit of the angle a. A positive e raises the tap that it
+updates (unless the regressor is 0), and with it the angle a, which turns
+later symbols towards their decisions. With this sign the update converges.
+An error scaled by 2^k acts as MU - k would.
+
 Idle
 ~~~~
 
 ``enable_q`` is the partition's register of its ``enable`` port. A drain counter
 is loaded with 80 in every cycle after one in which enable_q is 1, and
-otherwise counts down to 0. The gate enable in cycle t is
-``reset(t) | enable_q(t) | drain(t) != 0``. So every gated register keeps
-running for 80 cycles after enable falls, with valid low at the input. That
-writes zeros over the whole valid ring and empties every pipeline, whatever
-the DEPTH. The error valid is cut in the cycle after enable falls, so no error
-that comes later reaches the taps. The configuration registers, the taps and
-the request and response registers are on an ungated branch.
+otherwise counts down to 0. Reset clears enable_q and the drain counter,
+whatever the enable port is, so the gates close after the last reset edge.
+The gate enable in cycle t is ``reset(t) | enable_q(t) | drain(t) != 0``.
+
+The gate enable drives two root clock gates, one for the west branch (input
+register, power unit, symbol delay with its valid ring) and one for the
+rotation. Both branches keep running for 80 cycles after enable falls, with
+valid low at the input. That writes zeros over the whole valid ring and
+empties both branches, whatever the DEPTH. The filter branch (neighbor
+filters, phase unit, power history, LMS unit with the taps), the
+configuration registers, enable_q, the drain counter and the request and
+response registers are on the ungated clock.
+
+An error is taken only if it reaches ``err_in`` while enable_q is 1, and an
+update only if enable_q is 1 in the cycle before the update edge (see
+`LMS unit`_). Errors that arrive while the subcarrier is disabled change no
+tap. An error that arrives while enable_q is 1 again is taken, also if its
+vector left before the subcarrier was disabled, and with D = L + 11 its
+regressor is the sample that formed that vector's phase.
 
 When enable rises, the gates open at the next edge. Vectors that arrived while
 the subcarrier was disabled are dropped, and ``sym_out_valid`` stays low until
-the first new vector has passed the delay.
+the first new vector has passed the delay. The first new vectors are rotated
+by the neighbors' power and the aggregate term of their own cycles, as given
+in `Neighbor filters and phase`_.
 
 Top timing
 ----------
@@ -540,15 +577,22 @@ the partitions reset at the fourth edge. Every clock gate is open while its
 reset is asserted.
 
 ``cfg_in_ready`` is the ready register ANDed with the inverse of rst_sync, so
-it is low from the cycle in which rst_sync asserts. No word is taken by a
-decoder that is about to be reset, and a packet cut by reset gets no response.
-If rst_sync is released (deasserted) from cycle r, the partitions' reset
-registers release their ``rst_n`` (high) from cycle r+1 and ``cfg_in_ready``
-rises in cycle r+2, so the first accepted word
+it is low from the cycle in which rst_sync asserts, and no word is accepted at
+the edge that resets the decoder. A reset cuts a response under way: words
+accepted up to the third edge stand, and the rest are lost. A request whose
+response header has not been accepted by then, including a packet cut before
+its last word, gets no response. If rst_sync is released (deasserted) from
+cycle r, the partitions' reset registers release their ``rst_n`` (high) from
+cycle r+1 and ``cfg_in_ready`` rises in cycle r+2, so the first accepted word
 finds every level out of reset.
 
 Symbols and errors that arrive while a partition is in reset are dropped, and
-vectors in flight inside it are lost. All valid outputs are low during reset.
+vectors in flight inside it are lost. Each valid output is a register and goes
+low at the edge at which its level's reset acts, and stays low for the rest
+of the reset. For ``cfg_out_valid`` that is the third edge, so a response word
+offered in the cycle in which rst_sync asserts can still be accepted. For the
+partitions' outputs it is the fourth edge, so a vector can still leave in the
+cycle in which a partition's ``rst_n`` is low.
 
 ``rst_n`` must stay low for at least 4 cycles of ``clk``, with ``clk``
 running. Two cycles make sure that the synchronizer samples it low at one
@@ -602,7 +646,9 @@ The source registers, link delay lines, destination registers and the
 aggregate pipeline sit behind a root clock gate. Its enable is high during
 reset, while any partition enable register is 1, and for 32 cycles after the
 last one falls. The decoder, the registers and the reset and enable registers
-are on an ungated branch.
+are on an ungated branch. By the time the gate closes, the destination
+registers and ``agg_in`` hold zero with valid low, and the partitions' filter
+branches go on taking them at every edge.
 
 Outcomes when requests meet
 ---------------------------
@@ -627,10 +673,16 @@ Outcomes when requests meet
    * - partition unprovisioned in mid-traffic
      - its power leaves links and aggregate at once; its outputs drain with valid low and stop
    * - packet cut by reset
-     - no response; its remaining payload words are dropped after reset
+     - no response, and its remaining payload words are dropped after reset.
+       A reset cuts a response under way: words accepted up to the third edge
+       stand, and the rest are lost
    * - header while a write expects payload
      - TRUNCATED response for the open packet, then the new header is handled
    * - back-to-back packets with ``cfg_out_ready`` low
      - ``cfg_in_ready`` stays low until the response is accepted, so no word is lost
    * - errors arriving while unprovisioned
      - dropped; taps stay as written until the first error after enable rises
+   * - error of a vector that left before unprovisioning, arriving after
+       re-provisioning
+     - taken, and with D = L + 11 its regressor is the sample that formed
+       that vector's phase

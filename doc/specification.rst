@@ -112,7 +112,8 @@ partition's views without knowing its inside.
        two cycles ahead of the product, output registered
      - 2
    * - Configuration
-     - CONTROL, LOOP_DELAY, STATUS and the taps, on an ungated clock branch
+     - CONTROL, LOOP_DELAY, STATUS and the taps, on the ungated clock with
+       the filter branch
      -
 
 Latencies
@@ -382,9 +383,12 @@ the third edge and the partitions' at the fourth. Every reset inside the
 block is synchronous, because the scan flops have no asynchronous reset.
 
 ``cfg_in_ready`` is forced low from the cycle in which the synchronized reset
-asserts, so no word is taken by a decoder that is about to be reset, and a
-packet cut by reset gets no response. Symbols and errors are dropped while a
-partition is in reset, and every valid output is low.
+asserts, so no word is accepted at the edge that resets the decoder. A reset
+cuts a response under way: words accepted up to the third edge stand, and the
+rest are lost. Symbols and errors are dropped while a partition is in reset.
+Each valid output is a register and goes low at the edge at which its level's
+reset acts, the third for ``cfg_out_valid`` and the fourth for the
+partitions' outputs.
 
 The minimum length of ``rst_n`` low follows from what the reset must clear.
 The first synchronizer flop may go metastable where ``rst_n`` falls, but a
@@ -422,35 +426,53 @@ Idle
 ~~~~
 
 Idle power must stay at or below 14% of the full-load standard-cell power,
-which needs clock gates near the root. Each partition has root gates
-(``xpmc_clock_gate`` on the kit's ICG) on its datapath branches, and an
-ungated branch for the configuration registers, the taps, the request and
-response registers and the enable and drain registers. The top gates its
-exchange and aggregate branch the same way, and only the decoder, the top
-registers and the reset and enable registers stay on its ungated branch.
+which needs clock gates near the root. Each partition has two root gates
+(``xpmc_clock_gate`` on the kit's ICG), one on the west branch (input
+register, power unit, symbol delay with its valid ring) and one on the
+rotation. The filter branch (neighbor filters, phase unit, power history and
+LMS unit with the taps), the configuration registers, the request and
+response registers and the enable and drain registers are on the ungated
+branch. The top gates its exchange and aggregate branch the same way, and
+only the decoder, the top registers and the reset and enable registers stay
+on its ungated branch.
+
+The filter branch holds the neighbors' power over time, in the filter delay
+lines, the aggregate delay and the power history, and the neighbors run on
+while this subcarrier is idle. It therefore stays on the ungated clock. Behind
+a gate, an error returning after re-provisioning would read the history too
+early, and the first vectors after provisioning would be rotated by neighbor
+and aggregate terms frozen when the gates closed.
 
 When ``enable`` falls the partition forces its input valid and its error
 valid low, and keeps its gates open for 80 more cycles. The drain must cover
 the longest pipeline and the whole valid ring. At DEPTH 63 the last vector
 needs 70 cycles from the input register to ``sym_out``, and the ring needs 64
-writes of valid low, so 80 leaves 10 cycles of margin. The LMS stages empty
-within three cycles, so no error that was in flight, or that comes later,
-changes a tap once the subcarrier is provisioned again. Every write from a
-gated register into an ungated one (tap updates, status) is qualified by the
-enable register, so nothing frozen on a closed branch can reach the taps.
-When ``enable`` rises the gates open at the next edge, and the valid ring
-keeps ``sym_out_valid`` low until the first new vector has passed the delay.
+writes of valid low, so 80 leaves 10 cycles of margin. When ``enable`` rises
+the gates open at the next edge, and the valid ring keeps ``sym_out_valid``
+low until the first new vector has passed the delay.
+
+Errors that reach ``err_in`` while the enable register is 0 are dropped, and
+an update is taken only if the enable register is 1 in the cycle before its
+edge, so errors still in the LMS stages when it falls change no tap either.
+An error that reaches ``err_in`` while the enable register is 1 again is
+taken. With D = L + 11 it updates its tap with its own regressor
+``x(q - 10 - c)``, where q is the cycle in which its vector left ``sym_out``.
+This covers the error of a vector that left during the drain and returns
+after re-provisioning behind a slow carrier recovery. Within a partition no
+gated register feeds an ungated one, so nothing frozen on a closed branch can
+reach the taps.
 
 The top's gate stays open for 32 cycles after the last subcarrier is
 unprovisioned. Its sources are zero from the next edge, so the links empty
-within 9 cycles and the aggregate within 7.
+within 9 cycles and the aggregate within 7. The partitions' filter branches
+then take zero with valid low at every edge.
 
-The ungated registers are about 230 in a partition and 300 at the top, which
-is about 9% of the block's 24,000 flops. The idle check compares the
-testbench's idle run with its workload. On the fourth pass the full load is
-220.75 mW of standard cells, so the limit is 30.9 mW, and the idle run draws
-7.35 mW, 3.33% (``runs/top_fourth_pass.rst``). The clean-checkout run of
-b71b539 read 3.37% (see `Power`_).
+The ungated registers are about 970 in a partition and 320 at the top, about
+8,100 in all, which is about a third of the block's 24,000 flops. The idle
+check compares the testbench's idle run with its workload. In the idle run
+the filter branches are clocked on zero inputs, and each power history SRAM
+is written at every edge. The SRAMs are outside the limit, which counts
+standard cells only.
 
 Floorplan
 ---------
@@ -1384,7 +1406,7 @@ Verification
 A reference model is written from Ironstone-XPMC interface, and a
 self-checking testbench of the top compares every output with it cycle by
 cycle. The partitions are tested where they stand, in the top. The
-testbench has these runs, and all eleven pass on the RTL at ``TAPS`` = 3 in the
+testbench has these runs, and all twelve pass on the RTL at ``TAPS`` = 3 in the
 sign-off command's bench check, with the workload at 32 symbols a cycle. The
 notes "Testbench cases" list what each run covers in detail, and which
 mutants no run can catch.
@@ -1437,6 +1459,11 @@ mutants no run can catch.
      - full traffic with ``scan_clk`` running, then ``scan_mode`` raised with
        both clocks stopped. ``clk`` alone must change no output, and the
        next cycles run on ``scan_clk`` against the model
+   * - idle_filter
+     - the filter branch across idle: errors of drained vectors returning
+       after a DEPTH change at L = 114, each updating its tap with
+       ``x(q - 10 - c)``, and a neighbor impulse just before provisioning at
+       DEPTH 0 to 2 that must rotate the first vectors
 
 The sign-off command covers the testbench on RTL and netlists, coverage,
 mutants, equivalence, crossings, timing, layout, power, the ``ir`` check and
@@ -1500,15 +1527,15 @@ shift and fixed latencies" shows.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 4f3578b, the last change to ``rtl/`` and
-``sim/``. The first full pass to GDS found nothing that needs an RTL change.
-Its two netlist faults were in synthesis, not in the RTL, and both are
-fixed there. Memory widening renamed the power unit's register arrays, so
-synthesis now maps register arrays word by word first (e434f4c). The coarse
-pass folded the eight ``partition_rst_n`` copies of ``xpmc_top_regs`` into
-one flop, which drove every partition's reset from the middle of the die and
-missed flat timing on that path. Synthesis now splits the registers named in
-``XPMC_KEEP_REGISTERS`` into single-bit flops and keeps each (89229b4), so
-the top's netlist has eight, and its placement puts each in front of its
+The RTL is frozen at commit f7d88b8, the last change to ``rtl/`` and ``sim/``.
+The first full pass to GDS found nothing that needs an RTL change.
+Its two netlist faults were in synthesis, not in the RTL, and both are fixed
+there. Memory widening renamed the power unit's register arrays, so synthesis
+now maps register arrays word by word first (e434f4c). The coarse pass folded
+the eight ``partition_rst_n`` copies of ``xpmc_top_regs`` into one flop, which
+drove every partition's reset from the middle of the die and missed flat
+timing on that path. Synthesis now splits the registers named in
+``XPMC_KEEP_REGISTERS`` into single-bit flops and keeps each (89229b4), so the
+top's netlist has eight, and its placement puts each in front of its
 partition's ``rst_n`` pin. From here an RTL change needs a reason from a
 report, a review or a failing test, and is recorded with it.

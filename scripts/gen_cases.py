@@ -17,7 +17,7 @@ from xpmc_model import (  # noqa: E402
     ID_VALUE, OPCODE_READ, OPCODE_WRITE, STATUS_BAD_ADDRESS, STATUS_BAD_HEADER,
     STATUS_BAD_LENGTH, STATUS_BAD_OPCODE, STATUS_BAD_TARGET, STATUS_OK,
     SQUARE_BYTE, STATUS_TRUNCATED, SUBCARRIERS, TOP_TARGET, Top, make_header, pack_symbols,
-    payload_words, rotate_vector, unpack_symbols, vector_power,
+    payload_words, rotate_vector, sine_cosine, unpack_symbols, vector_power,
 )
 
 CASES = ROOT / "tests" / "cases"
@@ -421,6 +421,69 @@ def wait_for(sc, condition, limit=200):
             return
         sc.step()
     raise GenerationError(f"{sc.name}: condition not reached by cycle {sc.cycle}")
+
+
+# Expected values from the specification, computed from the stimulus alone
+
+def spec_power(vector):
+    total = 0
+    for byte in vector.to_bytes(16, "little"):
+        value = byte - 256 if byte & 0x80 else byte
+        total += value * value
+    return min(4095, (total + 32) >> 6)
+
+
+def sat16(value):
+    return max(-32768, min(32767, value))
+
+
+def write_edge(sc, target, address, data, edge=None):
+    """Writes a register alone and returns edge A, at which its last word was accepted.
+
+    An idle decoder takes the three words of a write at every other edge, so
+    the write is offered five cycles ahead of the edge asked for.
+    """
+    sc.settle()
+    if edge is not None:
+        sc.step_until(edge - 5)
+        if not sc.model.outputs()[0]:
+            raise GenerationError(f"{sc.name}: cfg_in_ready low in cycle {sc.cycle}")
+    sc.write(target, address, data)
+    wait_for(sc, lambda: not sc.words)
+    if edge is not None and sc.cycle != edge:
+        raise GenerationError(f"{sc.name}: write taken at edge {sc.cycle}, not {edge}")
+    edge = sc.cycle
+    sc.settle()
+    return edge
+
+
+def enable_register(length, writes):
+    """enable_q of one partition in each cycle, from the edge A and bit of each PROVISION write."""
+    value = [0] * length
+    for edge, bit in writes:
+        for t in range(edge + 4, length):
+            value[t] = bit
+    return value
+
+
+def neighbor_samples(sc, source, fine_delay, enabled):
+    """Register x of the receiving partition in each cycle: vector m reaches it in cycle m + 8 + f."""
+    samples = [0] * len(sc.stim)
+    for m, stim in enumerate(sc.stim):
+        t = m + 8 + fine_delay
+        if t < len(samples) and enabled[m] and stim[4][source]:
+            samples[t] = spec_power(stim[5][source])
+    return samples
+
+
+def wait_gates_closed(sc, subcarrier, limit=30):
+    """Host poll of STATUS until bit 1 reads 0."""
+    for _ in range(limit):
+        sc.read(subcarrier, STATUS)
+        sc.settle()
+        if not sc.read_data() & 2:
+            return sc.cycle
+    raise GenerationError(f"{sc.name}: gates of {subcarrier} still open in cycle {sc.cycle}")
 
 
 # Runs
@@ -1223,6 +1286,160 @@ def run_scan_mode(seed):
     return sc
 
 
+class EchoErrors:
+    """Carrier recovery stand-in: a small nonzero error for every valid output vector, a fixed delay later."""
+
+    def __init__(self, scenario, subcarrier, delay, span):
+        self.scenario = scenario
+        self.subcarrier = subcarrier
+        self.delay = delay
+        self.values = [v for v in range(-span, span + 1) if v]
+
+    def __call__(self, cycle):
+        back = cycle - self.delay
+        if back < 0 or not self.scenario.out_valid[self.subcarrier][back]:
+            return 0, 0
+        return 1, self.scenario.rng.choice(self.values) & 0x3FF
+
+
+def check_loop_redepth(sc):
+    """An error that returns after the DEPTH change updates its tap with x(q - 10 - c)."""
+    rng = sc.rng
+
+    # Rotation index 0 from the partitions' last reset edge, three edges after rst_n rises
+    released = next(n for n in range(sc.first_reset, sc.cycle) if sc.stim[n][0])
+    reset_end = released + 3
+    recovery = 128 - TAPS - 11
+    mu = 0
+    lower_delay = 3
+    upper_delay = 1
+    quiet = (-40, -13, 13, 40)
+
+    # Subcarrier 2 between running neighbors, MU 0, the longest loop delay
+    sc.write(2, CONTROL, control_word(13, mu, 1))
+    sc.write(2, LOOP_DELAY, recovery + 11)
+    sc.write(TOP_TARGET, DELAY_UP, lower_delay << 3)
+    sc.write(TOP_TARGET, DELAY_DOWN, upper_delay << 6)
+    sc.settle()
+    sc.symbols[1] = QamSource(rng, levels=quiet)
+    sc.symbols[3] = QamSource(rng, levels=quiet)
+    sc.symbols[2] = QamSource(rng, 0.8)
+    sc.errors[2] = EchoErrors(sc, 2, recovery, 7)
+
+    # Enable rises with the rotation index at 0 and comes back a multiple of
+    # 2 x TAPS cycles after the gates close. A rotation index that stopped
+    # with the gates would then still name the same tap for every error, so
+    # only the regressor can differ.
+    rotation = 2 * TAPS
+    start = sc.cycle + 5
+    neighbors_on = write_edge(sc, TOP_TARGET, PROVISION, 0x0E, start + (reset_end - 4 - start) % rotation)
+    sc.step(260)
+
+    # DEPTH change as the integration notes give it, with errors of drained vectors still coming back
+    leave = write_edge(sc, TOP_TARGET, PROVISION, 0x0A)
+    fall = leave + 4
+    closed = wait_gates_closed(sc, 2)
+    sc.write(2, CONTROL, control_word(30, mu, 1))
+    sc.settle()
+    start = sc.cycle + 5
+    back = write_edge(sc, TOP_TARGET, PROVISION, 0x0E, start + (fall + 80 - 4 - start) % rotation)
+    rise = back + 4
+    sc.step(200)
+    sc.errors[2] = None
+    sc.step(10)
+
+    # Taps from (e * x(q - 10 - c)) >> MU over every error taken
+    length = len(sc.stim)
+    neighbors = enable_register(length, [(neighbors_on, 1)])
+    enabled = enable_register(length, [(neighbors_on, 1), (leave, 0), (back, 1)])
+    lower = neighbor_samples(sc, 1, lower_delay, neighbors)
+    upper = neighbor_samples(sc, 3, upper_delay, neighbors)
+    taps = [0] * rotation
+    late = 0
+    for p in range(reset_end + 1, length - 3):
+        err_valid, err_data = sc.stim[p - 1][6][2], sc.stim[p - 1][7][2]
+        if not (err_valid and enabled[p - 1] and enabled[p + 2]):
+            continue
+        q = p - 1 - recovery
+        if not sc.out_valid[2][q]:
+            raise GenerationError(f"{sc.name}: error in cycle {p - 1} has no vector in cycle {q}")
+        index = (p - reset_end) % rotation
+        c = index % TAPS
+        x = (lower if index < TAPS else upper)[q - 10 - c]
+        error = err_data - 1024 if err_data & 0x200 else err_data
+        taps[index] = sat16(taps[index] + (error * x >> mu))
+        if fall <= q < rise <= p - 1 and x:
+            late += 1
+    if late < 6:
+        raise GenerationError(f"{sc.name}: {late} errors of drained vectors taken after provisioning")
+    for index in range(rotation):
+        address = LOWER_TAP + index if index < TAPS else UPPER_TAP + index - TAPS
+        sc.read(2, address, taps[index] & 0xFFFF)
+    sc.settle()
+    sc.notes.append(f"enable falls {fall}, gates closed by {fall + 80}, rises {rise} (G {rise - fall - 80}), "
+                    f"poll saw 0 in {closed}; {late} drained errors taken; taps {taps}")
+
+
+def check_neighbor_wake(sc):
+    """Neighbor power that arrives while subcarrier 2 is idle reaches its first vectors."""
+    rng = sc.rng
+    fine_delay = 2
+    tap = 25000
+    impulse = int.from_bytes(bytes([127] * 16), "little")
+    angle = (tap * spec_power(impulse) >> 16) & 0xFFF
+
+    # Zero power on subcarrier 1 reaches the filter of 2 before its gates close
+    schedule = {}
+    sc.symbols[1] = ScheduleSource(schedule)
+    sc.symbols[2] = QamSource(rng)
+    sc.step(20)
+    provision(sc, 0x02)
+    wait_gates_closed(sc, 2)
+    sc.write(TOP_TARGET, DELAY_UP, fine_delay << 3)
+    for c in range(TAPS):
+        sc.write(2, LOWER_TAP + c, tap if c == 2 else 0)
+        sc.write(2, UPPER_TAP + c, 0)
+    sc.settle()
+
+    # Impulse on subcarrier 1 while 2 is idle, its PROVISION write taken lead cycles later
+    for depth, lead in ((0, 10), (1, 8), (2, 7), (2, 6)):
+        sc.write(2, CONTROL, control_word(depth))
+        sc.read(2, STATUS, STATUS_TAPS)
+        sc.settle()
+        impulse_cycle = sc.cycle + 10
+        schedule[impulse_cycle] = impulse
+        edge = write_edge(sc, TOP_TARGET, PROVISION, 0x06, impulse_cycle + lead)
+        first = edge + 4
+        hit = impulse_cycle + 10 + fine_delay + 2 - depth
+        sc.step_until(first + depth + 8 + 8)
+
+        # First vectors, angle 0 except the one the impulse reaches through tap 2
+        for n in range(first - 6, first + 6):
+            out = n + depth + 8
+            if sc.out_valid[2][out] != int(n >= first):
+                raise GenerationError(f"{sc.name}: sym_out_valid of vector {n} in cycle {out}")
+            if n < first:
+                continue
+            sine, cosine = sine_cosine(angle if n == hit else 0)
+            want = rotate_vector(sc.stim[n][5][2], sine, cosine)
+            if sc.out_data[2][out] != want:
+                raise GenerationError(f"{sc.name}: DEPTH {depth}, vector {n} (impulse {impulse_cycle}) "
+                                      f"left in cycle {out} as {sc.out_data[2][out]:032x}, expected {want:032x}")
+        provision(sc, 0x02)
+        wait_gates_closed(sc, 2)
+        sc.notes.append(f"DEPTH {depth}: impulse {impulse_cycle}, PROVISION edge {edge}, "
+                        f"vector {hit} rotated by {angle}")
+
+
+def run_idle_filter(seed):
+    sc = Scenario("idle_filter", seed, cycle_budget=1800)
+    bring_up(sc)
+    check_loop_redepth(sc)
+    check_neighbor_wake(sc)
+    sc.step(20)
+    return sc
+
+
 RUNS = {
     "workload": run_workload,
     "idle": run_idle,
@@ -1235,6 +1452,7 @@ RUNS = {
     "band_edges": run_band_edges,
     "depth": run_depth,
     "scan_mode": run_scan_mode,
+    "idle_filter": run_idle_filter,
 }
 
 
