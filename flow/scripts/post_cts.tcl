@@ -36,17 +36,25 @@ proc tree_leaves { net } {
   return $leaves
 }
 
-# Pins held out by pre_cts.tcl, if the design has one
+# Pins held out by pre_cts.tcl, if the design has one. Each SRAM gets a clock
+# buffer of its own, beside the nearest leaf buffer and fed from the same net,
+# so the SRAM's clock arrives with that leaf's registers. Its two clock pins
+# take 50 fF, and on the leaf net itself they pushed the slew at its
+# registers to 69 ps at the typical corner, against 60.
 if { ![info exists ::xpmc_detached_clock_pins] } {
   set ::xpmc_detached_clock_pins {}
 }
 set block [ord::get_db_block]
+set macro_pins {}
 foreach entry $::xpmc_detached_clock_pins {
   lassign $entry inst_name pin_name net_name
+  dict lappend macro_pins $inst_name [list $pin_name $net_name]
+}
+dict for { inst_name pins } $macro_pins {
   set inst [$block findInst $inst_name]
-  set iterm [$inst findITerm $pin_name]
+  lassign [lindex $pins 0] pin_name net_name
   set root [$block findNet $net_name]
-  lassign [$iterm getAvgXY] found pin_x pin_y
+  lassign [[$inst findITerm $pin_name] getAvgXY] found pin_x pin_y
   set nearest ""
   set nearest_distance 0
   foreach leaf [tree_leaves $root] {
@@ -60,9 +68,47 @@ foreach entry $::xpmc_detached_clock_pins {
   if { $nearest eq "" } {
     utl::error FLW 931 "no register tree below $net_name for $inst_name/$pin_name"
   }
-  $iterm connect $nearest
-  utl::info FLW 932 "$inst_name/$pin_name on [$nearest getName],\
-    [format %.1f [ord::dbu_to_microns $nearest_distance]] um from its driver"
+
+  # The leaf buffer's input net
+  set leaf_driver [[$nearest getFirstOutput] getInst]
+  set master [$leaf_driver getMaster]
+  if { !([string match clkbuf* [$leaf_driver getName]] && [string match BUF* [$master getName]]) } {
+    utl::error FLW 939 "leaf [$nearest getName] for $inst_name is driven by [$leaf_driver getName]\
+      ([$master getName]), not by a tree buffer"
+  }
+  set feed ""
+  foreach iterm [$leaf_driver getITerms] {
+    if { [$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] eq "SIGNAL" } {
+      set feed [$iterm getNet]
+    }
+  }
+  if { $feed eq "" || $feed eq "NULL" } {
+    utl::error FLW 939 "leaf buffer [$leaf_driver getName] for $inst_name has no input net"
+  }
+
+  # Leaf buffer of the SRAM
+  set name "clkbuf_macro_[regsub -all {[^A-Za-z0-9_]} $inst_name _]"
+  set buffer [odb::dbInst_create $block $master $name]
+  lassign [$leaf_driver getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "clknet_macro_[regsub -all {[^A-Za-z0-9_]} $inst_name _]"]
+  $net setSigType CLOCK
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] ne "SIGNAL" } {
+      continue
+    }
+    if { [$mterm getIoType] eq "INPUT" } {
+      [$buffer findITerm [$mterm getName]] connect $feed
+    } elseif { [$mterm getIoType] eq "OUTPUT" } {
+      [$buffer findITerm [$mterm getName]] connect $net
+    }
+  }
+  foreach pin $pins {
+    [$inst findITerm [lindex $pin 0]] connect $net
+  }
+  utl::info FLW 932 "$inst_name clock pins on $name ([$master getName]) from [$feed getName],\
+    [format %.1f [ord::dbu_to_microns $nearest_distance]] um from the leaf buffer [$leaf_driver getName]"
 }
 
 # Port budgets count from the mean clock arrival, which only exists once the
