@@ -37,10 +37,10 @@ proc tree_leaves { net } {
 }
 
 # Pins held out by pre_cts.tcl, if the design has one. Each SRAM gets a clock
-# buffer of its own, beside the nearest leaf buffer and fed from the same net,
-# so the SRAM's clock arrives with that leaf's registers. Its two clock pins
-# take 50 fF, and on the leaf net itself they pushed the slew at its
-# registers to 69 ps at the typical corner, against 60.
+# buffer of its own at its clock pins, fed from the net of the nearest leaf
+# buffer, so the SRAM's clock arrives with that leaf's registers. Its two
+# clock pins take 50 fF, and on the leaf net itself they pushed the slew at
+# its registers to 69 ps at the typical corner, against 60.
 if { ![info exists ::xpmc_detached_clock_pins] } {
   set ::xpmc_detached_clock_pins {}
 }
@@ -58,6 +58,9 @@ dict for { inst_name pins } $macro_pins {
   set nearest ""
   set nearest_distance 0
   foreach leaf [tree_leaves $root] {
+    if { [string match clkbuf_macro_* [[[$leaf getFirstOutput] getInst] getName]] } {
+      continue
+    }
     lassign [[$leaf getFirstOutput] getAvgXY] found driver_x driver_y
     set distance [expr { abs($driver_x - $pin_x) + abs($driver_y - $pin_y) }]
     if { $nearest eq "" || $distance < $nearest_distance } {
@@ -89,8 +92,7 @@ dict for { inst_name pins } $macro_pins {
   # Leaf buffer of the SRAM
   set name "clkbuf_macro_[regsub -all {[^A-Za-z0-9_]} $inst_name _]"
   set buffer [odb::dbInst_create $block $master $name]
-  lassign [$leaf_driver getLocation] x y
-  $buffer setLocation $x $y
+  $buffer setLocation [expr { int($pin_x) }] [expr { int($pin_y) }]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block "clknet_macro_[regsub -all {[^A-Za-z0-9_]} $inst_name _]"]
   $net setSigType CLOCK
