@@ -298,6 +298,8 @@ proc balance_port_clocks { window_ps radius_um master_name label {given_pins {}}
       [list $net {*}[lrange [$driver getAvgXY] 1 2] [get_property $driver_pin arrival_max_rise]]
   }
 
+  set late_gated {}
+
   # Late groups: a nearby net of the same domain early enough for a buffer
   # or more of their own, the one that needs the fewest buffers and the
   # least wire.
@@ -319,6 +321,10 @@ proc balance_port_clocks { window_ps radius_um master_name label {given_pins {}}
     if { ![llength $candidates] } {
       puts [format "ECO %s port clocks: %d late registers on %s (%+.1f ps) have no net of their domain within %.0f um" \
         $label [llength $pins] $net_name $before $radius_um]
+      set gate [$block findInst $domain]
+      if { ![llength $given_pins] && $gate ne "NULL" && [string match ICG* [[$gate getMaster] getName]] } {
+        dict lappend late_gated $domain {*}$pins
+      }
       continue
     }
     # The cheapest nets first. A move that leaves the group no nearer the
@@ -359,6 +365,88 @@ proc balance_port_clocks { window_ps radius_um master_name label {given_pins {}}
     dict set edited [$best getName] $best
     puts [format "ECO %s port clocks: %d registers from %s to %s, %.0f um away, behind %d buffers: %+.1f to %+.1f ps" \
       $label [llength $pins] $net_name [$best getName] $best_distance $buffers $before $after]
+  }
+
+  # Late groups behind a clock gate have no other net of their domain. Where
+  # every register behind the gate is more than half the window late, the
+  # gate's clock pin moves to an earlier net of the gate's own domain
+  # instead, with buffers of its own. The decoder's word and the response registers sat +56 to +79 ps late
+  # behind their gates on the global route of f7d88b8's top. The tree step
+  # (given_pins) leaves the gates where the tree builder put them.
+  dict for { gate_name pins } $late_gated {
+    set gate [$block findInst $gate_name]
+    set outside 0
+    set sinks [balance_gate_sinks $gate]
+    foreach name $sinks {
+      # The tree's dummy loads have no clock pin and clock nothing
+      if { [dict exists $offsets $name] } {
+        set offset [dict get $offsets $name]
+      } else {
+        set sink_pin [lindex [get_pins -quiet -of_objects [get_cells $name] -filter "is_clock"] 0]
+        if { $sink_pin eq "" } {
+          continue
+        }
+        set offset [expr { [get_property $sink_pin arrival_max_rise] - $target }]
+      }
+      if { $offset < $window_ps / 2.0 } {
+        incr outside
+      }
+    }
+    if { $outside } {
+      puts "ECO $label port clocks: $gate_name also clocks $outside registers less than\
+        [expr { $window_ps / 2.0 }] ps late, of [llength $sinks]"
+      continue
+    }
+    set clock_pin [sta::find_pin $gate_name/CLK]
+    if { $clock_pin eq "NULL" || $clock_pin eq "" } {
+      error "clock balance: clock gate $gate_name has no pin CLK"
+    }
+    set old [[sta::sta_to_db_pin $clock_pin] getNet]
+    set domain [balance_domain $old]
+    set before [expr { [balance_arrival $pins] - $target }]
+    set gate_target [expr { [get_property $clock_pin arrival_max_rise] - $before }]
+    lassign [[sta::sta_to_db_pin $clock_pin] getAvgXY] found cx cy
+    set candidates {}
+    foreach entry [dict get $nets_by_domain $domain] {
+      lassign $entry net x y arrival
+      set distance [expr { (abs($x - $cx) + abs($y - $cy)) / double($units) }]
+      if { $net eq $old || $distance > $radius_um || $arrival > $gate_target - 20.0 } {
+        continue
+      }
+      lappend candidates [list [expr { ($gate_target - $arrival) / 25.0 + $distance / 40.0 }] $net $distance]
+    }
+    set kept ""
+    set tried {}
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 2] {
+      lassign [balance_move [list $clock_pin] $old [lindex $candidate 1] $gate_target $window_ps $master $label] buffers
+      set after [expr { [balance_arrival $pins] - $target }]
+      lappend tried [list [expr { abs($after) }] $candidate]
+      if { abs($after) <= $window_ps } {
+        set kept [list $candidate $buffers $after]
+        break
+      }
+      balance_undo [list $clock_pin] $old $label [expr { $balance_count - $buffers }]
+      puts [format "ECO %s port clocks: clock gate %s from %s to %s, %.0f um away, behind %d buffers: %+.1f to %+.1f ps, undone" \
+        $label $gate_name [$old getName] [[lindex $candidate 1] getName] [lindex $candidate 2] $buffers $before $after]
+    }
+    if { $kept eq "" && [llength $tried] } {
+      lassign [lindex [lsort -real -index 0 $tried] 0] distance candidate
+      if { $distance < abs($before) } {
+        set buffers [lindex [balance_move [list $clock_pin] $old [lindex $candidate 1] $gate_target $window_ps $master $label] 0]
+        set kept [list $candidate $buffers [expr { [balance_arrival $pins] - $target }]]
+      }
+    }
+    if { $kept eq "" } {
+      puts [format "ECO %s port clocks: clock gate %s with %d late port registers (%+.1f ps): no earlier net of %s within %.0f um brought them nearer the mean" \
+        $label $gate_name [llength $pins] $before $domain $radius_um]
+      continue
+    }
+    lassign $kept candidate buffers after
+    set best [lindex $candidate 1]
+    dict set edited [$old getName] $old
+    dict set edited [$best getName] $best
+    puts [format "ECO %s port clocks: clock gate %s (%d port registers) from %s to %s, %.0f um away, behind %d buffers: %+.1f to %+.1f ps" \
+      $label $gate_name [llength $pins] [$old getName] [$best getName] [lindex $candidate 2] $buffers $before $after]
   }
 
   # Early groups: buffers in front of their clock pins. Where every port
