@@ -303,11 +303,26 @@ proc balance_port_clocks { window_ps radius_um master_name label {given_pins {}}
   # Late groups: a nearby net of the same domain early enough for a buffer
   # or more of their own, the one that needs the fewest buffers and the
   # least wire.
+  # A tried move that is undone drops the net's extracted parasitics in a
+  # session that read them, and the net is timed without its wire from then
+  # on: on the global route of f45716f's top one register at +41.4 ps read
+  # +59.6 after two undone tries. So where the step has an edit limit
+  # (XPMC_ECO_PORT_EDIT_LIMIT_PS), a late group within it is left alone.
+  set keep_limit ""
+  if { ![llength $given_pins] && [info exists ::env(XPMC_ECO_PORT_EDIT_LIMIT_PS)] } {
+    set keep_limit $::env(XPMC_ECO_PORT_EDIT_LIMIT_PS)
+  }
   dict for { net_name pins } $late {
     set old [$block findNet $net_name]
     set domain [balance_domain $old]
     lassign [balance_centre $pins] cx cy
     set before [expr { [balance_arrival $pins] - $target }]
+    set latest [expr { max({*}[lmap pin $pins { expr { [get_property $pin arrival_max_rise] - $target } }]) }]
+    if { $keep_limit ne "" && $latest <= $keep_limit } {
+      puts [format "ECO %s port clocks: %d late registers on %s (%+.1f ps, latest %+.1f) are within %s ps and stay" \
+        $label [llength $pins] $net_name $before $latest $keep_limit]
+      continue
+    }
     set candidates {}
     foreach entry [dict get $nets_by_domain $domain] {
       lassign $entry net x y arrival
