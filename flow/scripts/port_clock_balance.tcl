@@ -317,7 +317,7 @@ proc balance_port_clocks { window_ps radius_um master_name label {given_pins {}}
     set domain [balance_domain $old]
     lassign [balance_centre $pins] cx cy
     set before [expr { [balance_arrival $pins] - $target }]
-    set latest [expr { max({*}[lmap pin $pins { expr { [get_property $pin arrival_max_rise] - $target } }]) }]
+    set latest [tcl::mathfunc::max {*}[lmap pin $pins { expr { [get_property $pin arrival_max_rise] - $target } }]]
     if { $keep_limit ne "" && $latest <= $keep_limit } {
       puts [format "ECO %s port clocks: %d late registers on %s (%+.1f ps, latest %+.1f) are within %s ps and stay" \
         $label [llength $pins] $net_name $before $latest $keep_limit]
