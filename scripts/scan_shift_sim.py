@@ -35,11 +35,12 @@ LEVELS = {
     },
 }
 
+SEQUENTIAL_MODEL = "asap7sc7p5t_SEQ_RVT_TT_220101.v"
 KIT_MODEL_FILES = [
     "asap7sc7p5t_AO_RVT_TT_201020.v",
     "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
     "asap7sc7p5t_OA_RVT_TT_201020.v",
-    "asap7sc7p5t_SEQ_RVT_TT_220101.v",
+    SEQUENTIAL_MODEL,
     "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
     "empty.v",
 ]
@@ -341,6 +342,20 @@ def check_level(name, args, out):
     for model in models:
         if not Path(model).is_file():
             raise CheckFailed(f"cell model {model} is missing")
+
+    # Flops and latches get 10 ps from clock to output, in a run-time copy of
+    # the kit's sequential models. With none, a hop from a register with few
+    # clock buffers to one behind many raced in the simulator, and the data
+    # passed the capturing flop at the same edge: two top chains of run r14c
+    # came out one cycle short. Hold in shift mode is the sign-off's check.
+    sequential = kit / SEQUENTIAL_MODEL
+    text, count = re.subn(r"^(\s*)buf \((QN?), (int_fwire_IQN?)\);", r"\1buf #0.01 (\2, \3);",
+                          sequential.read_text(), flags=re.M)
+    if count < 20:
+        raise CheckFailed(f"{count} flop outputs found in {sequential}, so no delay could be given to them")
+    delayed = out / "sequential_delayed.v"
+    delayed.write_text(text)
+    models = [str(delayed) if model == str(sequential) else model for model in models]
     run(["iverilog", "-g2012", "-o", str(out / "shift.vvp"), "-s", "scan_shift_tb", str(bench),
          str(simulated)] + models, out / "compile.log", 600)
     run(["vvp", "-n", str(out / "shift.vvp")], out / "sim.log", SIM_TIMEOUT)
