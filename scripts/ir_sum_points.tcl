@@ -15,13 +15,27 @@ if {[llength $copies] == 0} { error "ir_sum_points: no instance of $::env(PARTIT
 
 # Every M6 to M7 via of the top grid that lands inside a copy is one connection point. Its
 # position in the partition's own frame undoes the copy's placement, and MX copies are
-# flipped top to bottom.
+# flipped top to bottom. A via on one of the top's own M6 straps joins the top's grid to
+# itself, not to the partition: where the partition's abstract leaves M6 free along an
+# edge, the top's M6 straps cross inside the outline (0.6 um inside the upper row's top
+# edge in run r14c).
 set out [open $::env(POINTS) w]
 puts $out "instance,net,x,y,local_x,local_y"
 set counts [dict create]
+set own_straps [dict create VDD {} VSS {}]
+set own_vias [dict create]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   if {$net eq "NULL"} { error "ir_sum_points: no net $net_name in the top" }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} continue
+      dict lappend own_straps $net_name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia]} continue
@@ -30,9 +44,18 @@ foreach net_name {VDD VSS} {
       if {[[$via getBottomLayer] getName] ne "M6" || [[$via getTopLayer] getName] ne "M7"} continue
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set own 0
+      foreach strap [dict get $own_straps $net_name] {
+        lassign $strap x_low y_low x_high y_high
+        if {$x > $x_low && $x < $x_high && $y > $y_low && $y < $y_high} { set own 1 ; break }
+      }
       foreach inst $copies {
         set outline [$inst getBBox]
         if {$x <= [$outline xMin] || $x >= [$outline xMax] || $y <= [$outline yMin] || $y >= [$outline yMax]} continue
+        if {$own} {
+          dict incr own_vias "[$inst getName] $net_name"
+          continue
+        }
         set local_x [expr {$x - [$outline xMin]}]
         switch [$inst getOrient] {
           R0 { set local_y [expr {$y - [$outline yMin]}] }
@@ -51,7 +74,9 @@ close $out
 foreach inst [lsort -dictionary [lmap inst $copies { $inst getName }]] {
   foreach net_name {VDD VSS} {
     if {![dict exists $counts "$inst $net_name"]} { error "ir_sum_points: the top grid has no $net_name via on $inst" }
-    puts [format "ir_sum_points: %s %s %d connection points" $inst $net_name [dict get $counts "$inst $net_name"]]
+    set skipped [expr {[dict exists $own_vias "$inst $net_name"] ? [dict get $own_vias "$inst $net_name"] : 0}]
+    puts [format "ir_sum_points: %s %s %d connection points, %d vias inside it on the top's own M6 left out" \
+      $inst $net_name [dict get $counts "$inst $net_name"] $skipped]
   }
 }
 
