@@ -15,20 +15,12 @@ larger than the 530 x 180 um first planned, because the partitions came out
 larger (Ironstone-XPMC specification, sections Sizes and Top and die). The
 ports, registers and cycle timing are given in Ironstone-XPMC interface.
 
-Release 1.1 rests on one clean-checkout ``make signoff`` at 79a8d1a,
-with no hand step, that gave SIGNOFF PASS at both levels and passed every own
-script, flat timing across the levels included (``runs/release_1_1.rst``).
-The same sign-off did not repeat from a clean checkout on another machine:
-its routed top missed setup by 6.1 ps and the ECO stopped
-(``runs/clean_checkout_56092a1.rst``). Release 1.2, from two runs of one
-commit that both pass, is to replace it; until then the figures below are
-release 1.1's.
-There the top read setup +22.9 ps, hold +2.5 ps and port skew 39.6 ps, and
-flat timing +18.5 ps and +0.7 ps; ``signoff run --release`` passed on the
-partition and on the top. Release 1.0 came from the second release run
-at e5cb3bd (``runs/release_1_0_second_run.rst``), where flat timing missed
-by 7.2 ps of setup at one functional-mode path into a partition; the
-partition's check tables fixed that (`Partition timing model`_). Each figure below
+The layout described here is run r14c (``runs/filter_branch_layout.rst``)
+of the RTL frozen at f7d88b8, which gave SIGNOFF PASS at both levels and
+passed every own script, flat timing across the levels included. It had
+hand steps (the run record lists them), and no two clean-checkout runs of
+one commit that both pass have been made, so builds from a clean checkout
+may differ slightly from it. Each figure below
 names the run that measured it, and the run records are kept under ``runs/``
 in the repository. Figures that rest on the SRAMs' typical-only timing view
 or on their specified power are marked as estimates.
@@ -607,35 +599,27 @@ of three top registers fed from ``pwr_out_data`` of ``u_subcarrier2`` about
 Known misses and estimates
 --------------------------
 
-The README's open items list what is weak. In the release 1.1 run
-(``runs/release_1_1.rst``) the partition gave SIGNOFF PASS on all 27
-checks that apply (setup +3.07 ps at the slow corner, hold +5.53 ps at the
-fast corner) and passed its release run, the top gave SIGNOFF PASS on 28
-(setup +22.9 ps, hold +2.5 ps) and flat timing passed. For the chip this
-means:
+The README's open items list what is weak. In run r14c
+(``runs/filter_branch_layout.rst``) the partition gave SIGNOFF PASS on all 27
+checks that apply (setup +12.2 ps at the slow corner, hold +9.9 ps) and
+passed its release run, the top gave SIGNOFF PASS on 28 (setup +25.4 ps,
+hold +7.8 ps) and flat timing passed. For the chip this means:
 
 * Flat timing across the levels passes in both modes at both corners
-  (setup +18.5 ps, hold +0.7 ps). In the release run it missed by 7.2 ps
-  of setup at ``scan_in[39]`` into ``u_subcarrier4``, where the model then
-  gave one setup value at a 16 ps edge and the top drove the pin with a
-  73.8 ps edge. The models now give each input's check values as a table
-  over the edge at the pin (`Partition timing model`_), and the top's flow
-  and sign-off read that cost; a chip that times the block with the models
-  should read them with the same edges at the pins.
-* The top's fast hold is +2.5 ps in its own sign-off and +0.7 ps in flat
-  timing, from the top's ``req_addr[3]`` register into ``u_subcarrier7``.
-  It passes, with little margin.
-* The top's port skew is 39.6 ps against 50 at the slow corner, at the
-  reset synchroniser's second stage (33.6 and 33.2 ps at the typical and
-  fast corners). In the third run it was 49.6 ps at the fast corner; the
-  ECO's port-register check then read the slow corner only; it and the
-  swaps now read every corner.
-* In the clock report the partitions' clocks sit from 34.8 ps before
-  (``u_subcarrier0``) to 12.6 ps after (``u_subcarrier5``) the mean of the
-  top's registers at the slow corner (65.0 ps before in the release run).
-  The sign-off's port-skew limit holds the top's port registers, not a
-  partition's, so nothing fails, but the paths between the partitions and
-  the top carry that skew.
+  (setup +24.0 ps, hold +7.8 ps). The models give each input's check
+  values as a table over the edge at the pin (`Partition timing model`_),
+  and the top's flow and sign-off read that cost. A chip that times the
+  block with the models should read them with the same edges at the pins.
+* The top's fast hold is +7.8 ps in its own sign-off and in flat timing.
+* The top's port skew is 41.3 ps against 50 at the slow corner, at
+  ``pwr_upper_data[4]`` (40.3 and 39.2 ps at the typical and fast corners).
+* In the clock report, with each partition's mean register latency added
+  at its ``clk`` pin, the partitions' clocks sit from 49.1 ps before
+  (``u_subcarrier3``) to 3.1 ps after (``u_subcarrier4``) the mean of the
+  top's registers at the slow corner, and from 32.3 ps before to 2.5 ps
+  after at the fast corner. The sign-off's port-skew limit holds the top's
+  port registers, not a partition's, so nothing fails, but the paths
+  between the partitions and the top carry that skew.
 * ``make top-eco`` takes a routed top that passes its checks unchanged, as
   in the release run. One that fails on slow-corner setup, hold, cell slew
   or port registers alone gets same-footprint flavor swaps with no route,
@@ -676,9 +660,10 @@ means:
   third and release 1.1 runs' routed partitions matched the second release
   run's to the byte. The
   figures of a new build may differ slightly.
-* The top's floorplan has no M7 routing blockage over the partitions, where
-  the dense M7 straps leave no track (design review R19). The routed builds
-  so far put no failing M7 route there, but nothing checks it.
+* The top's floorplan blocks M7 only in a 0.5 um band inside each
+  partition's edges, not over the partitions, where the dense M7 straps
+  leave no track (design review R19). The routed builds so far put no
+  failing M7 route there, but nothing checks it.
 
 What the chip must provide
 --------------------------

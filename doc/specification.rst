@@ -1369,12 +1369,14 @@ an estimate.
      - 376.0
      - top sign-off, second release run (``runs/release_1_0_second_run.rst``)
    * - Standard cells of the block, idle run
-     - 7.35
-     - ``make idle-power``, fourth pass (``runs/top_fourth_pass.rst``)
+     - 24.73
+     - ``make idle-power``, run r14c (``runs/filter_branch_layout.rst``)
 
-The idle run draws 3.33% of the steady workload's standard-cell power in the
-fourth pass, against the limit of 14% (30.9 mW). The clean-checkout run of
-b71b539 read 3.37% and did not record the powers. A partition's standard
+In run r14c the idle run draws 11.26% of the steady workload's standard-cell
+power (219.52 mW), against the limit of 14% (30.7 mW). Of its 24.73 mW,
+13.57 mW is clock power, against 36.17 mW at the workload. The filter
+branches run on the ungated clock while idle, with zero inputs; the split of
+the idle power by branch was not measured. A partition's standard
 cells draw 25.6 mW in the steady window against the 20 mW planned, with 1.6
 times the planned cells at synthesis. The two copies at the ends of the row
 draw less than the inner six, because one of their neighbor filters never
