@@ -659,3 +659,23 @@ the run did not reach global or detailed routing.
      - 
      - 615.67 x 207.12 um
      - `top_clock.rst`, `clean_checkout_6129564.rst`
+   * - r14a, make signoff of the ungated filter branch
+     - f7d88b8
+     - partition routed, SIGNOFF FAIL (clock slew 69.3 ps at TT); top stopped in its global-route step (port registers to +79.4 ps)
+     - +11.5
+     - 
+     - +10.7
+     - 
+     - 0
+     - 141.48 x 88.56 um partition
+     - `filter_branch_layout.rst`
+   * - r14c, make signoff with hand steps (fast-forwards, top resumed from its global route)
+     - f45716f, top at f6ae507
+     - both levels SIGNOFF PASS, partition --release PASS; flat timing PASS
+     - partition +12.2; top +25.4; flat +24.0
+     - 0
+     - partition +9.9; top +7.8; flat +7.8
+     - 
+     - 0
+     - 615.67 x 207.12 um
+     - `filter_branch_layout.rst`
