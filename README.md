@@ -132,10 +132,10 @@ modelled rather than simulated power.
 - Partition size: 44,464 cells at synthesis against the plan's 28,000, at
   the smallest accepted tap count. The die is 615.67 x 207.12 um against
   the plan's 530 x 180.
-- CI trials (`.ci/run` with an empty HOME, under `nice -n 15` beside r14a
-  and r14c): a7debbb passed in 12 min 51 s and 2d6901d in 14 min 36 s. The
-  later commits change the IR sum's point script, which CI does not run,
-  and records.
+- CI trials (`.ci/run` with an empty HOME): a7debbb passed in 12 min 51 s
+  and 2d6901d in 14 min 36 s, both under `nice -n 15` beside r14a and r14c,
+  and f979b81 in 11 min 14 s with nothing beside it. Later commits change
+  this README only.
 
 ## Kept for earlier layouts
 
