@@ -898,18 +898,35 @@ if { [info exists ::env(XPMC_ECO_CLOCK_EDITS)] && $::env(XPMC_ECO_CLOCK_EDITS) n
 # Port registers' clocks near the mean (XPMC_ECO_PORT_WINDOW_PS, optional)
 if { $::env(XPMC_ECO_PORT_WINDOW_PS) ne "" } {
   source [file join [file dirname [info script]] port_clock_balance.tcl]
+  # Each move is judged at every corner of this session
+  set ::balance_corners $corners
   dict for { name net } [balance_port_clocks $::env(XPMC_ECO_PORT_WINDOW_PS) $::env(XPMC_ECO_PORT_RADIUS_UM) \
                            $::env(XPMC_ECO_PORT_BUFFER) $label] {
     dict set edited_nets $name $net
   }
-  # The edit brings every port register within this limit by itself, or the
-  # step fails (XPMC_ECO_PORT_EDIT_LIMIT_PS, set at the global route). On
-  # the clean-checkout run of 56092a1 it left one at +91.2 ps and went on.
+  # The edit brings every port register within this limit by itself, at
+  # every corner of the session, or the step fails
+  # (XPMC_ECO_PORT_EDIT_LIMIT_PS, set at the global route)
   if { [info exists ::env(XPMC_ECO_PORT_EDIT_LIMIT_PS)] && $::env(XPMC_ECO_PORT_EDIT_LIMIT_PS) ne "" } {
-    lassign [balance_range] edit_mean edit_low edit_high
-    if { max(-$edit_low, $edit_high) > $::env(XPMC_ECO_PORT_EDIT_LIMIT_PS) } {
-      fail [format "port registers %+.1f to %+.1f ps from the mean after the clock edits, beyond %s ps" \
-              $edit_low $edit_high $::env(XPMC_ECO_PORT_EDIT_LIMIT_PS)]
+    set edit_limit $::env(XPMC_ECO_PORT_EDIT_LIMIT_PS)
+    set edit_pins [balance_port_pins]
+    set edit_offsets [balance_scene_offsets $edit_pins [balance_register_pins] $corners]
+    set edit_failed 0
+    foreach corner $corners {
+      set values [dict get $edit_offsets $corner]
+      if { [llength $values] != [llength $edit_pins] || ![llength $values] } {
+        error "ECO $label: no port register offsets read at $corner"
+      }
+      set edit_low [tcl::mathfunc::min {*}$values]
+      set edit_high [tcl::mathfunc::max {*}$values]
+      puts [format "ECO %s port clocks at %s: port registers %+.1f to %+.1f ps from the mean" $label $corner $edit_low $edit_high]
+      if { max(-$edit_low, $edit_high) > $edit_limit } {
+        fail [format "port registers %+.1f to %+.1f ps from the mean at %s after the clock edits, beyond %s ps" \
+                $edit_low $edit_high $corner $edit_limit]
+        set edit_failed 1
+      }
+    }
+    if { $edit_failed } {
       error "ECO $label failed: [join $failures {; }]"
     }
   }

@@ -179,8 +179,13 @@ proc balance_estimate {} {
 
 # Move late pins onto net best behind buffers of their own, until they are
 # no longer more than a third of the window early. Returns the number of
-# buffers and the pins' offset from the target after the move.
-proc balance_move { pins old best target window_ps master label } {
+# buffers and the pins' offset from the target after the move. Where the
+# session judges every corner (balance_corners_active), the registers of
+# group (the pins themselves if empty) are read at each corner against that
+# corner's mean: buffers go in until the latest corner is no longer more than
+# a third of the window early, and the offset returned is the corner's that
+# lies furthest from the mean.
+proc balance_move { pins old best target window_ps master label {group {}} } {
   foreach pin $pins {
     set iterm [sta::sta_to_db_pin $pin]
     $iterm disconnect
@@ -188,14 +193,78 @@ proc balance_move { pins old best target window_ps master label } {
   }
   balance_estimate
   balance_delay $pins $master $label
-  set after [expr { [balance_arrival $pins] - $target }]
   set buffers 1
+  if { [balance_corners_active] } {
+    if { ![llength $group] } {
+      set group $pins
+    }
+    lassign [balance_group_span $group] latest after
+    while { $latest < -$window_ps / 3.0 && $buffers < 24 } {
+      balance_delay $pins $master $label
+      incr buffers
+      lassign [balance_group_span $group] latest after
+    }
+    return [list $buffers $after]
+  }
+  set after [expr { [balance_arrival $pins] - $target }]
   while { $after < -$window_ps / 3.0 && $buffers < 24 } {
     balance_delay $pins $master $label
     incr buffers
     set after [expr { [balance_arrival $pins] - $target }]
   }
   return [list $buffers $after]
+}
+
+# Every corner of the session, or the late arrivals alone
+# A session that sets ::balance_corners to its scenes (flow/scripts/eco.tcl)
+# has each move judged at every one of them, each against its own mean of the
+# registers, as the sign-off judges port registers one corner at a time. A
+# chain of small buffers in place of a tree path of large buffers and long
+# wire speeds up more than that path from the slow corner to the fast one, so
+# a move made good at the slow corner alone can leave a group far early at
+# the others. The means are read once (balance_corner_means): a moved group
+# shifts them by well under a ps.
+proc balance_corners_active {} {
+  return [expr { [info exists ::balance_corners] && [llength $::balance_corners] > 1 }]
+}
+
+proc balance_corner_means { registers } {
+  set ::balance_corner_mean {}
+  foreach scene $::balance_corners {
+    set total 0.0
+    foreach pin $registers {
+      set total [expr { $total + [balance_scene_arrival $pin $scene] }]
+    }
+    dict set ::balance_corner_mean $scene [expr { $total / [llength $registers] }]
+  }
+}
+
+# A group's mean offset at each corner: the latest of them, and the one
+# furthest from the mean, signed
+proc balance_group_span { pins } {
+  set latest -1e9
+  set worst 0.0
+  foreach scene $::balance_corners {
+    set total 0.0
+    foreach pin $pins {
+      set total [expr { $total + [balance_scene_arrival $pin $scene] }]
+    }
+    set offset [expr { $total / [llength $pins] - [dict get $::balance_corner_mean $scene] }]
+    set latest [expr { max($latest, $offset) }]
+    if { abs($offset) > abs($worst) } {
+      set worst $offset
+    }
+  }
+  return [list $latest $worst]
+}
+
+# The group's offset at the corner furthest from the mean where every corner
+# is judged, else its offset from the target at the late arrivals
+proc balance_worst { pins target } {
+  if { [balance_corners_active] } {
+    return [lindex [balance_group_span $pins] 1]
+  }
+  return [expr { [balance_arrival $pins] - $target }]
 }
 
 # Undo a move: the pins go back on their old net, and the buffers that
@@ -245,6 +314,11 @@ proc balance_port_clocks { window_ps radius_um master_name label {given_pins {}}
   set edited {}
   set registers [balance_register_pins]
   set target [balance_arrival $registers]
+  if { [balance_corners_active] } {
+    balance_corner_means $registers
+    puts "ECO $label port clocks: moves judged at [join $::balance_corners {, }], each against its own mean:\
+      [join [lmap scene $::balance_corners { format %.1f [dict get $::balance_corner_mean $scene] }] {, }] ps"
+  }
   if { [llength $given_pins] } {
     set port_pins $given_pins
   } else {
@@ -317,6 +391,7 @@ proc balance_port_clocks { window_ps radius_um master_name label {given_pins {}}
     set domain [balance_domain $old]
     lassign [balance_centre $pins] cx cy
     set before [expr { [balance_arrival $pins] - $target }]
+    set before_worst [balance_worst $pins $target]
     set latest [tcl::mathfunc::max {*}[lmap pin $pins { expr { [get_property $pin arrival_max_rise] - $target } }]]
     if { $keep_limit ne "" && $latest <= $keep_limit } {
       puts [format "ECO %s port clocks: %d late registers on %s (%+.1f ps, latest %+.1f) are within %s ps and stay" \
@@ -359,26 +434,26 @@ proc balance_port_clocks { window_ps radius_um master_name label {given_pins {}}
         break
       }
       balance_undo $pins $old $label [expr { $balance_count - $buffers }]
-      puts [format "ECO %s port clocks: %d registers from %s to %s, %.0f um away, behind %d buffers: %+.1f to %+.1f ps, undone" \
+      puts [format "ECO %s port clocks: %d registers from %s to %s, %.0f um away, behind %d buffers: %+.1f to %+.1f ps (furthest corner), undone" \
         $label [llength $pins] $net_name [[lindex $candidate 1] getName] [lindex $candidate 2] $buffers $before $after]
     }
     if { $kept eq "" } {
       lassign [lindex [lsort -real -index 0 $tried] 0] distance candidate
-      if { $distance < abs($before) } {
+      if { $distance < abs($before_worst) } {
         lassign [balance_move $pins $old [lindex $candidate 1] $target $window_ps $master $label] buffers after
         set kept [list $candidate $buffers $after]
       }
     }
     if { $kept eq "" } {
-      puts [format "ECO %s port clocks: %d late registers on %s (%+.1f ps): no net tried brought them nearer the mean" \
-        $label [llength $pins] $net_name $before]
+      puts [format "ECO %s port clocks: %d late registers on %s (%+.1f ps, furthest corner %+.1f): no net tried brought them nearer the mean" \
+        $label [llength $pins] $net_name $before $before_worst]
       continue
     }
     lassign $kept candidate buffers after
     lassign $candidate cost best best_distance
     dict set edited $net_name $old
     dict set edited [$best getName] $best
-    puts [format "ECO %s port clocks: %d registers from %s to %s, %.0f um away, behind %d buffers: %+.1f to %+.1f ps" \
+    puts [format "ECO %s port clocks: %d registers from %s to %s, %.0f um away, behind %d buffers: %+.1f to %+.1f ps (furthest corner)" \
       $label [llength $pins] $net_name [$best getName] $best_distance $buffers $before $after]
   }
 
@@ -419,13 +494,27 @@ proc balance_port_clocks { window_ps radius_um master_name label {given_pins {}}
     set old [[sta::sta_to_db_pin $clock_pin] getNet]
     set domain [balance_domain $old]
     set before [expr { [balance_arrival $pins] - $target }]
+    set before_worst [balance_worst $pins $target]
     set gate_target [expr { [get_property $clock_pin arrival_max_rise] - $before }]
     lassign [[sta::sta_to_db_pin $clock_pin] getAvgXY] found cx cy
+    # A gate's clock can come over a long wire from its branch, whose nets
+    # then lie beyond the radius while nets of the trunk's start lie within
+    # it, hundreds of ps early and behind a long chain of buffers that
+    # speeds up more than the tree does from the slow corner to the fast one.
+    # Nets within the present wire's length and half the radius count: a net
+    # up the gate's own branch takes tree buffers off its path.
+    set gate_radius $radius_um
+    set old_driver [$old getFirstOutput]
+    if { $old_driver ne "NULL" } {
+      lassign [$old_driver getAvgXY] found dx dy
+      set old_distance [expr { (abs($dx - $cx) + abs($dy - $cy)) / double($units) }]
+      set gate_radius [expr { max($radius_um, $old_distance + $radius_um / 2.0) }]
+    }
     set candidates {}
     foreach entry [dict get $nets_by_domain $domain] {
       lassign $entry net x y arrival
       set distance [expr { (abs($x - $cx) + abs($y - $cy)) / double($units) }]
-      if { $net eq $old || $distance > $radius_um || $arrival > $gate_target - 20.0 } {
+      if { $net eq $old || $distance > $gate_radius || $arrival > $gate_target - 20.0 } {
         continue
       }
       lappend candidates [list [expr { ($gate_target - $arrival) / 25.0 + $distance / 40.0 }] $net $distance]
@@ -433,34 +522,34 @@ proc balance_port_clocks { window_ps radius_um master_name label {given_pins {}}
     set kept ""
     set tried {}
     foreach candidate [lrange [lsort -real -index 0 $candidates] 0 2] {
-      lassign [balance_move [list $clock_pin] $old [lindex $candidate 1] $gate_target $window_ps $master $label] buffers
-      set after [expr { [balance_arrival $pins] - $target }]
+      lassign [balance_move [list $clock_pin] $old [lindex $candidate 1] $gate_target $window_ps $master $label $pins] buffers
+      set after [balance_worst $pins $target]
       lappend tried [list [expr { abs($after) }] $candidate]
       if { abs($after) <= $window_ps } {
         set kept [list $candidate $buffers $after]
         break
       }
       balance_undo [list $clock_pin] $old $label [expr { $balance_count - $buffers }]
-      puts [format "ECO %s port clocks: clock gate %s from %s to %s, %.0f um away, behind %d buffers: %+.1f to %+.1f ps, undone" \
+      puts [format "ECO %s port clocks: clock gate %s from %s to %s, %.0f um away, behind %d buffers: %+.1f to %+.1f ps (furthest corner), undone" \
         $label $gate_name [$old getName] [[lindex $candidate 1] getName] [lindex $candidate 2] $buffers $before $after]
     }
     if { $kept eq "" && [llength $tried] } {
       lassign [lindex [lsort -real -index 0 $tried] 0] distance candidate
-      if { $distance < abs($before) } {
-        set buffers [lindex [balance_move [list $clock_pin] $old [lindex $candidate 1] $gate_target $window_ps $master $label] 0]
-        set kept [list $candidate $buffers [expr { [balance_arrival $pins] - $target }]]
+      if { $distance < abs($before_worst) } {
+        set buffers [lindex [balance_move [list $clock_pin] $old [lindex $candidate 1] $gate_target $window_ps $master $label $pins] 0]
+        set kept [list $candidate $buffers [balance_worst $pins $target]]
       }
     }
     if { $kept eq "" } {
-      puts [format "ECO %s port clocks: clock gate %s with %d late port registers (%+.1f ps): no earlier net of %s within %.0f um brought them nearer the mean" \
-        $label $gate_name [llength $pins] $before $domain $radius_um]
+      puts [format "ECO %s port clocks: clock gate %s with %d late port registers (%+.1f ps, furthest corner %+.1f): no earlier net of %s within %.0f um brought them nearer the mean" \
+        $label $gate_name [llength $pins] $before $before_worst $domain $gate_radius]
       continue
     }
     lassign $kept candidate buffers after
     set best [lindex $candidate 1]
     dict set edited [$old getName] $old
     dict set edited [$best getName] $best
-    puts [format "ECO %s port clocks: clock gate %s (%d port registers) from %s to %s, %.0f um away, behind %d buffers: %+.1f to %+.1f ps" \
+    puts [format "ECO %s port clocks: clock gate %s (%d port registers) from %s to %s, %.0f um away, behind %d buffers: %+.1f to %+.1f ps (furthest corner)" \
       $label $gate_name [llength $pins] [$old getName] [$best getName] [lindex $candidate 2] $buffers $before $after]
   }
 
@@ -510,19 +599,19 @@ proc balance_port_clocks { window_ps radius_um master_name label {given_pins {}}
     lassign $entry pins delayed
     set net_name [get_full_name [get_nets -of_objects [lindex $delayed 0]]]
     set before [expr { [balance_arrival $pins] - $target }]
-    set after $before
+    set after [balance_worst $pins $target]
     set buffers 0
     while { $after < -$window_ps / 3.0 && $buffers < 8 } {
       balance_delay $delayed $master $label
       incr buffers
       set last $after
-      set after [expr { [balance_arrival $pins] - $target }]
+      set after [balance_worst $pins $target]
       if { $after > $window_ps / 3.0 && abs($after) > abs($last) } {
         break
       }
     }
     dict set edited $net_name [$block findNet $net_name]
-    puts [format "ECO %s port clocks: %d registers of %s behind %d buffers: %+.1f to %+.1f ps" \
+    puts [format "ECO %s port clocks: %d registers of %s behind %d buffers: %+.1f to %+.1f ps (furthest corner)" \
       $label [llength $pins] $group_name $buffers $before $after]
   }
 
