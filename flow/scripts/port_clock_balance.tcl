@@ -602,10 +602,24 @@ proc balance_port_clocks { window_ps radius_um master_name label {given_pins {}}
     set after [balance_worst $pins $target]
     set buffers 0
     while { $after < -$window_ps / 3.0 && $buffers < 8 } {
+      set previous [[sta::sta_to_db_pin [lindex $delayed 0]] getNet]
       balance_delay $delayed $master $label
       incr buffers
       set last $after
       set after [balance_worst $pins $target]
+      # Judged at every corner, a buffer that takes the furthest corner
+      # further out comes off again; the corners of one group lie apart by
+      # more than a buffer's delay where its clock path is made otherwise
+      # than the tree's. The first buffer stays, since its undo would leave
+      # the group's net without its extracted wire.
+      if { [balance_corners_active] && abs($after) > abs($last) } {
+        if { $buffers > 1 } {
+          balance_undo $delayed $previous $label [expr { $balance_count - 1 }]
+          incr buffers -1
+          set after $last
+        }
+        break
+      }
       if { $after > $window_ps / 3.0 && abs($after) > abs($last) } {
         break
       }
