@@ -1162,10 +1162,12 @@ timing -0.04 ps on that path (``runs/clean_checkout_6129564.rst``), 0.64 ps
 below the check.
 
 The port registers' clock edit at the global route must leave every port
-register within 45 ps of the mean (``ECO_GRT_PORT_LIMIT_PS``, the routed
-check's limit) on the global route's parasitics, or it fails. The sign-off
-allows 50 ps at each corner, and the ECO's check reads each corner in a
-session of its own.
+register within 45 ps of its corner's mean at each of the slow, fast and
+typical corners (``ECO_GRT_PORT_LIMIT_PS``, the routed check's limit) on
+the global route's parasitics, or it fails. Each of its moves is judged at
+all three corners, each against that corner's own mean of the registers.
+The sign-off allows 50 ps at each corner, and the ECO's check reads each
+corner in a session of its own.
 
 Sizes
 -----

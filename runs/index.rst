@@ -679,3 +679,33 @@ the run did not reach global or detailed routing.
      - 0
      - 615.67 x 207.12 um
      - `filter_branch_layout.rst`
+   * - r15a, make signoff of 814af24 in a path of r14c's length
+     - 814af24; global route again at bc9ddfc
+     - partition SIGNOFF PASS (r14c's figures); stopped in the top's detailed route; HEAD's global-route step then gave r14c's figures, routed 0 violations, ECO passed with no swap, sign-off not ended at landing
+     - partition +12.2; top ECO +25.1
+     - 0
+     - partition +9.9; top ECO +7.6 (fast)
+     - 
+     - 0
+     - 615.67 x 207.12 um
+     - `port_skew_corners.rst`
+   * - r15b, make signoff of 814af24 in a path of another length
+     - 814af24
+     - partition SIGNOFF PASS; top's global-route step moved the decoder word's gate behind 17 buffers (-11.7 ps slow, -90.2 ps fast); stopped in the top's detailed route
+     - partition +12.6
+     - 0
+     - partition +8.3
+     - 
+     - 
+     - 615.67 x 207.12 um
+     - `port_skew_corners.rst`
+   * - r15c, HEAD's flow from the top's global route on r15b's databases (hand steps)
+     - bc9ddfc scripts
+     - top SIGNOFF FAIL on record alone (cell area 2583.8 against 2331.2); port skew 29.2/30.9/30.3 ps; flat timing PASS
+     - top +14.7; flat +14.1
+     - 0
+     - top +5.4; flat +5.4
+     - 
+     - 0
+     - 615.67 x 207.12 um, 2583.8 um2 of top cells
+     - `port_skew_corners.rst`

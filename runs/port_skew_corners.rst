@@ -1,0 +1,201 @@
+Port registers at every corner: the global-route clock edit
+============================================================
+
+A clean checkout of 814af24 failed the top's sign-off on two other
+machines, on items that no pending entry covers::
+
+    xpmc_top:clocks:port_skew/func/TT/clk: 0.050889 ns (at most 0.05), u_config_decoder.word[25]$_SDFF_PN0_/CLK at 0.4718, mean 0.5226; 20 of 70 port registers over
+    xpmc_top:clocks:port_skew/func/FF/clk: 0.083518 ns (at most 0.05), u_config_decoder.word[25]$_SDFF_PN0_/CLK at 0.3492, mean 0.4327; 32 of 70 port registers over
+    xpmc_top:record:cell_area_um2: 2622.8, recorded as 2331.2 (within 46.6)
+
+This record covers the runs made on this build machine to find the cause
+and to try the fix. Each ran in a clone of the repository under
+/var/cache/xpmc with an empty HOME. The paths of the clones have two
+lengths, because a build's bytes follow the length of the clone's path
+(``build_differences.rst``).
+
+r15a and r15b: clean checkouts of 814af24
+-----------------------------------------
+
+``make signoff`` in two fresh clones, started 12:42 and 12:45 UTC on
+27 December 2026, side by side:
+
+- r15a, in a path of r14c's length. Its partition is r14c's: the views'
+  mean register latencies are 220.25, 171.44 and 144.05 ps, and its
+  sign-off passed with r14c's +12.197 ps setup and +9.913 ps hold. Its
+  top's global-route step printed r14c's lines. The run was stopped in
+  the top's detailed route, so that the machine could run the trials
+  below.
+- r15b, in a path of another length. Its partition differs: 220.49, 171.69
+  and 144.31 ps, SIGNOFF PASS with +12.553 ps setup and +8.317 ps hold.
+
+r15b's top is the failure of the other machines. After the tree, one
+group of top registers was still 109.3 ps late (``FLW-0994 top registers
+-24.8 to +109.3 ps``). The global-route step then read::
+
+    ECO grt port clocks: mean 771.9 ps over 2188 registers, 44 of 71 port registers late and 1 early by over 30 ps
+    ECO grt port clocks: clock gate _21175_ (12 port registers) from clknet_leaf_0_core_clk to delaynet_40_clk, 3 um away, behind 1 buffers: +66.8 to +8.4 ps
+    ECO grt port clocks: clock gate _21169_ (32 port registers) from delaynet_19_clk to net7346, 69 um away, behind 17 buffers: +75.4 to -11.7 ps
+    ECO grt port clocks: 19 buffers; port registers now -27.2 to +15.0 ps from the mean of 786.3 ps
+
+``_21169_`` is the clock gate of the decoder's 32 word registers. It
+stands at x = 7.7 um, by the west edge, and its clock came over an 87 um
+wire from ``delaybuf_19_clk`` (BUFx24, x = 93.4 um) at the end of the
+tree's delay chain. Every net of its branch lay beyond the step's 80 um
+radius. The only net of its domain within it was ``net7346``, a wire
+buffer of the trunk's start, which comes before the root, the tree and the
+delay chain. The gate moved there behind 17 BUFx2 buffers, and at the slow
+corner the word registers came to -11.7 ps. But such a chain of small
+buffers speeds up much more from the slow corner to the fast one than the
+tree path it replaces, which is BUFx24 buffers and long wire. The step read
+the slow corner's late arrivals alone, and passed it on.
+
+The 32 word registers are the 32 of the FF item above, and
+``u_config_decoder.word[25]`` is the one that it names.
+
+The fix
+-------
+
+- 8e1fc54: the sessions of ``flow/scripts/eco.tcl`` (the global-route step
+  and the ECO's repair session) set ``::balance_corners`` to their corners,
+  WC, BC and TC. ``flow/scripts/port_clock_balance.tcl`` then judges each
+  move at every one of them, against that corner's own mean of the
+  registers, read once through ``report_arrival -scene``.
+
+  - A late group's move, or a gate's, stays only if every corner of the
+    group lies within the window. The fallback keeps a tried move only if
+    its furthest corner is nearer than before.
+  - A gate's candidate nets count within its present clock wire's length
+    plus half the radius, so that nets up its own branch are found.
+  - The global-route step's 45 ps limit is checked at every corner, for
+    each port register.
+
+- bc9ddfc: an early group's buffer after the first that takes its furthest
+  corner further out comes off again.
+
+The tree step (``flow/xpmc_top/clock_tree.tcl``) sets no corners, and its
+edit is unchanged.
+
+The step at HEAD on r15b's global route
+---------------------------------------
+
+Run in a clone of the same path length as r15b's (``make
+top-port-clocks`` on r15b's flow database ``5_1_grt_flow.odb``)::
+
+    ECO grt port clocks: moves judged at WC, BC, TC, each against its own mean: 771.9, 491.3, 593.0 ps
+    ECO grt port clocks: clock gate _21175_ (12 port registers) from clknet_leaf_0_core_clk to delaynet_40_clk, 3 um away, behind 1 buffers: +66.8 to -23.1 ps (furthest corner)
+    ECO grt port clocks: clock gate _21169_ from delaynet_19_clk to delaynet_26_clk, 80 um away, behind 1 buffers: +75.4 to +44.5 ps (furthest corner), undone
+    ECO grt port clocks: clock gate _21169_ from delaynet_19_clk to delaynet_16_clk, 109 um away, behind 1 buffers: +75.4 to +62.3 ps (furthest corner), undone
+    ECO grt port clocks: clock gate _21169_ from delaynet_19_clk to delaynet_25_clk, 98 um away, behind 1 buffers: +75.4 to +30.6 ps (furthest corner), undone
+    ECO grt port clocks: clock gate _21169_ (32 port registers) from delaynet_19_clk to delaynet_25_clk, 98 um away, behind 1 buffers: +75.4 to +30.6 ps (furthest corner)
+    ECO grt port clocks: 1 registers of clknet_2_0__leaf_core_clk_regs behind 1 buffers: -32.7 to -16.1 ps (furthest corner)
+    ECO grt port clocks at WC: port registers -19.0 to +32.6 ps from the mean
+    ECO grt port clocks at BC: port registers -23.3 to +12.3 ps from the mean
+    ECO grt port clocks at TC: port registers -20.6 to +17.2 ps from the mean
+    ECO grt func after repair: 0 endpoints under 0 ps of hold, WC setup 20.1 ps, 0 clock pins over 60 ps at TC
+
+The three tries of ``_21169_`` were each undone, and the undo drops the
+old net's wire from the session's parasitics (open item in the README), so
+the later tries and the repeated move were read on a net that had lost
+its extracted wire.
+
+Two trials of the step, each on the same input:
+
+- With the corner judgment alone (8e1fc54 without the gate radius), the
+  17-buffer move read -90.2 ps at its furthest corner (BC), was undone,
+  and the gate found no other net within 80 um. The step failed at WC
+  (+53.9 ps), as it should.
+- The every-corner check, on r15b's database as 814af24 had edited it
+  (the gate behind its 17 buffers), failed at WC (+80.2 ps, after 8e1fc54's
+  early-group loop had added five buffers to the gate) and at BC (-66.7
+  ps). So the check was seen failing at a corner other than the slow one.
+  That overshoot led to bc9ddfc.
+
+At r14c's path length (r15a's flow database) HEAD's step printed the
+figures of 814af24's: one buffer for ``_21175_`` (-15.1 ps at its furthest
+corner), port registers -29.9 to +41.1 ps at WC (-35.2 to +38.3 at BC,
+-32.1 to +39.6 at TC), WC setup 20.2 ps, 458 changed cells and 824 nets
+to reroute. Its database is not the same bytes as 814af24's (md5
+0f96b454... against ddea9227...). Why was not traced; the second buffer
+that HEAD's step makes and undoes is a likely cause. Run twice, HEAD's
+step gave the same bytes.
+
+r15c: HEAD's flow from the top's global route on r15b's databases
+-----------------------------------------------------------------
+
+Not a clean checkout. The steps:
+
+- A clone of the repository in a path of r15b's length, with HEAD's two
+  scripts copied in (``flow/scripts/eco.tcl`` and
+  ``flow/scripts/port_clock_balance.tcl``, as committed in bc9ddfc).
+- r15b's ``build/xpmc_subcarrier`` and ``build/xpmc_top`` copied in
+  (``rsync -a``), with r15b's flow database before the global-route step
+  as ``5_1_grt.odb`` (the same bytes, by ``cmp``), and r15b's partition
+  steps and sign-off report as the partition's steps of ``make signoff``.
+  The dates of the tracked files were set back, so that no stage before
+  the global route ran again.
+- The steps of ``make signoff`` from ``top-final`` on, through make's own
+  rules on the step files (``make -j 4 build/signoff_full/steps/views.rc``),
+  started 15:26 UTC. A first start at 15:20 was stopped in the top's
+  detailed route for bc9ddfc. A make of that start that was left running
+  wrote the partition's views again from the same database before it was
+  stopped; their Liberty and latency files were the same bytes as r15b's,
+  and their dates were set back.
+
+Nothing before the top's global route differs between 814af24 and HEAD
+(the tree step's edit sets no corners), so r15c stands for what a clean
+checkout of HEAD in a path of that length should give. No clean checkout
+of HEAD has run.
+
+r15c's results::
+
+    top-final   16:50  the detailed route left 0 violations
+    top-eco     the input passes the ECO's checks in every mode, and its files are the result
+                WC setup 16.9 ps; BC hold 5.4 ps; port registers -35.5 to +21.2 ps (WC),
+                -34.7 to +3.2 (BC), -36.0 to +7.6 (TC)
+    top sign-off, 16:53 to 17:52:
+      PASS  clocks  port_skew/func/SS/clk 0.029152 ns, TT 0.030917 ns, FF 0.03029 ns (at most 0.05); 0 of 70 port registers over
+      PASS  slack, ir (1.4189% VDD, 1.3414% VSS), routing, drc, lvs, levels and the rest
+      FAIL  record  18 of 19 items passed
+            fail cell_area_um2: 2583.8, recorded as 2331.2 (within 46.6)
+      figures: ... cell_area_um2=2583.8 ... power_mw=384.06 ... setup_slack_ns=0.014743 hold_slack_ns=0.005373 ...
+      SIGNOFF FAIL xpmc_top (not signed off): 28 passed; failed: record
+    flat-timing   PASS: func slow setup +14.1, hold +27.6; func fast hold +5.4 ps; shift PASS at both corners
+    checks        PASS; check-slvt 20.7% of 391,805 cells; clock-report exit 0
+    idle-power    11.33% against 14 (PASS)
+    ir-sum        PASS: 2.14% worst (VDD, u_subcarrier3), steady 1.55%
+
+So the port skew of the other machines' build is mended in this layout,
+and its area is not.
+
+The area
+--------
+
+Cells of the routed tops, counted by name and master in the ECO's
+``6_final.odb`` (a scratch odb script, not in the repository): r15c has
+5,203 hold buffers (BUFx2, 379.3 um2) where r15a has 2,066 (150.6 um2),
+and 43 BUFx12f hold buffers where r15a has one (+11.0 um2). Logic cells
+are within 3 um2 of each other. The hold buffers were there after the
+tree step: 5,099 in r15c's ``4_cts.odb`` and 1,827 in r15a's. The tree
+steps differ (``4_1_cts.log``)::
+
+    r15a  FLW-0971 partition registers at 690.1 ps (internal 220.2 ps)
+          FLW-0994 top registers -26.4 to +50.3 ps from their mean of 719.6 ps after the register edit
+          RSZ-0046 Found 1136 endpoints with hold violations.
+    r15c  FLW-0971 partition registers at 732.5 ps (internal 220.5 ps)
+          FLW-0972 72 registers at 797.9 ps behind 1 delay buffers of 33.4 ps, 1 removed
+          FLW-0973 those registers now at 777.6 ps
+          FLW-0972 12 registers at 818.9 ps behind 1 delay buffers of 30.9 ps, 1 removed
+          FLW-0973 those registers now at 790.8 ps
+          FLW-0994 top registers -24.8 to +109.3 ps from their mean of 726.7 ps after the register edit
+          RSZ-0046 Found 1995 endpoints with hold violations.
+
+In r15b's tree the partitions' registers sit 42 ps later than in r15a's,
+two register groups (72 and 12 registers) stay 45 and 58 ps after them
+with no delay buffer left to remove, and after the edit the latest top
+register is 109.3 ps late. Which group that is was not read; at the
+global route the latest was the decoder word's, behind its clock gate,
+which the tree step does not move. The hold repair after the tree then
+makes up the spread with buffers; that the spread is the cause of the
+extra buffers is read from these figures, not traced path by path. The tree step was not changed
+here, so the area stays a miss whenever the tree comes out so.

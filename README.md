@@ -11,49 +11,71 @@ is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with OpenROAD-flow-scripts
 and our own Tcl hooks. Its sign-off is the machine's `signoff` command; only
 its SIGNOFF PASS counts as signed off.
 
-![Routed top of run r14c: eight partitions in two rows of four around the spine (the flow's final report picture of the ECO's result, scaled by ImageMagick)](runs/pictures/top_r14c.png)
+![Routed top of run r15c: eight partitions in two rows of four around the spine (the flow's final report picture, scaled by ImageMagick)](runs/pictures/top_r15c.png)
 
 ## Status
 
 The RTL is frozen at f7d88b8, which puts each partition's filter branch
 (neighbor filters, phase unit, power history and LMS pipeline) on the
-ungated clock. Both levels were laid out again from it in run r14c
-(runs/filter_branch_layout.rst), and every figure below comes from that run
-unless its row names another.
+ungated clock.
 
-**Signed off, with hand steps: run r14c.** The partition gave SIGNOFF PASS
-(27 checks) and `signoff run --release` PASS (28 checks). The top gave
-SIGNOFF PASS (28 checks, DRC, LVS and `levels` included) on the ECO's
-result, which needed no swap and no route; `signoff run --release` passes on the top too (29 checks). Flat timing passes in
-both modes at both corners, and every own script passes: `checks`,
-`check-slvt`, `clock-report`, `idle-power`, `ir-sum` and `views` (abstract
-check included).
-The top's static crossing entry for the partitions' response data names
-bits 17 to 31 alone, and the crossings check passes with it (120
-crossings). Two own scripts were mended during the run and run again by
-hand on its data: the scan shift simulation (2d6901d) and the IR sum's
-connection points (668ad51), both described in the run record.
+**Not signed off at HEAD.** `make signoff` of 814af24 failed from a clean
+checkout on two other machines, on the top's port skew (50.9 ps at TT and
+83.5 ps at FF, against 50, on the configuration decoder's 32 word
+registers) and on its recorded cell area (2622.8 um2 where 2331.2 is
+recorded, within 46.6). The port skew is mended; the area is not, and it
+is a listed miss. Both are in runs/port_skew_corners.rst.
+
+- Port skew, closed by 8e1fc54 and bc9ddfc. The top's global-route clock
+  step judged its moves at the slow corner alone. It moved the word
+  registers' clock gate behind 17 small buffers, which sped up far more
+  than the tree path they replaced: -11.7 ps at the slow corner, -90.2 ps
+  at the fast one. Each move there is now judged at the slow, fast and
+  typical corners, each against its own mean; a gate's candidate nets
+  include those up its own branch; and the step fails if any port
+  register lies beyond 45 ps at any of the three corners.
+- Area, open. The extra area is hold buffers from the tree step's hold
+  repair: 5,099 after the tree in r15c against 1,827 in r15a (+229 um2 of
+  BUFx2 in the routed top). That tree left top register groups up to
+  109.3 ps late after its register edit (50.3 ps in r15a). The tree
+  step's edit was not changed, so a build that meets such a tree still
+  fails `record`.
+
+Runs made for this, on this build machine (runs/port_skew_corners.rst):
+
+- r15b, a clean checkout of 814af24 in a clone path of another length than
+  r14c's, made the fault of the other machines at its global route. It
+  was stopped in the top's detailed route, so its sign-off was not
+  reached.
+- r15c, HEAD's flow from the top's global route on, over r15b's partition
+  and r15b's top up to that step, with hand steps (the run record lists
+  them). The partition gave SIGNOFF PASS (28 checks, r15b's run). The top
+  gave SIGNOFF FAIL with 28 checks passed and only `record` failed:
+  cell area 2583.8 um2 against 2331.2. Port skew 29.2, 30.9 and 30.3 ps
+  (SS, TT, FF), setup +14.7 ps, hold +5.4 ps, IR 1.42% and 1.34%,
+  384.1 mW; DRC, LVS, routing and `levels` pass. The ECO needed no swap
+  and no route. Flat timing passes in both modes at both corners (+14.1
+  ps setup, +5.4 ps hold); `checks`, SLVT (20.7%), the clock report,
+  idle power (11.33%) and the IR sum (2.14%, steady 1.55%) pass.
+- r15a, a clean checkout of 814af24 in a path of r14c's length, built
+  r14c's partition to the same figures. HEAD's global-route step on its
+  top gave r14c's figures (port registers -29.9 to +41.1 ps at WC, -35.2
+  to +38.3 at BC, -32.1 to +39.6 at TC), though not its bytes. Routed
+  with 0 violations, its top read +45.7 ps on a port register at WC (the
+  ECO's check allows 45), and the swap step, whose limit for a database
+  without new wire is 46 ps, made no swap and passed it, as in r14c
+  (+45.1 ps). Its sign-off had not ended when this landed.
+
+No clean checkout of HEAD has run. The figures in the table below are still
+run r14c's (runs/filter_branch_layout.rst), the last layout that passed
+the sign-off, with hand steps, at both levels, at 814af24's flow.
 
 How r14c ran: `make signoff SIGNOFF_FLAGS=--record` in a fresh clone at
-f45716f with an empty HOME, from 17:23 UTC on 26 December 2026. At 17:37,
-while the partition's flow ran, the clone was fast-forwarded to 50f01ce,
-which changes only `flow/scripts/port_clock_balance.tcl`, a script that the
-partition's flow does not read. The top's global-route step then failed
-(a tried clock move, undone, left its net without parasitics), and every
-later step failed for want of it. The step was mended (a8f4c7b, with a Tcl
-fix in f6ae507, the same file again), the clone fast-forwarded, and the top's
-steps started again by hand at 18:41 from the saved global route, with the
-partition's views dated back to the top's synthesis after the last step of
-the failed run had written them again from the same database. So r14c is
-not a clean `make signoff` of one commit. The first run of f7d88b8 (r14a)
-had failed the partition's clock slew and the top's global-route step, and
-both causes are mended (same record).
-
-Closed with this layout: the filter branch across idle (the testbench run
-`idle_filter` fails on the gated design and passes now), the clock report's
-partition latency, the static crossing's bit range, and the interface and
-integration notes' gaps on LOOP_DELAY, responses, request timing, reset,
-STATUS and the phase error. Open: the items below.
+f45716f with an empty HOME, from 17:23 UTC on 26 December 2026, with
+fast-forwards to 50f01ce, a8f4c7b and f6ae507 (`flow/scripts/port_clock_balance.tcl`
+alone, a script that the partition's flow does not read), and the top's
+steps started again by hand from its saved global route. So r14c is not a
+clean `make signoff` of one commit either.
 
 Release 1.1 (79a8d1a, runs/release_1_1.rst) was signed off on the RTL before
 f7d88b8. Its `make signoff` did not repeat on another machine
@@ -94,6 +116,13 @@ modelled rather than simulated power.
 
 ## Open items
 
+- **Top cell area (`record`), a miss.** r15c's top has 2583.8 um2 and the
+  other machines' build of 814af24 had 2622.8, against the recorded
+  2331.2 (r14c, within 46.6). The difference is hold buffers of the tree
+  step's repair, after a tree whose register groups the step's edit left
+  up to 109.3 ps late (runs/port_skew_corners.rst; the link between the
+  two is read from the figures, not traced path by path). The tree step's
+  edit reads the slow corner alone and moves no clock gate. Not mended.
 - Repeatability. r14c had hand steps (above), and no two clean-checkout
   `make signoff` runs of one commit that both pass have been made since
   release 1.1. Builds of one commit differ with the clone's path
@@ -108,9 +137,15 @@ modelled rather than simulated power.
   pins, and in a session that read SPEF the net then has no parasitics. At
   the global route a late group within the step's limit now stays as it is,
   but a group beyond it can still be misread after an undo, and the ECO's
-  post-route round uses the same code. The move of a late gate's clock pin
-  (50f01ce) has run only on r14a's global route, as a trial; r14c had no
-  late gated group.
+  post-route round uses the same code. In r15c the word registers' gate
+  was tried on three nets and undone each time before its move was made
+  again, so the step read it on a net without its extracted wire (+30.6 ps
+  at its furthest corner there; the routed top's worst port register was
+  +21.2 ps at WC).
+- The every-corner judgment of clock moves has run in the global-route
+  step only (r15c, and r15a's global route). The ECO's post-route repair
+  session uses the same code and has not run with it. The tree step's edit
+  still reads the slow corner alone, with RVT BUFx2 buffers.
 - The top's own M6 VDD strap at y 201.38 um crosses each upper-row
   partition 0.6 um inside its top edge, where the partition's abstract
   leaves M6 free. The top's routing, DRC and LVS pass on it, and the IR sum
@@ -119,8 +154,9 @@ modelled rather than simulated power.
 - The scan shift simulation gives flops 10 ps from clock to output, since
   it raced at zero delay on r14c's top. Hold in shift mode rests on the
   sign-off's timing alone (top +7.8 ps, the same as in function mode).
-- Fast hold is +7.8 ps at the top in its sign-off and in flat timing, and
-  +9.9 ps inside the partition. Port skew is 41.3 ps against 50.
+- Fast hold is +7.8 ps at the top in its sign-off and in flat timing in
+  r14c, and +5.4 ps in r15c; +9.9 ps inside the partition (r14c) and +8.3
+  ps (r15b). Port skew is 41.3 ps against 50 in r14c and 30.9 ps in r15c.
 - The clock insertion delay at the top is about 715 ps at the slow corner
   (the trunk and the register tree's delay chain were not changed).
 - The partition's worst IR drop is now at the lower symbol-delay SRAM's
@@ -132,10 +168,10 @@ modelled rather than simulated power.
 - Partition size: 44,464 cells at synthesis against the plan's 28,000, at
   the smallest accepted tap count. The die is 615.67 x 207.12 um against
   the plan's 530 x 180.
-- CI trials (`.ci/run` with an empty HOME): a7debbb passed in 12 min 51 s
-  and 2d6901d in 14 min 36 s, both under `nice -n 15` beside r14a and r14c,
-  and f979b81 in 11 min 14 s with nothing beside it. Later commits change
-  this README only.
+- CI trials (`.ci/run` with an empty HOME): bc9ddfc passed in 50 min 55 s
+  under `nice -n 15` beside three flows (r15a, r15b and r15c). Later
+  commits change records and documents only. Earlier: f979b81 in 11 min
+  14 s with nothing beside it.
 
 ## Kept for earlier layouts
 
