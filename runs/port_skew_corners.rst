@@ -164,6 +164,7 @@ r15c's results::
     checks        PASS; check-slvt 20.7% of 391,805 cells; clock-report exit 0
     idle-power    11.33% against 14 (PASS)
     ir-sum        PASS: 2.14% worst (VDD, u_subcarrier3), steady 1.55%
+    views         17:52 to 17:59, exit 0 (abstract check included)
 
 So the port skew of the other machines' build is mended in this layout,
 and its area is not.

@@ -56,7 +56,8 @@ Runs made for this, on this build machine (runs/port_skew_corners.rst):
   384.1 mW; DRC, LVS, routing and `levels` pass. The ECO needed no swap
   and no route. Flat timing passes in both modes at both corners (+14.1
   ps setup, +5.4 ps hold); `checks`, SLVT (20.7%), the clock report,
-  idle power (11.33%) and the IR sum (2.14%, steady 1.55%) pass.
+  idle power (11.33%), the IR sum (2.14%, steady 1.55%) and `views`
+  (abstract check included) pass.
 - r15a, a clean checkout of 814af24 in a path of r14c's length, built
   r14c's partition to the same figures. HEAD's global-route step on its
   top gave r14c's figures (port registers -29.9 to +41.1 ps at WC, -35.2
