@@ -170,8 +170,9 @@ modelled rather than simulated power.
   the smallest accepted tap count. The die is 615.67 x 207.12 um against
   the plan's 530 x 180.
 - CI trials (`.ci/run` with an empty HOME): bc9ddfc passed in 50 min 55 s
-  under `nice -n 15` beside three flows (r15a, r15b and r15c). Later
-  commits change records and documents only. Earlier: f979b81 in 11 min
+  under `nice -n 15` beside three flows (r15a, r15b and r15c), and 4184367
+  in 24 min 53 s under `nice -n 15` beside two. Later commits change
+  records and documents only. Earlier: f979b81 in 11 min
   14 s with nothing beside it.
 
 ## Kept for earlier layouts
