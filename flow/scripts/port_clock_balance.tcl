@@ -412,7 +412,7 @@ proc balance_port_clocks { window_ps radius_um master_name label {given_pins {}}
       puts [format "ECO %s port clocks: %d late registers on %s (%+.1f ps) have no net of their domain within %.0f um" \
         $label [llength $pins] $net_name $before $radius_um]
       set gate [$block findInst $domain]
-      if { ![llength $given_pins] && $gate ne "NULL" && [string match ICG* [[$gate getMaster] getName]] } {
+      if { $gate ne "NULL" && [string match ICG* [[$gate getMaster] getName]] } {
         dict lappend late_gated $domain {*}$pins
       }
       continue
@@ -460,9 +460,11 @@ proc balance_port_clocks { window_ps radius_um master_name label {given_pins {}}
   # Late groups behind a clock gate have no other net of their domain. Where
   # every register behind the gate is more than half the window late, the
   # gate's clock pin moves to an earlier net of the gate's own domain
-  # instead, with buffers of its own. The decoder's word and the response registers sat +56 to +79 ps late
-  # behind their gates on the global route of f7d88b8's top. The tree step
-  # (given_pins) leaves the gates where the tree builder put them.
+  # instead, with buffers of its own. The decoder's word and the response
+  # registers sat +56 to +79 ps late behind their gates on the global route
+  # of f7d88b8's top. The tree step (given_pins) moves gates too: the tree
+  # builder hangs a gate's clock pin at its registers' level, so the gate
+  # and the branch below it come after them (runs/port_skew_corners.rst).
   dict for { gate_name pins } $late_gated {
     set gate [$block findInst $gate_name]
     set outside 0

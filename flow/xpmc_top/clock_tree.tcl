@@ -153,12 +153,20 @@ source [file join [file dirname [info script]] port_registers.tcl]
 # Every top register, not only those at ports, gets the port registers'
 # clock edit (flow/scripts/port_clock_balance.tcl) here, on placement
 # parasitics: a late group moves to an earlier net of its domain nearby,
-# behind buffers of its own, and an early one gets buffers in front of its
+# behind buffers of its own, a clock gate whose registers are all late moves
+# its own clock pin so, and an early group gets buffers in front of its
 # clock pins or its clock gate, until it lies within XPMC_REGISTER_WINDOW_PS
 # of the mean.
 if { [info exists ::env(XPMC_REGISTER_WINDOW_PS)] && $::env(XPMC_REGISTER_WINDOW_PS) ne "" } {
   source [file join [file dirname [info script]] .. scripts port_clock_balance.tcl]
   set ::balance_estimate {estimate_parasitics -placement}
+  # Each move is judged at every corner that the flow loads (CORNERS, WC and
+  # BC here), each against its own mean, as the global-route step judges
+  # its moves: a gate's clock moved up the tree behind small buffers
+  # speeds up more than the tree's path from the slow corner to the fast one.
+  if { [info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1 } {
+    set ::balance_corners $::env(CORNERS)
+  }
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   set register_pins [balance_register_pins]
@@ -171,6 +179,99 @@ if { [info exists ::env(XPMC_REGISTER_WINDOW_PS)] && $::env(XPMC_REGISTER_WINDOW
   lassign [balance_range $register_pins] mean low high
   utl::info FLW 994 [format "top registers %+.1f to %+.1f ps from their mean of %.1f ps after the register edit" \
     $low $high $mean]
+}
+
+# Top registers after the partitions' registers
+# The port budgets count from the top registers' mean clock arrival, so a
+# hold check from an input port to a partition pin starts there and ends at
+# the partition's own registers. The tree builder sets the top registers
+# after the partition pins by the partitions' largest internal latency, and
+# balance_tree.tcl takes delay buffers off the chains that feed top
+# registers alone; where those chains hold few, the partitions' registers
+# can end up after the top registers' mean. On the tree of a clean checkout
+# of 814af24 they sat 11.6 ps after it, and this step's hold repair found
+# 639 paths from sym_in and err_in ports to partition pins short of hold
+# where, on a tree with the partitions' registers 29.5 ps before the mean,
+# it found none (runs/port_skew_corners.rst). Where the top registers' mean
+# lies less than XPMC_TOP_REGISTER_LEAD_PS after the partitions' registers,
+# each branch that clocks top registers alone gets a delay buffer at its
+# root, the same for all, so the top registers keep their places against
+# one another, and again until the mean lies that far after.
+if { [info exists ::env(XPMC_TOP_REGISTER_LEAD_PS)] && $::env(XPMC_TOP_REGISTER_LEAD_PS) ne "" } {
+  set lead $::env(XPMC_TOP_REGISTER_LEAD_PS)
+  # Nets on a partition's clock path, up the tree's buffers to the clock mux
+  set partition_nets {}
+  for {set index 0} {$index < 8} {incr index} {
+    set net [[[$block findInst u_subcarrier$index] findITerm clk] getNet]
+    for {set level 0} {$level < 64 && $net ne "NULL"} {incr level} {
+      dict set partition_nets [$net getName] 1
+      set driver [$net getFirstOutput]
+      if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  # The input pin, up a top register's clock path, whose net is on a
+  # partition's path: the root of the branch that clocks top registers alone
+  proc lead_roots { partition_nets } {
+    set roots {}
+    foreach pin [top_register_clock_pins] {
+      set root [sta::sta_to_db_pin $pin]
+      for {set level 0} {$level < 64} {incr level} {
+        set net [$root getNet]
+        if { $net eq "NULL" || [dict exists $partition_nets [$net getName]] } {
+          break
+        }
+        set driver [$net getFirstOutput]
+        if { $driver eq "NULL" } {
+          utl::error FLW 966 "[get_full_name $pin]: its clock path leaves the tree at [$net getName], which no partition shares"
+        }
+        set inst [$driver getInst]
+        set input [$inst findITerm A]
+        if { $input eq "NULL" } {
+          set input [$inst findITerm CLK]
+        }
+        if { $input eq "NULL" } {
+          utl::error FLW 966 "[get_full_name $pin]: no clock input on [$inst getName] up its clock path"
+        }
+        set root $input
+      }
+      dict incr roots "[[$root getInst] getName]/[[$root getMTerm] getName]"
+    }
+    return $roots
+  }
+  set top_pins [top_register_clock_pins]
+  set round 0
+  while { 1 } {
+    set partition_mean [expr { [mean_arrival [get_pins u_subcarrier*/clk]] + $internal }]
+    set top_mean [pins_mean $top_pins]
+    utl::info FLW 967 [format "top registers' mean %.1f ps, %+.1f ps from the partitions' registers at %.1f ps, after %d rounds of lead buffers" \
+      $top_mean [expr { $top_mean - $partition_mean }] $partition_mean $round]
+    if { $top_mean >= $partition_mean + $lead } {
+      break
+    }
+    if { $round > 0 && $top_mean - $previous < 5.0 } {
+      utl::error FLW 968 [format "a round of lead buffers moved the top registers' mean by %.1f ps" [expr { $top_mean - $previous }]]
+    }
+    if { $round >= 4 } {
+      utl::error FLW 968 [format "top registers still %+.1f ps from the partitions' registers after %d rounds of lead buffers" \
+        [expr { $top_mean - $partition_mean }] $round]
+    }
+    set previous $top_mean
+    set count 0
+    dict for { name registers } [lead_roots $partition_nets] {
+      set pin [get_pins $name]
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      insert_buffer -load_pins $pin -buffer_cell $::env(XPMC_PARTITION_CLOCK_BUFFER) \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name top_lead_${round}_$count -net_name top_lead_net_${round}_$count
+      utl::info FLW 969 "lead buffer top_lead_${round}_$count in front of $name ($registers registers)"
+      incr count
+    }
+    estimate_parasitics -placement
+    incr round
+  }
 }
 
 # Clock select nets

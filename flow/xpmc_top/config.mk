@@ -96,6 +96,10 @@ export XPMC_PARTITION_CLOCK_BUFFER = BUFx24_ASAP7_75t_$(PRIMARY_VT_TAG)
 export XPMC_REGISTER_WINDOW_PS = 25
 export XPMC_REGISTER_RADIUS_UM = 80
 export XPMC_REGISTER_BUFFER    = BUFx2_ASAP7_75t_R
+# The top registers' mean at least this far after the partitions' registers
+# after the tree (flow/xpmc_top/clock_tree.tcl), for the hold of the paths
+# from input ports to partition pins
+export XPMC_TOP_REGISTER_LEAD_PS = 20
 
 # Repair
 # The second pass's sign-off read -0.72 ps of hold on a top scan path after
