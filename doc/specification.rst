@@ -1161,6 +1161,20 @@ passed a floor of 0 at +0.6 ps, and its sign-off then read +0.1 ps and flat
 timing -0.04 ps on that path (``runs/clean_checkout_6129564.rst``), 0.64 ps
 below the check.
 
+After the tree, the top registers' mean clock arrival lies at least 20 ps
+after the partitions' registers (``XPMC_TOP_REGISTER_LEAD_PS``,
+``flow/xpmc_top/clock_tree.tcl``). The port budgets count from the top
+registers' mean, so the hold of the paths from input ports to partition
+pins gains what the partitions' registers lie before it, and their setup
+loses it. r15a's tree, whose build met the recorded top cell area, had the
+partitions' registers 29.5 ps before that mean; r15b's had them 11.6 ps
+after it, and its hold repair at the tree put in 5,099 buffers where
+r15a's put in 1,827, most of them on 639 paths from ``sym_in`` and
+``err_in`` ports to partition pins. 20 ps lies under r15a's figure, so such
+a tree is left as it is; on r15b's tree the step's two rounds of delay
+buffers gave 40.0 ps, 1,888 hold buffers and +11.8 ps of setup after the
+tree (``runs/port_skew_corners.rst``, The area).
+
 The port registers' clock edit at the global route must leave every port
 register within 45 ps of its corner's mean at each of the slow, fast and
 typical corners (``ECO_GRT_PORT_LIMIT_PS``, the routed check's limit) on

@@ -709,3 +709,43 @@ the run did not reach global or detailed routing.
      - 0
      - 615.67 x 207.12 um, 2583.8 um2 of top cells
      - `port_skew_corners.rst`
+   * - r16t-gate, tree step alone on r15b's placed top, gate moves judged at WC and BC
+     - 605aee6 without the lead step
+     - placed top after the tree: top registers -17.0 to +36.8 ps, 4,833 hold buffers
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2516.3 um2 of top cells at the tree
+     - `port_skew_corners.rst`
+   * - r16t, tree step alone on r15b's placed top
+     - 605aee6
+     - placed top after the tree: lead +40.0 ps after two rounds, 1,888 hold buffers
+     - +11.8
+     - 
+     - +6.9
+     - 
+     - 
+     - 2306.0 um2 of top cells at the tree
+     - `port_skew_corners.rst`
+   * - r16u, tree step alone on r15a's placed top
+     - 605aee6 without the lead step
+     - placed top after the tree: r15a's slacks, 1,825 hold buffers, lead 29.8 ps
+     - +12.2
+     - 
+     - +11.1
+     - 
+     - 
+     - 2277.5 um2 of top cells at the tree
+     - `port_skew_corners.rst`
+   * - r16v, tree step alone on r15b's placed top with a lead of 200 ps
+     - 605aee6, lead set in the clone's config
+     - tree step failed with FLW-0968 after four rounds (+90.6 ps), as it should
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `port_skew_corners.rst`

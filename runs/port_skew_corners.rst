@@ -1,5 +1,5 @@
 Port registers at every corner: the global-route clock edit
-============================================================
+===========================================================
 
 A clean checkout of 814af24 failed the top's sign-off on two other
 machines, on items that no pending entry covers::
@@ -73,11 +73,11 @@ The fix
 - bc9ddfc: an early group's buffer after the first that takes its furthest
   corner further out comes off again.
 
-The tree step (``flow/xpmc_top/clock_tree.tcl``) sets no corners, and its
-edit is unchanged.
+The tree step (``flow/xpmc_top/clock_tree.tcl``) set no corners at these
+commits; 605aee6 changes it (The area, below).
 
-The step at HEAD on r15b's global route
----------------------------------------
+The step at bc9ddfc on r15b's global route
+------------------------------------------
 
 Run in a clone of the same path length as r15b's (``make
 top-port-clocks`` on r15b's flow database ``5_1_grt_flow.odb``)::
@@ -111,21 +111,21 @@ Two trials of the step, each on the same input:
   ps). So the check was seen failing at a corner other than the slow one.
   That overshoot led to bc9ddfc.
 
-At r14c's path length (r15a's flow database) HEAD's step printed the
+At r14c's path length (r15a's flow database) bc9ddfc's step printed the
 figures of 814af24's: one buffer for ``_21175_`` (-15.1 ps at its furthest
 corner), port registers -29.9 to +41.1 ps at WC (-35.2 to +38.3 at BC,
 -32.1 to +39.6 at TC), WC setup 20.2 ps, 458 changed cells and 824 nets
 to reroute. Its database is not the same bytes as 814af24's (md5
 0f96b454... against ddea9227...). Why was not traced; the second buffer
-that HEAD's step makes and undoes is a likely cause. Run twice, HEAD's
+that bc9ddfc's step makes and undoes is a likely cause. Run twice, bc9ddfc's
 step gave the same bytes.
 
-r15c: HEAD's flow from the top's global route on r15b's databases
------------------------------------------------------------------
+r15c: bc9ddfc's flow from the top's global route on r15b's databases
+--------------------------------------------------------------------
 
 Not a clean checkout. The steps:
 
-- A clone of the repository in a path of r15b's length, with HEAD's two
+- A clone of the repository in a path of r15b's length, with bc9ddfc's two
   scripts copied in (``flow/scripts/eco.tcl`` and
   ``flow/scripts/port_clock_balance.tcl``, as committed in bc9ddfc).
 - r15b's ``build/xpmc_subcarrier`` and ``build/xpmc_top`` copied in
@@ -142,10 +142,10 @@ Not a clean checkout. The steps:
   stopped; their Liberty and latency files were the same bytes as r15b's,
   and their dates were set back.
 
-Nothing before the top's global route differs between 814af24 and HEAD
-(the tree step's edit sets no corners), so r15c stands for what a clean
-checkout of HEAD in a path of that length should give. No clean checkout
-of HEAD has run.
+Nothing before the top's global route differs between 814af24 and
+bc9ddfc (the tree step's edit set no corners there), so r15c stands for
+what a clean checkout of bc9ddfc in a path of that length should give.
+605aee6 changes the tree step.
 
 r15c's results::
 
@@ -183,20 +183,98 @@ steps differ (``4_1_cts.log``)::
     r15a  FLW-0971 partition registers at 690.1 ps (internal 220.2 ps)
           FLW-0994 top registers -26.4 to +50.3 ps from their mean of 719.6 ps after the register edit
           RSZ-0046 Found 1136 endpoints with hold violations.
+          hold repair from TNS -5,890.0 ps, 1,827 hold buffers
     r15c  FLW-0971 partition registers at 732.5 ps (internal 220.5 ps)
-          FLW-0972 72 registers at 797.9 ps behind 1 delay buffers of 33.4 ps, 1 removed
-          FLW-0973 those registers now at 777.6 ps
-          FLW-0972 12 registers at 818.9 ps behind 1 delay buffers of 30.9 ps, 1 removed
-          FLW-0973 those registers now at 790.8 ps
           FLW-0994 top registers -24.8 to +109.3 ps from their mean of 726.7 ps after the register edit
           RSZ-0046 Found 1995 endpoints with hold violations.
+          hold repair from TNS -27,341.0 ps
 
-In r15b's tree the partitions' registers sit 42 ps later than in r15a's,
-two register groups (72 and 12 registers) stay 45 and 58 ps after them
-with no delay buffer left to remove, and after the edit the latest top
-register is 109.3 ps late. Which group that is was not read; at the
-global route the latest was the decoder word's, behind its clock gate,
-which the tree step does not move. The hold repair after the tree then
-makes up the spread with buffers; that the spread is the cause of the
-extra buffers is read from these figures, not traced path by path. The tree step was not changed
-here, so the area stays a miss whenever the tree comes out so.
+Where the hold buffers go
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A scratch OpenROAD session (not committed) took the ``hold*`` buffers out
+of a tree step's ``4_cts.odb`` again, reconnecting their nets, and listed
+every endpoint with negative hold slack in the flow's constraints
+(placement parasitics, no repair margin), by the kind of its start and
+end:
+
+================================  ========================  ====
+path                              r16t-gate (r15b's tree)   r15a
+================================  ========================  ====
+input port to partition sym_in    559 (median -11.3 ps)     0
+input port to partition err_in    80 (median -18.4 ps)      0
+top register to top register      290                       642
+partition to top register         0                         34
+others                            96                        19
+================================  ========================  ====
+
+(r16t-gate is the trial below with the gate moves alone; its top
+registers lie within -17.0 to +36.8 ps of their mean.) So the spread of the
+top registers was not the main cause. The port budgets count from the
+top registers' mean clock arrival (``at_mean_arrival``, which leaves the
+partitions out), so a hold check from an input port to a partition pin
+starts at that mean and ends at the partition's own registers. On r15a's
+tree the partitions' registers sit 29.5 ps before the top registers' mean,
+on r15b's 11.6 ps after it. The tree builder sets the top registers after
+the partition pins by the partitions' largest internal latency
+(256.6 ps against a mean of 220.5 ps), and ``balance_tree.tcl`` takes
+delay buffers off the chains that feed top registers alone; on r15b's tree
+the tree builder had put the partition pins later, and those chains held
+few buffers.
+
+Of r15b's 2,188 top registers, 1,884 hang below the power exchange's clock
+gate (``u_exchange_gate.u_icg``), whose clock pin sits on the delay chain
+of ``u_subcarrier5``'s pin, and the rest below four delay chains (117, 72,
+72 and 43 registers).
+
+The fix: 605aee6
+~~~~~~~~~~~~~~~~
+
+- The tree step's register edit moves the clock pin of a gate whose
+  registers are all late, as the global-route step does, and judges each
+  move at the corners that the flow loads (``CORNERS``, WC and BC), each
+  against its own mean.
+- A new step after that edit (``flow/xpmc_top/clock_tree.tcl``) puts one
+  delay buffer (BUFx24) at the root of each branch that clocks top
+  registers alone, the same for all, round by round, until the top
+  registers' mean lies ``XPMC_TOP_REGISTER_LEAD_PS`` (20 ps) after the
+  partitions' registers. The top registers keep their places against one
+  another. A round that moves the mean by less than 5 ps, or a fifth
+  round, stops the step (FLW-0968).
+
+Trials of the tree step alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each ran ``make top-cts`` in a fresh clone with r15b's (or r15a's)
+``build/xpmc_subcarrier`` and placed top copied in, the tracked files'
+dates set back, 8 threads:
+
+- r16t-gate, r15b's placed top, path of r15b's length, gate moves alone:
+  all 11 late gates moved (from +48 to +109 ps to -25 to +20 ps at their
+  furthest corner); top registers -17.0 to +36.8 ps; hold repair from TNS
+  -23,056.9 ps, 4,833 hold buffers, 2516.3 um2 of top cells at the tree
+  (r15b: 5,099 and 2534.8 um2).
+- r16t, the same with the lead step (605aee6's scripts): two rounds, each
+  of five buffers, in front of ``u_exchange_gate.u_icg/CLK`` (1,884
+  registers) and of ``delaybuf_53_clk``, ``delaybuf_33_clk``,
+  ``delaybuf_4_clk`` and ``delaybuf_24_clk``::
+
+      FLW-0967 top registers' mean 747.5 ps, +14.7 ps from the partitions' registers at 732.8 ps, after 1 rounds of lead buffers
+      FLW-0967 top registers' mean 772.7 ps, +40.0 ps from the partitions' registers at 732.8 ps, after 2 rounds of lead buffers
+      RSZ-0046 Found 1271 endpoints with hold violations.
+      hold repair from TNS -6,452.7 ps, 1,888 hold buffers
+      worst slack max 11.76, worst slack min 6.86 (r15b: -41.68 and 0.64)
+
+  2306.0 um2 of top cells at the tree.
+- r16u, r15a's placed top, path of r15a's length, with the gate-move
+  change (before the lead step was written): r15a's slacks after the tree
+  (+12.22 and +11.10 ps), 1,825 hold buffers (r15a 1,827), top registers
+  -26.6 to +50.1 ps from their mean of 719.9 ps, 29.8 ps after the
+  partitions' registers, so the lead step adds nothing there.
+- r16v, r15b's placed top with ``XPMC_TOP_REGISTER_LEAD_PS`` set to 200 in
+  the clone's ``config.mk``, to see the step's guard fail: after four
+  rounds (+14.7, +40.0, +65.3 and +90.6 ps) the step stopped the tree with
+  ``[ERROR FLW-0968] top registers still +90.6 ps from the partitions'
+  registers after 4 rounds of lead buffers``, and ``make top-cts`` failed.
+  FLW-0966 (a top register's clock path that leaves the tree where no
+  partition's path runs) has not been seen failing.
