@@ -681,7 +681,7 @@ the run did not reach global or detailed routing.
      - `filter_branch_layout.rst`
    * - r15a, make signoff of 814af24 in a path of r14c's length
      - 814af24; global route again at bc9ddfc
-     - partition SIGNOFF PASS (r14c's figures); stopped in the top's detailed route; HEAD's global-route step then gave r14c's figures, routed 0 violations, ECO passed with no swap, sign-off not ended at landing
+     - partition SIGNOFF PASS (r14c's figures); stopped in the top's detailed route; bc9ddfc's global-route step then gave r14c's figures, routed 0 violations, ECO passed with no swap; top sign-off stopped at the session's end with 25 checks passed, DRC, levels and record not ended
      - partition +12.2; top ECO +25.1
      - 0
      - partition +9.9; top ECO +7.6 (fast)

@@ -120,6 +120,16 @@ to reroute. Its database is not the same bytes as 814af24's (md5
 that bc9ddfc's step makes and undoes is a likely cause. Run twice, bc9ddfc's
 step gave the same bytes.
 
+r15a's top then ran on from that global route through make's own rules
+(the tracked files' dates set back): the detailed route left 0
+violations, the routed top read +45.7 ps on a port register at WC (the
+ECO's check allows 45), and the swap step, whose limit for a database
+without new wire is 46 ps, made no swap and passed it, as in r14c
+(+45.1 ps). Its top sign-off stopped when the session that ran it ended,
+with 25 checks passed (clocks, slack, routing, LVS, IR and mutants among
+them) and DRC, ``levels`` and ``record`` not ended. By the scratch count
+of The area (below) its routed top has 2330.1 um2 of cells.
+
 r15c: bc9ddfc's flow from the top's global route on r15b's databases
 --------------------------------------------------------------------
 

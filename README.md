@@ -23,10 +23,11 @@ ungated clock.
 checkout on two other machines, on the top's port skew (50.9 ps at TT and
 83.5 ps at FF, against 50, on the configuration decoder's 32 word
 registers) and on its recorded cell area (2622.8 um2 where 2331.2 is
-recorded, within 46.6). The port skew is mended; the area is not, and it
-is a listed miss. Both are in runs/port_skew_corners.rst.
+recorded, within 46.6). Both causes are traced and mended in the flow
+(runs/port_skew_corners.rst); no clean checkout of HEAD has finished yet,
+so the area stays a listed miss until one does.
 
-- Port skew, closed by 8e1fc54 and bc9ddfc. The top's global-route clock
+- Port skew, mended by 8e1fc54 and bc9ddfc. The top's global-route clock
   step judged its moves at the slow corner alone. It moved the word
   registers' clock gate behind 17 small buffers, which sped up far more
   than the tree path they replaced: -11.7 ps at the slow corner, -90.2 ps
@@ -34,12 +35,20 @@ is a listed miss. Both are in runs/port_skew_corners.rst.
   typical corners, each against its own mean; a gate's candidate nets
   include those up its own branch; and the step fails if any port
   register lies beyond 45 ps at any of the three corners.
-- Area, open. The extra area is hold buffers from the tree step's hold
-  repair: 5,099 after the tree in r15c against 1,827 in r15a (+229 um2 of
-  BUFx2 in the routed top). That tree left top register groups up to
-  109.3 ps late after its register edit (50.3 ps in r15a). The tree
-  step's edit was not changed, so a build that meets such a tree still
-  fails `record`.
+- Area, mended in the flow by 605aee6 and shown at the tree only. The
+  extra area is hold buffers of the tree step's hold repair, most of them
+  on 639 paths from the `sym_in` and `err_in` ports to partition pins.
+  The port budgets count from the top registers' mean clock arrival; on
+  r15b's tree the partitions' registers sat 11.6 ps after it (29.5 ps
+  before it on r15a's tree, which met the recorded area). The tree step
+  now keeps the top registers' mean at least 20 ps after the partitions'
+  registers with delay buffers at the roots of the top registers'
+  branches, and its register edit moves late clock gates and judges every
+  move at WC and BC. On r15b's placed top the tree step then gave 1,888
+  hold buffers (5,099 before) and 2306.0 um2 of top cells after the tree
+  (2534.8 before; by the same scratch count r15a's tree has 2277.6 um2 and its routed top 2330.1), setup
+  +11.8 ps after the tree (-41.7 before). The routed area of such a build
+  has not been measured.
 
 Runs made for this, on this build machine (runs/port_skew_corners.rst):
 
@@ -47,7 +56,7 @@ Runs made for this, on this build machine (runs/port_skew_corners.rst):
   r14c's, made the fault of the other machines at its global route. It
   was stopped in the top's detailed route, so its sign-off was not
   reached.
-- r15c, HEAD's flow from the top's global route on, over r15b's partition
+- r15c, bc9ddfc's flow from the top's global route on, over r15b's partition
   and r15b's top up to that step, with hand steps (the run record lists
   them). The partition gave SIGNOFF PASS (28 checks, r15b's run). The top
   gave SIGNOFF FAIL with 28 checks passed and only `record` failed:
@@ -59,15 +68,17 @@ Runs made for this, on this build machine (runs/port_skew_corners.rst):
   idle power (11.33%), the IR sum (2.14%, steady 1.55%) and `views`
   (abstract check included) pass.
 - r15a, a clean checkout of 814af24 in a path of r14c's length, built
-  r14c's partition to the same figures. HEAD's global-route step on its
+  r14c's partition to the same figures. bc9ddfc's global-route step on its
   top gave r14c's figures (port registers -29.9 to +41.1 ps at WC, -35.2
   to +38.3 at BC, -32.1 to +39.6 at TC), though not its bytes. Routed
   with 0 violations, its top read +45.7 ps on a port register at WC (the
   ECO's check allows 45), and the swap step, whose limit for a database
   without new wire is 46 ps, made no swap and passed it, as in r14c
-  (+45.1 ps). Its sign-off had not ended when this landed.
+  (+45.1 ps). Its top sign-off stopped when the session that ran it ended,
+  with 25 checks passed (clocks, slack, routing, LVS, IR and mutants
+  among them) and DRC, `levels` and `record` not ended.
 
-No clean checkout of HEAD has run. The figures in the table below are still
+No clean checkout of HEAD has finished. The figures in the table below are still
 run r14c's (runs/filter_branch_layout.rst), the last layout that passed
 the sign-off, with hand steps, at both levels, at 814af24's flow.
 
@@ -117,13 +128,17 @@ modelled rather than simulated power.
 
 ## Open items
 
-- **Top cell area (`record`), a miss.** r15c's top has 2583.8 um2 and the
-  other machines' build of 814af24 had 2622.8, against the recorded
-  2331.2 (r14c, within 46.6). The difference is hold buffers of the tree
-  step's repair, after a tree whose register groups the step's edit left
-  up to 109.3 ps late (runs/port_skew_corners.rst; the link between the
-  two is read from the figures, not traced path by path). The tree step's
-  edit reads the slow corner alone and moves no clock gate. Not mended.
+- **Top cell area (`record`), a miss until a clean checkout of HEAD
+  meets it.** r15c's top has 2583.8 um2 and the other machines' build of
+  814af24 had 2622.8, against the recorded 2331.2 (r14c, within 46.6).
+  605aee6 takes r15b's tree to 2306.0 um2 after the tree step; what the
+  global route, the detailed route and the ECO add on top of that (52.5
+  um2 in r15a) has not been measured on such a build.
+- The lead of the top registers over the partitions' registers costs
+  setup on the paths from input ports to partition pins, as much as it
+  gains hold there. On r15b's tree the step's rounds of about 25 ps gave
+  40.0 ps where 20 was asked for. Its guard FLW-0968 was seen failing
+  (r16v); FLW-0966 was not.
 - Repeatability. r14c had hand steps (above), and no two clean-checkout
   `make signoff` runs of one commit that both pass have been made since
   release 1.1. Builds of one commit differ with the clone's path
@@ -144,9 +159,10 @@ modelled rather than simulated power.
   at its furthest corner there; the routed top's worst port register was
   +21.2 ps at WC).
 - The every-corner judgment of clock moves has run in the global-route
-  step only (r15c, and r15a's global route). The ECO's post-route repair
-  session uses the same code and has not run with it. The tree step's edit
-  still reads the slow corner alone, with RVT BUFx2 buffers.
+  step (r15c, and r15a's global route) and in the tree step (r16t, r16u,
+  at WC and BC, the corners that the flow loads; not TC). The ECO's
+  post-route repair session uses the same code and has not run with it.
+  The tree step's moves use RVT BUFx2 buffers.
 - The top's own M6 VDD strap at y 201.38 um crosses each upper-row
   partition 0.6 um inside its top edge, where the partition's abstract
   leaves M6 free. The top's routing, DRC and LVS pass on it, and the IR sum
@@ -183,7 +199,12 @@ These are in the tree but not used by `make signoff` or CI:
   supply vias' M4 pads of a partition routed before d4207df, at which it
   runs (runs/subcarrier_m4_pads.rst).
 - `make top-clock-trial` (`flow/scripts/clock_edit_trial.tcl`) times clock
-  edits on a routed top's sign-off parasitics, from 4f890c0.
+  edits on a routed top's sign-off parasitics, from 4f890c0. It gives
+  `RUN_SCRIPT` to `make top-orfs` as a variable of make's own command
+  line, which the fixed `env -i` environment of every ORFS step (6926d2d)
+  drops, so ORFS starts OpenROAD with no script: seen with `make top-orfs
+  ORFS_TARGET=run RUN_SCRIPT=...`, not with this target itself. Not
+  mended; `ORFS_TARGET="run RUN_SCRIPT=..."` passes it.
 
 No RTL ECO patch exists: r14c is a full layout of the RTL.
 
