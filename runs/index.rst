@@ -719,15 +719,15 @@ the run did not reach global or detailed routing.
      - 
      - 2516.3 um2 of top cells at the tree
      - `port_skew_corners.rst`
-   * - r16t, tree step alone on r15b's placed top
+   * - r16t, r15b's placed top from the tree on (trial clone, no partition sign-off in it)
      - 605aee6
-     - placed top after the tree: lead +40.0 ps after two rounds, 1,888 hold buffers
-     - +11.8
+     - tree: lead +40.0 ps after two rounds, 1,888 hold buffers; routed 0 violations, ECO passed with no swap; top SIGNOFF FAIL on levels and record's power alone (no partition sign-off in the clone), port skew 25.9/31.9/38.2 ps
+     - tree +11.8; top +7.4
+     - 0
+     - tree +6.9; top +5.5
      - 
-     - +6.9
-     - 
-     - 
-     - 2306.0 um2 of top cells at the tree
+     - 0
+     - 2306.0 um2 of top cells at the tree, 2361.0 routed
      - `port_skew_corners.rst`
    * - r16u, tree step alone on r15a's placed top
      - 605aee6 without the lead step

@@ -281,6 +281,35 @@ dates set back, 8 threads:
   (+12.22 and +11.10 ps), 1,825 hold buffers (r15a 1,827), top registers
   -26.6 to +50.1 ps from their mean of 719.9 ps, 29.8 ps after the
   partitions' registers, so the lead step adds nothing there.
+- r16t's top then ran on from that tree with 605aee6's scripts, under
+  ``nice``: ``make top-final`` (global route and its step, detailed
+  route), ``make top-eco`` and ``make top-signoff`` in the same clone::
+
+      ECO grt port clocks at WC: port registers -20.4 to +33.0 ps from the mean
+      ECO grt port clocks at BC: port registers -34.6 to +14.5 ps from the mean
+      ECO grt port clocks at TC: port registers -26.8 to +20.5 ps from the mean
+      ECO grt scan hops under 35 ps of hold: 2019, between clock branches: 179, delay cells: 263, left under the target: 0
+      ECO grt func after repair: 0 endpoints under 0 ps of hold, WC setup 19.0 ps, 0 clock pins over 60 ps at TC
+      top-final: the detailed route left 0 violations
+      ECO before_func func WC setup 8.3 ps, hold 36.9 ps; BC hold 5.5 ps
+      top-eco: the input passes the ECO's checks in every mode, and its files are the result
+      top sign-off:
+        PASS  clocks  port_skew/func/SS/clk 0.02591 ns, TT 0.031877 ns, FF 0.038234 ns (at most 0.05); 0 of 70 port registers over
+        PASS  slack   setup/func/SS 0.00735 ns, err_in_data[48] to u_subcarrier4/err_in_data[8]; hold 0.0055 ns (figures)
+        PASS  routing, drc, lvs, ir, mutants, gatesim and the rest
+        FAIL  levels  fail xpmc_subcarrier: no run of its own has judged this GDS
+        FAIL  record  fail power_mw: 14.418, recorded as 383 (within 7.66)
+        figures: ... cell_area_um2=2361 ... power_mw=14.418 ... setup_slack_ns=0.00735 hold_slack_ns=0.0055 ...
+        SIGNOFF FAIL xpmc_top (not signed off): 27 passed; failed: levels, record
+
+  The cell area, 2361.0 um2, lies within the record (2331.2, within 46.6).
+  The two failures come from the trial's set-up: its clone holds r15b's
+  partition build but not the partition's own sign-off, so ``levels``
+  finds no run that judged the partition's GDS, and the power check counts
+  the partitions with nothing (14.4 mW in all; its IR figures, 0.73% and
+  0.52%, are low for the same reason). r16b, below, is the clean run at
+  the same path length. The worst setup path is from an ``err_in`` port
+  into a partition, the paths whose setup the lead costs.
 - r16v, r15b's placed top with ``XPMC_TOP_REGISTER_LEAD_PS`` set to 200 in
   the clone's ``config.mk``, to see the step's guard fail: after four
   rounds (+14.7, +40.0, +65.3 and +90.6 ps) the step stopped the tree with
