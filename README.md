@@ -35,7 +35,7 @@ so the area stays a listed miss until one does.
   typical corners, each against its own mean; a gate's candidate nets
   include those up its own branch; and the step fails if any port
   register lies beyond 45 ps at any of the three corners.
-- Area, mended in the flow by 605aee6 and shown at the tree only. The
+- Area, mended in the flow by 605aee6. The
   extra area is hold buffers of the tree step's hold repair, most of them
   on 639 paths from the `sym_in` and `err_in` ports to partition pins.
   The port budgets count from the top registers' mean clock arrival; on
@@ -47,8 +47,12 @@ so the area stays a listed miss until one does.
   move at WC and BC. On r15b's placed top the tree step then gave 1,888
   hold buffers (5,099 before) and 2306.0 um2 of top cells after the tree
   (2534.8 before; by the same scratch count r15a's tree has 2277.6 um2 and its routed top 2330.1), setup
-  +11.8 ps after the tree (-41.7 before). The routed area of such a build
-  has not been measured.
+  +11.8 ps after the tree (-41.7 before). Taken on to the top's sign-off
+  (r16t, a trial clone that holds r15b's partition build but not its
+  sign-off), that top has 2361.0 um2 of cells, within the record, and
+  port skew 25.9, 31.9 and 38.2 ps (SS, TT, FF); it passed 27 checks and
+  failed `levels` and `record`'s power only, because the clone has no
+  partition sign-off for them to read.
 
 Runs made for this, on this build machine (runs/port_skew_corners.rst):
 
@@ -131,9 +135,9 @@ modelled rather than simulated power.
 - **Top cell area (`record`), a miss until a clean checkout of HEAD
   meets it.** r15c's top has 2583.8 um2 and the other machines' build of
   814af24 had 2622.8, against the recorded 2331.2 (r14c, within 46.6).
-  605aee6 takes r15b's tree to 2306.0 um2 after the tree step; what the
-  global route, the detailed route and the ECO add on top of that (52.5
-  um2 in r15a) has not been measured on such a build.
+  605aee6 takes r15b's tree to 2306.0 um2 after the tree step and its
+  routed top to 2361.0 um2 in the top's sign-off (r16t, not a clean
+  checkout), 16.8 um2 inside the record's upper bound.
 - The lead of the top registers over the partitions' registers costs
   setup on the paths from input ports to partition pins, as much as it
   gains hold there. On r15b's tree the step's rounds of about 25 ps gave
