@@ -317,3 +317,40 @@ dates set back, 8 threads:
   registers after 4 rounds of lead buffers``, and ``make top-cts`` failed.
   FLW-0966 (a top register's clock path that leaves the tree where no
   partition's path runs) has not been seen failing.
+
+r16a and r16b: clean checkouts of 605aee6
+-----------------------------------------
+
+``make signoff`` in two fresh clones of 605aee6 with an empty HOME,
+started side by side at 19:31 UTC on 27 December 2026, no hand step:
+r16a in a path of r15a's length, r16b in a path of r15b's length. While
+their partitions ran, the trials above ran beside them under ``nice``.
+
+- Partitions. r16b's is r15b's (the same bytes in its placed, tree and
+  final databases, views' mean register latencies 220.49, 171.69 and 144.31 ps, SIGNOFF
+  PASS with +12.553 ps setup and +8.317 ps hold). r16a's is not r15a's,
+  though the clone paths have the same length and nothing that the
+  partition's flow reads changed: its floorplan database already has
+  other bytes (the floorplan logs are the same line for line), its views
+  read 220.20, 171.37 and 143.97 ps, and it passed its sign-off (28
+  checks) with +7.684 ps setup and +10.302 ps hold. Why the bytes differ
+  was not traced.
+- Tree step::
+
+      r16a  FLW-0971 partition registers at 680.8 ps (internal 220.2 ps)
+            FLW-0994 top registers -38.6 to +17.5 ps from their mean of 727.1 ps after the register edit
+            FLW-0967 top registers' mean 727.1 ps, +45.7 ps from the partitions' registers at 681.4 ps, after 0 rounds of lead buffers
+            RSZ-0032 Inserted 1256 hold buffers.  worst slack max 12.32, min 14.59
+      r16b  r16t's lines, to the figure (two rounds, lead +40.0 ps, 1,888 hold buffers)
+
+- Global-route step: r16a's port registers -29.5 to +29.1 ps (WC), -24.0
+  to +8.5 (BC), -26.8 to +16.0 (TC), WC setup 20.0 ps; r16b's r16t's
+  (-20.4 to +33.0, -34.6 to +14.5, -26.8 to +20.5; 19.0 ps).
+- Detailed route: 0 violations in both. ECO: both passed its checks with
+  no swap and no route (WC setup 20.3 ps in r16a and 7.9 ps in r16b).
+- By the scratch count of The area, the routed tops have 2309.9 um2 (r16a)
+  and 2359.8 um2 (r16b) of cells.
+- Flat timing PASS in both modes at both corners in both runs: r16a setup
+  +18.4 ps, fast hold +8.8 ps; r16b setup +5.5 ps (``err_in_data[48]`` into
+  ``u_subcarrier4``), fast hold +5.0 ps. ``checks`` and the clock report
+  passed; SLVT 20.8% in both.

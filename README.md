@@ -11,7 +11,7 @@ is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with OpenROAD-flow-scripts
 and our own Tcl hooks. Its sign-off is the machine's `signoff` command; only
 its SIGNOFF PASS counts as signed off.
 
-![Routed top of run r15c: eight partitions in two rows of four around the spine (the flow's final report picture, scaled by ImageMagick)](runs/pictures/top_r15c.png)
+![Routed top of run r16b, a clean checkout of 605aee6: eight partitions in two rows of four around the spine (the flow's final report picture, scaled by ImageMagick)](runs/pictures/top_r16b.png)
 
 ## Status
 
@@ -55,6 +55,19 @@ so the area stays a listed miss until one does.
   partition sign-off for them to read.
 
 Runs made for this, on this build machine (runs/port_skew_corners.rst):
+
+- r16a and r16b, clean checkouts of 605aee6 (`make signoff` in fresh
+  clones with an empty HOME, no hand step), in paths of r15a's and r15b's
+  lengths, from 19:31 UTC on 27 December 2026. Both partitions gave
+  SIGNOFF PASS (28 checks; r16b's is r15b's, r16a's is a third partition
+  layout, +7.7 ps setup and +10.3 ps hold). Both tops routed with 0
+  violations and passed the ECO's checks with no swap and no route. Flat
+  timing passed in both modes at both corners (r16a +18.4 ps setup and
+  +8.8 ps hold, r16b +5.5 and +5.0), and so did `checks`, SLVT (20.8%)
+  and the clock report. By a scratch count the routed tops have 2309.9
+  and 2359.8 um2 of cells. Their top sign-offs had passed every check
+  that had ended, LVS and IR among them, when this was written; DRC,
+  `record` and the rest had not ended.
 
 - r15b, a clean checkout of 814af24 in a clone path of another length than
   r14c's, made the fault of the other machines at its global route. It
