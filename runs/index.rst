@@ -749,3 +749,23 @@ the run did not reach global or detailed routing.
      - 
      - 
      - `port_skew_corners.rst`
+   * - r16a, make signoff of 605aee6 in a path of r15a's length
+     - 605aee6
+     - partition SIGNOFF PASS (a third partition layout); top routed 0 violations, ECO passed with no swap; flat timing PASS
+     - partition +7.7; top ECO +20.3; flat +18.4
+     - 0
+     - partition +10.3; flat +8.8
+     - 
+     - 0
+     - 615.67 x 207.12 um, 2309.9 um2 of top cells (scratch count)
+     - `port_skew_corners.rst`
+   * - r16b, make signoff of 605aee6 in a path of r15b's length
+     - 605aee6
+     - partition SIGNOFF PASS (r15b's); top routed 0 violations, ECO passed with no swap; flat timing PASS
+     - partition +12.6; top ECO +7.9; flat +5.5
+     - 0
+     - partition +8.3; flat +5.0
+     - 
+     - 0
+     - 615.67 x 207.12 um, 2359.8 um2 of top cells (scratch count)
+     - `port_skew_corners.rst`
