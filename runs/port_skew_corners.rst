@@ -354,3 +354,16 @@ their partitions ran, the trials above ran beside them under ``nice``.
   +18.4 ps, fast hold +8.8 ps; r16b setup +5.5 ps (``err_in_data[48]`` into
   ``u_subcarrier4``), fast hold +5.0 ps. ``checks`` and the clock report
   passed; SLVT 20.8% in both.
+- r16a's top sign-off, 23:28 to 01:00::
+
+      PASS  clocks  port_skew/func/SS/clk 0.036795 ns, TT 0.032454 ns, FF 0.02882 ns (at most 0.05); 0 of 71 port registers over
+      PASS  slack   setup/func/SS 0.019518 ns, err_in_data[73] to u_subcarrier7/err_in_data[3]; hold/func/FF 0.008804 ns
+      PASS  ir      drop/VDD 1.4187 %, drop/VSS 1.3413 % (at most 1.8)
+      PASS  drc, lvs, routing, levels, record (19 of 19) and the rest
+      figures: ... cell_area_um2=2311.1 ... power_mw=383.11 ... setup_slack_ns=0.019518 hold_slack_ns=0.008804 ...
+      SIGNOFF PASS xpmc_top: 29 passed
+
+  Idle power 11.43% (PASS) and the IR sum (2.14% worst at the sign-off's
+  load, 1.69% steady, PASS) passed too. Its views step was running when
+  this was written.
+

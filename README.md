@@ -65,9 +65,14 @@ Runs made for this, on this build machine (runs/port_skew_corners.rst):
   timing passed in both modes at both corners (r16a +18.4 ps setup and
   +8.8 ps hold, r16b +5.5 and +5.0), and so did `checks`, SLVT (20.8%)
   and the clock report. By a scratch count the routed tops have 2309.9
-  and 2359.8 um2 of cells. Their top sign-offs had passed every check
-  that had ended, LVS and IR among them, when this was written; DRC,
-  `record` and the rest had not ended.
+  and 2359.8 um2 of cells.
+  - r16a's top: **SIGNOFF PASS**, 29 checks, `record` included: cell area
+    2311.1 um2, 383.11 mW, setup +19.5 ps, hold +8.8 ps, port skew 36.8,
+    32.5 and 28.8 ps (SS, TT, FF), IR 1.42% and 1.34%; idle power 11.43%
+    and the IR sum (2.14%, steady 1.69%) pass.
+  - r16b's top sign-off had passed every check that had ended, LVS and IR
+    among them, when this was written; DRC, `levels` and `record` had not
+    ended.
 
 - r15b, a clean checkout of 814af24 in a clone path of another length than
   r14c's, made the fault of the other machines at its global route. It
