@@ -366,4 +366,20 @@ their partitions ran, the trials above ran beside them under ``nice``.
   Idle power 11.43% (PASS) and the IR sum (2.14% worst at the sign-off's
   load, 1.69% steady, PASS) passed too. Its views step was running when
   this was written.
+- r16b's top sign-off, 23:30 to 01:03::
+
+      PASS  clocks  port_skew/func/SS/clk 0.028822 ns, TT 0.031992 ns, FF 0.038328 ns (at most 0.05); 0 of 70 port registers over
+      PASS  slack   setup/func/SS 0.00623 ns, err_in_data[48] to u_subcarrier4/err_in_data[8]; hold/func/FF 0.004973 ns
+      PASS  ir      drop/VDD 1.4187 %, drop/VSS 1.3413 % (at most 1.8)
+      PASS  drc, lvs, routing, levels, record (19 of 19) and the rest
+      figures: ... cell_area_um2=2361 ... power_mw=383.36 ... setup_slack_ns=0.00623 hold_slack_ns=0.004973 ...
+      SIGNOFF PASS xpmc_top: 29 passed
+
+  Idle power 11.43% (PASS) and the IR sum (2.14% worst at the sign-off's
+  load, 1.67% steady, PASS) passed too. Its views step was running when
+  this was written.
+
+So at both path lengths a clean checkout of 605aee6 gave SIGNOFF PASS at
+both levels, with the top's area within the record (2311.1 and 2361.0
+against 2331.2, within 46.6) and port skew within 38.4 ps at every corner.
 

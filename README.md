@@ -19,13 +19,14 @@ The RTL is frozen at f7d88b8, which puts each partition's filter branch
 (neighbor filters, phase unit, power history and LMS pipeline) on the
 ungated clock.
 
-**Not signed off at HEAD.** `make signoff` of 814af24 failed from a clean
+**Both levels SIGNOFF PASS from clean checkouts of 605aee6 at two clone-path
+lengths (r16a, r16b; below).** `make signoff` of 814af24 failed from a clean
 checkout on two other machines, on the top's port skew (50.9 ps at TT and
 83.5 ps at FF, against 50, on the configuration decoder's 32 word
 registers) and on its recorded cell area (2622.8 um2 where 2331.2 is
 recorded, within 46.6). Both causes are traced and mended in the flow
-(runs/port_skew_corners.rst); no clean checkout of HEAD has finished yet,
-so the area stays a listed miss until one does.
+(runs/port_skew_corners.rst). Commits after 605aee6 change records,
+documents and a picture only.
 
 - Port skew, mended by 8e1fc54 and bc9ddfc. The top's global-route clock
   step judged its moves at the slow corner alone. It moved the word
@@ -70,9 +71,13 @@ Runs made for this, on this build machine (runs/port_skew_corners.rst):
     2311.1 um2, 383.11 mW, setup +19.5 ps, hold +8.8 ps, port skew 36.8,
     32.5 and 28.8 ps (SS, TT, FF), IR 1.42% and 1.34%; idle power 11.43%
     and the IR sum (2.14%, steady 1.69%) pass.
-  - r16b's top sign-off had passed every check that had ended, LVS and IR
-    among them, when this was written; DRC, `levels` and `record` had not
-    ended.
+  - r16b's top: **SIGNOFF PASS**, 29 checks, `record` included: cell area
+    2361.0 um2, 383.36 mW, setup +6.2 ps (`err_in_data[48]` into
+    `u_subcarrier4`), hold +5.0 ps, port skew 28.8, 32.0 and 38.3 ps (SS,
+    TT, FF), IR 1.42% and 1.34%; idle power 11.43% and the IR sum (2.14%,
+    steady 1.67%) pass.
+  - The views step of each run, the last of `make signoff`, was running
+    when this was written.
 
 - r15b, a clean checkout of 814af24 in a clone path of another length than
   r14c's, made the fault of the other machines at its global route. It
