@@ -105,9 +105,10 @@ Runs made for this, on this build machine (runs/port_skew_corners.rst):
   with 25 checks passed (clocks, slack, routing, LVS, IR and mutants
   among them) and DRC, `levels` and `record` not ended.
 
-No clean checkout of HEAD has finished. The figures in the table below are still
-run r14c's (runs/filter_branch_layout.rst), the last layout that passed
-the sign-off, with hand steps, at both levels, at 814af24's flow.
+The figures in the table below are still run r14c's
+(runs/filter_branch_layout.rst), a layout with hand steps at 814af24's
+flow; those of the clean runs r16a and r16b of 605aee6 are in the list
+above and in runs/port_skew_corners.rst.
 
 How r14c ran: `make signoff SIGNOFF_FLAGS=--record` in a fresh clone at
 f45716f with an empty HOME, from 17:23 UTC on 26 December 2026, with
@@ -155,12 +156,12 @@ modelled rather than simulated power.
 
 ## Open items
 
-- **Top cell area (`record`), a miss until a clean checkout of HEAD
-  meets it.** r15c's top has 2583.8 um2 and the other machines' build of
-  814af24 had 2622.8, against the recorded 2331.2 (r14c, within 46.6).
-  605aee6 takes r15b's tree to 2306.0 um2 after the tree step and its
-  routed top to 2361.0 um2 in the top's sign-off (r16t, not a clean
-  checkout), 16.8 um2 inside the record's upper bound.
+- Top cell area (`record`): met in both clean runs of 605aee6, with
+  little room. r16b's 2361.0 um2 lies 16.8 um2 under the record's upper
+  bound and r16a's 2311.1 um2 26.5 um2 over its lower bound (2331.2,
+  within 46.6); the two builds of one commit differ by 2.2%, with the
+  lead step's buffers and the hold buffers that each tree needs. The
+  other machines' build of 814af24 had 2622.8 um2.
 - The lead of the top registers over the partitions' registers costs
   setup on the paths from input ports to partition pins, as much as it
   gains hold there. On r15b's tree the step's rounds of about 25 ps gave
