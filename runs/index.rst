@@ -751,21 +751,21 @@ the run did not reach global or detailed routing.
      - `port_skew_corners.rst`
    * - r16a, make signoff of 605aee6 in a path of r15a's length
      - 605aee6
-     - partition SIGNOFF PASS (a third partition layout); top routed 0 violations, ECO passed with no swap; flat timing PASS
-     - partition +7.7; top ECO +20.3; flat +18.4
+     - both levels SIGNOFF PASS (a third partition layout; top 29 checks, record included); every step of make signoff passed; port skew 36.8/32.5/28.8 ps
+     - partition +7.7; top +19.5; flat +18.4
      - 0
-     - partition +10.3; flat +8.8
+     - partition +10.3; top +8.8; flat +8.8
      - 
      - 0
-     - 615.67 x 207.12 um, 2309.9 um2 of top cells (scratch count)
+     - 615.67 x 207.12 um, 2311.1 um2 of top cells
      - `port_skew_corners.rst`
    * - r16b, make signoff of 605aee6 in a path of r15b's length
      - 605aee6
-     - partition SIGNOFF PASS (r15b's); top routed 0 violations, ECO passed with no swap; flat timing PASS
-     - partition +12.6; top ECO +7.9; flat +5.5
+     - both levels SIGNOFF PASS (r15b's partition; top 29 checks, record included); every step of make signoff passed; port skew 28.8/32.0/38.3 ps
+     - partition +12.6; top +6.2; flat +5.5
      - 0
-     - partition +8.3; flat +5.0
+     - partition +8.3; top +5.0; flat +5.0
      - 
      - 0
-     - 615.67 x 207.12 um, 2359.8 um2 of top cells (scratch count)
+     - 615.67 x 207.12 um, 2361.0 um2 of top cells
      - `port_skew_corners.rst`

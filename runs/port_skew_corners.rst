@@ -364,8 +364,8 @@ their partitions ran, the trials above ran beside them under ``nice``.
       SIGNOFF PASS xpmc_top: 29 passed
 
   Idle power 11.43% (PASS) and the IR sum (2.14% worst at the sign-off's
-  load, 1.69% steady, PASS) passed too. Its views step was running when
-  this was written.
+  load, 1.69% steady, PASS) passed too, and so did its views step;
+  ``make signoff`` ended at 01:09 UTC with every step passed.
 - r16b's top sign-off, 23:30 to 01:03::
 
       PASS  clocks  port_skew/func/SS/clk 0.028822 ns, TT 0.031992 ns, FF 0.038328 ns (at most 0.05); 0 of 70 port registers over
@@ -376,8 +376,8 @@ their partitions ran, the trials above ran beside them under ``nice``.
       SIGNOFF PASS xpmc_top: 29 passed
 
   Idle power 11.43% (PASS) and the IR sum (2.14% worst at the sign-off's
-  load, 1.67% steady, PASS) passed too. Its views step was running when
-  this was written.
+  load, 1.67% steady, PASS) passed too, and so did its views step;
+  ``make signoff`` ended at 01:11 UTC with every step passed.
 
 So at both path lengths a clean checkout of 605aee6 gave SIGNOFF PASS at
 both levels, with the top's area within the record (2311.1 and 2361.0

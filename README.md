@@ -76,8 +76,9 @@ Runs made for this, on this build machine (runs/port_skew_corners.rst):
     `u_subcarrier4`), hold +5.0 ps, port skew 28.8, 32.0 and 38.3 ps (SS,
     TT, FF), IR 1.42% and 1.34%; idle power 11.43% and the IR sum (2.14%,
     steady 1.67%) pass.
-  - The views step of each run, the last of `make signoff`, was running
-    when this was written.
+  - Every step of both runs passed, the views step (abstract check
+    included) last: `make signoff` ended at 01:09 and 01:11 UTC on
+    28 December 2026.
 
 - r15b, a clean checkout of 814af24 in a clone path of another length than
   r14c's, made the fault of the other machines at its global route. It
@@ -167,11 +168,14 @@ modelled rather than simulated power.
   gains hold there. On r15b's tree the step's rounds of about 25 ps gave
   40.0 ps where 20 was asked for. Its guard FLW-0968 was seen failing
   (r16v); FLW-0966 was not.
-- Repeatability. r14c had hand steps (above), and no two clean-checkout
-  `make signoff` runs of one commit that both pass have been made since
-  release 1.1. Builds of one commit differ with the clone's path
-  (runs/build_differences.rst). The partition's inputs are the same from
-  f45716f on, and r14a and r14c placed it to the same bytes.
+- Repeatability. r16a and r16b are two clean-checkout `make signoff`
+  runs of one commit (605aee6) that both pass, every step of them, the
+  first such pair since release 1.1. Builds of one commit still differ
+  with the clone's path (runs/build_differences.rst): r16a's partition is
+  neither r15a's nor r15b's, though its clone path has r15a's length and
+  nothing that the partition's flow reads changed. Why was not traced. A
+  third machine or path may give a third layout, and the top's area sits
+  16.8 um2 inside the record in one of the two.
 - Idle power rose from 3.32% (release 1.1) to 11.26% of full load, since
   the filter branches now run while idle, on zero inputs (13.57 of the
   24.73 mW idle are clock). Each partition's power history SRAM is written
