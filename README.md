@@ -36,24 +36,24 @@ documents and a picture only.
   typical corners, each against its own mean; a gate's candidate nets
   include those up its own branch; and the step fails if any port
   register lies beyond 45 ps at any of the three corners.
-- Area, mended in the flow by 605aee6. The
-  extra area is hold buffers of the tree step's hold repair, most of them
-  on 639 paths from the `sym_in` and `err_in` ports to partition pins.
-  The port budgets count from the top registers' mean clock arrival; on
-  r15b's tree the partitions' registers sat 11.6 ps after it (29.5 ps
-  before it on r15a's tree, which met the recorded area). The tree step
-  now keeps the top registers' mean at least 20 ps after the partitions'
-  registers with delay buffers at the roots of the top registers'
-  branches, and its register edit moves late clock gates and judges every
-  move at WC and BC. On r15b's placed top the tree step then gave 1,888
-  hold buffers (5,099 before) and 2306.0 um2 of top cells after the tree
-  (2534.8 before; by the same scratch count r15a's tree has 2277.6 um2 and its routed top 2330.1), setup
-  +11.8 ps after the tree (-41.7 before). Taken on to the top's sign-off
-  (r16t, a trial clone that holds r15b's partition build but not its
-  sign-off), that top has 2361.0 um2 of cells, within the record, and
-  port skew 25.9, 31.9 and 38.2 ps (SS, TT, FF); it passed 27 checks and
-  failed `levels` and `record`'s power only, because the clone has no
-  partition sign-off for them to read.
+- Area, mended in the flow by 605aee6. The extra area is hold buffers of
+  the tree step's hold repair, most of them on 639 paths from the `sym_in`
+  and `err_in` ports to partition pins. The port budgets count from the
+  top registers' mean clock arrival; on r15b's tree the partitions'
+  registers sat 11.6 ps after it (29.5 ps before it on r15a's tree, which
+  met the recorded area). The tree step now keeps the top registers' mean
+  at least 20 ps after the partitions' registers with delay buffers at the
+  roots of the top registers' branches, and its register edit moves late
+  clock gates and judges every move at WC and BC. On r15b's placed top the
+  tree step then gave 1,888 hold buffers (5,099 before) and 2306.0 um2 of
+  top cells after the tree (2534.8 before; by the same scratch count
+  r15a's tree has 2277.6 um2 and its routed top 2330.1), setup +11.8 ps
+  after the tree (-41.7 before). Taken on to the top's sign-off (r16t, a
+  trial clone that holds r15b's partition build but not its sign-off),
+  that top has 2361.0 um2 of cells, within the record, and port skew 25.9,
+  31.9 and 38.2 ps (SS, TT, FF); it passed 27 checks and failed `levels`
+  and `record`'s power only, because the clone has no partition sign-off
+  for them to read.
 
 Runs made for this, on this build machine (runs/port_skew_corners.rst):
 
