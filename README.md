@@ -217,9 +217,10 @@ modelled rather than simulated power.
 - Partition size: 44,464 cells at synthesis against the plan's 28,000, at
   the smallest accepted tap count. The die is 615.67 x 207.12 um against
   the plan's 530 x 180.
-- CI trials (`.ci/run` with an empty HOME): 0f29d77 (605aee6's flow and
-  the records up to then) passed in 24 min 59 s under `nice -n 15`
-  beside the clean runs r16a and r16b and the trial r16t; bc9ddfc in 50
+- CI trials (`.ci/run` with an empty HOME): ebdc764 passed in 17 min
+  41 s with nothing beside it, and 0f29d77 (605aee6's flow and the
+  records up to then) in 24 min 59 s under `nice -n 15` beside the clean
+  runs r16a and r16b and the trial r16t; bc9ddfc in 50
   min 55 s beside three flows, and 4184367 in 24 min 53 s beside two.
   Later commits change records, documents and a picture only. Earlier: f979b81 in 11 min
   14 s with nothing beside it.
